@@ -1,0 +1,490 @@
+Interface
+=========
+
+The unit is seen through six ports on the core clock ``clk`` and one register port on the register clock ``csr_clk``.
+Every input is sampled, and every output changes, at the rising edge of its clock.
+A transfer on a valid/ready port takes place at an edge where both valid and ready are high.
+All multi-bit fields are little-endian: bit 0 of a bus is its least significant bit, and byte ``b`` of a 256-bit beat is bits ``8b+7`` to ``8b``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion
+   * - ``csr_clk``
+     - in
+     - 1
+     - register clock, 10 ns, asynchronous to ``clk``
+   * - ``csr_rst_n``
+     - in
+     - 1
+     - register-domain reset, active low, asynchronous assertion
+   * - ``req_valid``
+     - in
+     - 1
+     - request beat valid
+   * - ``req_ready``
+     - out
+     - 1
+     - request beat accepted when high with ``req_valid``
+   * - ``req_data``
+     - in
+     - 256
+     - operand data of the beat
+   * - ``req_mask``
+     - in
+     - 32
+     - byte mask of the beat, one bit for each byte of ``req_data``
+   * - ``req_op``
+     - in
+     - 4
+     - operation (see `Operations`_)
+   * - ``req_type``
+     - in
+     - 3
+     - element type
+   * - ``req_host``
+     - in
+     - 4
+     - requesting host, returned in the response
+   * - ``req_tag``
+     - in
+     - 8
+     - host's tag, returned in the response
+   * - ``req_addr``
+     - in
+     - 34
+     - line address (byte address bits 39 to 6)
+   * - ``req_half``
+     - in
+     - 1
+     - half of the line that the beat operates on (0: bytes 0 to 31, 1: bytes 32 to 63)
+   * - ``req_last``
+     - in
+     - 1
+     - last beat of the request, returned in the response
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response beat valid
+   * - ``rsp_ready``
+     - in
+     - 1
+     - response beat taken when high with ``rsp_valid``
+   * - ``rsp_data``
+     - out
+     - 256
+     - old values of the active elements, zero elsewhere
+   * - ``rsp_host``
+     - out
+     - 4
+     - ``req_host`` of the beat
+   * - ``rsp_tag``
+     - out
+     - 8
+     - ``req_tag`` of the beat
+   * - ``rsp_status``
+     - out
+     - 3
+     - outcome (see `Status`_)
+   * - ``rsp_last``
+     - out
+     - 1
+     - ``req_last`` of the beat
+   * - ``mrq_valid``
+     - out
+     - 1
+     - DRAM line read request valid
+   * - ``mrq_ready``
+     - in
+     - 1
+     - read request accepted
+   * - ``mrq_addr``
+     - out
+     - 34
+     - line address to read
+   * - ``mrq_id``
+     - out
+     - 8
+     - read identifier, returned with the data
+   * - ``mrd_valid``
+     - in
+     - 1
+     - DRAM read data beat valid (no back-pressure)
+   * - ``mrd_data``
+     - in
+     - 256
+     - one half of the line
+   * - ``mrd_id``
+     - in
+     - 8
+     - ``mrq_id`` of the read
+   * - ``mrd_half``
+     - in
+     - 1
+     - half of the line that the beat carries
+   * - ``mwr_valid``
+     - out
+     - 1
+     - DRAM write beat valid
+   * - ``mwr_ready``
+     - in
+     - 1
+     - write beat accepted
+   * - ``mwr_addr``
+     - out
+     - 34
+     - line address to write
+   * - ``mwr_data``
+     - out
+     - 256
+     - one half of the line
+   * - ``mwr_half``
+     - out
+     - 1
+     - half of the line that the beat carries
+   * - ``mwr_last``
+     - out
+     - 1
+     - last beat of the line write
+   * - ``csr_req``
+     - in
+     - 1
+     - register access request (four-phase)
+   * - ``csr_ack``
+     - out
+     - 1
+     - register access acknowledge
+   * - ``csr_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 6
+     - register word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - write data
+   * - ``csr_rdata``
+     - out
+     - 32
+     - read data, valid while ``csr_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, and test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 17
+     - scan chain inputs, chains 0 to 15 on ``clk`` and chain 16 on ``csr_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - scan chain outputs, low in the RTL and connected by scan insertion
+
+Lines, halves and elements
+--------------------------
+
+A line is 64 bytes at line address ``req_addr``.
+It is stored and transferred as two halves of 32 bytes, and every request beat operates on the half named by ``req_half``.
+Within a half, 32-bit element ``i`` (0 to 7) is bytes ``4i`` to ``4i+3`` and 64-bit element ``k`` (0 to 3) is bytes ``8k`` to ``8k+7``.
+An element is active in a beat when every byte of it has its ``req_mask`` bit set.
+Elements that are partly masked, and all bytes of inactive elements, are left unchanged.
+
+Operations
+----------
+
+Each request is one or more beats, and the last beat has ``req_last`` set.
+The unit treats every beat as an operation of its own on one half of one line, so a request over the whole line is two beats, one for each half.
+The beats of a request need not follow each other on the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 26 50
+
+   * - ``req_op``
+     - operation
+     - types allowed
+     - new value of each active element
+   * - 0
+     - fetch-add
+     - INT32, INT64, FP32
+     - old + operand
+   * - 1
+     - swap
+     - INT32, INT64
+     - operand
+   * - 2
+     - compare-swap
+     - INT32, INT64
+     - new value if old equals the compare value, else old
+   * - 3
+     - signed min
+     - INT32, INT64, FP32
+     - the smaller of old and operand
+   * - 4
+     - signed max
+     - INT32, INT64, FP32
+     - the larger of old and operand
+   * - 5
+     - unsigned min
+     - INT32, INT64
+     - the smaller of old and operand, as unsigned integers
+   * - 6
+     - unsigned max
+     - INT32, INT64
+     - the larger of old and operand, as unsigned integers
+   * - 7
+     - vector add
+     - INT32, INT64, FP32, BF16
+     - old + operand
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - ``req_type``
+     - type
+     - element and operand
+   * - 0
+     - INT32
+     - 32-bit elements, operand at the element's own position in ``req_data``
+   * - 1
+     - INT64
+     - 64-bit elements, operand at the element's own position
+   * - 2
+     - FP32
+     - IEEE 754 binary32 elements, operand at the element's own position
+   * - 3
+     - BF16
+     - binary32 elements of the line; the operand of element ``i`` is the bfloat16 value in ``req_data`` bits ``16i+15`` to ``16i``, widened to binary32 by appending 16 zero bits, and bits 255 to 128 are ignored
+
+Every other code of ``req_op`` and ``req_type``, and every pair that the first table does not allow, is an invalid operation.
+
+Compare-swap takes its compare value from the element's own position and its new value from the position 128 bits away (element ``i`` XOR 4 for INT32, element ``k`` XOR 2 for INT64).
+The active elements of a compare-swap must therefore lie in one 16-byte quarter-row pair: a beat whose mask has bits set in both ``req_mask[15:0]`` and ``req_mask[31:16]`` is an invalid operation.
+
+Integer addition wraps modulo the element width.
+Binary32 addition rounds to nearest, ties to even.
+A subnormal operand or old value is taken as zero of the same sign, and a subnormal sum is written as zero of its own sign.
+The sum of two zeros of opposite sign is +0, and so is an exact zero sum of non-zero operands.
+A sum that overflows is an infinity of its sign.
+If either addend is a NaN, or the addends are infinities of opposite sign, the sum is the quiet NaN ``0x7FC00000``.
+Binary32 min and max order the values as real numbers, with -0 below +0 and subnormals at their own value, and write the selected element unchanged.
+If either value is a NaN the result is ``0x7FC00000``.
+
+Responses
+---------
+
+Every accepted beat gets exactly one response beat with its ``host``, ``tag`` and ``last``.
+For fetch-add, swap, compare-swap, min and max with status OK, ``rsp_data`` holds the value of each active element before the operation, at the element's position, and zero in every other byte.
+For vector add, and for every status other than OK, ``rsp_data`` is zero.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - ``rsp_status``
+     - name
+     - meaning
+   * - 0
+     - OK
+     - the operation was performed
+   * - 1
+     - RETRY
+     - the line's chain was at ``CHAIN_LIMIT``, memory unchanged
+   * - 2
+     - ERROR
+     - invalid operation, memory unchanged
+   * - 3
+     - DISABLED
+     - the unit was disabled when the beat was accepted, memory unchanged
+
+Codes 4 to 7 are never sent.
+A beat that is both invalid and arrives while the unit is disabled is answered DISABLED.
+
+Order
+-----
+
+Beats that name the same line are performed in the order in which the unit accepted them, whatever their host, half or operation.
+Their OK responses leave in that order.
+Beats of different lines are independent, and the order of their responses is free.
+RETRY, ERROR and DISABLED responses may overtake OK responses of the same line, and are sent in acceptance order among themselves.
+
+The table gives the outcome wherever beats meet on one resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - outcome
+   * - same line, any hosts
+     - performed one after the other in acceptance order; each sees the result of the one before
+   * - same set, other line
+     - independent; a beat that needs a way of the set while both ways hold lines in flight waits at the port (``req_ready`` low)
+   * - same bank cycle
+     - the scheduler delays one of them; results are unchanged, only timing differs
+   * - same request store entry
+     - impossible: an entry is reused only after its beat has issued
+   * - line table full
+     - a beat that needs a new entry waits at the port until an entry is freed
+   * - request store full
+     - a beat waits at the port until an entry is freed
+   * - chain at ``CHAIN_LIMIT``
+     - answered RETRY and counted in ``RETRY_COUNT``
+   * - invalid operation
+     - answered ERROR and counted in ``ERROR_COUNT``
+   * - unit disabled
+     - answered DISABLED and counted in ``DISABLED_COUNT``
+   * - ``mrd`` beat without an outstanding read of its id
+     - dropped and counted in ``DROP_COUNT``
+
+A chain counts the beats of its line that have been accepted and not yet issued to the line buffer.
+A beat that takes a new line table entry is never answered RETRY.
+
+Line buffer and DRAM
+--------------------
+
+The unit keeps up to 256 lines in a two-way buffer of 128 sets, indexed by ``req_addr[6:0]``.
+After a core reset every line is invalid.
+A beat to a line that is not in the buffer is a miss.
+The unit picks a way of the set that holds no line in flight, an invalid one first and way ``req_addr[0]`` when both are invalid, else the least recently used.
+If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
+It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
+``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation that advances after every core reset.
+
+The channel controller must perform a read after every write to the same line that it accepted before the read.
+The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
+Lines are written back only on eviction, and a core reset discards the buffer, dirty lines too.
+
+Flow control
+------------
+
+``req_ready`` is low while the core domain is in reset, until the configuration has been copied to the core after a reset of either domain, while the request store is full, and while the beat at the port needs a new line table entry and none is free or both ways of its set hold lines in flight.
+``req_ready`` may be low for other internal reasons for a few cycles at a time, and the requester must not make ``req_valid`` depend on ``req_ready``.
+``rsp_valid``, ``mrq_valid`` and ``mwr_valid``, once high, stay high with their fields unchanged until the beat is taken.
+``mrd`` beats have no back-pressure: the unit sends an ``mrq`` only when its fill has a place to land.
+
+Registers
+---------
+
+The register port uses a four-phase handshake on ``csr_clk``.
+The requester drives ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr_req``, holding them until it sees ``csr_ack`` high.
+The unit performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read.
+The requester then lowers ``csr_req``, and the unit lowers ``csr_ack``.
+A new access may start once ``csr_ack`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 12 52
+
+   * - address
+     - register
+     - access
+     - reset
+     - function
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``ENABLE``; other bits read 0
+   * - 0x01
+     - ``CHAIN_LIMIT``
+     - RW
+     - 0x10
+     - bits 5 to 0, the longest chain; other bits read 0
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x1
+     - bit 0 ``CORE_RESET``: the core domain is in reset, or its end has not yet been seen; bit 1 ``COPY_PENDING``: a configuration copy has not yet reached the core
+   * - 0x04
+     - ``RETRY_COUNT``
+     - RO
+     - 0
+     - beats answered RETRY, saturating at 0xFFFF
+   * - 0x05
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - beats answered ERROR, saturating at 0xFFFF
+   * - 0x06
+     - ``DISABLED_COUNT``
+     - RO
+     - 0
+     - beats answered DISABLED, saturating at 0xFFFF
+   * - 0x07
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - ``mrd`` beats dropped, saturating at 0xFFFF
+
+Other addresses read 0 and ignore writes, and a write to a read-only register is ignored.
+The read data of a write is 0.
+A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the core holds the new value, so it applies to every beat accepted after ``csr_ack`` rises.
+While the core is in reset, such a write is acknowledged at once, and the value reaches the core after the reset ends.
+The counters count in the core domain and are read through a snapshot of all four, so a read takes a few core and register cycles.
+A counter read while the core domain is in reset returns 0.
+
+Resets
+------
+
+A core reset alone clears the line table, the valid and dirty bits of every line, the counters and every beat in flight, whose responses are lost.
+``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are low during it, and ``mrd`` beats are dropped without being counted.
+Once it ends, ``req_ready`` rises after the register side has seen the end and copied ``ENABLE`` and ``CHAIN_LIMIT`` to the core.
+The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
+
+A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` is low during it.
+The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
+``req_ready`` is low while that copy is in flight.
+
+Each domain takes its reset asynchronously and leaves it on its own clock.
+The first access after a reset ends, in either domain, may start in the first cycle after the reset pin rises, and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.
+
+Performance
+-----------
+
+Each figure is measured by the bench's workload run on a unit whose lines are already in the buffer, with ``rsp_ready`` held high and a new beat offered in every cycle.
+A cycle count runs from the edge at which a beat is accepted to the edge at which its response is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - figure
+     - stream and window
+     - bound
+   * - ``hit_latency_cycles``
+     - single INT32 fetch-adds to resident lines on an idle unit, the largest count
+     - at most 9
+   * - ``scalar_ops_per_cycle``
+     - INT32 fetch-adds, one beat each, to 512 beats over resident lines of consecutive sets, so that ways alternate; responses taken per cycle between the 64th and the 448th response
+     - at least 1.0
+   * - ``hot_line_cycles_per_op``
+     - 128 INT32 fetch-adds to one element of one resident line; cycles per response between the 16th and the 112th response
+     - at most 4.0
+   * - ``reduce_bytes_per_lane_cycle``
+     - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response
+     - at least 4.0
+
+Lines of random way are measured by the same scalar stream over resident lines whose ways follow a pseudo-random sequence, and its rate is printed but not bounded.

@@ -1,0 +1,22 @@
+// plain write and one-cycle read, in place of the kit's model, which ORs
+// write data into the row (fakeram_256x64) or is an empty stub
+module fakeram7_256x256 (
+  output reg [255:0] rd_out,
+  input      [7:0] addr_in,
+  input               we_in,
+  input      [255:0] wd_in,
+  input               clk,
+  input               ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
