@@ -278,7 +278,7 @@ The beats of a request need not follow each other on the port.
 Every other code of ``req_op`` and ``req_type``, and every pair that the first table does not allow, is an invalid operation.
 
 Compare-swap takes its compare value from the element's own position and its new value from the position 128 bits away (element ``i`` XOR 4 for INT32, element ``k`` XOR 2 for INT64).
-The active elements of a compare-swap must therefore lie in one 16-byte quarter-row pair: a beat whose mask has bits set in both ``req_mask[15:0]`` and ``req_mask[31:16]`` is an invalid operation.
+Every active element of a compare-swap must therefore lie in one 16-byte half of the beat, and a compare-swap beat with mask bits set in both ``req_mask[15:0]`` and ``req_mask[31:16]`` is an invalid operation.
 
 Integer addition wraps modulo the element width.
 Binary32 addition rounds to nearest, ties to even.
@@ -320,7 +320,7 @@ Status
      - the unit was disabled when the beat was accepted, memory unchanged
 
 Codes 4 to 7 are never sent.
-A beat that is both invalid and arrives while the unit is disabled is answered DISABLED.
+Where more than one applies, DISABLED is sent before ERROR, and ERROR before RETRY.
 
 Order
 -----
@@ -359,6 +359,7 @@ The table gives the outcome wherever beats meet on one resource.
    * - ``mrd`` beat without an outstanding read of its id
      - dropped and counted in ``DROP_COUNT``
 
+The line table has 32 entries, one for each line in flight, and the request store holds 64 waiting beats.
 A chain counts the beats of its line that have been accepted and not yet issued to the line buffer.
 A beat that takes a new line table entry is never answered RETRY.
 
@@ -376,6 +377,7 @@ It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` bea
 The channel controller must perform a read after every write to the same line that it accepted before the read.
 The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
 Lines are written back only on eviction, and a core reset discards the buffer, dirty lines too.
+A core reset can cut a line write after its first beat, so the channel controller must discard a line write whose ``mwr_last`` beat it has not accepted.
 
 Flow control
 ------------
@@ -416,8 +418,8 @@ A new access may start once ``csr_ack`` is low.
    * - 0x02
      - ``STATUS``
      - RO
-     - 0x1
-     - bit 0 ``CORE_RESET``: the core domain is in reset, or its end has not yet been seen; bit 1 ``COPY_PENDING``: a configuration copy has not yet reached the core
+     - none
+     - bit 0 ``CORE_RESET``: the core domain is in reset, or its end has not yet been seen; bit 1 ``COPY_PENDING``: a configuration copy has not yet reached the core; both bits follow the state and have no reset value of their own
    * - 0x04
      - ``RETRY_COUNT``
      - RO
@@ -455,6 +457,7 @@ Once it ends, ``req_ready`` rises after the register side has seen the end and c
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
 
 A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` is low during it.
+The counters, which live in the core domain, keep their values.
 The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
 ``req_ready`` is low while that copy is in flight.
 
@@ -481,10 +484,10 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
      - INT32 fetch-adds, one beat each, to 512 beats over resident lines of consecutive sets, so that ways alternate; responses taken per cycle between the 64th and the 448th response
      - at least 1.0
    * - ``hot_line_cycles_per_op``
-     - 128 INT32 fetch-adds to one element of one resident line; cycles per response between the 16th and the 112th response
+     - 128 INT32 fetch-adds to one element of one resident line, offered whenever fewer than eight of them are waiting for a response; cycles per response between the 16th and the 112th response
      - at most 4.0
    * - ``reduce_bytes_per_lane_cycle``
-     - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response
+     - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response, with the lane count ``LANES`` of the package ``amu_pkg``
      - at least 4.0
 
 Lines of random way are measured by the same scalar stream over resident lines whose ways follow a pseudo-random sequence, and its rate is printed but not bounded.

@@ -1,0 +1,68 @@
+# the flow stages live in flow/flow.mk; this file holds verification and the top-level targets
+
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
+MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
+VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
+
+.PHONY: all ci sim rebank model lane-test csr-test signoff clean
+
+all: ci
+
+-include flow/flow.mk
+
+# bench on the rtl, every run
+sim: $(BUILD)/sim/rebanked/Vamu_tb
+	@set -e; jq -r '.bench.plusargs[]' design.json | while read -r args; do \
+	  echo "== $$args"; $< $$args +period_ns=1.25 | tail -3; done
+
+# rebank proof: the same bench on the old bank and on the rebanked rtl
+OLD_BANK_FILES := $(filter-out rtl/amu_data_bank.sv,$(RTL_FILES)) tb/old_bank/amu_data_bank.sv tb/macros/fakeram7_256x256.v
+REBANK_RUNS := workload random_1 bypass
+
+$(BUILD)/sim/rebanked/Vamu_tb: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+	mkdir -p $(@D)
+	$(VERILATOR) -Mdir $(@D) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+
+$(BUILD)/sim/old_bank/Vamu_tb: $(OLD_BANK_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+	mkdir -p $(@D)
+	$(VERILATOR) -Mdir $(@D) $(OLD_BANK_FILES) $(MACRO_MODELS) $(BENCH_FILES)
+
+rebank: $(BUILD)/sim/rebanked/Vamu_tb $(BUILD)/sim/old_bank/Vamu_tb
+	@set -e; for variant in old_bank rebanked; do \
+	  $(BUILD)/sim/$$variant/Vamu_tb +test=workload +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/workload.log; \
+	  $(BUILD)/sim/$$variant/Vamu_tb +test=random +seed=1 +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/random_1.log; \
+	  $(BUILD)/sim/$$variant/Vamu_tb +test=bypass +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/bypass.log; \
+	  done
+	@set -e; for run in $(REBANK_RUNS); do \
+	  grep -q '^BENCH PASS' $(BUILD)/sim/old_bank/$$run.log; \
+	  grep -q '^BENCH PASS' $(BUILD)/sim/rebanked/$$run.log; \
+	  python3 scripts/compare_streams.py $(BUILD)/sim/old_bank/$$run.log $(BUILD)/sim/rebanked/$$run.log; \
+	  done
+
+# the comparison itself must fail on streams that differ
+rebank-selftest:
+	@! python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_one_cycle_late.log
+	@python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_reference.log
+
+model:
+	bash model/run.sh
+
+signoff:
+	signoff run signoff/amu.toml
+
+clean:
+	rm -rf $(BUILD)/sim
+
+# unit tests of the register block and the lane
+$(BUILD)/unit/csr/Vamu_csr_tb: rtl/amu_sync.sv rtl/amu_reset_sync.sv rtl/amu_csr.sv tests/csr/amu_csr_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY --top-module amu_csr_tb -Mdir $(@D) $^
+
+csr-test: $(BUILD)/unit/csr/Vamu_csr_tb
+	$< +verilator+quiet | tee $(BUILD)/unit/csr/run.log | tail -2
+	@tail -1 $(BUILD)/unit/csr/run.log | grep -q ' 0 failed'

@@ -1,0 +1,625 @@
+`timescale 1ns / 1ps
+
+module amu_csr_tb;
+
+  localparam logic [5:0] CONTROL        = 6'h00;
+  localparam logic [5:0] CHAIN_LIMIT    = 6'h01;
+  localparam logic [5:0] STATUS         = 6'h02;
+  localparam logic [5:0] RETRY_COUNT    = 6'h04;
+  localparam logic [5:0] ERROR_COUNT    = 6'h05;
+  localparam logic [5:0] DISABLED_COUNT = 6'h06;
+  localparam logic [5:0] DROP_COUNT     = 6'h07;
+
+  localparam int ACCESS_TIMEOUT = 200;
+  localparam int PROMPT_CYCLES  = 5;
+
+  // clocks of unrelated phase
+  logic clk     = 1'b0;
+  logic csr_clk = 1'b0;
+
+  logic core_clock_on = 1'b1;
+
+  always #0.625 clk = core_clock_on ? !clk : 1'b0;
+
+  // the register clock runs 0.02% slow, so its phase drifts through every relation to the core
+  // clock during the run
+  initial begin
+    #3.7;
+    forever #5.001 csr_clk = !csr_clk;
+  end
+
+  // reset pins and their synchronizers
+  logic rst_pin_n     = 1'b0;
+  logic csr_rst_pin_n = 1'b0;
+  logic rst_n;
+  logic csr_rst_n;
+
+  amu_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_pin_n),
+    .rst_n_sync  (rst_n)
+  );
+
+  amu_reset_sync u_csr_reset (
+    .clk         (csr_clk),
+    .rst_n_async (csr_rst_pin_n),
+    .rst_n_sync  (csr_rst_n)
+  );
+
+  // design under test
+  logic        csr_req   = 1'b0;
+  logic        csr_we    = 1'b0;
+  logic [5:0]  csr_addr  = '0;
+  logic [31:0] csr_wdata = '0;
+  logic        csr_ack;
+  logic [31:0] csr_rdata;
+  logic        cfg_valid;
+  logic        cfg_busy;
+  logic        cfg_enable;
+  logic [5:0]  cfg_chain_limit;
+  logic [2:0]  cfg_generation;
+  logic        count_retry    = 1'b0;
+  logic        count_error    = 1'b0;
+  logic        count_disabled = 1'b0;
+  logic        count_drop     = 1'b0;
+
+  amu_csr dut (
+    .csr_clk         (csr_clk),
+    .csr_rst_n       (csr_rst_n),
+    .csr_req         (csr_req),
+    .csr_we          (csr_we),
+    .csr_addr        (csr_addr),
+    .csr_wdata       (csr_wdata),
+    .csr_ack         (csr_ack),
+    .csr_rdata       (csr_rdata),
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cfg_valid       (cfg_valid),
+    .cfg_busy        (cfg_busy),
+    .cfg_enable      (cfg_enable),
+    .cfg_chain_limit (cfg_chain_limit),
+    .cfg_generation  (cfg_generation),
+    .count_retry     (count_retry),
+    .count_error     (count_error),
+    .count_disabled  (count_disabled),
+    .count_drop      (count_drop)
+  );
+
+  // results
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0.3f ns", name, $realtime);
+    end
+  endtask
+
+  task automatic check_value(input logic [31:0] actual, input logic [31:0] expected, input string name);
+    if (actual === expected) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s at %0.3f ns: read 0x%08x, expected 0x%08x", name, $realtime, actual, expected);
+    end
+  endtask
+
+  // every step of the bench starts just after a clock edge, so the design sees each change
+  // at the next edge, as it would from a register
+  task automatic csr_tick;
+    @(posedge csr_clk);
+    #0.1;
+  endtask
+
+  task automatic core_tick;
+    @(posedge clk);
+    #0.1;
+  endtask
+
+  // counter model
+  logic [15:0] model_retry    = '0;
+  logic [15:0] model_error    = '0;
+  logic [15:0] model_disabled = '0;
+  logic [15:0] model_drop     = '0;
+
+  function automatic logic [15:0] saturating_increment(input logic [15:0] count, input logic pulse);
+    if (pulse && count != 16'hFFFF) begin
+      return count + 16'd1;
+    end
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      model_retry    <= '0;
+      model_error    <= '0;
+      model_disabled <= '0;
+      model_drop     <= '0;
+    end else begin
+      model_retry    <= saturating_increment(model_retry, count_retry);
+      model_error    <= saturating_increment(model_error, count_error);
+      model_disabled <= saturating_increment(model_disabled, count_disabled);
+      model_drop     <= saturating_increment(model_drop, count_drop);
+    end
+  end
+
+  function automatic logic [31:0] model_count(input logic [5:0] address);
+    case (address)
+      RETRY_COUNT:    return {16'd0, model_retry};
+      ERROR_COUNT:    return {16'd0, model_error};
+      DISABLED_COUNT: return {16'd0, model_disabled};
+      default:        return {16'd0, model_drop};
+    endcase
+  endfunction
+
+  task automatic pulse_counters(input int cycles, input int retry_every, input int error_every,
+                                input int disabled_every, input int drop_every);
+    for (int i = 0; i < cycles; i++) begin
+      count_retry    = retry_every != 0 && i % retry_every == 0;
+      count_error    = error_every != 0 && i % error_every == 0;
+      count_disabled = disabled_every != 0 && i % disabled_every == 0;
+      count_drop     = drop_every != 0 && i % drop_every == 0;
+      core_tick();
+    end
+    count_retry    = 1'b0;
+    count_error    = 1'b0;
+    count_disabled = 1'b0;
+    count_drop     = 1'b0;
+    repeat (2) core_tick();
+  endtask
+
+  // register port
+  logic [31:0] last_rdata;
+  int          last_cycles;
+  bit          last_acknowledged;
+  int          accesses            = 0;
+  int          ack_without_request = 0;
+  int          ack_held_too_long   = 0;
+  logic        ack_enable;
+  logic [5:0]  ack_limit;
+
+  // a requester that sees its own reset drops the request and abandons the access
+  task automatic csr_access(input logic write, input logic [5:0] address, input logic [31:0] data);
+    last_cycles       = 0;
+    last_acknowledged = 1'b0;
+    csr_we    = write;
+    csr_addr  = address;
+    csr_wdata = data;
+    csr_req   = 1'b1;
+    while (last_cycles < ACCESS_TIMEOUT && !csr_ack && csr_rst_pin_n) begin
+      csr_tick();
+      last_cycles++;
+    end
+    last_acknowledged = csr_ack;
+    last_rdata        = csr_rdata;
+    ack_enable        = cfg_enable;
+    ack_limit         = cfg_chain_limit;
+    accesses++;
+    for (int i = 0; i < accesses % 4 && last_acknowledged && csr_rst_pin_n; i++) begin
+      csr_tick();
+      if (!csr_ack) begin
+        ack_without_request++;
+      end
+    end
+    csr_req = 1'b0;
+    for (int i = 0; i < ACCESS_TIMEOUT && csr_ack; i++) begin
+      csr_tick();
+      if (i >= 3) begin
+        ack_held_too_long++;
+      end
+    end
+  endtask
+
+  task automatic csr_read(input logic [5:0] address, input logic [31:0] expected, input string name);
+    csr_access(1'b0, address, '0);
+    check(last_acknowledged, {name, " acknowledged"});
+    check_value(last_rdata, expected, name);
+  endtask
+
+  task automatic csr_write(input logic [5:0] address, input logic [31:0] data, input string name);
+    csr_access(1'b1, address, data);
+    check(last_acknowledged, {name, " acknowledged"});
+    check_value(last_rdata, '0, {name, " read data"});
+  endtask
+
+  // the core must already hold a configuration write when its acknowledge is seen
+  logic       expected_enable = 1'b1;
+  logic [5:0] expected_limit  = 6'd16;
+
+  task automatic write_control(input logic [31:0] data, input string name);
+    expected_enable = data[0];
+    csr_write(CONTROL, data, name);
+    check(ack_enable === expected_enable, {name, " reached the core before the acknowledge"});
+  endtask
+
+  task automatic write_chain_limit(input logic [31:0] data, input string name);
+    expected_limit = data[5:0];
+    csr_write(CHAIN_LIMIT, data, name);
+    check(ack_limit === expected_limit, {name, " reached the core before the acknowledge"});
+  endtask
+
+  // the register side has seen the core running and the core holds the registers
+  task automatic wait_settled(input string name);
+    int reads;
+    reads = 0;
+    do begin
+      csr_access(1'b0, STATUS, '0);
+      reads++;
+    end while (last_rdata !== 32'h0 && reads < 40);
+    check(last_rdata === 32'h0, {name, ": STATUS returns to 0"});
+    repeat (8) core_tick();
+    check(cfg_valid === 1'b1, {name, ": cfg_valid"});
+    check(cfg_busy === 1'b0, {name, ": cfg_busy low"});
+    check(cfg_enable === expected_enable, {name, ": core holds ENABLE"});
+    check(cfg_chain_limit === expected_limit, {name, ": core holds CHAIN_LIMIT"});
+  endtask
+
+  // monitors
+  int         ack_in_reset        = 0;
+  int         valid_in_reset      = 0;
+  int         valid_lost          = 0;
+  int         generation_moved    = 0;
+  int         generation_checks   = 0;
+  logic [2:0] expected_generation = 3'd1;
+  bit         generation_free     = 1'b0;
+  int         core_resets         = 0;
+  int         csr_reset_edges     = 0;
+  int         core_reset_edges    = 0;
+  logic       previous_valid      = 1'b0;
+  logic [2:0] previous_generation;
+  logic       previous_enable;
+  logic [5:0] previous_limit;
+  int         copy_without_busy   = 0;
+
+  always @(negedge csr_clk) begin
+    csr_reset_edges = csr_rst_n ? 0 : csr_reset_edges + 1;
+    if (csr_reset_edges >= 2 && csr_ack !== 1'b0) begin
+      ack_in_reset++;
+    end
+  end
+
+  always @(negedge clk) begin
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    if (core_reset_edges >= 2 && cfg_valid !== 1'b0) begin
+      valid_in_reset++;
+    end
+    if (previous_valid && cfg_valid !== 1'b1 && core_reset_edges == 0) begin
+      valid_lost++;
+    end
+    if (previous_valid && cfg_valid === 1'b1 && cfg_generation !== previous_generation) begin
+      generation_moved++;
+    end
+    if (!previous_valid && cfg_valid === 1'b1 && generation_free) begin
+      generation_checks++;
+      generation_free     = 1'b0;
+      expected_generation = cfg_generation;
+    end else if (!previous_valid && cfg_valid === 1'b1) begin
+      generation_checks++;
+      check(cfg_generation === expected_generation, "generation of the first copy after a core reset");
+    end
+    if (previous_valid && cfg_valid === 1'b1 && cfg_busy !== 1'b1
+        && (cfg_enable !== previous_enable || cfg_chain_limit !== previous_limit)) begin
+      copy_without_busy++;
+    end
+    previous_valid      = cfg_valid === 1'b1;
+    previous_generation = cfg_generation;
+    previous_enable     = cfg_enable;
+    previous_limit      = cfg_chain_limit;
+  end
+
+  // resets
+  task automatic assert_core_reset;
+    rst_pin_n = 1'b0;
+    expected_generation = expected_generation + 3'd1;
+    core_resets++;
+  endtask
+
+  task automatic release_core_reset;
+    csr_tick();
+    rst_pin_n = 1'b1;
+  endtask
+
+  task automatic release_csr_reset;
+    csr_tick();
+    csr_rst_pin_n = 1'b1;
+    expected_enable = 1'b1;
+    expected_limit  = 6'd16;
+  endtask
+
+  logic [5:0]  unmapped[9] = '{6'h03, 6'h08, 6'h0C, 6'h14, 6'h1F, 6'h20, 6'h21, 6'h24, 6'h3F};
+  logic [31:0] before_count;
+  logic [31:0] after_count;
+
+  initial begin
+    // power-up with both resets, register side released first
+    repeat (6) csr_tick();
+    check(cfg_valid === 1'b0, "cfg_valid low in core reset");
+    csr_rst_pin_n = 1'b1;
+    csr_read(CONTROL, 32'h1, "CONTROL in the first cycle after the register reset");
+    csr_read(CHAIN_LIMIT, 32'h10, "CHAIN_LIMIT reset value");
+    csr_read(STATUS, 32'h1, "STATUS while the core is still in reset");
+    csr_read(RETRY_COUNT, 32'h0, "RETRY_COUNT in core reset");
+    check(last_cycles <= PROMPT_CYCLES, "counter read in core reset answered at once");
+    expected_limit = 6'd20;
+    csr_write(CHAIN_LIMIT, 32'd20, "CHAIN_LIMIT write in core reset");
+    check(last_cycles <= PROMPT_CYCLES, "write in core reset acknowledged at once");
+    check(cfg_busy === 1'b1, "cfg_busy high while the copy waits for the core");
+
+    // core reset ends, with an access in the first cycle
+    release_core_reset();
+    csr_read(DROP_COUNT, 32'h0, "DROP_COUNT in the first cycle after the core reset");
+    wait_settled("power-up");
+    csr_read(CHAIN_LIMIT, 32'd20, "CHAIN_LIMIT written during core reset");
+
+    // every register
+    write_control(32'h0, "CONTROL write 0");
+    csr_read(CONTROL, 32'h0, "CONTROL reads 0");
+    write_control(32'hFFFF_FFFF, "CONTROL write all ones");
+    csr_read(CONTROL, 32'h1, "CONTROL keeps bit 0 only");
+    write_control(32'hFFFF_FFFE, "CONTROL write bit 0 clear");
+    csr_read(CONTROL, 32'h0, "CONTROL reads 0 again");
+    write_chain_limit(32'hFFFF_FFC5, "CHAIN_LIMIT write with upper bits");
+    csr_read(CHAIN_LIMIT, 32'h5, "CHAIN_LIMIT keeps bits 5 to 0");
+    write_chain_limit(32'd63, "CHAIN_LIMIT write 63");
+    csr_read(CHAIN_LIMIT, 32'd63, "CHAIN_LIMIT reads 63");
+    write_chain_limit(32'd0, "CHAIN_LIMIT write 0");
+    csr_read(CHAIN_LIMIT, 32'd0, "CHAIN_LIMIT reads 0");
+    write_chain_limit(32'd16, "CHAIN_LIMIT write 16");
+    write_control(32'h1, "CONTROL write 1");
+    csr_write(STATUS, 32'hFFFF_FFFF, "STATUS write");
+    csr_read(STATUS, 32'h0, "STATUS ignores writes");
+    for (int address = 4; address < 8; address++) begin
+      csr_write(6'(address), 32'hFFFF_FFFF, "counter write");
+      csr_read(6'(address), 32'h0, "counter ignores writes");
+    end
+    foreach (unmapped[i]) begin
+      csr_write(unmapped[i], 32'hFFFF_FFFE, "unmapped write");
+      csr_read(unmapped[i], 32'h0, "unmapped address reads 0");
+    end
+    csr_read(CONTROL, 32'h1, "CONTROL unchanged by unmapped writes");
+    csr_read(CHAIN_LIMIT, 32'd16, "CHAIN_LIMIT unchanged by unmapped writes");
+    check(cfg_enable === 1'b1 && cfg_chain_limit === 6'd16, "core unchanged by unmapped writes");
+
+    // counters and snapshots
+    pulse_counters(100, 1, 2, 3, 7);
+    csr_read(RETRY_COUNT, 32'd100, "RETRY_COUNT after 100 pulses");
+    csr_read(ERROR_COUNT, 32'd50, "ERROR_COUNT after 50 pulses");
+    csr_read(DISABLED_COUNT, 32'd34, "DISABLED_COUNT after 34 pulses");
+    csr_read(DROP_COUNT, 32'd15, "DROP_COUNT after 15 pulses");
+    pulse_counters(37, 0, 0, 0, 1);
+    csr_read(DROP_COUNT, 32'd52, "DROP_COUNT alone");
+    csr_read(RETRY_COUNT, 32'd100, "RETRY_COUNT unchanged by other pulses");
+    foreach (unmapped[i]) begin
+      csr_read(unmapped[i], 32'h0, "unmapped address reads 0 while counters are not 0");
+    end
+
+    before_count = model_count(ERROR_COUNT);
+    fork
+      pulse_counters(400, 0, 1, 0, 0);
+      begin
+        repeat (5) csr_tick();
+        csr_access(1'b0, ERROR_COUNT, '0);
+      end
+    join
+    after_count = model_count(ERROR_COUNT);
+    check(last_acknowledged && last_rdata > before_count && last_rdata < after_count,
+          "ERROR_COUNT read while counting lies between the counts before and after");
+
+    pulse_counters(65600, 1, 1, 1, 1);
+    csr_read(RETRY_COUNT, 32'hFFFF, "RETRY_COUNT saturates");
+    csr_read(ERROR_COUNT, 32'hFFFF, "ERROR_COUNT saturates");
+    csr_read(DISABLED_COUNT, 32'hFFFF, "DISABLED_COUNT saturates");
+    csr_read(DROP_COUNT, 32'hFFFF, "DROP_COUNT saturates");
+    pulse_counters(10, 1, 1, 1, 1);
+    csr_read(DROP_COUNT, 32'hFFFF, "DROP_COUNT stays saturated");
+
+    // core reset alone in the middle of a counter read
+    fork
+      csr_access(1'b0, ERROR_COUNT, '0);
+      begin
+        repeat (2) csr_tick();
+        #3.3;
+        assert_core_reset();
+      end
+    join
+    check(last_acknowledged && (last_rdata === 32'hFFFF || last_rdata === 32'h0),
+          "counter read across a core reset completes with the old count or 0");
+    repeat (20) csr_tick();
+    csr_read(STATUS, 32'h1, "STATUS in core reset");
+    csr_read(DISABLED_COUNT, 32'h0, "counter read in core reset returns 0");
+    check(last_cycles <= PROMPT_CYCLES, "counter read in core reset answered at once");
+    expected_enable = 1'b0;
+    csr_write(CONTROL, 32'h0, "CONTROL write in core reset");
+    check(last_cycles <= PROMPT_CYCLES, "write in core reset acknowledged at once");
+    check(cfg_valid === 1'b0, "cfg_valid low in core reset");
+    release_core_reset();
+    csr_read(ERROR_COUNT, 32'h0, "counter read in the first cycle after a core reset");
+    wait_settled("after a core reset in a read");
+
+    // core reset alone in the middle of a configuration write
+    fork
+      csr_write(CHAIN_LIMIT, 32'd7, "CHAIN_LIMIT write across a core reset");
+      begin
+        repeat (2) csr_tick();
+        #1.9;
+        assert_core_reset();
+      end
+    join
+    expected_limit = 6'd7;
+    repeat (30) csr_tick();
+    release_core_reset();
+    expected_enable = 1'b1;
+    csr_write(CONTROL, 32'h1, "CONTROL write in the first cycle after a core reset");
+    wait_settled("after a core reset in a write");
+
+    // core resets of every length and phase against a write
+    for (int step = 0; step < 24; step++) begin
+      fork
+        begin
+          if (step % 2 == 0) begin
+            expected_enable = step[1];
+            csr_write(CONTROL, {31'd0, step[1]}, "CONTROL write in a reset sweep");
+          end else begin
+            expected_limit = 6'(step);
+            csr_write(CHAIN_LIMIT, 32'(step), "CHAIN_LIMIT write in a reset sweep");
+          end
+        end
+        begin
+          #(1.25 * step + 0.3);
+          assert_core_reset();
+          #(1.25 * (1 + step % 5) + 12.5 * (step % 3));
+          rst_pin_n = 1'b1;
+        end
+      join
+      wait_settled("core reset sweep against a write");
+    end
+
+    // core resets of every length and phase against a counter read
+    for (int step = 0; step < 24; step++) begin
+      pulse_counters(5, 1, 0, 0, 0);
+      fork
+        csr_access(1'b0, RETRY_COUNT, '0);
+        begin
+          #(2.5 * step + 0.3);
+          assert_core_reset();
+          #(1.25 * (1 + step % 4) + 12.5 * (step % 3));
+          rst_pin_n = 1'b1;
+        end
+      join
+      check(last_acknowledged && (last_rdata === 32'd5 || last_rdata === 32'h0),
+            "counter read in a reset sweep completes with the old count or 0");
+      wait_settled("core reset sweep against a read");
+      csr_read(RETRY_COUNT, 32'h0, "counter cleared by a short core reset");
+    end
+
+    // core reset with the core clock stopped, just after a snapshot request has left
+    pulse_counters(4, 0, 1, 0, 0);
+    fork
+      csr_access(1'b0, ERROR_COUNT, '0);
+      begin
+        repeat (2) csr_tick();
+        @(posedge csr_clk);
+        assert_core_reset();
+        core_clock_on = 1'b0;
+      end
+    join
+    check(last_acknowledged && (last_rdata === 32'd4 || last_rdata === 32'h0),
+          "counter read completes while the core clock is stopped in reset");
+    csr_read(ERROR_COUNT, 32'h0, "counter read with the core clock stopped in reset");
+    repeat (5) csr_tick();
+    core_clock_on = 1'b1;
+    release_core_reset();
+    wait_settled("after a core reset with its clock stopped in a read");
+
+    // the same, just after a configuration copy has left
+    fork
+      csr_write(CHAIN_LIMIT, 32'd33, "CHAIN_LIMIT write while the core clock stops");
+      begin
+        repeat (2) csr_tick();
+        @(posedge csr_clk);
+        assert_core_reset();
+        core_clock_on = 1'b0;
+      end
+    join
+    expected_limit = 6'd33;
+    expected_enable = 1'b0;
+    csr_write(CONTROL, 32'h0, "CONTROL write with the core clock stopped in reset");
+    check(last_cycles <= PROMPT_CYCLES, "write with the core clock stopped in reset acknowledged at once");
+    repeat (5) csr_tick();
+    core_clock_on = 1'b1;
+    release_core_reset();
+    wait_settled("after a core reset with its clock stopped in a write");
+
+    // register reset alone in the middle of a counter read
+    write_control(32'h0, "CONTROL write before a register reset");
+    write_chain_limit(32'd9, "CHAIN_LIMIT write before a register reset");
+    pulse_counters(3, 0, 0, 0, 1);
+    fork
+      csr_access(1'b0, DROP_COUNT, '0);
+      begin
+        repeat (1) csr_tick();
+        #2.2;
+        csr_rst_pin_n = 1'b0;
+      end
+    join
+    repeat (10) csr_tick();
+    check(cfg_busy === 1'b0, "cfg_busy low in a register reset");
+    check(cfg_valid === 1'b1, "cfg_valid kept in a register reset");
+    check(cfg_enable === 1'b0 && cfg_chain_limit === 6'd9, "core keeps its values in a register reset");
+    release_csr_reset();
+    write_chain_limit(32'd12, "CHAIN_LIMIT write in the first cycle after a register reset");
+    check(cfg_enable === 1'b1, "ENABLE reset value reached the core");
+    csr_read(CONTROL, 32'h1, "CONTROL back to its reset value");
+    csr_read(DROP_COUNT, 32'd3, "counters kept in a register reset");
+    wait_settled("after a register reset in a read");
+
+    // register reset alone in the middle of a configuration write
+    fork
+      csr_access(1'b1, CONTROL, 32'h0);
+      begin
+        repeat (2) csr_tick();
+        #4.4;
+        csr_rst_pin_n = 1'b0;
+      end
+    join
+    repeat (5) csr_tick();
+    release_csr_reset();
+    csr_read(CONTROL, 32'h1, "CONTROL in the first cycle after a register reset");
+    csr_read(CHAIN_LIMIT, 32'd16, "CHAIN_LIMIT back to its reset value");
+    wait_settled("after a register reset in a write");
+
+    // short register reset
+    write_control(32'h0, "CONTROL write before a short register reset");
+    csr_rst_pin_n = 1'b0;
+    #1;
+    csr_rst_pin_n = 1'b1;
+    expected_enable = 1'b1;
+    expected_limit  = 6'd16;
+    wait_settled("after a short register reset");
+
+    // the generation continues from the core after register resets
+    assert_core_reset();
+    repeat (10) csr_tick();
+    release_core_reset();
+    wait_settled("core reset after register resets");
+
+    // overlapping resets restart the generation like a power-up, so only their recovery is checked
+    for (int step = 0; step < 6; step++) begin
+      write_control(32'h0, "CONTROL write before overlapping resets");
+      assert_core_reset();
+      generation_free = 1'b1;
+      repeat (4) csr_tick();
+      release_core_reset();
+      repeat (step) csr_tick();
+      csr_rst_pin_n = 1'b0;
+      csr_tick();
+      release_csr_reset();
+      wait_settled("after a register reset close to the end of a core reset");
+    end
+
+    check(ack_without_request == 0, "csr_ack stays high while csr_req is held");
+    check(ack_held_too_long == 0, "csr_ack falls within three cycles of csr_req");
+    check(ack_in_reset == 0, "no csr_ack during a register reset");
+    check(copy_without_busy == 0, "cfg_busy high whenever a copy changes a running core");
+    check(valid_in_reset == 0, "cfg_valid low during every core reset");
+    check(valid_lost == 0, "cfg_valid falls only in a core reset");
+    check(generation_moved == 0, "cfg_generation steady while cfg_valid is high");
+    check(generation_checks == core_resets + 1, "cfg_valid rose once after each core reset");
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL watchdog at %0.3f ns", $realtime);
+    failed++;
+    $finish;
+  end
+
+  final begin
+    $display("%0d passed, %0d failed", passed, failed);
+  end
+
+endmodule
