@@ -9,7 +9,7 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci sim rebank model lane-test csr-test signoff clean
+.PHONY: all ci sim rebank rebank-selftest model lane-test csr-test signoff clean
 
 all: ci
 
@@ -66,3 +66,11 @@ $(BUILD)/unit/csr/Vamu_csr_tb: rtl/amu_sync.sv rtl/amu_reset_sync.sv rtl/amu_csr
 csr-test: $(BUILD)/unit/csr/Vamu_csr_tb
 	$< +verilator+quiet | tee $(BUILD)/unit/csr/run.log | tail -2
 	@tail -1 $(BUILD)/unit/csr/run.log | grep -q ' 0 failed'
+
+$(BUILD)/unit/lane/Vamu_lane_tb: rtl/amu_pkg.sv rtl/amu_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_R.v rtl/amu_lane.sv tests/lane/amu_lane_tb.sv
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-LATCH --top-module amu_lane_tb -Mdir $(@D) $^
+
+lane-test: $(BUILD)/unit/lane/Vamu_lane_tb
+	$< +verilator+quiet | tee $(BUILD)/unit/lane/run.log | tail -2
+	@tail -1 $(BUILD)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'
