@@ -18,7 +18,7 @@ all: ci
 # bench on the rtl, every run
 sim: $(BUILD)/sim/rebanked/Vamu_tb
 	@set -e; jq -r '.bench.plusargs[]' design.json | while read -r args; do \
-	  echo "== $$args"; $< $$args +period_ns=1.25 | tail -3; done
+	  echo "== $$args"; $< $$args +period_ns=1.25 +verilator+quiet | grep -E "^(BENCH|FIGURE)|Error" ; done
 
 # rebank proof: the same bench on the old bank and on the rebanked rtl
 OLD_BANK_FILES := $(filter-out rtl/amu_data_bank.sv,$(RTL_FILES)) tb/old_bank/amu_data_bank.sv tb/macros/fakeram7_256x256.v

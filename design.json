@@ -20,14 +20,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "csr_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "csr_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "amu_tb",
-    "files": ["tb/amu_ref_pkg.sv", "tb/amu_dram_model.sv", "tb/amu_tb.sv"],
+    "files": [
+      "tb/amu_ref_pkg.sv",
+      "tb/amu_tb_pkg.sv",
+      "tb/amu_dram_model.sv",
+      "tb/amu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +72,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "tb/amu_ref_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/amu_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/amu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

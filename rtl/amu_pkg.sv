@@ -24,4 +24,21 @@ package amu_pkg;
 
   localparam logic [31:0] FP32_QNAN = 32'h7FC0_0000;
 
+  // sizes of the core
+  localparam int LINE_ENTRIES  = 32;
+  localparam int STORE_ENTRIES = 64;
+  localparam int WINDOW_SLOTS  = 4;
+  localparam int FILL_SLOTS    = 6;
+  localparam int TAG_BITS      = 27;
+  localparam int LANES         = 8;
+
+  // request fields as kept in the request store and the issue window
+  localparam int FIELD_MASK = 0;
+  localparam int FIELD_OP   = 32;
+  localparam int FIELD_TYPE = 36;
+  localparam int FIELD_HOST = 39;
+  localparam int FIELD_TAG  = 43;
+  localparam int FIELD_LAST = 51;
+  localparam int FIELD_BITS = 52;
+
 endpackage

@@ -1,0 +1,256 @@
+module amu_sched
+  import amu_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  input  logic [LINE_ENTRIES-1:0]                   entry_valid,
+  input  logic [LINE_ENTRIES-1:0][33:0]             entry_addr,
+  input  logic [LINE_ENTRIES-1:0]                   entry_way,
+  input  logic [LINE_ENTRIES-1:0]                   entry_resident,
+  input  logic [LINE_ENTRIES-1:0]                   entry_window,
+  input  logic [LINE_ENTRIES-1:0]                   entry_ready,
+  input  logic [LINE_ENTRIES-1:0][5:0]              entry_head,
+  input  logic [LINE_ENTRIES-1:0]                   entry_head_half,
+
+  input  logic [WINDOW_SLOTS-1:0]                   slot_ready,
+  input  logic [WINDOW_SLOTS-1:0][4:0]              slot_entry,
+  input  logic [WINDOW_SLOTS-1:0]                   slot_way,
+  input  logic [WINDOW_SLOTS-1:0][6:0]              slot_set,
+  input  logic [WINDOW_SLOTS-1:0]                   slot_half,
+  input  logic [WINDOW_SLOTS-1:0][WINDOW_SLOTS-1:0] slot_older,
+  output logic                                      slot_issue,
+  output logic [1:0]                                slot_issue_index,
+
+  input  logic                                      credit_ok,
+  output logic                                      pick_valid,
+
+  input  logic [1:0]                                fill_hold,
+  input  logic [1:0]                                fill_write,
+  input  logic [7:0]                                fill_row,
+  input  logic [1:0]                                evict_hold,
+  input  logic [1:0]                                evict_read,
+  input  logic [7:0]                                evict_row,
+  output logic [1:0]                                write_busy,
+
+  output logic                                      store_read_enable,
+  output logic [5:0]                                store_read_index,
+
+  output logic [1:0]                                bank_enable,
+  output logic [1:0]                                bank_write,
+  output logic [1:0][7:0]                           bank_address,
+  output logic [1:0]                                bank_fill_select,
+
+  output logic                                      x0_valid,
+  output logic [4:0]                                x0_entry,
+  output logic                                      x0_way,
+  output logic [6:0]                                x0_set,
+  output logic                                      x0_from_store,
+  output logic [1:0]                                x0_slot,
+  output logic [5:0]                                x0_index,
+  output logic                                      x0_forward,
+  output logic [LINE_ENTRIES-1:0]                   in_flight
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] entry;
+    logic       way;
+    logic [6:0] set;
+    logic       half;
+  } stage_t;
+
+  stage_t                  stage_x0;
+  stage_t                  stage_x1;
+  stage_t                  stage_x2;
+  stage_t                  stage_x3;
+  stage_t                  stage_w;
+
+  logic [1:0]              bank_open;
+  logic [LINE_ENTRIES-1:0] row_busy [2];
+  logic [LINE_ENTRIES-1:0] chain_ready;
+  logic [LINE_ENTRIES-1:0] chain_upper;
+  logic [LINE_ENTRIES-1:0] chain_after;
+  logic                    chain_found;
+  logic [4:0]              chain_pick;
+  logic [4:0]              chain_last;
+  logic [WINDOW_SLOTS-1:0] window_ready;
+  logic                    window_found;
+  logic [1:0]              window_pick;
+
+  stage_t                  pick;
+  logic                    pick_from_store;
+  logic                    pick_forward;
+
+  // banks: a W write owns its edge, fill rows and evictions stop new issue
+  assign write_busy[0] = stage_w.valid && !stage_w.way;
+  assign write_busy[1] = stage_w.valid && stage_w.way;
+  assign bank_open     = ~(write_busy | fill_hold | evict_hold);
+
+  // rows read 1 to 3 edges ago have no result yet; at 4 edges it is forwarded from X3
+  always_comb begin
+    row_busy[0] = '0;
+    row_busy[1] = '0;
+    if (stage_x0.valid)
+      row_busy[stage_x0.half][stage_x0.entry] = 1'b1;
+    if (stage_x1.valid)
+      row_busy[stage_x1.half][stage_x1.entry] = 1'b1;
+    if (stage_x2.valid)
+      row_busy[stage_x2.half][stage_x2.entry] = 1'b1;
+  end
+
+  // chain heads, round robin from the last pick
+  for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_chain
+    assign chain_ready[e] = credit_ok && entry_valid[e] && entry_resident[e] && !entry_window[e] &&
+                            entry_ready[e] && !row_busy[entry_head_half[e]][e] && bank_open[entry_way[e]];
+  end
+
+  assign chain_after = ({LINE_ENTRIES{1'b1}} << chain_last) << 1;
+  assign chain_upper = chain_ready & chain_after;
+
+  always_comb begin
+    chain_found = |chain_ready;
+    chain_pick  = '0;
+    for (int e = LINE_ENTRIES - 1; e >= 0; e--)
+      if (chain_ready[e])
+        chain_pick = 5'(e);
+    for (int e = LINE_ENTRIES - 1; e >= 0; e--)
+      if (chain_upper[e])
+        chain_pick = 5'(e);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      chain_last <= '0;
+    else if (chain_found)
+      chain_last <= chain_pick;
+  end
+
+  // oldest window beat whose bank is open
+  for (genvar k = 0; k < WINDOW_SLOTS; k++) begin : g_window
+    assign window_ready[k] = credit_ok && slot_ready[k] && bank_open[slot_way[k]];
+  end
+
+  always_comb begin
+    window_found = |window_ready;
+    window_pick  = '0;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      logic oldest;
+      oldest = window_ready[i];
+      for (int j = 0; j < WINDOW_SLOTS; j++)
+        if ((j != i) && window_ready[j] && slot_older[j][i])
+          oldest = 1'b0;
+      if (oldest)
+        window_pick = 2'(i);
+    end
+  end
+
+  // pick
+  assign pick_from_store = chain_found;
+  assign pick_valid      = chain_found || window_found;
+
+  always_comb begin
+    pick.valid = pick_valid;
+    if (chain_found) begin
+      pick.entry = chain_pick;
+      pick.way   = entry_way[chain_pick];
+      pick.set   = entry_addr[chain_pick][6:0];
+      pick.half  = entry_head_half[chain_pick];
+    end else begin
+      pick.entry = slot_entry[window_pick];
+      pick.way   = slot_way[window_pick];
+      pick.set   = slot_set[window_pick];
+      pick.half  = slot_half[window_pick];
+    end
+  end
+
+  assign pick_forward = stage_x3.valid && (stage_x3.entry == pick.entry) && (stage_x3.half == pick.half);
+
+  assign slot_issue        = window_found && !chain_found;
+  assign slot_issue_index  = window_pick;
+  assign store_read_enable = chain_found;
+  assign store_read_index  = entry_head[chain_pick];
+
+  // bank ports
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    always_comb begin
+      if (write_busy[b])
+        bank_address[b] = {stage_w.set, stage_w.half};
+      else if (fill_write[b])
+        bank_address[b] = fill_row;
+      else if (evict_read[b])
+        bank_address[b] = evict_row;
+      else
+        bank_address[b] = {pick.set, pick.half};
+    end
+
+    assign bank_enable[b]      = write_busy[b] || fill_write[b] || evict_read[b] || (pick.valid && (pick.way == b));
+    assign bank_write[b]       = write_busy[b] || fill_write[b];
+    assign bank_fill_select[b] = !write_busy[b];
+  end
+
+  // operation pipeline from X0 to W
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_x0.valid <= 1'b0;
+      stage_x1.valid <= 1'b0;
+      stage_x2.valid <= 1'b0;
+      stage_x3.valid <= 1'b0;
+      stage_w.valid  <= 1'b0;
+    end else begin
+      stage_x0.valid <= pick.valid;
+      stage_x1.valid <= stage_x0.valid;
+      stage_x2.valid <= stage_x1.valid;
+      stage_x3.valid <= stage_x2.valid;
+      stage_w.valid  <= stage_x3.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_x0.entry <= pick.entry;
+    stage_x0.way   <= pick.way;
+    stage_x0.set   <= pick.set;
+    stage_x0.half  <= pick.half;
+    x0_from_store  <= pick_from_store;
+    x0_slot        <= window_pick;
+    x0_index       <= store_read_index;
+    x0_forward     <= pick_forward;
+    stage_x1.entry <= stage_x0.entry;
+    stage_x1.way   <= stage_x0.way;
+    stage_x1.set   <= stage_x0.set;
+    stage_x1.half  <= stage_x0.half;
+    stage_x2.entry <= stage_x1.entry;
+    stage_x2.way   <= stage_x1.way;
+    stage_x2.set   <= stage_x1.set;
+    stage_x2.half  <= stage_x1.half;
+    stage_x3.entry <= stage_x2.entry;
+    stage_x3.way   <= stage_x2.way;
+    stage_x3.set   <= stage_x2.set;
+    stage_x3.half  <= stage_x2.half;
+    stage_w.entry  <= stage_x3.entry;
+    stage_w.way    <= stage_x3.way;
+    stage_w.set    <= stage_x3.set;
+    stage_w.half   <= stage_x3.half;
+  end
+
+  assign x0_valid = stage_x0.valid;
+  assign x0_entry = stage_x0.entry;
+  assign x0_way   = stage_x0.way;
+  assign x0_set   = stage_x0.set;
+
+  // entries with an operation between X0 and W
+  always_comb begin
+    in_flight = '0;
+    if (stage_x0.valid)
+      in_flight[stage_x0.entry] = 1'b1;
+    if (stage_x1.valid)
+      in_flight[stage_x1.entry] = 1'b1;
+    if (stage_x2.valid)
+      in_flight[stage_x2.entry] = 1'b1;
+    if (stage_x3.valid)
+      in_flight[stage_x3.entry] = 1'b1;
+    if (stage_w.valid)
+      in_flight[stage_w.entry] = 1'b1;
+  end
+
+endmodule

@@ -1,0 +1,229 @@
+`timescale 1ns/1ps
+
+module amu_dram_model (
+  input  logic         clk,
+  input  logic         judge,
+  input  logic         hold,
+  input  logic         quiet,
+  input  int           epoch,
+  input  int           latency_min,
+  input  int           latency_max,
+  input  int           mrq_ready_percent,
+  input  int           mwr_ready_percent,
+  input  int           ready_stretch,
+  output int           reads_pending,
+
+  input  logic         mrq_valid,
+  output logic         mrq_ready,
+  input  logic [33:0]  mrq_addr,
+  input  logic [7:0]   mrq_id,
+
+  output logic         mrd_valid,
+  output logic [255:0] mrd_data,
+  output logic [7:0]   mrd_id,
+  output logic         mrd_half,
+  output logic         mrd_stale,
+
+  input  logic         mwr_valid,
+  output logic         mwr_ready,
+  input  logic [33:0]  mwr_addr,
+  input  logic [255:0] mwr_data,
+  input  logic         mwr_half,
+  input  logic         mwr_last
+);
+
+  import amu_tb_pkg::*;
+
+  typedef struct {
+    logic [7:0]   id;
+    logic [33:0]  addr;
+    logic         half;
+    logic [255:0] data;
+    longint       due;
+    int           epoch;
+  } read_beat_t;
+
+  read_beat_t      waiting [$];
+  longint unsigned random_state;
+  longint          cycle;
+  int              seen_epoch;
+  int              mrq_stretch;
+  int              mwr_stretch;
+  logic            mrq_grant;
+  logic            mwr_grant;
+
+  // write in progress
+  logic            write_open;
+  logic [33:0]     write_addr;
+  logic [255:0]    write_low;
+
+  // last cycle's offers, for the hold rule
+  logic            mrq_held;
+  logic [33:0]     mrq_held_addr;
+  logic [7:0]      mrq_held_id;
+  logic            mwr_held;
+  logic [33:0]     mwr_held_addr;
+  logic [255:0]    mwr_held_data;
+  logic            mwr_held_half;
+  logic            mwr_held_last;
+
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state  = seed_state(seed, 32'hd7a3);
+    cycle         = 0;
+    seen_epoch    = 0;
+    mrq_stretch   = 0;
+    mwr_stretch   = 0;
+    write_open    = 1'b0;
+    write_addr    = '0;
+    write_low     = '0;
+    mrq_held      = 1'b0;
+    mrq_held_addr = '0;
+    mrq_held_id   = '0;
+    mwr_held      = 1'b0;
+    mwr_held_addr = '0;
+    mwr_held_data = '0;
+    mwr_held_half = 1'b0;
+    mwr_held_last = 1'b0;
+    mrq_grant     = 1'b0;
+    mwr_grant     = 1'b0;
+    mrd_valid     = 1'b0;
+    mrd_data      = '0;
+    mrd_id        = '0;
+    mrd_half      = 1'b0;
+    mrd_stale     = 1'b0;
+    reads_pending = 0;
+  end
+
+  assign mrq_ready = mrq_grant && !quiet;
+  assign mwr_ready = mwr_grant && !quiet;
+
+  function automatic int pick(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(next_random(random_state) % (high - low + 1));
+  endfunction
+
+  function automatic logic next_ready(inout int stretch, input logic current, input int percent);
+    if (stretch > 0) begin
+      stretch = stretch - 1;
+      return current;
+    end
+    stretch = (ready_stretch > 1) ? pick(0, ready_stretch - 1) : 0;
+    return pick(0, 99) < percent;
+  endfunction
+
+  always @(posedge clk) begin
+    read_beat_t beat;
+    logic [511:0] line;
+    int ready_count;
+    int choice;
+    int found;
+
+    cycle = cycle + 1;
+
+    // a core reset loses a half-accepted line write
+    if (quiet) begin
+      mrq_held = 1'b0;
+      mwr_held = 1'b0;
+    end
+    if (epoch != seen_epoch) begin
+      seen_epoch = epoch;
+      write_open = 1'b0;
+      mrq_held   = 1'b0;
+      mwr_held   = 1'b0;
+    end
+
+    // offers must hold until taken
+    if (judge && mrq_held && !(mrq_valid && mrq_addr == mrq_held_addr && mrq_id == mrq_held_id))
+      bench_fail($sformatf("mrq offer for line %h id %h withdrawn or changed before it was taken", mrq_held_addr, mrq_held_id));
+    if (judge && mwr_held && !(mwr_valid && mwr_addr == mwr_held_addr && mwr_data == mwr_held_data &&
+                               mwr_half == mwr_held_half && mwr_last == mwr_held_last))
+      bench_fail($sformatf("mwr offer for line %h withdrawn or changed before it was taken", mwr_held_addr));
+    mrq_held      = judge && mrq_valid && !mrq_ready;
+    mrq_held_addr = mrq_addr;
+    mrq_held_id   = mrq_id;
+    mwr_held      = judge && mwr_valid && !mwr_ready;
+    mwr_held_addr = mwr_addr;
+    mwr_held_data = mwr_data;
+    mwr_held_half = mwr_half;
+    mwr_held_last = mwr_last;
+
+    // read requests
+    if (judge && mrq_valid && mrq_ready) begin
+      foreach (waiting[i]) begin
+        if (waiting[i].id == mrq_id)
+          bench_fail($sformatf("mrq id %h reused while a read of that id is outstanding", mrq_id));
+        if (waiting[i].addr == mrq_addr && waiting[i].epoch == epoch)
+          bench_fail($sformatf("second mrq for line %h while its first read is outstanding", mrq_addr));
+      end
+      line = dram_read(mrq_addr);
+      for (int h = 0; h < 2; h++) begin
+        beat.id    = mrq_id;
+        beat.addr  = mrq_addr;
+        beat.half  = h[0];
+        beat.data  = line[256*h +: 256];
+        beat.due   = cycle + longint'(pick(latency_min, latency_max));
+        beat.epoch = epoch;
+        waiting.push_back(beat);
+      end
+    end
+
+    // line writes, applied once both beats are taken
+    if (judge && mwr_valid && mwr_ready) begin
+      if (!write_open) begin
+        if (mwr_half != 1'b0 || mwr_last != 1'b0)
+          bench_fail($sformatf("mwr for line %h starts with half %0d last %0d", mwr_addr, mwr_half, mwr_last));
+        write_open = 1'b1;
+        write_addr = mwr_addr;
+        write_low  = mwr_data;
+      end else begin
+        if (mwr_half != 1'b1 || mwr_last != 1'b1 || mwr_addr != write_addr)
+          bench_fail($sformatf("mwr second beat for line %h has line %h half %0d last %0d",
+                               write_addr, mwr_addr, mwr_half, mwr_last));
+        dram_write(write_addr, {mwr_data, write_low});
+        write_open = 1'b0;
+      end
+    end
+
+    // read data, any due beat, one a cycle
+    ready_count = 0;
+    if (!hold)
+      foreach (waiting[i])
+        if (waiting[i].due <= cycle)
+          ready_count++;
+    if (ready_count > 0) begin
+      choice = pick(0, ready_count - 1);
+      found  = 0;
+      for (int i = 0; i < waiting.size(); i++) begin
+        if (waiting[i].due <= cycle) begin
+          if (choice == 0) begin
+            found = i;
+            break;
+          end
+          choice--;
+        end
+      end
+      beat = waiting[found];
+      waiting.delete(found);
+      mrd_valid <= 1'b1;
+      mrd_data  <= beat.data;
+      mrd_id    <= beat.id;
+      mrd_half  <= beat.half;
+      mrd_stale <= (beat.epoch != epoch);
+    end else begin
+      mrd_valid <= 1'b0;
+      mrd_data  <= '0;
+      mrd_id    <= '0;
+      mrd_half  <= 1'b0;
+      mrd_stale <= 1'b0;
+    end
+    reads_pending <= waiting.size();
+
+    mrq_grant <= next_ready(mrq_stretch, mrq_grant, mrq_ready_percent);
+    mwr_grant <= next_ready(mwr_stretch, mwr_grant, mwr_ready_percent);
+  end
+
+endmodule

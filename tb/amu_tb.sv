@@ -1,0 +1,1750 @@
+`timescale 1ns/1ps
+
+module amu_tb;
+
+  import amu_ref_pkg::*;
+  import amu_tb_pkg::*;
+
+  // measurement groups
+  localparam int GROUP_NONE       = 0;
+  localparam int GROUP_LATENCY    = 1;
+  localparam int GROUP_SCALAR     = 2;
+  localparam int GROUP_HOT        = 3;
+  localparam int GROUP_REDUCE     = 4;
+  localparam int GROUP_RANDOM_WAY = 5;
+  localparam int GROUP_CHAIN      = 6;
+  localparam int GROUP_AFTER      = 7;
+  localparam int GROUPS           = 8;
+
+  // register addresses
+  localparam logic [5:0] CSR_CONTROL     = 6'h00;
+  localparam logic [5:0] CSR_CHAIN_LIMIT = 6'h01;
+  localparam logic [5:0] CSR_STATUS      = 6'h02;
+  localparam logic [5:0] CSR_RETRY       = 6'h04;
+  localparam logic [5:0] CSR_ERROR       = 6'h05;
+  localparam logic [5:0] CSR_DISABLED    = 6'h06;
+  localparam logic [5:0] CSR_DROP        = 6'h07;
+
+  string           test_name;
+  int unsigned     seed;
+  bit              stream_print;
+  real             period_ns;
+  longint unsigned random_state;
+
+  // dut ports
+  logic         clk;
+  logic         rst_n;
+  logic         csr_clk;
+  logic         csr_rst_n;
+  logic         req_valid;
+  logic         req_ready;
+  logic [255:0] req_data;
+  logic [31:0]  req_mask;
+  logic [3:0]   req_op;
+  logic [2:0]   req_type;
+  logic [3:0]   req_host;
+  logic [7:0]   req_tag;
+  logic [33:0]  req_addr;
+  logic         req_half;
+  logic         req_last;
+  logic         rsp_valid;
+  logic         rsp_ready;
+  logic [255:0] rsp_data;
+  logic [3:0]   rsp_host;
+  logic [7:0]   rsp_tag;
+  logic [2:0]   rsp_status;
+  logic         rsp_last;
+  logic         mrq_valid;
+  logic         mrq_ready;
+  logic [33:0]  mrq_addr;
+  logic [7:0]   mrq_id;
+  logic         mrd_valid;
+  logic [255:0] mrd_data;
+  logic [7:0]   mrd_id;
+  logic         mrd_half;
+  logic         mwr_valid;
+  logic         mwr_ready;
+  logic [33:0]  mwr_addr;
+  logic [255:0] mwr_data;
+  logic         mwr_half;
+  logic         mwr_last;
+  logic         csr_req;
+  logic         csr_ack;
+  logic         csr_we;
+  logic [5:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic [31:0]  csr_rdata;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  amu dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .csr_clk    (csr_clk),
+    .csr_rst_n  (csr_rst_n),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .req_mask   (req_mask),
+    .req_op     (req_op),
+    .req_type   (req_type),
+    .req_host   (req_host),
+    .req_tag    (req_tag),
+    .req_addr   (req_addr),
+    .req_half   (req_half),
+    .req_last   (req_last),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready),
+    .rsp_data   (rsp_data),
+    .rsp_host   (rsp_host),
+    .rsp_tag    (rsp_tag),
+    .rsp_status (rsp_status),
+    .rsp_last   (rsp_last),
+    .mrq_valid  (mrq_valid),
+    .mrq_ready  (mrq_ready),
+    .mrq_addr   (mrq_addr),
+    .mrq_id     (mrq_id),
+    .mrd_valid  (mrd_valid),
+    .mrd_data   (mrd_data),
+    .mrd_id     (mrd_id),
+    .mrd_half   (mrd_half),
+    .mwr_valid  (mwr_valid),
+    .mwr_ready  (mwr_ready),
+    .mwr_addr   (mwr_addr),
+    .mwr_data   (mwr_data),
+    .mwr_half   (mwr_half),
+    .mwr_last   (mwr_last),
+    .csr_req    (csr_req),
+    .csr_ack    (csr_ack),
+    .csr_we     (csr_we),
+    .csr_addr   (csr_addr),
+    .csr_wdata  (csr_wdata),
+    .csr_rdata  (csr_rdata),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // dram
+  logic dram_judge;
+  logic dram_hold;
+  logic dram_quiet;
+  int   dram_epoch;
+  int   dram_latency_min;
+  int   dram_latency_max;
+  int   dram_mrq_percent;
+  int   dram_mwr_percent;
+  int   dram_stretch;
+  int   dram_reads_pending;
+  logic mrd_stale;
+
+  amu_dram_model dram (
+    .clk               (clk),
+    .judge             (dram_judge),
+    .hold              (dram_hold),
+    .quiet             (dram_quiet),
+    .epoch             (dram_epoch),
+    .latency_min       (dram_latency_min),
+    .latency_max       (dram_latency_max),
+    .mrq_ready_percent (dram_mrq_percent),
+    .mwr_ready_percent (dram_mwr_percent),
+    .ready_stretch     (dram_stretch),
+    .reads_pending     (dram_reads_pending),
+    .mrq_valid         (mrq_valid),
+    .mrq_ready         (mrq_ready),
+    .mrq_addr          (mrq_addr),
+    .mrq_id            (mrq_id),
+    .mrd_valid         (mrd_valid),
+    .mrd_data          (mrd_data),
+    .mrd_id            (mrd_id),
+    .mrd_half          (mrd_half),
+    .mrd_stale         (mrd_stale),
+    .mwr_valid         (mwr_valid),
+    .mwr_ready         (mwr_ready),
+    .mwr_addr          (mwr_addr),
+    .mwr_data          (mwr_data),
+    .mwr_half          (mwr_half),
+    .mwr_last          (mwr_last)
+  );
+
+  typedef struct {
+    beat_t beat;
+    int    group;
+  } offer_t;
+
+  typedef struct {
+    beat_t  beat;
+    int     group;
+    longint seq;
+    longint accepted;
+    bit     invalid;
+    bit     enable_sure;
+    bit     enable_value;
+    int     chain;
+    int     limit_low;
+    bit     must_refuse;
+  } record_t;
+
+  // run state
+  bit     started;
+  longint cycle;
+  longint watchdog_cycles;
+  bit     judge_core;
+  bit     judge_csr;
+  bit     core_reset_active;
+  int     core_reset_edges;
+  int     core_release_edges;
+  bit     csr_reset_active;
+  int     csr_reset_edges;
+
+  // request driver
+  offer_t offers [$];
+  offer_t on_port;
+  bit     port_busy;
+  bit     port_quiet;
+  int     idle_percent;
+  int     window_group;
+  int     window_limit;
+  int     next_tag [16];
+
+  // response port
+  int     rsp_percent;
+  int     rsp_stretch;
+  int     rsp_stretch_left;
+  bit     rsp_held;
+  beat_t  rsp_held_fields;
+  logic [255:0] rsp_held_data;
+  logic [2:0]   rsp_held_status;
+
+  // outstanding beats and the reference
+  record_t      records [longint];
+  longint       outstanding [$];
+  longint       id_owner [4096];
+  longint       next_seq;
+  longint       last_refusal_seq;
+  logic [511:0] ref_lines [logic [33:0]];
+  bit           touched [logic [33:0]];
+
+  // configuration as the core should hold it
+  bit     enable_sure;
+  bit     enable_value;
+  int     limit_low;
+  int     limit_value;
+
+  // counts since the last core reset
+  int     retry_seen;
+  int     error_seen;
+  int     disabled_seen;
+  int     drop_expected;
+  bit     count_drops;
+
+  // measurements
+  int     group_waiting [GROUPS];
+  int     group_ok [GROUPS];
+  int     group_retry [GROUPS];
+  int     group_refused [GROUPS];
+  longint group_times [GROUPS][$];
+  longint group_latency [GROUPS];
+
+  // register port monitor
+  logic        csr_ack_seen;
+  logic        csr_req_seen;
+  logic [31:0] csr_rdata_seen;
+
+  function automatic void fail(string reason);
+    bench_fail(reason);
+  endfunction
+
+  function automatic int unsigned random32();
+    return next_random(random_state);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return random_range(random_state, low, high);
+  endfunction
+
+  function automatic logic [255:0] random_data();
+    return random_words(random_state);
+  endfunction
+
+  function automatic logic [255:0] random_fp32_data();
+    return random_fp32_words(random_state);
+  endfunction
+
+  function automatic logic [255:0] random_bf16_data();
+    return random_bf16_words(random_state);
+  endfunction
+
+  function automatic logic [31:0] random_mask(logic [3:0] op, logic [2:0] kind);
+    return random_byte_mask(random_state, op, kind);
+  endfunction
+
+  function automatic void random_pair(output logic [3:0] op, output logic [2:0] kind);
+    random_op_type(random_state, op, kind);
+  endfunction
+
+  function automatic logic [33:0] line_of(int tag, int set);
+    /* verilator no_inline_task */
+    return {27'(tag), 7'(set)};
+  endfunction
+
+  // the reference never reads the dram model, whose lines may already hold later write-backs
+  function automatic logic [511:0] ref_line(logic [33:0] addr);
+    if (ref_lines.exists(addr))
+      return ref_lines[addr];
+    return line_seed(addr);
+  endfunction
+
+  function automatic logic [255:0] ref_half(logic [33:0] addr, logic half);
+    logic [511:0] line;
+    line = ref_line(addr);
+    return half ? line[511:256] : line[255:0];
+  endfunction
+
+  // operands that fit the old value often enough to be interesting
+  function automatic logic [255:0] random_operand(logic [3:0] op, logic [2:0] kind, logic [33:0] addr, logic half);
+    logic [255:0] value;
+    logic [255:0] current;
+    if (kind == TYPE_BF16)
+      return random_bf16_data();
+    value = (kind == TYPE_FP32) ? random_fp32_data() : random_data();
+    if (op == OP_CAS) begin
+      current = ref_half(addr, half);
+      if (kind == TYPE_INT64) begin
+        for (int k = 0; k < 4; k++)
+          if (random32() % 3 != 0)
+            value[64*k +: 64] = current[64*k +: 64];
+      end else begin
+        for (int i = 0; i < 8; i++)
+          if (random32() % 3 != 0)
+            value[32*i +: 32] = current[32*i +: 32];
+      end
+    end
+    if (kind != TYPE_FP32 && op != OP_CAS && random32() % 4 == 0)
+      for (int w = 0; w < 8; w++)
+        value[32*w +: 32] = (random32() % 2 == 1) ? 32'hffff_ffff : 32'h0000_0001;
+    return value;
+  endfunction
+
+  function automatic beat_t make_beat(logic [3:0] op, logic [2:0] kind, logic [33:0] addr, logic half,
+                                      logic [255:0] data, logic [31:0] mask, int host, bit last = 1'b1);
+    /* verilator no_inline_task */
+    beat_t beat;
+    beat.data = data;
+    beat.mask = mask;
+    beat.op   = op;
+    beat.kind = kind;
+    beat.host = 4'(host);
+    beat.tag  = '0;
+    beat.addr = addr;
+    beat.half = half;
+    beat.last = last;
+    return beat;
+  endfunction
+
+  function automatic void offer(beat_t beat, int group = GROUP_NONE);
+    offer_t item;
+    item.beat  = beat;
+    item.group = group;
+    offers.push_back(item);
+  endfunction
+
+  function automatic void offer_random(logic [33:0] addr, logic half, int host, bit last = 1'b1);
+    logic [3:0] op;
+    logic [2:0] kind;
+    random_pair(op, kind);
+    offer(make_beat(op, kind, addr, half, random_operand(op, kind, addr, half), random_mask(op, kind), host, last));
+  endfunction
+
+  // fetch-add of zero over a whole half returns it unchanged
+  function automatic void offer_readback(logic [33:0] addr, logic half, int host);
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, addr, half, '0, '1, host));
+  endfunction
+
+  function automatic void offer_preset(logic [33:0] addr, logic half, logic [255:0] value, int host);
+    offer(make_beat(OP_SWAP, TYPE_INT64, addr, half, value, '1, host));
+  endfunction
+
+  function automatic bit retry_plausible(record_t record);
+    /* verilator no_inline_task */
+    return record.chain > 0 && record.chain >= record.limit_low;
+  endfunction
+
+  function automatic bit may_refuse(record_t record);
+    /* verilator no_inline_task */
+    return record.invalid || !record.enable_sure || !record.enable_value || retry_plausible(record);
+  endfunction
+
+  function automatic string describe(record_t record);
+    /* verilator no_inline_task */
+    return $sformatf("host %0d tag %0d line %h half %0d op %0d type %0d mask %h (beat %0d, accepted at cycle %0d)",
+                     record.beat.host, record.beat.tag, record.beat.addr, record.beat.half, record.beat.op,
+                     record.beat.kind, record.beat.mask, record.seq, record.accepted);
+  endfunction
+
+  function automatic int free_tag(int host);
+    for (int n = 0; n < 256; n++) begin
+      next_tag[host] = (next_tag[host] + 1) % 256;
+      if (id_owner[host * 256 + next_tag[host]] < 0)
+        return next_tag[host];
+    end
+    return -1;
+  endfunction
+
+  function automatic void accept_beat();
+    record_t record;
+    record_t other;
+    int      chain;
+
+    record.beat         = on_port.beat;
+    record.group        = on_port.group;
+    record.seq          = next_seq;
+    record.accepted     = cycle;
+    record.invalid      = !beat_is_valid(record.beat.op, record.beat.kind, record.beat.mask);
+    record.enable_sure  = enable_sure;
+    record.enable_value = enable_value;
+    record.limit_low    = limit_low;
+    record.must_refuse  = 1'b0;
+    chain = 0;
+    foreach (outstanding[i]) begin
+      other = records[outstanding[i]];
+      if (other.beat.addr == record.beat.addr && !other.invalid && (!other.enable_sure || other.enable_value))
+        chain++;
+    end
+    record.chain = chain;
+
+    records[next_seq] = record;
+    outstanding.push_back(next_seq);
+    group_waiting[record.group]++;
+    id_owner[{record.beat.host, record.beat.tag}] = next_seq;
+    next_seq++;
+  endfunction
+
+  function automatic void take_response();
+    record_t  record;
+    record_t  other;
+    outcome_t expected;
+    longint   seq;
+    bit       can_enable;
+    bit       can_disable;
+    bit       allowed;
+    int       index;
+    logic [511:0] line;
+
+    seq = id_owner[{rsp_host, rsp_tag}];
+    if (seq < 0)
+      fail($sformatf("response for host %0d tag %0d, which has no beat outstanding", rsp_host, rsp_tag));
+    record = records[seq];
+
+    if (stream_print)
+      $display("RSP %0d %0d %0d %0d %0d %064h", cycle, rsp_host, rsp_tag, rsp_status, rsp_last, rsp_data);
+
+    if (rsp_last != record.beat.last)
+      fail($sformatf("rsp_last %0d for %s", rsp_last, describe(record)));
+
+    can_enable  = !record.enable_sure || record.enable_value;
+    can_disable = !record.enable_sure || !record.enable_value;
+    case (rsp_status)
+      STATUS_OK:       allowed = can_enable && !record.invalid && !record.must_refuse;
+      STATUS_RETRY:    allowed = can_enable && !record.invalid && retry_plausible(record);
+      STATUS_ERROR:    allowed = can_enable && record.invalid;
+      STATUS_DISABLED: allowed = can_disable;
+      default:         allowed = 1'b0;
+    endcase
+    if (!allowed)
+      fail($sformatf("status %0d is wrong for %s (%0d earlier beats of the line outstanding, limit %0d, enable %0d%s)",
+                     rsp_status, describe(record), record.chain, record.limit_low, record.enable_value,
+                     record.must_refuse ? ", a later beat of the line has already been answered OK" : ""));
+
+    if (rsp_status == STATUS_OK) begin
+      // every earlier beat of the line is answered, or will be refused
+      foreach (outstanding[i]) begin
+        if (outstanding[i] >= seq)
+          break;
+        other = records[outstanding[i]];
+        if (other.beat.addr == record.beat.addr) begin
+          if (!may_refuse(other))
+            fail($sformatf("OK response for %s overtook %s", describe(record), describe(other)));
+          records[outstanding[i]].must_refuse = 1'b1;
+        end
+      end
+
+      expected = execute(ref_half(record.beat.addr, record.beat.half), record.beat);
+      if (rsp_data !== expected.rsp_data)
+        fail($sformatf("rsp_data for %s\n  operand  %064h\n  old half %064h\n  expected %064h\n  got      %064h",
+                       describe(record), record.beat.data, ref_half(record.beat.addr, record.beat.half),
+                       expected.rsp_data, rsp_data));
+      line = ref_line(record.beat.addr);
+      if (record.beat.half)
+        line[511:256] = expected.new_half;
+      else
+        line[255:0] = expected.new_half;
+      ref_lines[record.beat.addr] = line;
+      touched[record.beat.addr] = 1'b1;
+
+      group_ok[record.group]++;
+      group_times[record.group].push_back(cycle);
+      if (cycle - record.accepted > group_latency[record.group])
+        group_latency[record.group] = cycle - record.accepted;
+    end else begin
+      if (rsp_data != '0)
+        fail($sformatf("rsp_data %h is not zero with status %0d for %s", rsp_data, rsp_status, describe(record)));
+      if (seq < last_refusal_seq)
+        fail($sformatf("status %0d for %s came after a refusal of a later beat", rsp_status, describe(record)));
+      last_refusal_seq = seq;
+      group_refused[record.group]++;
+      case (rsp_status)
+        STATUS_RETRY: begin
+          retry_seen++;
+          group_retry[record.group]++;
+        end
+        STATUS_ERROR:    error_seen++;
+        default:         disabled_seen++;
+      endcase
+    end
+
+    group_waiting[record.group]--;
+    id_owner[{rsp_host, rsp_tag}] = -1;
+    records.delete(seq);
+    index = -1;
+    foreach (outstanding[i])
+      if (outstanding[i] == seq)
+        index = i;
+    outstanding.delete(index);
+  endfunction
+
+  function automatic logic next_rsp_ready();
+    if (rsp_stretch_left > 0) begin
+      rsp_stretch_left--;
+      return rsp_ready;
+    end
+    rsp_stretch_left = (rsp_stretch > 1) ? pick(0, rsp_stretch - 1) : 0;
+    return pick(0, 99) < rsp_percent;
+  endfunction
+
+  // core clock side of the bench
+  always @(posedge clk) begin
+    int tag;
+
+    if (started)
+      cycle = cycle + 1;
+    if (started && cycle > watchdog_cycles)
+      fail($sformatf("watchdog at cycle %0d with %0d beats outstanding and %0d waiting", cycle,
+                     outstanding.size(), offers.size()));
+    if (core_reset_active) begin
+      core_reset_edges++;
+      if (core_reset_edges == 4)
+        judge_core = 1'b1;
+    end else if (core_release_edges < 1000) begin
+      core_release_edges++;
+    end
+
+    // ports stay quiet in a core reset
+    if (core_reset_active && core_reset_edges > 4 && (req_ready || rsp_valid || mrq_valid || mwr_valid))
+      fail($sformatf("core reset %0d edges old: req_ready %0d rsp_valid %0d mrq_valid %0d mwr_valid %0d",
+                     core_reset_edges, req_ready, rsp_valid, mrq_valid, mwr_valid));
+    if (judge_core && !core_reset_active && core_release_edges <= 2 && req_ready)
+      fail($sformatf("req_ready high %0d edges after rst_n rose", core_release_edges));
+
+    // request port
+    if (judge_core && req_valid && req_ready) begin
+      accept_beat();
+      port_busy = 1'b0;
+    end
+    if (port_quiet)
+      port_busy = 1'b0;
+    if (!port_busy && !port_quiet && offers.size() > 0 && !(idle_percent > 0 && pick(0, 99) < idle_percent) &&
+        !(offers[0].group == window_group && group_waiting[window_group] >= window_limit)) begin
+      on_port = offers.pop_front();
+      tag = free_tag(on_port.beat.host);
+      if (tag < 0) begin
+        offers.push_front(on_port);
+      end else begin
+        on_port.beat.tag = 8'(tag);
+        port_busy = 1'b1;
+      end
+    end
+    req_valid <= port_busy;
+    if (port_busy) begin
+      req_data <= on_port.beat.data;
+      req_mask <= on_port.beat.mask;
+      req_op   <= on_port.beat.op;
+      req_type <= on_port.beat.kind;
+      req_host <= on_port.beat.host;
+      req_tag  <= on_port.beat.tag;
+      req_addr <= on_port.beat.addr;
+      req_half <= on_port.beat.half;
+      req_last <= on_port.beat.last;
+    end
+
+    // response port
+    if (rsp_held && !core_reset_active && !(rsp_valid && rsp_data == rsp_held_data && rsp_status == rsp_held_status &&
+                      rsp_host == rsp_held_fields.host && rsp_tag == rsp_held_fields.tag &&
+                      rsp_last == rsp_held_fields.last))
+      fail($sformatf("response to host %0d tag %0d withdrawn or changed before it was taken",
+                     rsp_held_fields.host, rsp_held_fields.tag));
+    if (judge_core && rsp_valid && rsp_ready)
+      take_response();
+    rsp_held               = judge_core && !core_reset_active && rsp_valid && !rsp_ready;
+    rsp_held_data          = rsp_data;
+    rsp_held_status        = rsp_status;
+    rsp_held_fields.host   = rsp_host;
+    rsp_held_fields.tag    = rsp_tag;
+    rsp_held_fields.last   = rsp_last;
+
+    if (mrd_valid && mrd_stale && count_drops)
+      drop_expected++;
+
+    rsp_ready <= port_quiet ? 1'b0 : next_rsp_ready();
+  end
+
+  // register clock side of the bench
+  always @(posedge csr_clk) begin
+    if (csr_reset_active) begin
+      csr_reset_edges++;
+      if (csr_reset_edges == 3)
+        judge_csr = 1'b1;
+      if (csr_reset_edges > 3 && csr_ack)
+        fail($sformatf("csr_ack high %0d register cycles into a register reset", csr_reset_edges));
+    end else if (judge_csr) begin
+      if (csr_ack && !csr_ack_seen && !csr_req_seen)
+        fail("csr_ack rose without csr_req");
+      if (csr_ack && csr_ack_seen && csr_req_seen && csr_req && csr_rdata != csr_rdata_seen)
+        fail("csr_rdata changed while csr_ack was high");
+    end
+    csr_ack_seen   = csr_ack;
+    csr_req_seen   = csr_req;
+    csr_rdata_seen = csr_rdata;
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (offers.size() > 0 || port_busy || outstanding.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%0d beats unanswered and %0d waiting after %0d cycles", outstanding.size(),
+                       offers.size(), limit));
+    end
+  endtask
+
+  // register port
+  task automatic csr_access(input bit write, input logic [5:0] addr, input logic [31:0] value,
+                            output logic [31:0] rdata, input int extra_hold = 0);
+    int waited;
+    if (write && addr == CSR_CONTROL)
+      enable_sure = 1'b0;
+    if (write && addr == CSR_CHAIN_LIMIT && int'(value[5:0]) < limit_low)
+      limit_low = int'(value[5:0]);
+
+    @(posedge csr_clk);
+    csr_we    <= write;
+    csr_addr  <= addr;
+    csr_wdata <= value;
+    csr_req   <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > 500)
+        fail($sformatf("no csr_ack for %s of address %h", write ? "write" : "read", addr));
+    end while (!csr_ack);
+    rdata = csr_rdata;
+    if (write && rdata != 0)
+      fail($sformatf("read data %h of a write to address %h", rdata, addr));
+
+    // a write is acknowledged once the core holds the value
+    if (write && addr == CSR_CONTROL) begin
+      enable_value = value[0];
+      enable_sure  = 1'b1;
+    end
+    if (write && addr == CSR_CHAIN_LIMIT) begin
+      limit_value = int'(value[5:0]);
+      limit_low   = limit_value;
+    end
+
+    repeat (extra_hold) begin
+      @(posedge csr_clk);
+      if (!csr_ack)
+        fail($sformatf("csr_ack fell while csr_req was high, address %h", addr));
+    end
+    csr_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+      if (waited > 500)
+        fail($sformatf("csr_ack stuck high after address %h", addr));
+    end while (csr_ack);
+  endtask
+
+  task automatic csr_write(logic [5:0] addr, logic [31:0] value);
+    logic [31:0] rdata;
+    csr_access(1'b1, addr, value, rdata);
+  endtask
+
+  task automatic csr_expect(logic [5:0] addr, logic [31:0] expected, string what);
+    logic [31:0] rdata;
+    csr_access(1'b0, addr, '0, rdata);
+    if (rdata != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, rdata, expected));
+  endtask
+
+  task automatic check_counters(string what);
+    wait_cycles(20);
+    csr_expect(CSR_RETRY,    (retry_seen    > 16'hffff) ? 32'hffff : retry_seen,    {what, ", RETRY_COUNT"});
+    csr_expect(CSR_ERROR,    (error_seen    > 16'hffff) ? 32'hffff : error_seen,    {what, ", ERROR_COUNT"});
+    csr_expect(CSR_DISABLED, (disabled_seen > 16'hffff) ? 32'hffff : disabled_seen, {what, ", DISABLED_COUNT"});
+    csr_expect(CSR_DROP,     (drop_expected > 16'hffff) ? 32'hffff : drop_expected, {what, ", DROP_COUNT"});
+  endtask
+
+  // reset helpers
+  task automatic core_reset_start();
+    @(negedge clk);
+    port_quiet = 1'b1;
+    dram_quiet = 1'b1;
+    dram_hold  = 1'b1;
+    offers.delete();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_reset_active  = 1'b1;
+    core_reset_edges   = 0;
+    core_release_edges = 0;
+    count_drops        = 1'b0;
+
+    // in-flight beats are lost, and so is the buffer
+    foreach (outstanding[i])
+      id_owner[{records[outstanding[i]].beat.host, records[outstanding[i]].beat.tag}] = -1;
+    records.delete();
+    outstanding.delete();
+    foreach (group_waiting[g])
+      group_waiting[g] = 0;
+    ref_lines = dram_lines;
+    last_refusal_seq = -1;
+    dram_epoch++;
+    retry_seen    = 0;
+    error_seen    = 0;
+    disabled_seen = 0;
+    drop_expected = 0;
+
+    wait_cycles(6);
+    port_quiet = 1'b0;
+    dram_quiet = 1'b0;
+  endtask
+
+  task automatic core_reset_end();
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_active  = 1'b0;
+    core_release_edges = 0;
+  endtask
+
+  // drops are counted once the core is seen out of reset
+  task automatic wait_core_ready();
+    int waited;
+    waited = 0;
+    while (!req_ready) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("req_ready did not rise after a reset");
+    end
+    @(negedge clk);
+    count_drops = 1'b1;
+  endtask
+
+  task automatic check_lines(int host_base = 0);
+    int count;
+    count = 0;
+    foreach (touched[addr]) begin
+      offer_readback(addr, 1'b0, (host_base + count) % 16);
+      offer_readback(addr, 1'b1, (host_base + count + 1) % 16);
+      count++;
+    end
+    wait_idle();
+  endtask
+
+  function automatic void set_traffic(int idle, int rsp_ready_percent, int rsp_ready_stretch);
+    idle_percent = idle;
+    rsp_percent  = rsp_ready_percent;
+    rsp_stretch  = rsp_ready_stretch;
+  endfunction
+
+  function automatic void set_dram(int latency_low, int latency_high, int mrq_percent, int mwr_percent, int stretch);
+    dram_latency_min = latency_low;
+    dram_latency_max = latency_high;
+    dram_mrq_percent = mrq_percent;
+    dram_mwr_percent = mwr_percent;
+    dram_stretch     = stretch;
+  endfunction
+
+  function automatic real rate_between(int group, int first, int last);
+    if (group_times[group].size() < last)
+      fail($sformatf("group %0d has %0d responses, %0d needed", group, group_times[group].size(), last));
+    return real'(last - first) / real'(group_times[group][last - 1] - group_times[group][first - 1]);
+  endfunction
+
+  function automatic void clear_groups();
+    for (int g = 0; g < GROUPS; g++) begin
+      group_ok[g]      = 0;
+      group_retry[g]   = 0;
+      group_refused[g] = 0;
+      group_latency[g] = 0;
+      group_times[g].delete();
+    end
+  endfunction
+
+  // workload
+  task automatic test_workload();
+    real hit_latency;
+    real scalar_rate;
+    real hot_rate;
+    real reduce_rate;
+    real random_way_rate;
+    bit  missed;
+
+    set_dram(20, 40, 100, 100, 1);
+    set_traffic(0, 100, 1);
+
+    // lines of sets 0 to 127, each in way set[0]
+    for (int s = 0; s < 128; s++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, s), 1'b0, random_data(), '1, s % 16));
+    wait_idle();
+
+    for (int i = 0; i < 16; i++) begin
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, (i * 37) % 128), i[0], random_data(),
+                      32'hf << (4 * (i % 8)), i), GROUP_LATENCY);
+      wait_idle();
+      wait_cycles(4);
+    end
+    hit_latency = real'(group_latency[GROUP_LATENCY]);
+
+    for (int i = 0; i < 512; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, i % 128), 1'((i / 128) % 2), random_data(),
+                      32'hf << (4 * pick(0, 7)), i % 16), GROUP_SCALAR);
+    wait_idle();
+    scalar_rate = rate_between(GROUP_SCALAR, 64, 448);
+
+    // at most eight hot-line beats wait for a response
+    window_group = GROUP_HOT;
+    window_limit = 8;
+    for (int i = 0; i < 128; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, 5), 1'b0, {8{32'(i + 1)}}, 32'h0000_f000, i % 16),
+            GROUP_HOT);
+    wait_idle();
+    window_group = GROUP_NONE;
+    if (group_ok[GROUP_HOT] != 128)
+      fail($sformatf("%0d of 128 hot-line beats answered OK", group_ok[GROUP_HOT]));
+    hot_rate = 1.0 / rate_between(GROUP_HOT, 16, 112);
+
+    for (int s = 0; s < 128; s++)
+      for (int h = 0; h < 2; h++)
+        offer(make_beat(OP_VADD, TYPE_FP32, line_of(1, s), h[0], random_fp32_data(), '1, (2 * s + h) % 16),
+              GROUP_REDUCE);
+    wait_idle();
+    reduce_rate = rate_between(GROUP_REDUCE, 32, 224) * 32.0 / real'(amu_pkg::LANES);
+
+    // ways of random order: a second line of the set first when the target must take way set[0]
+    for (int s = 0; s < 128; s++) begin
+      if (pick(0, 1) == s % 2)
+        offer(make_beat(OP_SWAP, TYPE_INT32, line_of(3, s), 1'b0, random_data(), 32'h0000_000f, s % 16));
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(2, s), 1'b0, random_data(), 32'h0000_000f, (s + 1) % 16));
+    end
+    wait_idle();
+    for (int i = 0; i < 512; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(2, i % 128), 1'((i / 128) % 2), random_data(),
+                      32'hf << (4 * pick(0, 7)), i % 16), GROUP_RANDOM_WAY);
+    wait_idle();
+    random_way_rate = rate_between(GROUP_RANDOM_WAY, 64, 448);
+
+    $display("FIGURE hit_latency_cycles %0d", group_latency[GROUP_LATENCY]);
+    $display("FIGURE scalar_ops_per_cycle %.3f", scalar_rate);
+    $display("FIGURE hot_line_cycles_per_op %.3f", hot_rate);
+    $display("FIGURE reduce_bytes_per_lane_cycle %.3f", reduce_rate);
+    $display("FIGURE random_way_ops_per_cycle %.3f", random_way_rate);
+    missed = 1'b0;
+    if (hit_latency > 9.0) begin
+      $display("hit latency %0.0f cycles, at most 9 allowed", hit_latency);
+      missed = 1'b1;
+    end
+    if (scalar_rate < 1.0) begin
+      $display("scalar rate %.3f, at least 1.0 needed", scalar_rate);
+      missed = 1'b1;
+    end
+    if (hot_rate > 4.0) begin
+      $display("hot line %.3f cycles per op, at most 4.0 allowed", hot_rate);
+      missed = 1'b1;
+    end
+    if (reduce_rate < 4.0) begin
+      $display("reduction %.3f bytes per lane cycle, at least 4.0 needed", reduce_rate);
+      missed = 1'b1;
+    end
+    if (missed)
+      fail("a performance bound was missed");
+  endtask
+
+  // operations and corner values
+  typedef struct {
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] sum;
+  } fp32_case_t;
+
+  localparam int FP32_CASES = 40;
+
+  fp32_case_t fp32_cases [FP32_CASES] = '{
+    '{32'h3f800000, 32'h33800000, 32'h3f800000},
+    '{32'h3f800001, 32'h33800000, 32'h3f800002},
+    '{32'h3f800000, 32'h33800001, 32'h3f800001},
+    '{32'h00000001, 32'h3f800000, 32'h3f800000},
+    '{32'h00400000, 32'h00400000, 32'h00000000},
+    '{32'h80400000, 32'h00000000, 32'h00000000},
+    '{32'h80400000, 32'h80000000, 32'h80000000},
+    '{32'h00800001, 32'h80800000, 32'h00000000},
+    '{32'h80800001, 32'h00800000, 32'h80000000},
+    '{32'h3f800000, 32'hbf800000, 32'h00000000},
+    '{32'h7f7fffff, 32'h7f7fffff, 32'h7f800000},
+    '{32'h7f7fffff, 32'h73000000, 32'h7f800000},
+    '{32'h7f7fffff, 32'h72ffffff, 32'h7f7fffff},
+    '{32'h7f800000, 32'hff800000, 32'h7fc00000},
+    '{32'h7f800000, 32'h3f800000, 32'h7f800000},
+    '{32'hff800000, 32'h7f7fffff, 32'hff800000},
+    '{32'h7f800001, 32'h3f800000, 32'h7fc00000},
+    '{32'hffc00000, 32'h7f800000, 32'h7fc00000},
+    '{32'h3fc00000, 32'h40100000, 32'h40700000},
+    '{32'h4b000000, 32'h3f000000, 32'h4b000000},
+    '{32'h4b000001, 32'h3f000000, 32'h4b000002},
+    '{32'h00800000, 32'h00800000, 32'h01000000},
+    '{32'h01000000, 32'h80800000, 32'h00800000},
+    '{32'h00800000, 32'h80000001, 32'h00800000},
+    '{32'hc0000000, 32'h3f800000, 32'hbf800000},
+    '{32'h3f800000, 32'hb3800000, 32'h3f7fffff},
+    '{32'h3f800000, 32'hb3000000, 32'h3f800000},
+    '{32'h3f800000, 32'hb2800000, 32'h3f800000},
+    '{32'h3f800000, 32'hb3400000, 32'h3f7fffff},
+    '{32'h3f800000, 32'hb3000001, 32'h3f7fffff},
+    '{32'h4b800000, 32'hb0800000, 32'h4b800000},
+    '{32'h4b800000, 32'hbf000001, 32'h4b7fffff},
+    '{32'h4b800000, 32'hbf000000, 32'h4b800000},
+    '{32'h4b7fffff, 32'h3f000000, 32'h4b800000},
+    '{32'hff7fffff, 32'hf3000000, 32'hff800000},
+    '{32'h80000000, 32'h80000000, 32'h80000000},
+    '{32'h00000000, 32'h80000000, 32'h00000000},
+    '{32'h807fffff, 32'h007fffff, 32'h00000000},
+    '{32'h00ffffff, 32'h80800000, 32'h00000000},
+    '{32'h3f800000, 32'h3f800000, 32'h40000000}
+  };
+
+  int ops_line;
+
+  // preset a half, apply one beat, read the half back
+  function automatic void ops_case(logic [3:0] op, logic [2:0] kind, logic [255:0] old_half,
+                                   logic [255:0] operand, logic [31:0] mask);
+    logic [33:0] addr;
+    logic        half;
+    addr = line_of(20 + ops_line / 128, ops_line % 128);
+    half = 1'(ops_line / 3);
+    ops_line++;
+    offer_preset(addr, half, old_half, ops_line % 16);
+    offer(make_beat(op, kind, addr, half, operand, mask, (ops_line + 5) % 16));
+    offer_readback(addr, half, (ops_line + 11) % 16);
+  endfunction
+
+  function automatic logic [255:0] pack32(logic [31:0] values [8]);
+    /* verilator no_inline_task */
+    logic [255:0] packed_value;
+    for (int i = 0; i < 8; i++)
+      packed_value[32*i +: 32] = values[i];
+    return packed_value;
+  endfunction
+
+  function automatic logic [255:0] pack64(logic [63:0] values [4]);
+    /* verilator no_inline_task */
+    logic [255:0] packed_value;
+    for (int k = 0; k < 4; k++)
+      packed_value[64*k +: 64] = values[k];
+    return packed_value;
+  endfunction
+
+  task automatic test_ops();
+    logic [31:0]  old32 [8];
+    logic [31:0]  new32 [8];
+    logic [63:0]  old64 [4];
+    logic [63:0]  new64 [4];
+    logic [255:0] old_half;
+    logic [255:0] operand;
+    logic [3:0]   op;
+    logic [2:0]   kind;
+    logic [31:0]  fp_pairs [22][2];
+    logic [63:0]  int64_pairs [12][2];
+    logic [31:0]  int32_pairs [16][2];
+
+    set_dram(3, 12, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    ops_line = 0;
+
+    // the reference itself against worked sums
+    foreach (fp32_cases[i])
+      if (fp32_add(fp32_cases[i].a, fp32_cases[i].b) != fp32_cases[i].sum)
+        fail($sformatf("reference model: %h + %h gives %h, expected %h", fp32_cases[i].a, fp32_cases[i].b,
+                       fp32_add(fp32_cases[i].a, fp32_cases[i].b), fp32_cases[i].sum));
+
+    // fp32 sums, as fetch-add and as vector add
+    for (int c = 0; c < FP32_CASES; c += 8) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = fp32_cases[c + i].a;
+        new32[i] = fp32_cases[c + i].b;
+      end
+      ops_case(OP_FETCH_ADD, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_VADD, TYPE_FP32, pack32(new32), pack32(old32), '1);
+      ops_case(OP_VADD, TYPE_FP32, pack32(old32), pack32(new32), 32'h0f0f_f0f0);
+    end
+
+    // integer sums with carries
+    int32_pairs = '{'{32'hffffffff, 32'h00000001}, '{32'h7fffffff, 32'h00000001}, '{32'h80000000, 32'hffffffff},
+                    '{32'h00000000, 32'h00000000}, '{32'h12345678, 32'hedcba988}, '{32'hfffffffe, 32'hffffffff},
+                    '{32'h00000001, 32'hffffffff}, '{32'haaaaaaaa, 32'h55555556}, '{32'h80000000, 32'h7fffffff},
+                    '{32'hffffffff, 32'h00000000}, '{32'h00000001, 32'h00000001}, '{32'h7fffffff, 32'h80000000},
+                    '{32'h80000001, 32'h80000000}, '{32'hfffffff0, 32'h0000000f}, '{32'h00010000, 32'h0000ffff},
+                    '{32'h7ffffffe, 32'h7fffffff}};
+    int64_pairs = '{'{64'h00000000ffffffff, 64'h0000000000000001}, '{64'hffffffffffffffff, 64'h0000000000000001},
+                    '{64'h7fffffffffffffff, 64'h0000000000000001}, '{64'h00000001ffffffff, 64'h0000000100000001},
+                    '{64'h0000000580000000, 64'h000000057fffffff}, '{64'hffffffff00000000, 64'hffffffffffffffff},
+                    '{64'h8000000000000001, 64'h8000000000000000}, '{64'h00000000ffffffff, 64'hffffffff00000000},
+                    '{64'h0000000500000001, 64'h0000000500000001}, '{64'h80000000ffffffff, 64'h7fffffff00000000},
+                    '{64'hffffffff80000000, 64'hffffffff7fffffff}, '{64'h123456789abcdef0, 64'hedcba98765432110}};
+    for (int c = 0; c < 16; c += 8) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = int32_pairs[c + i][0];
+        new32[i] = int32_pairs[c + i][1];
+      end
+      for (int o = 0; o < 8; o++)
+        if (o != OP_CAS) begin
+          ops_case(4'(o), TYPE_INT32, pack32(old32), pack32(new32), '1);
+          ops_case(4'(o), TYPE_INT32, pack32(new32), pack32(old32), 32'h00ff_0f0f);
+        end
+    end
+    for (int c = 0; c < 12; c += 4) begin
+      for (int k = 0; k < 4; k++) begin
+        old64[k] = int64_pairs[c + k][0];
+        new64[k] = int64_pairs[c + k][1];
+      end
+      for (int o = 0; o < 8; o++)
+        if (o != OP_CAS) begin
+          ops_case(4'(o), TYPE_INT64, pack64(old64), pack64(new64), '1);
+          ops_case(4'(o), TYPE_INT64, pack64(new64), pack64(old64), 32'hff00_00ff);
+        end
+    end
+
+    // fp32 order: -0 below +0, subnormals at their own value, nans
+    fp_pairs = '{'{32'h80000000, 32'h00000000}, '{32'h00000000, 32'h80000000}, '{32'h00000001, 32'h00000002},
+                 '{32'h80000001, 32'h00000000}, '{32'h80000001, 32'h80000002}, '{32'h7fc00000, 32'h3f800000},
+                 '{32'h3f800000, 32'h7f800001}, '{32'hff800000, 32'h7f7fffff}, '{32'h7f800000, 32'h7f800000},
+                 '{32'h00000001, 32'h80000000}, '{32'hbf800000, 32'h3f800000}, '{32'h807fffff, 32'h80800000},
+                 '{32'h7f800000, 32'h7f7fffff}, '{32'hffc00001, 32'hff800000}, '{32'h3f800000, 32'h3f800001},
+                 '{32'hc0000000, 32'hbfffffff}, '{32'h00800000, 32'h007fffff}, '{32'h80000000, 32'h80000001},
+                 '{32'h7f7fffff, 32'hff7fffff}, '{32'h00000000, 32'h00000000}, '{32'h80000000, 32'h80000000},
+                 '{32'h7f800001, 32'hffc00000}};
+    for (int c = 0; c < 16; c += 8) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = fp_pairs[c + i][0];
+        new32[i] = fp_pairs[c + i][1];
+      end
+      ops_case(OP_SMIN, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_SMAX, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_SMIN, TYPE_FP32, pack32(new32), pack32(old32), '1);
+      ops_case(OP_SMAX, TYPE_FP32, pack32(new32), pack32(old32), 32'hf0f0_0f0f);
+    end
+    for (int i = 0; i < 8; i++) begin
+      old32[i] = fp_pairs[16 + (i % 6)][0];
+      new32[i] = fp_pairs[16 + (i % 6)][1];
+    end
+    ops_case(OP_SMIN, TYPE_FP32, pack32(old32), pack32(new32), '1);
+    ops_case(OP_SMAX, TYPE_FP32, pack32(old32), pack32(new32), '1);
+
+    // compare-swap, hit and miss, in each 16-byte side
+    old_half = random_data();
+    for (int side = 0; side < 2; side++) begin
+      operand = random_data();
+      for (int i = 0; i < 4; i++)
+        if (i % 2 == 0)
+          operand[32*(4*side + i) +: 32] = old_half[32*(4*side + i) +: 32];
+      ops_case(OP_CAS, TYPE_INT32, old_half, operand, side ? 32'hffff_0000 : 32'h0000_ffff);
+      ops_case(OP_CAS, TYPE_INT32, old_half, operand, side ? 32'h0f0f_0000 : 32'h0000_f0f0);
+      ops_case(OP_CAS, TYPE_INT32, old_half, operand, side ? 32'h1f00_0000 : 32'h0000_00f7);
+      operand = random_data();
+      operand[64*(2*side) +: 64] = old_half[64*(2*side) +: 64];
+      operand[64*(2*side) + 32 +: 32] = old_half[64*(2*side) + 32 +: 32];
+      operand[64*(2*side + 1) +: 32] = old_half[64*(2*side + 1) +: 32];
+      ops_case(OP_CAS, TYPE_INT64, old_half, operand, side ? 32'hffff_0000 : 32'h0000_ffff);
+      ops_case(OP_CAS, TYPE_INT64, old_half, operand, side ? 32'h00ff_0000 : 32'h0000_00ff);
+      ops_case(OP_CAS, TYPE_INT64, old_half, operand, side ? 32'hff00_0000 : 32'h0000_ff00);
+    end
+
+    // bfloat16 operands widened into fp32 elements
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 8; i++)
+        old32[i] = fp32_cases[8 * r + i].a;
+      operand = random_data();
+      for (int i = 0; i < 8; i++)
+        operand[16*i +: 16] = fp32_cases[8 * r + i].b[31:16];
+      ops_case(OP_VADD, TYPE_BF16, pack32(old32), operand, r[0] ? '1 : 32'hff0f_f0ff);
+    end
+
+    // partly masked elements stay unchanged
+    ops_case(OP_FETCH_ADD, TYPE_INT32, random_data(), random_data(), 32'h0e07_b0d1);
+    ops_case(OP_FETCH_ADD, TYPE_INT64, random_data(), random_data(), 32'h7ffe_ff7f);
+    ops_case(OP_SWAP, TYPE_INT64, random_data(), random_data(), 32'hff7f_01ff);
+    ops_case(OP_VADD, TYPE_FP32, random_fp32_data(), random_fp32_data(), 32'h0000_0000);
+    ops_case(OP_SWAP, TYPE_INT32, random_data(), random_data(), 32'h0000_0000);
+
+    // every allowed pair with random masks and data
+    for (int n = 0; n < 160; n++) begin
+      random_pair(op, kind);
+      old_half = (kind == TYPE_FP32 || kind == TYPE_BF16) ? random_fp32_data() : random_data();
+      operand  = (kind == TYPE_BF16) ? random_bf16_data() : (kind == TYPE_FP32) ? random_fp32_data() : random_data();
+      if (op == OP_CAS)
+        for (int i = 0; i < 8; i++)
+          if (random32() % 2 == 1)
+            operand[32*i +: 32] = old_half[32*i +: 32];
+      ops_case(op, kind, old_half, operand, random_mask(op, kind));
+    end
+    wait_idle();
+    check_lines();
+  endtask
+
+  // random mixes
+  task automatic test_random();
+    bit          heavy;
+    logic [33:0] hot_lines [8];
+    logic [33:0] addr;
+    int          burst;
+    int          host;
+    logic [3:0]  op;
+    logic [2:0]  kind;
+
+    heavy = (seed % 2 == 0);
+    if (heavy) begin
+      set_dram(5, 150, 40, 40, 20);
+      set_traffic(10, 45, 12);
+    end else begin
+      set_dram(8, 40, 85, 85, 3);
+      set_traffic(20, 90, 3);
+    end
+    for (int i = 0; i < 8; i++)
+      hot_lines[i] = line_of(pick(100, 4000), 16 * i + 3);
+
+    for (int n = 0; n < 1200; ) begin
+      host = pick(0, 15);
+      case (pick(0, 9))
+        0, 1, 2: begin
+          addr  = hot_lines[pick(0, 7)];
+          burst = pick(2, 12);
+          for (int b = 0; b < burst; b++)
+            offer_random(addr, 1'(pick(0, 1)), pick(0, 15));
+          n += burst;
+        end
+        3, 4, 5, 6: begin
+          // six lines over each of eight sets, so that misses evict clean and dirty lines
+          addr = line_of(pick(1, 6), 64 + pick(0, 7));
+          if (pick(0, 2) == 0) begin
+            offer_random(addr, 1'b0, host, 1'b0);
+            offer_random(addr, 1'b1, host, 1'b1);
+            n += 2;
+          end else begin
+            offer_random(addr, 1'(pick(0, 1)), host);
+            n++;
+          end
+        end
+        7, 8: begin
+          addr = line_of(pick(5000, 90000), pick(0, 127));
+          offer_random(addr, 1'(pick(0, 1)), host);
+          n++;
+        end
+        default: begin
+          addr = line_of(pick(1, 6), 64 + pick(0, 7));
+          op   = 4'(pick(0, 15));
+          kind = 3'(pick(0, 7));
+          offer(make_beat(op, kind, addr, 1'(pick(0, 1)), random_data(), random32(), host));
+          n++;
+        end
+      endcase
+      if (pick(0, 99) == 0) begin
+        wait_idle();
+        wait_cycles(pick(1, 40));
+      end
+    end
+    wait_idle();
+    check_lines();
+    check_counters("random traffic");
+  endtask
+
+  // evictions with write-backs held up
+  task automatic test_evict();
+    logic [33:0] rotation [6];
+
+    set_dram(3, 20, 100, 25, 150);
+    set_traffic(5, 95, 2);
+    for (int i = 0; i < 3; i++) begin
+      rotation[i]     = line_of(1 + i, 7'h15);
+      rotation[3 + i] = line_of(1 + i, 7'h55);
+    end
+
+    for (int round = 0; round < 80; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        // two lines of the set alternate before the third one evicts
+        if (round % 4 == 3) begin
+          offer_random(rotation[round % 2], 1'(pick(0, 1)), pick(0, 15));
+          offer_random(rotation[1 - round % 2], 1'(pick(0, 1)), pick(0, 15));
+        end
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT64, rotation[i], 1'(pick(0, 1)), random_data(), random_mask(OP_FETCH_ADD, TYPE_INT64), pick(0, 15)));
+        if (pick(0, 1) == 1)
+          offer_random(rotation[i], 1'(pick(0, 1)), pick(0, 15));
+        offer_random(rotation[3 + (i + round) % 3], 1'(pick(0, 1)), pick(0, 15));
+      end
+      if (round % 10 == 9)
+        wait_idle(60000);
+    end
+    wait_idle(60000);
+    set_dram(3, 20, 100, 100, 1);
+    check_lines();
+  endtask
+
+  // line table, request store and chain limit
+  task automatic test_full();
+    longint first;
+    longint accepted;
+
+    set_dram(2, 6, 100, 100, 1);
+    set_traffic(0, 100, 1);
+
+    // 40 misses to distinct sets, with no read data returned
+    dram_hold = 1'b1;
+    first = next_seq;
+    for (int s = 0; s < 40; s++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(7, s), 1'b0, random_data(), '1, s % 16));
+    wait_cycles(200);
+    accepted = next_seq - first;
+    if (accepted != 32)
+      fail($sformatf("%0d beats to new lines accepted with every read outstanding, 32 expected", accepted));
+    if (req_ready)
+      fail("req_ready high with the line table full");
+    dram_hold = 1'b0;
+    wait_idle();
+
+    // 12 beats on each of 8 missing lines fill the request store
+    dram_hold = 1'b1;
+    first = next_seq;
+    for (int b = 0; b < 12; b++)
+      for (int l = 0; l < 8; l++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(8, 8 * l + 1), 1'(b % 2), random_data(),
+                        32'hf << (4 * (b % 8)), (b + l) % 16));
+    wait_cycles(300);
+    accepted = next_seq - first;
+    if (accepted < 64 || accepted > 72)
+      fail($sformatf("%0d beats accepted with 96 waiting on 8 missing lines, 64 to 72 expected", accepted));
+    dram_hold = 1'b0;
+    wait_idle();
+
+    // chain limit lowered, one missing line
+    csr_write(CSR_CHAIN_LIMIT, 4);
+    csr_expect(CSR_CHAIN_LIMIT, 4, "chain limit");
+    clear_groups();
+    dram_hold = 1'b1;
+    for (int b = 0; b < 10; b++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(9, 7'h50), 1'b0, random_data(), '1, b), GROUP_CHAIN);
+    wait_cycles(100);
+    dram_hold = 1'b0;
+    wait_idle();
+    if (group_ok[GROUP_CHAIN] != 4 || group_retry[GROUP_CHAIN] != 6)
+      fail($sformatf("chain limit 4 on a missing line: %0d OK and %0d RETRY of 10, 4 and 6 expected",
+                     group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
+
+    csr_write(CSR_CHAIN_LIMIT, 1);
+    clear_groups();
+    dram_hold = 1'b1;
+    for (int b = 0; b < 3; b++)
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(9, 7'h51), 1'b1, random_data(), '1, b + 3), GROUP_CHAIN);
+    wait_cycles(60);
+    dram_hold = 1'b0;
+    wait_idle();
+    if (group_ok[GROUP_CHAIN] != 1 || group_retry[GROUP_CHAIN] != 2)
+      fail($sformatf("chain limit 1 on a missing line: %0d OK and %0d RETRY of 3, 1 and 2 expected",
+                     group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
+
+    // a resident hot line at limit 4
+    csr_write(CSR_CHAIN_LIMIT, 4);
+    for (int b = 0; b < 40; b++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(9, 7'h50), 1'(b % 2), random_data(), 32'hff, b % 16));
+    wait_idle();
+    check_counters("chain limit");
+    csr_write(CSR_CHAIN_LIMIT, 16);
+    check_lines();
+  endtask
+
+  // invalid beats and the enable
+  task automatic test_errors();
+    logic [33:0] addr;
+    logic [3:0]  bad_ops [11] = '{OP_SWAP, OP_SWAP, OP_CAS, OP_CAS, OP_UMIN, OP_UMAX, OP_FETCH_ADD,
+                                  OP_SMIN, OP_SMAX, OP_UMIN, OP_UMAX};
+    logic [2:0]  bad_types [11] = '{TYPE_FP32, TYPE_BF16, TYPE_FP32, TYPE_BF16, TYPE_FP32, TYPE_FP32, TYPE_BF16,
+                                    TYPE_BF16, TYPE_BF16, TYPE_BF16, TYPE_BF16};
+
+    set_dram(3, 15, 100, 100, 1);
+    set_traffic(10, 100, 1);
+
+    for (int n = 0; n < 3; n++) begin
+      for (int s = 0; s < 16; s++) begin
+        addr = line_of(10, s);
+        offer_random(addr, 1'(pick(0, 1)), s);
+        offer(make_beat(4'(8 + pick(0, 7)), 3'(pick(0, 7)), addr, 1'(pick(0, 1)), random_data(), random32(), s));
+        offer(make_beat(4'(pick(0, 7)), 3'(4 + pick(0, 3)), addr, 1'(pick(0, 1)), random_data(), '1, s));
+        offer(make_beat(bad_ops[s % 11], bad_types[s % 11], addr, 1'(pick(0, 1)), random_data(), '1, s));
+        offer(make_beat(OP_CAS, 3'(s % 2), addr, 1'(pick(0, 1)), random_data(), 32'h0001_8000 | random32(), s));
+        offer(make_beat(OP_CAS, 3'(s % 2), addr, 1'(pick(0, 1)), random_data(), 32'h0100_0001, s));
+        offer_random(addr, 1'(pick(0, 1)), s);
+        offer(make_beat(OP_CAS, 3'(s % 2), addr, 1'(pick(0, 1)), random_data(), 32'hffff_0000, s));
+        offer(make_beat(OP_CAS, 3'(s % 2), addr, 1'(pick(0, 1)), random_data(), 32'h0000_ffff, s));
+      end
+      wait_idle();
+    end
+    check_counters("invalid beats");
+
+    csr_write(CSR_CONTROL, 0);
+    csr_expect(CSR_CONTROL, 0, "ENABLE cleared");
+    for (int s = 0; s < 16; s++) begin
+      addr = line_of(10, s);
+      offer_random(addr, 1'(pick(0, 1)), s);
+      offer(make_beat(4'(8 + pick(0, 7)), 3'(pick(0, 7)), addr, 1'(pick(0, 1)), random_data(), random32(), s));
+      offer(make_beat(OP_CAS, TYPE_INT32, addr, 1'b0, random_data(), '1, s));
+    end
+    wait_idle();
+    check_counters("unit disabled");
+    csr_expect(CSR_STATUS, 0, "status while disabled");
+
+    csr_write(CSR_CONTROL, 1);
+    for (int s = 0; s < 16; s++) begin
+      offer_random(line_of(10, s), 1'(pick(0, 1)), s);
+      offer(make_beat(4'(8 + pick(0, 7)), TYPE_INT32, line_of(10, s), 1'b0, random_data(), '1, s));
+    end
+    wait_idle();
+    check_counters("unit enabled again");
+    check_lines();
+  endtask
+
+  // register port
+  task automatic test_csr();
+    logic [31:0] rdata;
+    logic [31:0] expected;
+
+    set_dram(3, 10, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    wait_core_ready();
+    wait_cycles(40);
+
+    // defaults and unused addresses
+    for (int a = 0; a < 64; a++) begin
+      case (a)
+        0:       expected = 32'h1;
+        1:       expected = 32'h10;
+        default: expected = 32'h0;
+      endcase
+      csr_expect(6'(a), expected, "value after reset");
+    end
+
+    // writable bits
+    csr_write(CSR_CONTROL, 32'hffff_fffe);
+    csr_expect(CSR_CONTROL, 32'h0, "CONTROL after writing ffff_fffe");
+    csr_write(CSR_CONTROL, 32'hffff_ffff);
+    csr_expect(CSR_CONTROL, 32'h1, "CONTROL after writing ffff_ffff");
+    csr_write(CSR_CHAIN_LIMIT, 32'hffff_ffff);
+    csr_expect(CSR_CHAIN_LIMIT, 32'h3f, "CHAIN_LIMIT after writing ffff_ffff");
+    csr_write(CSR_CHAIN_LIMIT, 32'hffff_ffd5);
+    csr_expect(CSR_CHAIN_LIMIT, 32'h15, "CHAIN_LIMIT after writing ffff_ffd5");
+    csr_write(CSR_CHAIN_LIMIT, 32'h0000_002a);
+    csr_expect(CSR_CHAIN_LIMIT, 32'h2a, "CHAIN_LIMIT after writing 2a");
+
+    // read-only and unused addresses ignore writes
+    for (int a = 2; a < 64; a++)
+      csr_write(6'(a), 32'hffff_ffff);
+    for (int a = 2; a < 64; a++)
+      csr_expect(6'(a), 32'h0, "read-only or unused address after a write");
+    csr_expect(CSR_CONTROL, 32'h1, "CONTROL after writes elsewhere");
+    csr_expect(CSR_CHAIN_LIMIT, 32'h2a, "CHAIN_LIMIT after writes elsewhere");
+
+    // ack holds while req is held
+    csr_access(1'b0, CSR_CHAIN_LIMIT, 32'h0, rdata, 5);
+    if (rdata != 32'h2a)
+      fail($sformatf("CHAIN_LIMIT read with a held request gives %h", rdata));
+    csr_access(1'b1, CSR_CONTROL, 32'h0, rdata, 3);
+
+    // the enable acts on the next beat
+    for (int i = 0; i < 8; i++)
+      offer_random(line_of(11, i), 1'b0, i);
+    wait_idle();
+    csr_write(CSR_CONTROL, 32'h1);
+    for (int i = 0; i < 8; i++)
+      offer_random(line_of(11, i), 1'b1, i);
+    wait_idle();
+    check_counters("register test");
+    csr_write(CSR_CHAIN_LIMIT, 32'h10);
+    check_lines();
+  endtask
+
+  // core reset alone
+  task automatic core_reset_traffic(int beats);
+    for (int n = 0; n < beats; n++) begin
+      if (n % 7 == 0)
+        offer(make_beat(4'(12), TYPE_INT32, line_of(12, n % 128), 1'b0, random_data(), '1, n % 16));
+      else
+        offer_random(line_of(12 + n % 3, pick(0, 127)), 1'(pick(0, 1)), n % 16);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    int          stale_in_reset;
+
+    set_dram(150, 300, 100, 70, 4);
+    set_traffic(0, 80, 3);
+
+    for (int round = 0; round < 2; round++) begin
+      // traffic with reads outstanding
+      core_reset_traffic(160);
+      wait_cycles(120 + 40 * round);
+      if (dram_reads_pending == 0)
+        fail("no read outstanding at the core reset");
+      core_reset_start();
+
+      // beats of old reads inside the reset are dropped without a count
+      fork
+        begin
+          csr_access(1'b0, CSR_STATUS, 32'h0, rdata);
+          if (rdata[0] != 1'b1)
+            fail($sformatf("STATUS %h during a core reset", rdata));
+          csr_expect(CSR_ERROR, 0, "counter during a core reset");
+          if (round == 1)
+            csr_write(CSR_CHAIN_LIMIT, 2);
+        end
+        begin
+          wait_cycles(10);
+          dram_hold = 1'b0;
+          wait_cycles(6);
+          dram_hold = 1'b1;
+        end
+      join
+      wait_cycles(10);
+
+      // a beat offered in the first cycle after the reset
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(12, 9), 1'b1, random_data(), '1, 3));
+      core_reset_end();
+      wait_core_ready();
+
+      // new misses reuse the line table entries of the lost reads
+      for (int n = 0; n < 24; n++)
+        offer_random(line_of(14, n), 1'(pick(0, 1)), n % 16);
+      set_dram(10, 40, 100, 100, 1);
+      wait_cycles(20);
+      dram_hold = 1'b0;
+      wait_idle();
+      wait_cycles(100);
+      if (dram_reads_pending != 0)
+        fail("reads still pending in the dram model");
+      if (drop_expected == 0)
+        fail("no read data of a lost read arrived after the core reset");
+      check_counters("after a core reset");
+
+      // a limit written during the reset reaches the core after it
+      if (round == 1) begin
+        clear_groups();
+        dram_hold = 1'b1;
+        for (int b = 0; b < 6; b++)
+          offer(make_beat(OP_SWAP, TYPE_INT32, line_of(14, 7'h60), 1'(b % 2), random_data(), '1, b), GROUP_CHAIN);
+        wait_cycles(60);
+        dram_hold = 1'b0;
+        wait_idle();
+        if (group_ok[GROUP_CHAIN] != 2 || group_retry[GROUP_CHAIN] != 4)
+          fail($sformatf("limit 2 written in a core reset: %0d OK and %0d RETRY of 6 beats, 2 and 4 expected",
+                         group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
+        csr_write(CSR_CHAIN_LIMIT, 16);
+      end
+      set_dram(150, 300, 100, 70, 4);
+    end
+    set_dram(5, 30, 100, 100, 1);
+    check_lines();
+    check_counters("end of core reset test");
+  endtask
+
+  // register reset alone
+  task automatic test_csr_reset();
+    logic [31:0] rdata;
+
+    set_dram(5, 30, 100, 100, 1);
+    set_traffic(5, 90, 2);
+
+    csr_write(CSR_CHAIN_LIMIT, 3);
+    for (int n = 0; n < 200; n++)
+      offer_random(line_of(15, pick(0, 15)), 1'(pick(0, 1)), n % 16);
+    wait_idle();
+    csr_write(CSR_CONTROL, 0);
+    for (int n = 0; n < 400; n++)
+      offer_random(line_of(15, pick(0, 31)), 1'(pick(0, 1)), n % 16);
+    wait_cycles(60);
+
+    // values are uncertain until the defaults have been copied
+    @(posedge csr_clk);
+    #2.1;
+    enable_sure = 1'b0;
+    limit_low   = 3;
+    csr_rst_n = 1'b0;
+    csr_reset_active = 1'b1;
+    csr_reset_edges  = 0;
+    repeat (6) @(posedge csr_clk);
+
+    // an access in the first register cycle after the reset
+    csr_rst_n <= 1'b1;
+    csr_reset_active = 1'b0;
+    csr_we    <= 1'b0;
+    csr_addr  <= CSR_CONTROL;
+    csr_wdata <= '0;
+    csr_req   <= 1'b1;
+    do
+      @(posedge csr_clk);
+    while (!csr_ack);
+    rdata = csr_rdata;
+    csr_req <= 1'b0;
+    do
+      @(posedge csr_clk);
+    while (csr_ack);
+    if (rdata != 32'h1)
+      fail($sformatf("CONTROL reads %h after a register reset", rdata));
+    csr_expect(CSR_CHAIN_LIMIT, 32'h10, "CHAIN_LIMIT after a register reset");
+
+    wait_idle();
+    wait_cycles(300);
+    enable_value = 1'b1;
+    enable_sure  = 1'b1;
+    limit_value  = 16;
+    limit_low    = 16;
+
+    // defaults by behaviour
+    clear_groups();
+    dram_hold = 1'b1;
+    for (int b = 0; b < 20; b++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(16, 7'h33), 1'(b % 2), random_data(), '1, b % 16),
+            GROUP_CHAIN);
+    wait_cycles(100);
+    dram_hold = 1'b0;
+    wait_idle();
+    if (group_ok[GROUP_CHAIN] != 16 || group_retry[GROUP_CHAIN] != 4)
+      fail($sformatf("after a register reset, %0d OK and %0d RETRY of 20 beats on a missing line, 16 and 4 expected",
+                     group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
+    check_counters("after a register reset");
+    check_lines();
+  endtask
+
+  // fills landing in a full-rate stream
+  task automatic test_fill_stream();
+    set_dram(4, 30, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    for (int s = 0; s < 64; s++)
+      offer(make_beat(OP_SWAP, TYPE_INT64, line_of(17, s), 1'b0, random_data(), '1, s % 16));
+    wait_idle();
+
+    for (int n = 0; n < 1600; n++) begin
+      if (n % 6 == 5)
+        offer_random(line_of(18 + n % 5, 64 + pick(0, 63)), 1'(pick(0, 1)), n % 16);
+      else if (n % 3 == 0)
+        offer(make_beat(OP_VADD, TYPE_FP32, line_of(17, (n / 3) % 64), 1'(n % 2), random_fp32_data(), '1, n % 16));
+      else
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(17, n % 64), 1'(pick(0, 1)), random_data(),
+                        32'hf << (4 * pick(0, 7)), n % 16));
+    end
+    wait_idle();
+    check_lines();
+  endtask
+
+  // back-to-back beats on one line and one set
+  task automatic test_bypass();
+    logic [33:0] first;
+    logic [33:0] second;
+    logic [33:0] third;
+    int          set;
+
+    set_dram(2, 12, 100, 60, 8);
+    set_traffic(0, 100, 1);
+
+    for (int round = 0; round < 48; round++) begin
+      set    = 32 + (round % 24);
+      first  = line_of(30 + (round / 24) * 3, set);
+      second = line_of(31 + (round / 24) * 3, set);
+      third  = line_of(32 + (round / 24) * 3, set);
+      case (round % 4)
+        0: begin
+          // one line from several hosts in consecutive cycles
+          for (int b = 0; b < 6; b++)
+            offer_random(first, 1'(b % 2), (round + b) % 16);
+        end
+        1: begin
+          // two lines of a set alternating
+          for (int b = 0; b < 8; b++)
+            offer_random(b % 2 == 1 ? second : first, 1'(pick(0, 1)), (round + b) % 16);
+        end
+        2: begin
+          // a third line evicts, then the victim comes straight back
+          offer(make_beat(OP_FETCH_ADD, TYPE_INT64, first, 1'b0, random_data(), '1, round % 16));
+          offer(make_beat(OP_FETCH_ADD, TYPE_INT64, second, 1'b1, random_data(), '1, (round + 1) % 16));
+          offer_random(third, 1'(pick(0, 1)), (round + 2) % 16);
+          offer_random(first, 1'(pick(0, 1)), (round + 3) % 16);
+          offer_random(third, 1'(pick(0, 1)), (round + 4) % 16);
+          offer_random(second, 1'(pick(0, 1)), (round + 5) % 16);
+          offer_random(first, 1'(pick(0, 1)), (round + 6) % 16);
+        end
+        default: begin
+          for (int b = 0; b < 9; b++)
+            offer_random(b % 3 == 0 ? first : b % 3 == 1 ? second : third, 1'(pick(0, 1)), (round + b) % 16);
+        end
+      endcase
+      if (round % 6 == 5)
+        wait_idle();
+    end
+    wait_idle();
+    check_lines();
+  endtask
+
+  initial begin
+    clk        = 1'b0;
+    csr_clk    = 1'b0;
+    rst_n      = 1'b0;
+    csr_rst_n  = 1'b0;
+    req_valid  = 1'b0;
+    req_data   = '0;
+    req_mask   = '0;
+    req_op     = '0;
+    req_type   = '0;
+    req_host   = '0;
+    req_tag    = '0;
+    req_addr   = '0;
+    req_half   = 1'b0;
+    req_last   = 1'b0;
+    rsp_ready  = 1'b0;
+    csr_req    = 1'b0;
+    csr_we     = 1'b0;
+    csr_addr   = '0;
+    csr_wdata  = '0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    stream_print = $test$plusargs("stream");
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = seed_state(seed, 32'h51);
+
+    started            = 1'b0;
+    cycle              = 0;
+    watchdog_cycles    = 150000;
+    judge_core         = 1'b0;
+    judge_csr          = 1'b0;
+    core_reset_active  = 1'b1;
+    core_reset_edges   = 0;
+    core_release_edges = 1000;
+    csr_reset_active   = 1'b1;
+    csr_reset_edges    = 0;
+    port_busy          = 1'b0;
+    port_quiet         = 1'b0;
+    idle_percent       = 0;
+    window_group       = GROUP_NONE;
+    window_limit       = 0;
+    rsp_percent        = 100;
+    rsp_stretch        = 1;
+    rsp_stretch_left   = 0;
+    rsp_held           = 1'b0;
+    rsp_held_data      = '0;
+    rsp_held_status    = '0;
+    rsp_held_fields    = '0;
+    next_seq           = 0;
+    last_refusal_seq   = -1;
+    enable_sure        = 1'b1;
+    enable_value       = 1'b1;
+    limit_low          = 16;
+    limit_value        = 16;
+    retry_seen         = 0;
+    error_seen         = 0;
+    disabled_seen      = 0;
+    drop_expected      = 0;
+    count_drops        = 1'b0;
+    csr_ack_seen       = 1'b0;
+    csr_req_seen       = 1'b0;
+    csr_rdata_seen     = '0;
+    on_port            = '{beat: '0, group: 0};
+    foreach (id_owner[i])
+      id_owner[i] = -1;
+    foreach (next_tag[i])
+      next_tag[i] = 0;
+    foreach (group_waiting[g])
+      group_waiting[g] = 0;
+    clear_groups();
+
+    dram_judge       = 1'b0;
+    dram_hold        = 1'b0;
+    dram_quiet       = 1'b0;
+    dram_epoch       = 0;
+    set_dram(10, 30, 100, 100, 1);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #3.3;
+        forever #5.0 csr_clk = ~csr_clk;
+      end
+    join_none
+
+    // first reset of both domains
+    repeat (5) @(posedge csr_clk);
+    csr_rst_n <= 1'b1;
+    csr_reset_active = 1'b0;
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_active  = 1'b0;
+    core_release_edges = 0;
+    started     = 1'b1;
+    dram_judge  = 1'b1;
+    count_drops = 1'b1;
+    @(negedge clk);
+
+    case (test_name)
+      "workload":    test_workload();
+      "ops":         test_ops();
+      "random":      test_random();
+      "evict":       test_evict();
+      "full":        test_full();
+      "errors":      test_errors();
+      "csr":         test_csr();
+      "core_reset":  test_core_reset();
+      "csr_reset":   test_csr_reset();
+      "fill_stream": test_fill_stream();
+      "bypass":      test_bypass();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    wait_cycles(50);
+    if (rsp_valid)
+      fail("response left over at the end of the run");
+    $display("test %s seed %0d: %0d beats in %0d cycles", test_name, seed, next_seq, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
