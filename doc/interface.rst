@@ -341,15 +341,15 @@ The table gives the outcome wherever beats meet on one resource.
    * - same line, any hosts
      - performed one after the other in acceptance order; each sees the result of the one before
    * - same set, other line
-     - independent; a beat that needs a way of the set while both ways hold lines in flight waits at the port (``req_ready`` low)
+     - independent; a beat that needs a way of the set while both ways hold lines in flight waits in the ingress until a way is free
    * - same bank cycle
      - the scheduler delays one of them; results are unchanged, only timing differs
    * - same request store entry
      - impossible: an entry is reused only after its beat has issued
    * - line table full
-     - a beat that needs a new entry waits at the port until an entry is freed
+     - a beat that needs a new entry waits in the ingress until an entry is freed
    * - request store full
-     - a beat waits at the port until an entry is freed
+     - a beat waits in the ingress until an entry is freed
    * - chain at ``CHAIN_LIMIT``
      - answered RETRY and counted in ``RETRY_COUNT``
    * - invalid operation
@@ -373,6 +373,7 @@ The unit picks a way of the set that holds no line in flight, an invalid one fir
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
 ``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation that advances after every core reset.
+The generation repeats after eight core resets, so the channel controller must return both beats of a read before the seventh core reset that follows its ``mrq``.
 
 The channel controller must perform a read after every write to the same line that it accepted before the read.
 The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
@@ -382,7 +383,9 @@ A core reset can cut a line write after its first beat, so the channel controlle
 Flow control
 ------------
 
-``req_ready`` is low while the core domain is in reset, until the configuration has been copied to the core after a reset of either domain, while the request store is full, and while the beat at the port needs a new line table entry and none is free or both ways of its set hold lines in flight.
+``req_ready`` is low while the core domain is in reset, and until the configuration has been copied to the core after a reset of either domain.
+A beat that cannot go on, because the request store is full, or because it needs a new line table entry and none is free or both ways of its set hold lines in flight, waits in the ingress.
+The ingress takes at most four beats beyond the one that waits, and then holds ``req_ready`` low until the wait ends.
 ``req_ready`` may be low for other internal reasons for a few cycles at a time, and the requester must not make ``req_valid`` depend on ``req_ready``.
 ``rsp_valid``, ``mrq_valid`` and ``mwr_valid``, once high, stay high with their fields unchanged until the beat is taken.
 ``mrd`` beats have no back-pressure: the unit sends an ``mrq`` only when its fill has a place to land.
@@ -444,6 +447,7 @@ A new access may start once ``csr_ack`` is low.
 Other addresses read 0 and ignore writes, and a write to a read-only register is ignored.
 The read data of a write is 0.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the core holds the new value, so it applies to every beat accepted after ``csr_ack`` rises.
+A beat accepted earlier that is still waiting in the ingress may be judged by either value.
 While the core is in reset, such a write is acknowledged at once, and the value reaches the core after the reset ends.
 The counters count in the core domain and are read through a snapshot of all four, so a read takes a few core and register cycles.
 A counter read while the core domain is in reset returns 0.

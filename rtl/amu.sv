@@ -57,10 +57,11 @@ module amu
   output logic [16:0]  scan_out
 );
 
-  // resets: synchronizer, then a registered copy for each unit
+  // reset synchronizers and tree
   logic core_reset_sync;
   logic core_reset_tree;
   logic csr_reset_sync;
+  logic core_reset_csr;
   logic rst_ingress;
   logic rst_table;
   logic rst_store;
@@ -80,6 +81,12 @@ module amu
     .clk         (csr_clk),
     .rst_n_async (csr_rst_n),
     .rst_n_sync  (csr_reset_sync)
+  );
+
+  amu_reset_sync u_core_reset_csr_sync (
+    .clk         (csr_clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (core_reset_csr)
   );
 
   always_ff @(posedge clk) begin
@@ -155,7 +162,10 @@ module amu
   logic [6:0]                                lookup_set;
   logic [TAG_BITS-1:0]                       lookup_tag;
   logic [1:0]                                held_ways;
+  logic [1:0]                                lookup_held_ways;
+  logic [1:0]                                i2_held_ways;
   logic [LINE_ENTRIES-1:0]                   pending_match;
+  logic [LINE_ENTRIES-1:0]                   entry_free;
   logic                                      free_found;
   logic [4:0]                                free_entry;
   logic [5:0]                                free_count;
@@ -171,7 +181,7 @@ module amu
   logic [5:0]                                link_tail;
 
   logic [LINE_ENTRIES-1:0]                   entry_valid;
-  logic [LINE_ENTRIES-1:0][33:0]             entry_addr;
+  logic [LINE_ENTRIES-1:0][6:0]              entry_set;
   logic [LINE_ENTRIES-1:0]                   entry_way;
   logic [LINE_ENTRIES-1:0]                   entry_resident;
   logic [LINE_ENTRIES-1:0]                   entry_window;
@@ -190,6 +200,7 @@ module amu
   logic [TAG_BITS-1:0]                       victim_tag;
   logic                                      tag_write_enable;
   logic                                      tag_touch_enable;
+  logic                                      tag_touch_way;
 
   logic                                      store_full;
   logic [5:0]                                store_free_index;
@@ -227,7 +238,7 @@ module amu
   logic [WINDOW_SLOTS-1:0]                   slot_way;
   logic [WINDOW_SLOTS-1:0][6:0]              slot_set;
   logic [WINDOW_SLOTS-1:0]                   slot_half;
-  logic [WINDOW_SLOTS-1:0][WINDOW_SLOTS-1:0] slot_older;
+  logic [WINDOW_SLOTS*WINDOW_SLOTS-1:0]      slot_older;
   logic [WINDOW_SLOTS-1:0][255:0]            slot_data;
   logic [WINDOW_SLOTS-1:0][FIELD_BITS-1:0]   slot_fields;
   logic                                      slot_issue;
@@ -235,11 +246,11 @@ module amu
 
   logic                                      credit_ok;
   logic                                      pick_valid;
-  logic [1:0]                                fill_hold;
+  logic [1:0]                                fill_hold_next;
   logic [1:0]                                fill_write;
   logic [7:0]                                fill_row;
   logic [255:0]                              fill_data;
-  logic [1:0]                                evict_hold;
+  logic [1:0]                                evict_hold_next;
   logic [1:0]                                evict_read;
   logic [7:0]                                evict_row;
   logic [1:0]                                write_busy;
@@ -290,9 +301,14 @@ module amu
     .cfg_chain_limit    (cfg_chain_limit),
     .lookup_addr        (lookup_addr),
     .lookup_match       (lookup_match),
+    .lookup_held_ways   (lookup_held_ways),
     .lookup_set         (lookup_set),
+    .held_ways          (held_ways),
+    .i2_held_ways       (i2_held_ways),
     .pending_match      (pending_match),
+    .entry_free         (entry_free),
     .entry_count        (entry_count),
+    .entry_way          (entry_way),
     .free_found         (free_found),
     .free_entry         (free_entry),
     .free_count         (free_count),
@@ -315,6 +331,7 @@ module amu
     .victim_tag         (victim_tag),
     .tag_write_enable   (tag_write_enable),
     .tag_touch_enable   (tag_touch_enable),
+    .tag_touch_way      (tag_touch_way),
     .store_full         (store_full),
     .store_room         (store_room),
     .beat_data          (beat_data),
@@ -352,9 +369,11 @@ module amu
     .scan_en          (scan_en),
     .lookup_addr      (lookup_addr),
     .lookup_match     (lookup_match),
+    .lookup_held_ways (lookup_held_ways),
     .held_set         (lookup_set),
     .held_ways        (held_ways),
     .pending_match    (pending_match),
+    .entry_free       (entry_free),
     .alloc_enable     (alloc_enable),
     .alloc_entry      (free_entry),
     .alloc_addr       (alloc_addr),
@@ -378,7 +397,7 @@ module amu
     .filled_half      (filled_half),
     .in_flight        (in_flight),
     .entry_valid      (entry_valid),
-    .entry_addr       (entry_addr),
+    .entry_set        (entry_set),
     .entry_way        (entry_way),
     .entry_resident   (entry_resident),
     .entry_window     (entry_window),
@@ -398,7 +417,7 @@ module amu
     .read_set        (tag_read_set),
     .lookup_set      (lookup_set),
     .lookup_tag      (lookup_tag),
-    .held_ways       (held_ways),
+    .held_ways       (i2_held_ways),
     .hit             (tag_hit),
     .hit_way         (tag_hit_way),
     .victim_found    (victim_found),
@@ -408,7 +427,7 @@ module amu
     .write_enable    (tag_write_enable),
     .write_way       (victim_way),
     .touch_enable    (tag_touch_enable),
-    .touch_way       (tag_hit_way),
+    .touch_way       (tag_touch_way),
     .dirty_enable    (x0_valid),
     .dirty_set       (x0_set),
     .dirty_way       (x0_way)
@@ -445,7 +464,7 @@ module amu
     .clk               (clk),
     .rst_n             (rst_sched),
     .entry_valid       (entry_valid),
-    .entry_addr        (entry_addr),
+    .entry_set         (entry_set),
     .entry_way         (entry_way),
     .entry_resident    (entry_resident),
     .entry_window      (entry_window),
@@ -462,10 +481,10 @@ module amu
     .slot_issue_index  (slot_issue_index),
     .credit_ok         (credit_ok),
     .pick_valid        (pick_valid),
-    .fill_hold         (fill_hold),
+    .fill_hold_next    (fill_hold_next),
     .fill_write        (fill_write),
     .fill_row          (fill_row),
-    .evict_hold        (evict_hold),
+    .evict_hold_next   (evict_hold_next),
     .evict_read        (evict_read),
     .evict_row         (evict_row),
     .write_busy        (write_busy),
@@ -553,13 +572,13 @@ module amu
     .miss_evict      (miss_evict),
     .miss_victim_tag (miss_victim_tag),
     .entry_way       (entry_way),
-    .entry_addr      (entry_addr),
+    .entry_set       (entry_set),
     .write_busy      (write_busy),
-    .fill_hold       (fill_hold),
+    .fill_hold_next  (fill_hold_next),
     .fill_write      (fill_write),
     .fill_row        (fill_row),
     .fill_data       (fill_data),
-    .evict_hold      (evict_hold),
+    .evict_hold_next (evict_hold_next),
     .evict_read      (evict_read),
     .evict_row       (evict_row),
     .bank_read_data  (bank_read_data),
@@ -586,6 +605,7 @@ module amu
   amu_csr u_csr (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_reset_sync),
+    .core_rst_n_csr  (core_reset_csr),
     .csr_req         (csr_req),
     .csr_we          (csr_we),
     .csr_addr        (csr_addr),

@@ -1,10 +1,13 @@
 module amu_csr (
   input  logic        csr_clk,
   input  logic        csr_rst_n,
+  input  logic        core_rst_n_csr,
   input  logic        csr_req,
   input  logic        csr_we,
   input  logic [5:0]  csr_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] csr_wdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        csr_ack,
   output logic [31:0] csr_rdata,
   input  logic        clk,
@@ -58,12 +61,15 @@ module amu_csr (
   logic core_configured;
 
   amu_sync #(
-    .WIDTH (4)
+    .WIDTH (3)
   ) u_sync_to_csr (
     .clk      (csr_clk),
-    .async_in ({cfg_valid, rst_n, snapshot_seen, copy_seen}),
-    .sync_out ({core_configured, core_running, snapshot_ack_sync, copy_ack_sync})
+    .async_in ({cfg_valid, snapshot_seen, copy_seen}),
+    .sync_out ({core_configured, snapshot_ack_sync, copy_ack_sync})
   );
+
+  // the core reset pin through its own reset synchronizer on csr_clk, so CORE_RESET rises with the pin
+  assign core_running = core_rst_n_csr;
 
   // access decode
   state_t      state;

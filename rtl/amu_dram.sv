@@ -16,14 +16,14 @@ module amu_dram
   input  logic [TAG_BITS-1:0]            miss_victim_tag,
 
   input  logic [LINE_ENTRIES-1:0]        entry_way,
-  input  logic [LINE_ENTRIES-1:0][33:0]  entry_addr,
+  input  logic [LINE_ENTRIES-1:0][6:0]   entry_set,
 
   input  logic [1:0]                     write_busy,
-  output logic [1:0]                     fill_hold,
+  output logic [1:0]                     fill_hold_next,
   output logic [1:0]                     fill_write,
   output logic [7:0]                     fill_row,
   output logic [255:0]                   fill_data,
-  output logic [1:0]                     evict_hold,
+  output logic [1:0]                     evict_hold_next,
   output logic [1:0]                     evict_read,
   output logic [7:0]                     evict_row,
   input  logic [1:0][255:0]              bank_read_data,
@@ -69,6 +69,8 @@ module amu_dram
   logic                                queue_pop;
 
   logic [1:0]                          phase;
+  logic [1:0]                          phase_next;
+  logic [1:0]                          evict_hold;
   logic [4:0]                          head_entry;
   logic [33:0]                         head_addr;
   logic                                head_way;
@@ -89,16 +91,17 @@ module amu_dram
   logic                                mrq_hazard;
   logic                                mrq_load;
 
-  logic [LINE_ENTRIES-1:0][1:0]        outstanding;
+  logic [2*LINE_ENTRIES-1:0]           outstanding;
   logic [4:0]                          mrd_entry;
   logic                                mrd_accept;
 
   logic [FILL_SLOTS-1:0]               slot_valid;
   logic [FILL_SLOTS-1:0]               slot_way;
   logic [FILL_SLOTS-1:0][7:0]          slot_row;
+  logic [FILL_SLOTS-1:0]               slot_half;
   logic [FILL_SLOTS-1:0][4:0]          slot_entry;
   logic [FILL_SLOTS-1:0][255:0]        slot_data;
-  logic [FILL_SLOTS-1:0][FILL_SLOTS-1:0] slot_older;
+  logic [FILL_SLOTS*FILL_SLOTS-1:0]    slot_older;
   logic [FILL_SLOTS-1:0]               slot_clock;
   logic [FILL_SLOTS-1:0]               slot_drainable;
   logic [FILL_SLOTS-1:0]               slot_drain;
@@ -144,30 +147,38 @@ module amu_dram
   assign evict_read    = evict_hold & ~write_busy & ~fill_write;
   assign evict_row     = {head_addr[6:0], phase == PHASE_EVICT1};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase <= PHASE_START;
-    end else begin
-      case (phase)
-        PHASE_START:
-          if (evict_start)
-            phase <= PHASE_EVICT0;
-          else if ((queue_count != '0) && !queue_evict[queue_head])
-            phase <= PHASE_REQUEST;
-        PHASE_EVICT0:
-          if (|evict_read)
-            phase <= PHASE_EVICT1;
-        PHASE_EVICT1:
-          if (|evict_read)
-            phase <= PHASE_REQUEST;
-        default:
-          if (mrq_load)
-            phase <= PHASE_START;
-      endcase
-    end
+  always_comb begin
+    phase_next = phase;
+    case (phase)
+      PHASE_START:
+        if (evict_start)
+          phase_next = PHASE_EVICT0;
+        else if ((queue_count != '0) && !queue_evict[queue_head])
+          phase_next = PHASE_REQUEST;
+      PHASE_EVICT0:
+        if (|evict_read)
+          phase_next = PHASE_EVICT1;
+      PHASE_EVICT1:
+        if (|evict_read)
+          phase_next = PHASE_REQUEST;
+      default:
+        if (mrq_load)
+          phase_next = PHASE_START;
+    endcase
   end
 
-  // write-back buffer: the mwr port register and the second half behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      phase <= PHASE_START;
+    else
+      phase <= phase_next;
+  end
+
+  // the head does not move while it evicts
+  assign evict_hold_next[0] = ((phase_next == PHASE_EVICT0) || (phase_next == PHASE_EVICT1)) && !head_way;
+  assign evict_hold_next[1] = ((phase_next == PHASE_EVICT0) || (phase_next == PHASE_EVICT1)) && head_way;
+
+  // write-back buffer, the mwr port register with the second half behind it
   assign mwr_take = mwr_valid && mwr_ready && port_open;
   assign mwr_load = !mwr_valid || mwr_take;
 
@@ -244,30 +255,28 @@ module amu_dram
     end
   end
 
-  // read data: accepted only for an outstanding half of this generation
+  // read data of an outstanding half in this generation
   assign mrd_entry  = mrd_id[4:0];
-  assign mrd_accept = mrd_valid && (mrd_id[7:5] == cfg_generation) && outstanding[mrd_entry][mrd_half];
+  assign mrd_accept = mrd_valid && (mrd_id[7:5] == cfg_generation) && outstanding[{mrd_entry, mrd_half}];
   assign count_drop = mrd_valid && !mrd_accept;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      outstanding <= '0;
-    end else begin
-      if (mrq_load)
-        outstanding[head_entry] <= 2'b11;
-      if (mrd_accept)
-        outstanding[mrd_entry][mrd_half] <= 1'b0;
+  for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_outstanding
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          outstanding[2*e + h] <= 1'b0;
+        else if (mrq_load && (head_entry == e))
+          outstanding[2*e + h] <= 1'b1;
+        else if (mrd_accept && (mrd_entry == e) && (mrd_half == h))
+          outstanding[2*e + h] <= 1'b0;
+      end
     end
   end
 
-  // fill buffer; a slot that drains this cycle can take the next beat
+  // fill buffer
   always_comb begin
-    fill_hold = '0;
-    for (int k = 0; k < FILL_SLOTS; k++) begin
+    for (int k = 0; k < FILL_SLOTS; k++)
       slot_drainable[k] = slot_valid[k] && !write_busy[slot_way[k]];
-      if (slot_valid[k])
-        fill_hold[slot_way[k]] = 1'b1;
-    end
   end
 
   always_comb begin
@@ -276,12 +285,13 @@ module amu_dram
       logic oldest;
       oldest = slot_drainable[i];
       for (int j = 0; j < FILL_SLOTS; j++)
-        if ((j != i) && slot_drainable[j] && slot_older[j][i])
+        if ((j != i) && slot_drainable[j] && slot_older[FILL_SLOTS*j + i])
           oldest = 1'b0;
       slot_drain[i] = oldest;
     end
   end
 
+  // a slot that drains this cycle takes the next beat
   assign slot_open = ~slot_valid | slot_drain;
 
   always_comb begin
@@ -306,12 +316,23 @@ module amu_dram
         fill_row                = slot_row[k];
         fill_data               = slot_data[k];
         filled_entry            = slot_entry[k];
-        filled_half             = slot_row[k][0];
+        filled_half             = slot_half[k];
       end
     end
   end
 
   assign filled_enable = |slot_drain;
+
+  // banks that will hold fill rows in the next cycle
+  always_comb begin
+    fill_hold_next = '0;
+    for (int k = 0; k < FILL_SLOTS; k++) begin
+      if (slot_insert[k])
+        fill_hold_next[entry_way[mrd_entry]] = 1'b1;
+      else if (slot_valid[k] && !slot_drain[k])
+        fill_hold_next[slot_way[k]] = 1'b1;
+    end
+  end
 
   for (genvar k = 0; k < FILL_SLOTS; k++) begin : g_slot
     always_ff @(posedge clk) begin
@@ -325,9 +346,9 @@ module amu_dram
 
     always_ff @(posedge clk) begin
       if (slot_insert[k])
-        slot_older[k] <= '0;
+        slot_older[FILL_SLOTS*k +: FILL_SLOTS] <= '0;
       else if (mrd_accept)
-        slot_older[k] <= slot_older[k] | slot_insert;
+        slot_older[FILL_SLOTS*k +: FILL_SLOTS] <= slot_older[FILL_SLOTS*k +: FILL_SLOTS] | slot_insert;
     end
 
     amu_clock_gate u_gate (
@@ -344,13 +365,14 @@ module amu_dram
 
     always_ff @(posedge slot_clock[k]) begin
       way   <= entry_way[mrd_entry];
-      row   <= {entry_addr[mrd_entry][6:0], mrd_half};
+      row   <= {entry_set[mrd_entry], mrd_half};
       entry <= mrd_entry;
       data  <= mrd_data;
     end
 
     assign slot_way[k]   = way;
     assign slot_row[k]   = row;
+    assign slot_half[k]  = row[0];
     assign slot_entry[k] = entry;
     assign slot_data[k]  = data;
   end

@@ -51,7 +51,6 @@ module amu_exec
   logic                  x1_clock;
   logic [255:0]          x1_old;
   logic [255:0]          x1_operand;
-  logic [255:0]          x1_swap;
   logic [7:0]            x1_active;
   logic [3:0]            x1_op;
   logic [2:0]            x1_type;
@@ -114,11 +113,9 @@ module amu_exec
     .gated_clk   (x1_clock)
   );
 
-  // the compare-swap new value sits 128 bits away from its element
   always_ff @(posedge x1_clock) begin
     x1_old     <= x0_old;
     x1_operand <= x0_operand;
-    x1_swap    <= {x0_data[127:0], x0_data[255:128]};
     x1_active  <= x0_active;
     x1_op      <= x0_op;
     x1_type    <= x0_lane_type;
@@ -127,7 +124,7 @@ module amu_exec
     x1_last    <= x0_fields[FIELD_LAST];
   end
 
-  // lanes
+  // lanes; the compare-swap new value is the operand of the lane 128 bits away
   for (genvar i = 0; i < 8; i++) begin : g_lane
     if (i < LANES) begin : g_alu
       amu_lane #(
@@ -141,7 +138,7 @@ module amu_exec
         .x1_active     (x1_active[i]),
         .x1_old        (x1_old[32*i +: 32]),
         .x1_operand    (x1_operand[32*i +: 32]),
-        .x1_swap_value (x1_swap[32*i +: 32]),
+        .x1_swap_value (x1_operand[32*(i ^ 4) +: 32]),
         .x2_pair_out   (pair_out[i]),
         .x2_pair_in    (pair_out[i ^ 1]),
         .x3_result     (result_row[32*i +: 32])

@@ -24,9 +24,14 @@ module amu_ingress
 
   output logic [33:0]                              lookup_addr,
   input  logic [LINE_ENTRIES-1:0]                  lookup_match,
+  input  logic [1:0]                               lookup_held_ways,
   output logic [6:0]                               lookup_set,
+  input  logic [1:0]                               held_ways,
+  output logic [1:0]                               i2_held_ways,
   output logic [LINE_ENTRIES-1:0]                  pending_match,
+  input  logic [LINE_ENTRIES-1:0]                  entry_free,
   input  logic [LINE_ENTRIES-1:0][5:0]             entry_count,
+  input  logic [LINE_ENTRIES-1:0]                  entry_way,
   input  logic                                     free_found,
   input  logic [4:0]                               free_entry,
   input  logic [5:0]                               free_count,
@@ -50,6 +55,7 @@ module amu_ingress
   input  logic [TAG_BITS-1:0]                      victim_tag,
   output logic                                     tag_write_enable,
   output logic                                     tag_touch_enable,
+  output logic                                     tag_touch_way,
 
   input  logic                                     store_full,
   input  logic                                     store_room,
@@ -77,7 +83,7 @@ module amu_ingress
   output logic [WINDOW_SLOTS-1:0]                  slot_way,
   output logic [WINDOW_SLOTS-1:0][6:0]             slot_set,
   output logic [WINDOW_SLOTS-1:0]                  slot_half,
-  output logic [WINDOW_SLOTS-1:0][WINDOW_SLOTS-1:0] slot_older,
+  output logic [WINDOW_SLOTS*WINDOW_SLOTS-1:0]      slot_older,
   output logic [WINDOW_SLOTS-1:0][255:0]           slot_data,
   output logic [WINDOW_SLOTS-1:0][FIELD_BITS-1:0]  slot_fields,
   input  logic                                     slot_issue,
@@ -124,6 +130,8 @@ module amu_ingress
   logic [LINE_ENTRIES-1:0] i2_match;
   logic                    i2_matched;
   logic [4:0]              i2_match_entry;
+  logic [5:0]              i2_match_count;
+  logic                    i2_match_way;
   logic                    i2_retry;
   logic                    i2_refuse;
   logic                    i2_append;
@@ -169,9 +177,8 @@ module amu_ingress
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
-  // ready is registered, so it must leave room for the beat that may arrive while it falls.
-  // Every beat between the port and I2 may still need a line table entry and a store entry,
-  // so ready also falls before either runs out and a beat never waits for one inside.
+  // ready is registered, and a beat that arrives while it falls must still find room.
+  // each beat before the end of I2 may need a line table entry and a store place, and must not wait inside for one.
   assign unplaced = 3'(port_valid) + 3'(skid_count) + 3'(i1_valid) + 3'(i2_valid) + 3'(ready);
 
   assign ready_next = cfg_valid && !cfg_busy && ((skid_count_next + 2'(ready)) <= 2'd1) &&
@@ -194,14 +201,17 @@ module amu_ingress
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_skid
+    logic  load;
+    beat_t beat;
+
+    assign load = skid_push && (skid_tail == slot);
+
     amu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (skid_push && (skid_tail == slot)),
+      .enable      (load),
       .test_enable (scan_en),
       .gated_clk   (skid_clock[slot])
     );
-
-    beat_t beat;
 
     always_ff @(posedge skid_clock[slot])
       beat <= port_beat;
@@ -240,7 +250,9 @@ module amu_ingress
       i1_match[free_entry] = 1'b1;
   end
 
-  assign pending_match = (i1_valid ? i1_match : '0) | (i2_valid ? i2_match : '0);
+  // only I2 holds its entry, so a beat stalled in I2 never keeps the entry it waits for.
+  // I1 looks up again every cycle, and a match on an entry freed as the beat moves on is dropped.
+  assign pending_match = i2_valid ? i2_match : '0;
 
   // I2: tag compare, allocation or append
   always_ff @(posedge clk) begin
@@ -259,19 +271,38 @@ module amu_ingress
 
   always_ff @(posedge i2_clock) begin
     i2_beat  <= i1_beat;
-    i2_match <= i1_match;
+    i2_match <= i1_match & ~entry_free;
   end
 
+  // the ways held in the set of the next I2 beat are registered. An allocation in I2 at the
+  // same edge is added, and a way freed meanwhile shows one cycle late.
+  always_ff @(posedge clk) begin
+    if (i1_advance) begin
+      i2_held_ways <= lookup_held_ways;
+      if (alloc_enable && (i2_beat.addr[6:0] == i1_beat.addr[6:0]))
+        i2_held_ways[alloc_way] <= 1'b1;
+    end else begin
+      i2_held_ways <= held_ways;
+    end
+  end
+
+  // the match is one-hot, so the entry's fields are taken with an AND-OR
   always_comb begin
     i2_match_entry = '0;
-    for (int e = 0; e < LINE_ENTRIES; e++)
-      if (i2_match[e])
-        i2_match_entry = 5'(e);
+    i2_match_count = '0;
+    i2_match_way   = 1'b0;
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      if (i2_match[e]) begin
+        i2_match_entry = i2_match_entry | 5'(e);
+        i2_match_count = i2_match_count | entry_count[e];
+        i2_match_way   = i2_match_way | entry_way[e];
+      end
+    end
   end
 
   assign i2_matched  = |i2_match;
   assign i2_retry    = !i2_beat.disabled && !i2_beat.invalid && i2_matched &&
-                       (entry_count[i2_match_entry] >= cfg_chain_limit);
+                       (i2_match_count >= cfg_chain_limit);
   assign i2_refuse   = i2_beat.disabled || i2_beat.invalid || i2_retry;
   assign i2_append   = !i2_refuse && i2_matched;
   assign i2_new_hit  = !i2_refuse && !i2_matched && tag_hit;
@@ -304,8 +335,10 @@ module amu_ingress
   assign append_entry  = i2_append ? i2_match_entry : free_entry;
   assign append_half   = i2_beat.half;
 
+  // every performed beat counts as a use of its line for the replacement order
   assign tag_write_enable = i2_go && i2_new_miss;
-  assign tag_touch_enable = i2_go && i2_new_hit;
+  assign tag_touch_enable = i2_go && (i2_new_hit || i2_append);
+  assign tag_touch_way    = i2_new_hit ? tag_hit_way : i2_match_way;
 
   assign miss_enable     = i2_go && i2_new_miss;
   assign miss_evict      = victim_dirty;
@@ -361,12 +394,12 @@ module amu_ingress
       end
     end
 
-    // age order: slot_older[i][j] is set when slot i is older than slot j
+    // age order: bit 4i+j is set when slot i is older than slot j
     always_ff @(posedge clk) begin
       if (insert)
-        slot_older[k] <= '0;
+        slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] <= '0;
       else if (window_write)
-        slot_older[k][window_free] <= 1'b1;
+        slot_older[WINDOW_SLOTS*k + int'(window_free)] <= 1'b1;
     end
 
     amu_clock_gate u_gate (

@@ -7,9 +7,11 @@ module amu_line_table
 
   input  logic [33:0]                   lookup_addr,
   output logic [LINE_ENTRIES-1:0]       lookup_match,
+  output logic [1:0]                    lookup_held_ways,
   input  logic [6:0]                    held_set,
   output logic [1:0]                    held_ways,
   input  logic [LINE_ENTRIES-1:0]       pending_match,
+  output logic [LINE_ENTRIES-1:0]       entry_free,
 
   input  logic                          alloc_enable,
   input  logic [4:0]                    alloc_entry,
@@ -40,7 +42,7 @@ module amu_line_table
   input  logic [LINE_ENTRIES-1:0]       in_flight,
 
   output logic [LINE_ENTRIES-1:0]       entry_valid,
-  output logic [LINE_ENTRIES-1:0][33:0] entry_addr,
+  output logic [LINE_ENTRIES-1:0][6:0]  entry_set,
   output logic [LINE_ENTRIES-1:0]       entry_way,
   output logic [LINE_ENTRIES-1:0]       entry_resident,
   output logic [LINE_ENTRIES-1:0]       entry_window,
@@ -58,14 +60,17 @@ module amu_line_table
   logic [LINE_ENTRIES-1:0][5:0] ready_count;
   logic [LINE_ENTRIES-1:0][5:0] entry_tail;
   logic [LINE_ENTRIES-1:0]      entry_clock;
-  logic [LINE_ENTRIES-1:0]      entry_free;
+  logic [LINE_ENTRIES-1:0][33:0] entry_addr;
 
   // lookups
   always_comb begin
-    held_ways = '0;
+    held_ways        = '0;
+    lookup_held_ways = '0;
     for (int e = 0; e < LINE_ENTRIES; e++) begin
       lookup_match[e] = entry_valid[e] && (entry_addr[e] == lookup_addr);
-      if (entry_valid[e] && (entry_addr[e][6:0] == held_set))
+      if (entry_valid[e] && (entry_set[e] == lookup_addr[6:0]))
+        lookup_held_ways[entry_way[e]] = 1'b1;
+      if (entry_valid[e] && (entry_set[e] == held_set))
         held_ways[entry_way[e]] = 1'b1;
     end
   end
@@ -99,7 +104,8 @@ module amu_line_table
     logic       issue_window;
     logic       filled;
     logic [5:0] store_base;
-    logic [5:0] ready_base;
+    logic [5:0] store_next;
+    logic [5:0] ready_next;
 
     assign allocate     = alloc_enable && (alloc_entry == e);
     assign append       = append_enable && (append_entry == e);
@@ -108,13 +114,34 @@ module amu_line_table
     assign issue_window = issue_enable && (issue_entry == e) && !issue_from_store;
     assign filled       = filled_enable && (filled_entry == e);
     assign store_base   = allocate ? 6'd0 : store_count[e];
-    assign ready_base   = allocate ? 6'd0 : ready_count[e];
+
+    // the increment and decrement are formed from registers, and the late append and write
+    // enables only select among them
+    always_comb begin
+      if (allocate)
+        store_next = 6'(append);
+      else if (append && !issue_store)
+        store_next = store_count[e] + 6'd1;
+      else if (!append && issue_store)
+        store_next = store_count[e] - 6'd1;
+      else
+        store_next = store_count[e];
+
+      if (allocate)
+        ready_next = 6'd0;
+      else if (written && !issue_store)
+        ready_next = ready_count[e] + 6'd1;
+      else if (!written && issue_store)
+        ready_next = ready_count[e] - 6'd1;
+      else
+        ready_next = ready_count[e];
+    end
 
     assign entry_resident[e] = &entry_filled[e];
     assign entry_count[e]    = store_count[e] + 6'(entry_window[e]);
     assign entry_ready[e]    = ready_count[e] != 6'd0;
 
-    // an entry is kept while a beat in I1 or I2 matches it
+    // an entry is kept while the beat in I2 matches it
     assign entry_free[e] = entry_valid[e] && (store_count[e] == 6'd0) && !entry_window[e] &&
                            entry_resident[e] && !in_flight[e] && !pending_match[e];
 
@@ -141,8 +168,8 @@ module amu_line_table
         else if (filled)
           entry_filled[e][filled_half] <= 1'b1;
 
-        store_count[e] <= store_base + 6'(append) - 6'(issue_store);
-        ready_count[e] <= ready_base + 6'(written) - 6'(issue_store);
+        store_count[e] <= store_next;
+        ready_count[e] <= ready_next;
       end
     end
 
@@ -175,6 +202,7 @@ module amu_line_table
     end
 
     assign entry_addr[e] = addr;
+    assign entry_set[e]  = addr[6:0];
     assign entry_way[e]  = way;
   end
 

@@ -106,17 +106,20 @@ module amu_req_store
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
-    amu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (alloc_enable && (buffer_tail == slot)),
-      .test_enable (scan_en),
-      .gated_clk   (buffer_clock[slot])
-    );
-
+    logic                  load;
     logic [255:0]          data;
     logic [FIELD_BITS-1:0] fields;
     logic [5:0]            index;
     logic [4:0]            entry;
+
+    assign load = alloc_enable && (buffer_tail == slot);
+
+    amu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clock[slot])
+    );
 
     always_ff @(posedge buffer_clock[slot]) begin
       data   <= alloc_data;
@@ -131,7 +134,7 @@ module amu_req_store
     assign buffer_entry[slot]  = entry;
   end
 
-  // macros: beat data in one, mask and fields in the other
+  // beat data and field macros
   assign macro_address = read_enable ? read_index : buffer_index[buffer_head];
   assign fields_write  = {{(256-FIELD_BITS){1'b0}}, buffer_fields[buffer_head]};
 

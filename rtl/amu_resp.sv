@@ -75,17 +75,20 @@ module amu_resp
   end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_queue
-    amu_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push_valid && (queue_tail == k)),
-      .test_enable (scan_en),
-      .gated_clk   (queue_clock[k])
-    );
-
+    logic         write;
     logic [255:0] data;
     logic [3:0]   host;
     logic [7:0]   tag;
     logic         last;
+
+    assign write = push_valid && (queue_tail == k);
+
+    amu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[k])
+    );
 
     always_ff @(posedge queue_clock[k]) begin
       data <= push_data;
@@ -136,7 +139,7 @@ module amu_resp
     end
   end
 
-  // port register; rsp_ready enables its load directly so a beat can leave every cycle
+  // port register, loaded by the unregistered rsp_ready so that a beat can leave every cycle
   assign take      = rsp_valid && rsp_ready && port_open;
   assign load      = !rsp_valid || take;
   assign select_ok = (queue_count != '0) && ((refuse_count == '0) || prefer_ok);

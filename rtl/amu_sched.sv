@@ -5,7 +5,7 @@ module amu_sched
   input  logic                                      rst_n,
 
   input  logic [LINE_ENTRIES-1:0]                   entry_valid,
-  input  logic [LINE_ENTRIES-1:0][33:0]             entry_addr,
+  input  logic [LINE_ENTRIES-1:0][6:0]              entry_set,
   input  logic [LINE_ENTRIES-1:0]                   entry_way,
   input  logic [LINE_ENTRIES-1:0]                   entry_resident,
   input  logic [LINE_ENTRIES-1:0]                   entry_window,
@@ -18,17 +18,17 @@ module amu_sched
   input  logic [WINDOW_SLOTS-1:0]                   slot_way,
   input  logic [WINDOW_SLOTS-1:0][6:0]              slot_set,
   input  logic [WINDOW_SLOTS-1:0]                   slot_half,
-  input  logic [WINDOW_SLOTS-1:0][WINDOW_SLOTS-1:0] slot_older,
+  input  logic [WINDOW_SLOTS*WINDOW_SLOTS-1:0]      slot_older,
   output logic                                      slot_issue,
   output logic [1:0]                                slot_issue_index,
 
   input  logic                                      credit_ok,
   output logic                                      pick_valid,
 
-  input  logic [1:0]                                fill_hold,
+  input  logic [1:0]                                fill_hold_next,
   input  logic [1:0]                                fill_write,
   input  logic [7:0]                                fill_row,
-  input  logic [1:0]                                evict_hold,
+  input  logic [1:0]                                evict_hold_next,
   input  logic [1:0]                                evict_read,
   input  logic [7:0]                                evict_row,
   output logic [1:0]                                write_busy,
@@ -71,9 +71,13 @@ module amu_sched
   logic [LINE_ENTRIES-1:0] chain_ready;
   logic [LINE_ENTRIES-1:0] chain_upper;
   logic [LINE_ENTRIES-1:0] chain_after;
+  logic [LINE_ENTRIES-1:0] chain_pick;
   logic                    chain_found;
-  logic [4:0]              chain_pick;
-  logic [4:0]              chain_last;
+  logic [4:0]              chain_entry;
+  logic                    chain_way;
+  logic [6:0]              chain_set;
+  logic                    chain_half;
+  logic [5:0]              chain_head;
   logic [WINDOW_SLOTS-1:0] window_ready;
   logic                    window_found;
   logic [1:0]              window_pick;
@@ -82,12 +86,19 @@ module amu_sched
   logic                    pick_from_store;
   logic                    pick_forward;
 
-  // banks: a W write owns its edge, fill rows and evictions stop new issue
+  // a W write owns its edge, and waiting fill rows or victim reads stop new issue to their bank.
+  // bank_open is registered from the next states, so the pick does not wait for the fill buffer.
   assign write_busy[0] = stage_w.valid && !stage_w.way;
   assign write_busy[1] = stage_w.valid && stage_w.way;
-  assign bank_open     = ~(write_busy | fill_hold | evict_hold);
 
-  // rows read 1 to 3 edges ago have no result yet; at 4 edges it is forwarded from X3
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      bank_open <= 2'b11;
+    else
+      bank_open <= ~({stage_x3.valid && stage_x3.way, stage_x3.valid && !stage_x3.way} | fill_hold_next | evict_hold_next);
+  end
+
+  // a row read 1 to 3 edges ago has no result yet, and at 4 edges the result is forwarded from X3
   always_comb begin
     row_busy[0] = '0;
     row_busy[1] = '0;
@@ -99,31 +110,54 @@ module amu_sched
       row_busy[stage_x2.half][stage_x2.entry] = 1'b1;
   end
 
+  // every bit above the lowest set bit, by a prefix OR of logarithmic depth
+  function automatic logic [LINE_ENTRIES-1:0] above(input logic [LINE_ENTRIES-1:0] request);
+    logic [LINE_ENTRIES-1:0] spread;
+    spread = request << 1;
+    for (int shift = 1; shift < LINE_ENTRIES; shift = shift * 2)
+      spread = spread | (spread << shift);
+    return spread;
+  endfunction
+
+  function automatic logic [LINE_ENTRIES-1:0] lowest(input logic [LINE_ENTRIES-1:0] request);
+    return request & ~above(request);
+  endfunction
+
   // chain heads, round robin from the last pick
   for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_chain
     assign chain_ready[e] = credit_ok && entry_valid[e] && entry_resident[e] && !entry_window[e] &&
                             entry_ready[e] && !row_busy[entry_head_half[e]][e] && bank_open[entry_way[e]];
   end
 
-  assign chain_after = ({LINE_ENTRIES{1'b1}} << chain_last) << 1;
   assign chain_upper = chain_ready & chain_after;
+  assign chain_found = |chain_ready;
+  assign chain_pick  = (|chain_upper) ? lowest(chain_upper) : lowest(chain_ready);
 
+  // the pick is one-hot, so its fields are taken with an AND-OR
   always_comb begin
-    chain_found = |chain_ready;
-    chain_pick  = '0;
-    for (int e = LINE_ENTRIES - 1; e >= 0; e--)
-      if (chain_ready[e])
-        chain_pick = 5'(e);
-    for (int e = LINE_ENTRIES - 1; e >= 0; e--)
-      if (chain_upper[e])
-        chain_pick = 5'(e);
+    chain_entry = '0;
+    chain_way   = 1'b0;
+    chain_set   = '0;
+    chain_half  = 1'b0;
+    chain_head  = '0;
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      if (chain_pick[e]) begin
+        chain_entry = chain_entry | 5'(e);
+        chain_way   = chain_way | entry_way[e];
+        chain_set   = chain_set | entry_set[e];
+        chain_half  = chain_half | entry_head_half[e];
+        chain_head  = chain_head | entry_head[e];
+      end
+    end
   end
 
+  // entries above the last pick
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      chain_last <= '0;
-    else if (chain_found)
-      chain_last <= chain_pick;
+    if (!rst_n) begin
+      chain_after <= '1;
+    end else if (chain_found) begin
+      chain_after <= above(chain_pick);
+    end
   end
 
   // oldest window beat whose bank is open
@@ -138,7 +172,7 @@ module amu_sched
       logic oldest;
       oldest = window_ready[i];
       for (int j = 0; j < WINDOW_SLOTS; j++)
-        if ((j != i) && window_ready[j] && slot_older[j][i])
+        if ((j != i) && window_ready[j] && slot_older[WINDOW_SLOTS*j + i])
           oldest = 1'b0;
       if (oldest)
         window_pick = 2'(i);
@@ -152,10 +186,10 @@ module amu_sched
   always_comb begin
     pick.valid = pick_valid;
     if (chain_found) begin
-      pick.entry = chain_pick;
-      pick.way   = entry_way[chain_pick];
-      pick.set   = entry_addr[chain_pick][6:0];
-      pick.half  = entry_head_half[chain_pick];
+      pick.entry = chain_entry;
+      pick.way   = chain_way;
+      pick.set   = chain_set;
+      pick.half  = chain_half;
     end else begin
       pick.entry = slot_entry[window_pick];
       pick.way   = slot_way[window_pick];
@@ -169,22 +203,26 @@ module amu_sched
   assign slot_issue        = window_found && !chain_found;
   assign slot_issue_index  = window_pick;
   assign store_read_enable = chain_found;
-  assign store_read_index  = entry_head[chain_pick];
+  assign store_read_index  = chain_head;
 
-  // bank ports
+  // bank ports; the late pick only meets the last multiplexer before the macro pins
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic       other_active;
+    logic [7:0] other_address;
+
+    assign other_active = write_busy[b] || fill_write[b] || evict_read[b];
+
     always_comb begin
       if (write_busy[b])
-        bank_address[b] = {stage_w.set, stage_w.half};
+        other_address = {stage_w.set, stage_w.half};
       else if (fill_write[b])
-        bank_address[b] = fill_row;
-      else if (evict_read[b])
-        bank_address[b] = evict_row;
+        other_address = fill_row;
       else
-        bank_address[b] = {pick.set, pick.half};
+        other_address = evict_row;
     end
 
-    assign bank_enable[b]      = write_busy[b] || fill_write[b] || evict_read[b] || (pick.valid && (pick.way == b));
+    assign bank_address[b]     = other_active ? other_address : {pick.set, pick.half};
+    assign bank_enable[b]      = other_active || (pick.valid && (pick.way == b));
     assign bank_write[b]       = write_busy[b] || fill_write[b];
     assign bank_fill_select[b] = !write_busy[b];
   end

@@ -32,8 +32,8 @@ module amu_tag
   logic [6:0]          macro_address;
   logic [TAG_BITS-1:0] way_tag [2];
 
-  logic [127:0][1:0]   line_valid;
-  logic [127:0][1:0]   line_dirty;
+  logic [255:0]        line_valid;
+  logic [255:0]        line_dirty;
   logic [127:0]        lru_way;
 
   logic [1:0]          set_valid;
@@ -64,9 +64,14 @@ module amu_tag
     .ce_in   (read_enable | write_enable)
   );
 
+  // the valid bits of the set are taken with the tag read, because only a tag write changes them
+  // and I1 never reads at a write edge
+  always_ff @(posedge clk)
+    if (read_enable)
+      set_valid <= {line_valid[{read_set, 1'b1}], line_valid[{read_set, 1'b0}]};
+
   // hit and victim of the beat in I2
-  assign set_valid = line_valid[lookup_set];
-  assign set_dirty = line_dirty[lookup_set];
+  assign set_dirty = {line_dirty[{lookup_set, 1'b1}], line_dirty[{lookup_set, 1'b0}]};
 
   assign way_match[0] = set_valid[0] & (way_tag[0] == lookup_tag);
   assign way_match[1] = set_valid[1] & (way_tag[1] == lookup_tag);
@@ -98,14 +103,14 @@ module amu_tag
       lru_way    <= '0;
     end else begin
       if (write_enable) begin
-        line_valid[lookup_set][write_way] <= 1'b1;
-        line_dirty[lookup_set][write_way] <= 1'b0;
+        line_valid[{lookup_set, write_way}] <= 1'b1;
+        line_dirty[{lookup_set, write_way}] <= 1'b0;
         lru_way[lookup_set]               <= !write_way;
       end else if (touch_enable) begin
         lru_way[lookup_set] <= !touch_way;
       end
       if (dirty_enable)
-        line_dirty[dirty_set][dirty_way] <= 1'b1;
+        line_dirty[{dirty_set, dirty_way}] <= 1'b1;
     end
   end
 

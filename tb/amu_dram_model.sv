@@ -4,6 +4,7 @@ module amu_dram_model (
   input  logic         clk,
   input  logic         judge,
   input  logic         hold,
+  input  logic         hold_stale,
   input  logic         quiet,
   input  int           epoch,
   input  int           latency_min,
@@ -11,6 +12,9 @@ module amu_dram_model (
   input  int           mrq_ready_percent,
   input  int           mwr_ready_percent,
   input  int           ready_stretch,
+  input  logic         inject,
+  input  logic [4:0]   inject_entry,
+  input  logic [2:0]   inject_generation_step,
   output int           reads_pending,
 
   input  logic         mrq_valid,
@@ -47,10 +51,27 @@ module amu_dram_model (
   longint unsigned random_state;
   longint          cycle;
   int              seen_epoch;
-  int              mrq_stretch;
-  int              mwr_stretch;
+
+  // ready back-pressure
   logic            mrq_grant;
   logic            mwr_grant;
+  logic            next_mrq_grant;
+  logic            next_mwr_grant;
+  int              mrq_stretch;
+  int              mwr_stretch;
+
+  // generation of mrq_id, per core reset
+  logic [2:0]      generation;
+  bit              generation_known;
+  logic [2:0]      previous_generation;
+  bit              previous_known;
+
+  // read data for the next cycle
+  logic            next_valid;
+  logic [255:0]    next_data;
+  logic [7:0]      next_id;
+  logic            next_half;
+  logic            next_stale;
 
   // write in progress
   logic            write_open;
@@ -71,30 +92,41 @@ module amu_dram_model (
     int unsigned seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    random_state  = seed_state(seed, 32'hd7a3);
-    cycle         = 0;
-    seen_epoch    = 0;
-    mrq_stretch   = 0;
-    mwr_stretch   = 0;
-    write_open    = 1'b0;
-    write_addr    = '0;
-    write_low     = '0;
-    mrq_held      = 1'b0;
-    mrq_held_addr = '0;
-    mrq_held_id   = '0;
-    mwr_held      = 1'b0;
-    mwr_held_addr = '0;
-    mwr_held_data = '0;
-    mwr_held_half = 1'b0;
-    mwr_held_last = 1'b0;
-    mrq_grant     = 1'b0;
-    mwr_grant     = 1'b0;
-    mrd_valid     = 1'b0;
-    mrd_data      = '0;
-    mrd_id        = '0;
-    mrd_half      = 1'b0;
-    mrd_stale     = 1'b0;
-    reads_pending = 0;
+    random_state        = seed_state(seed, 32'hd7a3);
+    cycle               = 0;
+    seen_epoch          = 0;
+    mrq_grant           = 1'b0;
+    mwr_grant           = 1'b0;
+    next_mrq_grant      = 1'b0;
+    next_mwr_grant      = 1'b0;
+    next_valid          = 1'b0;
+    next_data           = '0;
+    next_id             = '0;
+    next_half           = 1'b0;
+    next_stale          = 1'b0;
+    mrq_stretch         = 0;
+    mwr_stretch         = 0;
+    generation          = '0;
+    generation_known    = 1'b0;
+    previous_generation = '0;
+    previous_known      = 1'b0;
+    write_open          = 1'b0;
+    write_addr          = '0;
+    write_low           = '0;
+    mrq_held            = 1'b0;
+    mrq_held_addr       = '0;
+    mrq_held_id         = '0;
+    mwr_held            = 1'b0;
+    mwr_held_addr       = '0;
+    mwr_held_data       = '0;
+    mwr_held_half       = 1'b0;
+    mwr_held_last       = 1'b0;
+    mrd_valid           = 1'b0;
+    mrd_data            = '0;
+    mrd_id              = '0;
+    mrd_half            = 1'b0;
+    mrd_stale           = 1'b0;
+    reads_pending       = 0;
   end
 
   assign mrq_ready = mrq_grant && !quiet;
@@ -115,6 +147,10 @@ module amu_dram_model (
     return pick(0, 99) < percent;
   endfunction
 
+  function automatic bit deliverable(read_beat_t beat);
+    return !hold && beat.due <= cycle && !(hold_stale && beat.epoch != epoch);
+  endfunction
+
   always @(posedge clk) begin
     read_beat_t beat;
     logic [511:0] line;
@@ -124,13 +160,18 @@ module amu_dram_model (
 
     cycle = cycle + 1;
 
-    // a core reset loses a half-accepted line write
+    // ports are quiet around a core reset, which loses a half-accepted line write
     if (quiet) begin
       mrq_held = 1'b0;
       mwr_held = 1'b0;
     end
     if (epoch != seen_epoch) begin
       seen_epoch = epoch;
+      if (generation_known) begin
+        previous_generation = generation;
+        previous_known      = 1'b1;
+      end
+      generation_known = 1'b0;
       write_open = 1'b0;
       mrq_held   = 1'b0;
       mwr_held   = 1'b0;
@@ -138,7 +179,8 @@ module amu_dram_model (
 
     // offers must hold until taken
     if (judge && mrq_held && !(mrq_valid && mrq_addr == mrq_held_addr && mrq_id == mrq_held_id))
-      bench_fail($sformatf("mrq offer for line %h id %h withdrawn or changed before it was taken", mrq_held_addr, mrq_held_id));
+      bench_fail($sformatf("mrq offer for line %h id %h withdrawn or changed before it was taken",
+                           mrq_held_addr, mrq_held_id));
     if (judge && mwr_held && !(mwr_valid && mwr_addr == mwr_held_addr && mwr_data == mwr_held_data &&
                                mwr_half == mwr_held_half && mwr_last == mwr_held_last))
       bench_fail($sformatf("mwr offer for line %h withdrawn or changed before it was taken", mwr_held_addr));
@@ -159,6 +201,15 @@ module amu_dram_model (
         if (waiting[i].addr == mrq_addr && waiting[i].epoch == epoch)
           bench_fail($sformatf("second mrq for line %h while its first read is outstanding", mrq_addr));
       end
+      // one generation between core resets, and a new one after each
+      if (generation_known && mrq_id[7:5] != generation)
+        bench_fail($sformatf("mrq_id generation %0d after %0d with no core reset between", mrq_id[7:5], generation));
+      if (!generation_known && previous_known && mrq_id[7:5] == previous_generation)
+        bench_fail($sformatf("mrq_id generation %0d did not advance over a core reset", mrq_id[7:5]));
+      generation       = mrq_id[7:5];
+      generation_known = 1'b1;
+
+      dram_read_log.push_back(mrq_addr);
       line = dram_read(mrq_addr);
       for (int h = 0; h < 2; h++) begin
         beat.id    = mrq_id;
@@ -184,21 +235,27 @@ module amu_dram_model (
           bench_fail($sformatf("mwr second beat for line %h has line %h half %0d last %0d",
                                write_addr, mwr_addr, mwr_half, mwr_last));
         dram_write(write_addr, {mwr_data, write_low});
+        dram_write_log.push_back(write_addr);
         write_open = 1'b0;
       end
     end
 
     // read data, any due beat, one a cycle
     ready_count = 0;
-    if (!hold)
-      foreach (waiting[i])
-        if (waiting[i].due <= cycle)
-          ready_count++;
-    if (ready_count > 0) begin
+    foreach (waiting[i])
+      if (deliverable(waiting[i]))
+        ready_count++;
+    if (inject) begin
+      next_valid = 1'b1;
+      next_data  = random_words(random_state);
+      next_id    = {generation + inject_generation_step, inject_entry};
+      next_half  = 1'(next_random(random_state));
+      next_stale = 1'b1;
+    end else if (ready_count > 0) begin
       choice = pick(0, ready_count - 1);
       found  = 0;
       for (int i = 0; i < waiting.size(); i++) begin
-        if (waiting[i].due <= cycle) begin
+        if (deliverable(waiting[i])) begin
           if (choice == 0) begin
             found = i;
             break;
@@ -208,22 +265,33 @@ module amu_dram_model (
       end
       beat = waiting[found];
       waiting.delete(found);
-      mrd_valid <= 1'b1;
-      mrd_data  <= beat.data;
-      mrd_id    <= beat.id;
-      mrd_half  <= beat.half;
-      mrd_stale <= (beat.epoch != epoch);
+      next_valid = 1'b1;
+      next_data  = beat.data;
+      next_id    = beat.id;
+      next_half  = beat.half;
+      next_stale = (beat.epoch != epoch);
     end else begin
-      mrd_valid <= 1'b0;
-      mrd_data  <= '0;
-      mrd_id    <= '0;
-      mrd_half  <= 1'b0;
-      mrd_stale <= 1'b0;
+      next_valid = 1'b0;
+      next_data  = random_words(random_state);
+      next_id    = 8'(next_random(random_state));
+      next_half  = 1'(next_random(random_state));
+      next_stale = 1'b0;
     end
-    reads_pending <= waiting.size();
+    reads_pending = waiting.size();
 
-    mrq_grant <= next_ready(mrq_stretch, mrq_grant, mrq_ready_percent);
-    mwr_grant <= next_ready(mwr_stretch, mwr_grant, mwr_ready_percent);
+    next_mrq_grant = next_ready(mrq_stretch, next_mrq_grant, mrq_ready_percent);
+    next_mwr_grant = next_ready(mwr_stretch, next_mwr_grant, mwr_ready_percent);
+  end
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    mrd_valid = next_valid;
+    mrd_data  = next_data;
+    mrd_id    = next_id;
+    mrd_half  = next_half;
+    mrd_stale = next_stale;
+    mrq_grant = next_mrq_grant;
+    mwr_grant = next_mwr_grant;
   end
 
 endmodule

@@ -13,7 +13,8 @@ module amu_tb;
   localparam int GROUP_REDUCE     = 4;
   localparam int GROUP_RANDOM_WAY = 5;
   localparam int GROUP_CHAIN      = 6;
-  localparam int GROUP_AFTER      = 7;
+
+  // eight, not seven: with seven groups Verilator 5.046 lost push_back on elements of group_times
   localparam int GROUPS           = 8;
 
   // register addresses
@@ -129,6 +130,7 @@ module amu_tb;
   // dram
   logic dram_judge;
   logic dram_hold;
+  logic dram_hold_stale;
   logic dram_quiet;
   int   dram_epoch;
   int   dram_latency_min;
@@ -137,12 +139,16 @@ module amu_tb;
   int   dram_mwr_percent;
   int   dram_stretch;
   int   dram_reads_pending;
+  logic dram_inject;
+  logic [4:0] dram_inject_entry;
+  logic [2:0] dram_inject_step;
   logic mrd_stale;
 
   amu_dram_model dram (
     .clk               (clk),
     .judge             (dram_judge),
     .hold              (dram_hold),
+    .hold_stale        (dram_hold_stale),
     .quiet             (dram_quiet),
     .epoch             (dram_epoch),
     .latency_min       (dram_latency_min),
@@ -150,6 +156,9 @@ module amu_tb;
     .mrq_ready_percent (dram_mrq_percent),
     .mwr_ready_percent (dram_mwr_percent),
     .ready_stretch     (dram_stretch),
+    .inject            (dram_inject),
+    .inject_entry      (dram_inject_entry),
+    .inject_generation_step (dram_inject_step),
     .reads_pending     (dram_reads_pending),
     .mrq_valid         (mrq_valid),
     .mrq_ready         (mrq_ready),
@@ -173,19 +182,6 @@ module amu_tb;
     int    group;
   } offer_t;
 
-  typedef struct {
-    beat_t  beat;
-    int     group;
-    longint seq;
-    longint accepted;
-    bit     invalid;
-    bit     enable_sure;
-    bit     enable_value;
-    int     chain;
-    int     limit_low;
-    bit     must_refuse;
-  } record_t;
-
   // run state
   bit     started;
   longint cycle;
@@ -199,6 +195,9 @@ module amu_tb;
   int     csr_reset_edges;
 
   // request driver
+  logic   next_valid;
+  beat_t  next_beat;
+  logic   next_rsp_ready;
   offer_t offers [$];
   offer_t on_port;
   bit     port_busy;
@@ -207,15 +206,19 @@ module amu_tb;
   int     window_group;
   int     window_limit;
   int     next_tag [16];
+  bit     traffic_done;
+  bit     registers_done;
 
   // response port
   int     rsp_percent;
   int     rsp_stretch;
   int     rsp_stretch_left;
-  bit     rsp_held;
-  beat_t  rsp_held_fields;
+  bit           rsp_held;
   logic [255:0] rsp_held_data;
+  logic [3:0]   rsp_held_host;
+  logic [7:0]   rsp_held_tag;
   logic [2:0]   rsp_held_status;
+  logic         rsp_held_last;
 
   // outstanding beats and the reference
   record_t      records [longint];
@@ -230,7 +233,6 @@ module amu_tb;
   bit     enable_sure;
   bit     enable_value;
   int     limit_low;
-  int     limit_value;
 
   // counts since the last core reset
   int     retry_seen;
@@ -243,9 +245,21 @@ module amu_tb;
   int     group_waiting [GROUPS];
   int     group_ok [GROUPS];
   int     group_retry [GROUPS];
-  int     group_refused [GROUPS];
   longint group_times [GROUPS][$];
   longint group_latency [GROUPS];
+
+  // register requester
+  typedef struct {
+    bit          write;
+    logic [5:0]  addr;
+    logic [31:0] value;
+    int          extra_hold;
+  } csr_request_t;
+
+  csr_request_t csr_queue [$];
+  logic [31:0]  csr_result;
+  int           csr_issued;
+  int           csr_completed;
 
   // register port monitor
   logic        csr_ack_seen;
@@ -282,11 +296,6 @@ module amu_tb;
 
   function automatic void random_pair(output logic [3:0] op, output logic [2:0] kind);
     random_op_type(random_state, op, kind);
-  endfunction
-
-  function automatic logic [33:0] line_of(int tag, int set);
-    /* verilator no_inline_task */
-    return {27'(tag), 7'(set)};
   endfunction
 
   // the reference never reads the dram model, whose lines may already hold later write-backs
@@ -327,22 +336,6 @@ module amu_tb;
     return value;
   endfunction
 
-  function automatic beat_t make_beat(logic [3:0] op, logic [2:0] kind, logic [33:0] addr, logic half,
-                                      logic [255:0] data, logic [31:0] mask, int host, bit last = 1'b1);
-    /* verilator no_inline_task */
-    beat_t beat;
-    beat.data = data;
-    beat.mask = mask;
-    beat.op   = op;
-    beat.kind = kind;
-    beat.host = 4'(host);
-    beat.tag  = '0;
-    beat.addr = addr;
-    beat.half = half;
-    beat.last = last;
-    return beat;
-  endfunction
-
   function automatic void offer(beat_t beat, int group = GROUP_NONE);
     offer_t item;
     item.beat  = beat;
@@ -364,23 +357,6 @@ module amu_tb;
 
   function automatic void offer_preset(logic [33:0] addr, logic half, logic [255:0] value, int host);
     offer(make_beat(OP_SWAP, TYPE_INT64, addr, half, value, '1, host));
-  endfunction
-
-  function automatic bit retry_plausible(record_t record);
-    /* verilator no_inline_task */
-    return record.chain > 0 && record.chain >= record.limit_low;
-  endfunction
-
-  function automatic bit may_refuse(record_t record);
-    /* verilator no_inline_task */
-    return record.invalid || !record.enable_sure || !record.enable_value || retry_plausible(record);
-  endfunction
-
-  function automatic string describe(record_t record);
-    /* verilator no_inline_task */
-    return $sformatf("host %0d tag %0d line %h half %0d op %0d type %0d mask %h (beat %0d, accepted at cycle %0d)",
-                     record.beat.host, record.beat.tag, record.beat.addr, record.beat.half, record.beat.op,
-                     record.beat.kind, record.beat.mask, record.seq, record.accepted);
   endfunction
 
   function automatic int free_tag(int host);
@@ -430,6 +406,8 @@ module amu_tb;
     bit       can_disable;
     bit       allowed;
     int       index;
+    int       group;
+    string    note;
     logic [511:0] line;
 
     seq = id_owner[{rsp_host, rsp_tag}];
@@ -452,10 +430,11 @@ module amu_tb;
       STATUS_DISABLED: allowed = can_disable;
       default:         allowed = 1'b0;
     endcase
-    if (!allowed)
-      fail($sformatf("status %0d is wrong for %s (%0d earlier beats of the line outstanding, limit %0d, enable %0d%s)",
-                     rsp_status, describe(record), record.chain, record.limit_low, record.enable_value,
-                     record.must_refuse ? ", a later beat of the line has already been answered OK" : ""));
+    if (!allowed) begin
+      note = record.must_refuse ? "a later beat of the line was answered OK first" : "";
+      fail($sformatf("status %0d is wrong for %s (%0d earlier beats of the line outstanding, limit %0d, enable %0d) %s",
+                     rsp_status, describe(record), record.chain, record.limit_low, record.enable_value, note));
+    end
 
     if (rsp_status == STATUS_OK) begin
       // every earlier beat of the line is answered, or will be refused
@@ -483,17 +462,17 @@ module amu_tb;
       ref_lines[record.beat.addr] = line;
       touched[record.beat.addr] = 1'b1;
 
-      group_ok[record.group]++;
-      group_times[record.group].push_back(cycle);
-      if (cycle - record.accepted > group_latency[record.group])
-        group_latency[record.group] = cycle - record.accepted;
+      group = record.group;
+      group_ok[group]++;
+      group_times[group].push_back(cycle);
+      if (cycle - record.accepted > group_latency[group])
+        group_latency[group] = cycle - record.accepted;
     end else begin
       if (rsp_data != '0)
         fail($sformatf("rsp_data %h is not zero with status %0d for %s", rsp_data, rsp_status, describe(record)));
       if (seq < last_refusal_seq)
         fail($sformatf("status %0d for %s came after a refusal of a later beat", rsp_status, describe(record)));
       last_refusal_seq = seq;
-      group_refused[record.group]++;
       case (rsp_status)
         STATUS_RETRY: begin
           retry_seen++;
@@ -514,7 +493,7 @@ module amu_tb;
     outstanding.delete(index);
   endfunction
 
-  function automatic logic next_rsp_ready();
+  function automatic logic random_rsp_ready();
     if (rsp_stretch_left > 0) begin
       rsp_stretch_left--;
       return rsp_ready;
@@ -544,7 +523,9 @@ module amu_tb;
     if (core_reset_active && core_reset_edges > 4 && (req_ready || rsp_valid || mrq_valid || mwr_valid))
       fail($sformatf("core reset %0d edges old: req_ready %0d rsp_valid %0d mrq_valid %0d mwr_valid %0d",
                      core_reset_edges, req_ready, rsp_valid, mrq_valid, mwr_valid));
-    if (judge_core && !core_reset_active && core_release_edges <= 2 && req_ready)
+
+    // the register side needs two csr_clk edges to see the end of a core reset
+    if (judge_core && !core_reset_active && core_release_edges <= 8 && req_ready)
       fail($sformatf("req_ready high %0d edges after rst_n rose", core_release_edges));
 
     // request port
@@ -555,7 +536,7 @@ module amu_tb;
     if (port_quiet)
       port_busy = 1'b0;
     if (!port_busy && !port_quiet && offers.size() > 0 && !(idle_percent > 0 && pick(0, 99) < idle_percent) &&
-        !(offers[0].group == window_group && group_waiting[window_group] >= window_limit)) begin
+        !(window_limit > 0 && offers[0].group == window_group && group_waiting[window_group] >= window_limit)) begin
       on_port = offers.pop_front();
       tag = free_tag(on_port.beat.host);
       if (tag < 0) begin
@@ -565,38 +546,56 @@ module amu_tb;
         port_busy = 1'b1;
       end
     end
-    req_valid <= port_busy;
+    next_valid = port_busy;
     if (port_busy) begin
-      req_data <= on_port.beat.data;
-      req_mask <= on_port.beat.mask;
-      req_op   <= on_port.beat.op;
-      req_type <= on_port.beat.kind;
-      req_host <= on_port.beat.host;
-      req_tag  <= on_port.beat.tag;
-      req_addr <= on_port.beat.addr;
-      req_half <= on_port.beat.half;
-      req_last <= on_port.beat.last;
+      next_beat = on_port.beat;
+    end else begin
+      next_beat.data = random_data();
+      next_beat.mask = random32();
+      next_beat.op   = 4'(random32());
+      next_beat.kind = 3'(random32());
+      next_beat.host = 4'(random32());
+      next_beat.tag  = 8'(random32());
+      next_beat.addr = {2'(random32()), random32()};
+      next_beat.half = 1'(random32());
+      next_beat.last = 1'(random32());
     end
 
     // response port
     if (rsp_held && !core_reset_active && !(rsp_valid && rsp_data == rsp_held_data && rsp_status == rsp_held_status &&
-                      rsp_host == rsp_held_fields.host && rsp_tag == rsp_held_fields.tag &&
-                      rsp_last == rsp_held_fields.last))
+                                            rsp_host == rsp_held_host && rsp_tag == rsp_held_tag &&
+                                            rsp_last == rsp_held_last))
       fail($sformatf("response to host %0d tag %0d withdrawn or changed before it was taken",
-                     rsp_held_fields.host, rsp_held_fields.tag));
+                     rsp_held_host, rsp_held_tag));
     if (judge_core && rsp_valid && rsp_ready)
       take_response();
-    rsp_held               = judge_core && !core_reset_active && rsp_valid && !rsp_ready;
-    rsp_held_data          = rsp_data;
-    rsp_held_status        = rsp_status;
-    rsp_held_fields.host   = rsp_host;
-    rsp_held_fields.tag    = rsp_tag;
-    rsp_held_fields.last   = rsp_last;
+    rsp_held        = judge_core && !core_reset_active && rsp_valid && !rsp_ready;
+    rsp_held_data   = rsp_data;
+    rsp_held_host   = rsp_host;
+    rsp_held_tag    = rsp_tag;
+    rsp_held_status = rsp_status;
+    rsp_held_last   = rsp_last;
 
     if (mrd_valid && mrd_stale && count_drops)
       drop_expected++;
 
-    rsp_ready <= port_quiet ? 1'b0 : next_rsp_ready();
+    next_rsp_ready = port_quiet ? 1'b0 : random_rsp_ready();
+  end
+
+  // inputs change a little after the edge, so that no gated clock of a netlist sees them change
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    req_valid = next_valid;
+    req_data  = next_beat.data;
+    req_mask  = next_beat.mask;
+    req_op    = next_beat.op;
+    req_type  = next_beat.kind;
+    req_host  = next_beat.host;
+    req_tag   = next_beat.tag;
+    req_addr  = next_beat.addr;
+    req_half  = next_beat.half;
+    req_last  = next_beat.last;
+    rsp_ready = next_rsp_ready;
   end
 
   // register clock side of the bench
@@ -634,54 +633,85 @@ module amu_tb;
     end
   endtask
 
-  // register port
+  // register accesses, through one requester process
   task automatic csr_access(input bit write, input logic [5:0] addr, input logic [31:0] value,
                             output logic [31:0] rdata, input int extra_hold = 0);
-    int waited;
-    if (write && addr == CSR_CONTROL)
-      enable_sure = 1'b0;
-    if (write && addr == CSR_CHAIN_LIMIT && int'(value[5:0]) < limit_low)
-      limit_low = int'(value[5:0]);
+    csr_request_t request;
+    int           ticket;
+    request.write      = write;
+    request.addr       = addr;
+    request.value      = value;
+    request.extra_hold = extra_hold;
+    csr_queue.push_back(request);
+    csr_issued++;
+    ticket = csr_issued;
+    wait (csr_completed >= ticket);
+    rdata = csr_result;
+  endtask
 
-    @(posedge csr_clk);
-    csr_we    <= write;
-    csr_addr  <= addr;
-    csr_wdata <= value;
-    csr_req   <= 1'b1;
-    waited = 0;
-    do begin
+  task automatic csr_requester();
+    csr_request_t request;
+    logic [31:0]  rdata;
+    int           waited;
+    forever begin
       @(posedge csr_clk);
-      waited++;
-      if (waited > 500)
-        fail($sformatf("no csr_ack for %s of address %h", write ? "write" : "read", addr));
-    end while (!csr_ack);
-    rdata = csr_rdata;
-    if (write && rdata != 0)
-      fail($sformatf("read data %h of a write to address %h", rdata, addr));
+      if (csr_queue.size() > 0) begin
+        request = csr_queue.pop_front();
+        if (request.write && request.addr == CSR_CONTROL)
+          enable_sure = 1'b0;
+        // a beat waiting in the ingress may meet the new limit
+        if (request.write && request.addr == CSR_CHAIN_LIMIT && int'(request.value[5:0]) < limit_low) begin
+          limit_low = int'(request.value[5:0]);
+          foreach (outstanding[i])
+            if (records[outstanding[i]].limit_low > limit_low)
+              records[outstanding[i]].limit_low = limit_low;
+        end
 
-    // a write is acknowledged once the core holds the value
-    if (write && addr == CSR_CONTROL) begin
-      enable_value = value[0];
-      enable_sure  = 1'b1;
-    end
-    if (write && addr == CSR_CHAIN_LIMIT) begin
-      limit_value = int'(value[5:0]);
-      limit_low   = limit_value;
-    end
+        #(DRIVE_DELAY);
+        csr_we    = request.write;
+        csr_addr  = request.addr;
+        csr_wdata = request.value;
+        csr_req   = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge csr_clk);
+          waited++;
+          if (waited > 500)
+            fail($sformatf("no csr_ack for %s of address %h", request.write ? "write" : "read", request.addr));
+        end while (!csr_ack);
+        rdata = csr_rdata;
+        if (request.write && rdata != 0)
+          fail($sformatf("read data %h of a write to address %h", rdata, request.addr));
 
-    repeat (extra_hold) begin
-      @(posedge csr_clk);
-      if (!csr_ack)
-        fail($sformatf("csr_ack fell while csr_req was high, address %h", addr));
+        // a write is acknowledged once the core holds the value
+        if (request.write && request.addr == CSR_CONTROL) begin
+          enable_value = request.value[0];
+          enable_sure  = 1'b1;
+        end
+        if (request.write && request.addr == CSR_CHAIN_LIMIT)
+          limit_low = int'(request.value[5:0]);
+
+        repeat (request.extra_hold) begin
+          @(posedge csr_clk);
+          if (!csr_ack)
+            fail($sformatf("csr_ack fell while csr_req was high, address %h", request.addr));
+        end
+        #(DRIVE_DELAY);
+        csr_req   = 1'b0;
+        csr_we    = random32() % 2 == 1;
+        csr_addr  = 6'(random32());
+        csr_wdata = random32();
+        waited = 0;
+        do begin
+          @(posedge csr_clk);
+          waited++;
+          if (waited > 500)
+            fail($sformatf("csr_ack stuck high after address %h", request.addr));
+        end while (csr_ack);
+        csr_result = rdata;
+        csr_completed++;
+      end
     end
-    csr_req <= 1'b0;
-    waited = 0;
-    do begin
-      @(posedge csr_clk);
-      waited++;
-      if (waited > 500)
-        fail($sformatf("csr_ack stuck high after address %h", addr));
-    end while (csr_ack);
   endtask
 
   task automatic csr_write(logic [5:0] addr, logic [31:0] value);
@@ -741,9 +771,10 @@ module amu_tb;
 
   task automatic core_reset_end();
     @(posedge clk);
-    rst_n <= 1'b1;
     core_reset_active  = 1'b0;
     core_release_edges = 0;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
   endtask
 
   // drops are counted once the core is seen out of reset
@@ -795,7 +826,6 @@ module amu_tb;
     for (int g = 0; g < GROUPS; g++) begin
       group_ok[g]      = 0;
       group_retry[g]   = 0;
-      group_refused[g] = 0;
       group_latency[g] = 0;
       group_times[g].delete();
     end
@@ -839,7 +869,7 @@ module amu_tb;
       offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, 5), 1'b0, {8{32'(i + 1)}}, 32'h0000_f000, i % 16),
             GROUP_HOT);
     wait_idle();
-    window_group = GROUP_NONE;
+    window_limit = 0;
     if (group_ok[GROUP_HOT] != 128)
       fail($sformatf("%0d of 128 hot-line beats answered OK", group_ok[GROUP_HOT]));
     hot_rate = 1.0 / rate_between(GROUP_HOT, 16, 112);
@@ -955,22 +985,6 @@ module amu_tb;
     offer_preset(addr, half, old_half, ops_line % 16);
     offer(make_beat(op, kind, addr, half, operand, mask, (ops_line + 5) % 16));
     offer_readback(addr, half, (ops_line + 11) % 16);
-  endfunction
-
-  function automatic logic [255:0] pack32(logic [31:0] values [8]);
-    /* verilator no_inline_task */
-    logic [255:0] packed_value;
-    for (int i = 0; i < 8; i++)
-      packed_value[32*i +: 32] = values[i];
-    return packed_value;
-  endfunction
-
-  function automatic logic [255:0] pack64(logic [63:0] values [4]);
-    /* verilator no_inline_task */
-    logic [255:0] packed_value;
-    for (int k = 0; k < 4; k++)
-      packed_value[64*k +: 64] = values[k];
-    return packed_value;
   endfunction
 
   task automatic test_ops();
@@ -1141,7 +1155,12 @@ module amu_tb;
     for (int i = 0; i < 8; i++)
       hot_lines[i] = line_of(pick(100, 4000), 16 * i + 3);
 
-    for (int n = 0; n < 1200; ) begin
+    traffic_done = 1'b0;
+    fork
+      random_registers();
+    join_none
+
+    for (int n = 0; n < 2500; ) begin
       host = pick(0, 15);
       case (pick(0, 9))
         0, 1, 2: begin
@@ -1152,7 +1171,7 @@ module amu_tb;
           n += burst;
         end
         3, 4, 5, 6: begin
-          // six lines over each of eight sets, so that misses evict clean and dirty lines
+          // six lines over each of eight sets, so that misses evict
           addr = line_of(pick(1, 6), 64 + pick(0, 7));
           if (pick(0, 2) == 0) begin
             offer_random(addr, 1'b0, host, 1'b0);
@@ -1182,13 +1201,69 @@ module amu_tb;
       end
     end
     wait_idle();
+    traffic_done = 1'b1;
+    wait (registers_done);
+    csr_write(CSR_CHAIN_LIMIT, 16);
+    csr_write(CSR_CONTROL, 1);
     check_lines();
     check_counters("random traffic");
+  endtask
+
+  // limit and enable changes while beats flow
+  task automatic random_registers();
+    registers_done = 1'b0;
+    while (!traffic_done) begin
+      wait_cycles(pick(150, 600));
+      if (traffic_done)
+        break;
+      csr_write(CSR_CHAIN_LIMIT, pick(2, 16));
+      if (pick(0, 3) == 0) begin
+        csr_write(CSR_CONTROL, 0);
+        wait_cycles(pick(20, 120));
+        csr_write(CSR_CONTROL, 1);
+      end
+    end
+    registers_done = 1'b1;
   endtask
 
   // evictions with write-backs held up
   task automatic test_evict();
     logic [33:0] rotation [6];
+
+    // least recently used victim, one beat at a time
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    dram_read_log.delete();
+    dram_write_log.delete();
+    for (int step = 0; step < 7; step++) begin
+      case (step)
+        0, 2, 4, 6: rotation[0] = line_of(40, 7'h2a);
+        1, 5:       rotation[0] = line_of(41, 7'h2a);
+        default:    rotation[0] = line_of(42, 7'h2a);
+      endcase
+      offer(make_beat(OP_SWAP, TYPE_INT32, rotation[0], 1'(step % 2), random_data(), 32'h0000_ff00, step));
+      wait_idle();
+      wait_cycles(20);
+    end
+    if (dram_read_log.size() != 4 || dram_read_log[0] != line_of(40, 7'h2a) || dram_read_log[1] != line_of(41, 7'h2a) ||
+        dram_read_log[2] != line_of(42, 7'h2a) || dram_read_log[3] != line_of(41, 7'h2a))
+      fail($sformatf("lines read %p for the order A B A C A B A, expected A B C B", dram_read_log));
+    if (dram_write_log.size() != 2 || dram_write_log[0] != line_of(41, 7'h2a) || dram_write_log[1] != line_of(42, 7'h2a))
+      fail($sformatf("lines written back %p for the order A B A C A B A, expected B C", dram_write_log));
+
+    // a victim still waiting for the write-back buffer misses again
+    for (int i = 0; i < 6; i++)
+      rotation[i] = line_of(50 + i % 3, 7'h3c + i / 3);
+    for (int i = 0; i < 4; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[i < 2 ? 1 - i : 5 - i], 1'b0, 32'd1, 32'h0000_000f, i));
+    wait_idle();
+    set_dram(3, 20, 100, 0, 1);
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[5], 1'b0, 32'd1, 32'h0000_000f, 5));
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[2], 1'b0, 32'd1, 32'h0000_000f, 6));
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[1], 1'b0, 32'd1, 32'h0000_000f, 7));
+    wait_cycles(100);
+    set_dram(3, 20, 100, 100, 1);
+    wait_idle();
 
     set_dram(3, 20, 100, 25, 150);
     set_traffic(5, 95, 2);
@@ -1231,9 +1306,11 @@ module amu_tb;
     for (int s = 0; s < 40; s++)
       offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(7, s), 1'b0, random_data(), '1, s % 16));
     wait_cycles(200);
+    // the ingress may hold the beat that waits and four more
     accepted = next_seq - first;
-    if (accepted != 32)
-      fail($sformatf("%0d beats to new lines accepted with every read outstanding, 32 expected", accepted));
+    $display("line table full: %0d of 40 beats to new lines taken", accepted);
+    if (accepted < 32 || accepted > 37)
+      fail($sformatf("%0d beats to new lines taken with every read outstanding, 32 to 37 expected", accepted));
     if (req_ready)
       fail("req_ready high with the line table full");
     dram_hold = 1'b0;
@@ -1248,8 +1325,29 @@ module amu_tb;
                         32'hf << (4 * (b % 8)), (b + l) % 16));
     wait_cycles(300);
     accepted = next_seq - first;
-    if (accepted < 64 || accepted > 72)
-      fail($sformatf("%0d beats accepted with 96 waiting on 8 missing lines, 64 to 72 expected", accepted));
+    $display("request store full: %0d of 96 beats on missing lines taken", accepted);
+    if (accepted < 64 || accepted > 69)
+      fail($sformatf("%0d beats taken with 96 waiting on 8 missing lines, 64 to 69 expected", accepted));
+    if (req_ready)
+      fail("req_ready high with the request store full");
+    dram_hold = 1'b0;
+    wait_idle();
+
+    // both ways of a set in flight hold a third line of the set in the ingress
+    dram_hold = 1'b1;
+    first = next_seq;
+    offer(make_beat(OP_SWAP, TYPE_INT32, line_of(11, 7'h70), 1'b0, random_data(), '1, 1));
+    offer(make_beat(OP_SWAP, TYPE_INT32, line_of(12, 7'h70), 1'b1, random_data(), '1, 2));
+    offer(make_beat(OP_SWAP, TYPE_INT32, line_of(13, 7'h70), 1'b0, random_data(), '1, 3));
+    for (int b = 0; b < 8; b++)
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(11, 7'h71 + b), 1'b0, random_data(), '1, 4 + b));
+    wait_cycles(100);
+    accepted = next_seq - first;
+    $display("set full: %0d of 11 beats taken", accepted);
+    if (accepted < 2 || accepted > 7)
+      fail($sformatf("%0d beats taken with both ways of their set in flight, 2 to 7 expected", accepted));
+    if (req_ready)
+      fail("req_ready high with a beat waiting for a way");
     dram_hold = 1'b0;
     wait_idle();
 
@@ -1336,6 +1434,21 @@ module amu_tb;
     end
     wait_idle();
     check_counters("unit enabled again");
+
+    // read data with no read outstanding, of this generation and of others
+    for (int n = 0; n < 6; n++) begin
+      @(negedge clk);
+      dram_inject       = 1'b1;
+      dram_inject_entry = 5'(n * 7);
+      dram_inject_step  = 3'(n % 3 == 2 ? n : 0);
+      @(negedge clk);
+      dram_inject = 1'b0;
+      wait_cycles(pick(0, 3));
+    end
+    for (int s = 0; s < 16; s++)
+      offer_random(line_of(13, s), 1'(pick(0, 1)), s);
+    wait_idle();
+    check_counters("after read data with no read");
     check_lines();
   endtask
 
@@ -1410,13 +1523,14 @@ module amu_tb;
 
   task automatic test_core_reset();
     logic [31:0] rdata;
-    int          stale_in_reset;
+    bit          last_round;
 
     set_dram(150, 300, 100, 70, 4);
     set_traffic(0, 80, 3);
 
-    for (int round = 0; round < 2; round++) begin
-      // traffic with reads outstanding
+    // reads lost in the first two resets stay outstanding until after the third
+    for (int round = 0; round < 3; round++) begin
+      last_round = (round == 2);
       core_reset_traffic(160);
       wait_cycles(120 + 40 * round);
       if (dram_reads_pending == 0)
@@ -1430,14 +1544,15 @@ module amu_tb;
           if (rdata[0] != 1'b1)
             fail($sformatf("STATUS %h during a core reset", rdata));
           csr_expect(CSR_ERROR, 0, "counter during a core reset");
-          if (round == 1)
+          if (last_round)
             csr_write(CSR_CHAIN_LIMIT, 2);
         end
         begin
           wait_cycles(10);
-          dram_hold = 1'b0;
+          dram_hold_stale = 1'b0;
+          dram_hold       = 1'b0;
           wait_cycles(6);
-          dram_hold = 1'b1;
+          dram_hold       = 1'b1;
         end
       join
       wait_cycles(10);
@@ -1452,17 +1567,19 @@ module amu_tb;
         offer_random(line_of(14, n), 1'(pick(0, 1)), n % 16);
       set_dram(10, 40, 100, 100, 1);
       wait_cycles(20);
-      dram_hold = 1'b0;
+      dram_hold_stale = !last_round;
+      dram_hold       = 1'b0;
       wait_idle();
       wait_cycles(100);
-      if (dram_reads_pending != 0)
+      if (last_round && dram_reads_pending != 0)
         fail("reads still pending in the dram model");
-      if (drop_expected == 0)
+      if (last_round && drop_expected == 0)
         fail("no read data of a lost read arrived after the core reset");
+      $display("core reset %0d: %0d beats of lost reads dropped and counted", round + 1, drop_expected);
       check_counters("after a core reset");
 
       // a limit written during the reset reaches the core after it
-      if (round == 1) begin
+      if (last_round) begin
         clear_groups();
         dram_hold = 1'b1;
         for (int b = 0; b < 6; b++)
@@ -1509,17 +1626,31 @@ module amu_tb;
     repeat (6) @(posedge csr_clk);
 
     // an access in the first register cycle after the reset
-    csr_rst_n <= 1'b1;
     csr_reset_active = 1'b0;
-    csr_we    <= 1'b0;
-    csr_addr  <= CSR_CONTROL;
-    csr_wdata <= '0;
-    csr_req   <= 1'b1;
+    fork
+      begin
+        bit low_seen;
+        low_seen = 1'b0;
+        repeat (400) begin
+          @(posedge clk);
+          low_seen |= !req_ready;
+        end
+        if (!low_seen)
+          fail("req_ready never fell while the register defaults were copied to the core");
+      end
+    join_none
+    #(DRIVE_DELAY);
+    csr_rst_n = 1'b1;
+    csr_we    = 1'b0;
+    csr_addr  = CSR_CONTROL;
+    csr_wdata = '0;
+    csr_req   = 1'b1;
     do
       @(posedge csr_clk);
     while (!csr_ack);
     rdata = csr_rdata;
-    csr_req <= 1'b0;
+    #(DRIVE_DELAY);
+    csr_req = 1'b0;
     do
       @(posedge csr_clk);
     while (csr_ack);
@@ -1531,7 +1662,6 @@ module amu_tb;
     wait_cycles(300);
     enable_value = 1'b1;
     enable_sure  = 1'b1;
-    limit_value  = 16;
     limit_low    = 16;
 
     // defaults by behaviour
@@ -1635,6 +1765,9 @@ module amu_tb;
     req_half   = 1'b0;
     req_last   = 1'b0;
     rsp_ready  = 1'b0;
+    next_valid     = 1'b0;
+    next_beat      = '0;
+    next_rsp_ready = 1'b0;
     csr_req    = 1'b0;
     csr_we     = 1'b0;
     csr_addr   = '0;
@@ -1665,20 +1798,23 @@ module amu_tb;
     port_quiet         = 1'b0;
     idle_percent       = 0;
     window_group       = GROUP_NONE;
+    traffic_done       = 1'b0;
+    registers_done     = 1'b1;
     window_limit       = 0;
     rsp_percent        = 100;
     rsp_stretch        = 1;
     rsp_stretch_left   = 0;
     rsp_held           = 1'b0;
     rsp_held_data      = '0;
+    rsp_held_host      = '0;
+    rsp_held_tag       = '0;
     rsp_held_status    = '0;
-    rsp_held_fields    = '0;
+    rsp_held_last      = 1'b0;
     next_seq           = 0;
     last_refusal_seq   = -1;
     enable_sure        = 1'b1;
     enable_value       = 1'b1;
     limit_low          = 16;
-    limit_value        = 16;
     retry_seen         = 0;
     error_seen         = 0;
     disabled_seen      = 0;
@@ -1698,26 +1834,36 @@ module amu_tb;
 
     dram_judge       = 1'b0;
     dram_hold        = 1'b0;
+    dram_hold_stale  = 1'b0;
     dram_quiet       = 1'b0;
     dram_epoch       = 0;
+    dram_inject       = 1'b0;
+    dram_inject_entry = '0;
+    dram_inject_step  = '0;
     set_dram(10, 30, 100, 100, 1);
 
+    csr_result    = '0;
+    csr_issued    = 0;
+    csr_completed = 0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #3.3;
         forever #5.0 csr_clk = ~csr_clk;
       end
+      csr_requester();
     join_none
 
     // first reset of both domains
     repeat (5) @(posedge csr_clk);
-    csr_rst_n <= 1'b1;
     csr_reset_active = 1'b0;
+    #(DRIVE_DELAY);
+    csr_rst_n = 1'b1;
     repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
     core_reset_active  = 1'b0;
     core_release_edges = 0;
+    #(DRIVE_DELAY);
+    rst_n = 1'b1;
     started     = 1'b1;
     dram_judge  = 1'b1;
     count_drops = 1'b1;

@@ -2,8 +2,15 @@ package amu_tb_pkg;
 
   import amu_ref_pkg::*;
 
+  // bench inputs of the unit change this long after a clock edge (ns)
+  localparam real DRIVE_DELAY = 0.1;
+
   // dram contents, shared by the dram model and the checker
   logic [511:0] dram_lines [logic [33:0]];
+
+  // lines read and written, in the order the dram model took them
+  logic [33:0] dram_read_log [$];
+  logic [33:0] dram_write_log [$];
 
   function automatic logic [511:0] dram_read(logic [33:0] addr);
     if (dram_lines.exists(addr))
@@ -14,6 +21,9 @@ package amu_tb_pkg;
   function automatic void dram_write(logic [33:0] addr, logic [511:0] line);
     dram_lines[addr] = line;
   endfunction
+
+  // The helpers below stay out of line (no_inline_task) because inlining them at every call site
+  // made the bench take many minutes to compile.
 
   // xorshift64*, so that every run depends on +seed alone
   function automatic int unsigned next_random(inout longint unsigned state);
@@ -152,6 +162,74 @@ package amu_tb_pkg;
     for (int i = 0; i < 8; i++)
       void'(next_random(state));
     return state;
+  endfunction
+
+  // an accepted beat and the answers it may get
+  typedef struct {
+    beat_t  beat;
+    int     group;
+    longint seq;
+    longint accepted;
+    bit     invalid;
+    bit     enable_sure;
+    bit     enable_value;
+    int     chain;
+    int     limit_low;
+    bit     must_refuse;
+  } record_t;
+
+  function automatic logic [33:0] line_of(int tag, int set);
+    /* verilator no_inline_task */
+    return {27'(tag), 7'(set)};
+  endfunction
+
+  function automatic beat_t make_beat(logic [3:0] op, logic [2:0] kind, logic [33:0] addr, logic half,
+                                      logic [255:0] data, logic [31:0] mask, int host, bit last = 1'b1);
+    /* verilator no_inline_task */
+    beat_t beat;
+    beat.data = data;
+    beat.mask = mask;
+    beat.op   = op;
+    beat.kind = kind;
+    beat.host = 4'(host);
+    beat.tag  = '0;
+    beat.addr = addr;
+    beat.half = half;
+    beat.last = last;
+    return beat;
+  endfunction
+
+  function automatic bit retry_plausible(record_t record);
+    /* verilator no_inline_task */
+    return record.chain > 0 && record.chain >= record.limit_low;
+  endfunction
+
+  function automatic bit may_refuse(record_t record);
+    /* verilator no_inline_task */
+    return record.invalid || !record.enable_sure || !record.enable_value || retry_plausible(record);
+  endfunction
+
+  function automatic string describe(record_t record);
+    /* verilator no_inline_task */
+    return $sformatf("host %0d tag %0d line %h half %0d op %0d type %0d mask %h (beat %0d, accepted at cycle %0d)",
+                     record.beat.host, record.beat.tag, record.beat.addr, record.beat.half, record.beat.op,
+                     record.beat.kind, record.beat.mask, record.seq, record.accepted);
+  endfunction
+
+  function automatic logic [255:0] pack32(logic [31:0] values [8]);
+    /* verilator no_inline_task */
+    logic [255:0] packed_value;
+    for (int i = 0; i < 8; i++)
+      packed_value[32*i +: 32] = values[i];
+    return packed_value;
+  endfunction
+
+  function automatic logic [255:0] pack64(logic [63:0] values [4]);
+    /* verilator no_inline_task */
+    logic [255:0] packed_value;
+    for (int k = 0; k < 4; k++)
+      packed_value[64*k +: 64] = values[k];
+    return packed_value;
   endfunction
 
   function automatic void bench_fail(string reason);

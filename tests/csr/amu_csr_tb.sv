@@ -33,6 +33,7 @@ module amu_csr_tb;
   logic csr_rst_pin_n = 1'b0;
   logic rst_n;
   logic csr_rst_n;
+  logic core_rst_n_csr;
 
   amu_reset_sync u_core_reset (
     .clk         (clk),
@@ -44,6 +45,12 @@ module amu_csr_tb;
     .clk         (csr_clk),
     .rst_n_async (csr_rst_pin_n),
     .rst_n_sync  (csr_rst_n)
+  );
+
+  amu_reset_sync u_core_reset_csr (
+    .clk         (csr_clk),
+    .rst_n_async (rst_pin_n),
+    .rst_n_sync  (core_rst_n_csr)
   );
 
   // design under test
@@ -66,6 +73,7 @@ module amu_csr_tb;
   amu_csr dut (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_rst_n),
+    .core_rst_n_csr  (core_rst_n_csr),
     .csr_req         (csr_req),
     .csr_we          (csr_we),
     .csr_addr        (csr_addr),

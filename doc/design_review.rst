@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases through it and recomputing its budgets.
+Each finding below was shown with a failing case, and its fix is part of the specification.
+The Murphi models run with ``make model`` and the rebank comparison with ``make rebank``.
+Port timing is checked at SS by the timing sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Beats R1 and R2 to line X arrive in consecutive cycles.
+       R2's I1 match reads the line table before R1's allocation in I2 is written, so R2 takes a second entry and reads the row before R1's result exists.
+       R1's update is lost.
+     - high
+     - The beat in I1 is compared with the beat in I2.
+       A line match takes I2's entry, way and tag, a beat without a line match repeats its tag read when I2 rewrites a tag of its set, and beats count in their entry's chain from I1 on.
+     - ``model/amu_pipeline.m``, ``+test=bypass``, ``+test=random``
+   * - 2
+     - Counted by stages, the read-to-write distance was four, an even number.
+       A hot-line successor at four cycles then met its predecessor's write and slipped to five cycles (bound 4.0), and an alternating-bank stream collided at every fourth issue (0.8 a cycle against 1.0).
+     - high
+     - Counted in edges, the bank is read at the edge ending S and written at the edge ending W, five edges later.
+       A same-row successor issues at four edges with the forward from the X3 result register, or at six or more.
+     - ``+test=workload`` (``hot_line_cycles_per_op``, ``scalar_ops_per_cycle``), ``model/amu_pipeline.m``
+   * - 3
+     - With one issue candidate, whole-line reductions to consecutive lines arrive as rows A A B B, both rows of a line in one bank.
+       The sixth row meets the first row's write, giving 2.7 bytes per lane per cycle against 4.0, and scalar operations on random ways reach 0.67 a cycle.
+     - high
+     - The scheduler picks, among the four oldest beats of an issue window and the chain heads, one whose bank is free at its read and write edges, without passing an earlier beat of its own line.
+       A write queue of two rows per bank gave the same rates but widened the forward select.
+     - ``+test=workload`` (``reduce_bytes_per_lane_cycle``, ``scalar_ops_per_cycle``, rate on random ways printed)
+   * - 4
+     - Dirty line A is evicted by a miss to C while ``mwr_ready`` stays low.
+       A new beat to A misses and its ``mrq`` is accepted ahead of the write, and the read returns A without its last update.
+     - high
+     - A miss holds its ``mrq`` while its line is the one assigned to the write-back buffer, from I2 of the evicting miss until ``mwr`` has accepted that line's write.
+       The hold was first planned from the time the rows reach the buffer, and the message model showed that too late.
+     - ``+test=evict``, ``model/amu_messages.m``, ``model/amu_pipeline.m``
+   * - 5
+     - A read of line Y goes out with id 0, the core alone is reset, and the first miss after it (line X) also takes id 0.
+       Y's data then fills X.
+     - high
+     - ``mrq_id`` carries a three-bit generation that advances at the end of each core reset.
+       Beats of another generation, or without an outstanding read, are dropped and counted.
+     - ``+test=core_reset``, ``model/amu_messages.m``
+   * - 6
+     - The toggle handshake sent a copy only when a value changed.
+       After a register reset alone the registers read their reset values while the core kept the old enable and limit.
+       After a core reset alone the core refused every beat as disabled while ``ENABLE`` read 1.
+     - medium
+     - The register side sends a copy after every write, when its own reset ends, and when it sees the end of a core reset.
+       ``req_ready`` stays low after a core reset until that copy has arrived.
+     - ``+test=csr_reset``, ``+test=core_reset``
+   * - 7
+     - At one operation a cycle a bank has a read or a write on every edge.
+       A registered ``mrd`` beat finds no free edge among the writes already committed, and ``mrd`` has no back-pressure, so a row is lost.
+     - medium
+     - Read data lands in a fill buffer of six beats, which covers the five committed writes.
+       While it holds a row, new issue to that row's bank stops, and the line's chain issues when both rows are in the bank.
+     - ``+test=fill_stream``, ``model/amu_pipeline.m``
+   * - 8
+     - The kit's model of ``fakeram_256x64`` ORs the write data into the row.
+       A fetch-add of 2 to an element holding 2 writes 4 and the model keeps 6, which would fail the rebank comparison for a reason outside the RTL.
+     - medium
+     - The project writes its own model of each macro shape, with the kit's pin names, a plain write and a one-cycle read.
+     - ``make rebank``, every testbench run on the RTL
+   * - 9
+     - With ``rsp_ready`` registered at the port, the response register learns only one edge later whether its beat was taken, so it leaves a gap after every beat.
+       Scalar atomics to distinct lines are then held to 0.5 a cycle against 1.0.
+     - high
+     - Each ready input drives the load enable of its own interface's output register without a register, the one exception to registered ports.
+     - ``+test=workload`` (``scalar_ops_per_cycle``), port timing of ``rsp_ready``, ``mrq_ready`` and ``mwr_ready`` at SS
+
+The recomputed budgets hold by estimate: the 255 um by 127 um outline with its 231 um north macro row, the 1,223 south-edge pins on M5 and M7, the line-buffer read of about 540 ps at SS with 150 ps left on the address side, a static drop of at most 0.44% at a data macro, and the 4,000 to 6,000 hold delay cells of the 1,193 macro inputs, now counted in the area.
