@@ -9,7 +9,7 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci sim rebank rebank-selftest model lane-test csr-test signoff clean
+.PHONY: all ci ci-function sim rebank rebank-selftest model lane-test csr-test signoff clean
 
 all: ci
 
@@ -74,3 +74,18 @@ $(BUILD)/unit/lane/Vamu_lane_tb: rtl/amu_pkg.sv rtl/amu_clock_gate.sv tb/macros/
 lane-test: $(BUILD)/unit/lane/Vamu_lane_tb
 	$< +verilator+quiet | tee $(BUILD)/unit/lane/run.log | tail -2
 	@tail -1 $(BUILD)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := ci-function lane-test csr-test rebank-selftest rebank ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/amu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_function
