@@ -356,7 +356,7 @@ The table gives the outcome wherever beats meet on one resource.
      - answered ERROR and counted in ``ERROR_COUNT``
    * - unit disabled
      - answered DISABLED and counted in ``DISABLED_COUNT``
-   * - ``mrd`` beat without an outstanding read of its id
+   * - ``mrd`` beat without an outstanding read of its id, or for a half already received
      - dropped and counted in ``DROP_COUNT``
 
 The line table has 32 entries, one for each line in flight, and the request store holds 64 waiting beats.
@@ -370,6 +370,7 @@ The unit keeps up to 256 lines in a two-way buffer of 128 sets, indexed by ``req
 After a core reset every line is invalid.
 A beat to a line that is not in the buffer is a miss.
 The unit picks a way of the set that holds no line in flight, an invalid one first and way ``req_addr[0]`` when both are invalid, else the least recently used.
+A line counts as used when a beat to it is accepted and not refused.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
 ``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation that advances after every core reset.
@@ -377,6 +378,7 @@ The generation repeats after eight core resets, so the channel controller must r
 
 The channel controller must perform a read after every write to the same line that it accepted before the read.
 The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
+Every beat answered OK marks its line dirty, even when no element changes.
 Lines are written back only on eviction, and a core reset discards the buffer, dirty lines too.
 A core reset can cut a line write after its first beat, so the channel controller must discard a line write whose ``mwr_last`` beat it has not accepted.
 

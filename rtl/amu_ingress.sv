@@ -306,7 +306,8 @@ module amu_ingress
   assign i2_refuse   = i2_beat.disabled || i2_beat.invalid || i2_retry;
   assign i2_append   = !i2_refuse && i2_matched;
   assign i2_new_hit  = !i2_refuse && !i2_matched && tag_hit;
-  assign i2_new_miss = !i2_refuse && !i2_matched && !tag_hit;
+  // a line in the table always hits, because its tag is written when its entry opens
+  assign i2_new_miss = !i2_refuse && !tag_hit;
 
   always_comb begin
     if (i2_refuse)
@@ -399,7 +400,7 @@ module amu_ingress
       if (insert)
         slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] <= '0;
       else if (window_write)
-        slot_older[WINDOW_SLOTS*k + int'(window_free)] <= 1'b1;
+        slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] <= slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] | (WINDOW_SLOTS'(1) << window_free);
     end
 
     amu_clock_gate u_gate (

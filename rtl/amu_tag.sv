@@ -92,7 +92,7 @@ module amu_tag
       victim_way = lru_way[lookup_set];
   end
 
-  assign victim_dirty = set_valid[victim_way] & set_dirty[victim_way];
+  assign victim_dirty = set_dirty[victim_way];
   assign victim_tag   = way_tag[victim_way];
 
   // valid, dirty and replacement bits
