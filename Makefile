@@ -50,6 +50,7 @@ rebank-selftest:
 	@python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_reference.log
 
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/run.sh
 
 signoff:

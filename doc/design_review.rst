@@ -21,51 +21,54 @@ Port timing is checked at SS by the timing sign-off.
        R1's update is lost.
      - high
      - The beat in I1 is compared with the beat in I2.
-       A line match takes I2's entry, way and tag, a beat without a line match repeats its tag read when I2 rewrites a tag of its set, and beats count in their entry's chain from I1 on.
-     - ``model/amu_pipeline.m``, ``+test=bypass``, ``+test=random``
+       A beat in I1 whose line I2 allocates takes that entry, I1 repeats its tag read after every tag write in I2, and only the beat in I2 holds its entry, so an entry cannot be freed between the match and the append.
+     - ``+test=bypass``, ``+test=random +seed=1`` and ``+seed=2``, model runs ``pipeline``, ``pipeline_live`` and ``pipeline_pin_in_i1``, negative runs ``pipeline_no_bypass`` and ``pipeline_no_pin``
    * - 2
      - Counted by stages, the read-to-write distance was four, an even number.
        A hot-line successor at four cycles then met its predecessor's write and slipped to five cycles (bound 4.0), and an alternating-bank stream collided at every fourth issue (0.8 a cycle against 1.0).
      - high
      - Counted in edges, the bank is read at the edge ending S and written at the edge ending W, five edges later.
-       A same-row successor issues at four edges with the forward from the X3 result register, or at six or more.
-     - ``+test=workload`` (``hot_line_cycles_per_op``, ``scalar_ops_per_cycle``), ``model/amu_pipeline.m``
+       A same-row successor is picked at four edges with the forward from the X3 result register, or at six or more.
+     - ``+test=workload`` (``hot_line_cycles_per_op``, ``scalar_ops_per_cycle``), model run ``pipeline``, negative run ``pipeline_no_forward``
    * - 3
      - With one issue candidate, whole-line reductions to consecutive lines arrive as rows A A B B, both rows of a line in one bank.
        The sixth row meets the first row's write, giving 2.7 bytes per lane per cycle against 4.0, and scalar operations on random ways reach 0.67 a cycle.
      - high
-     - The scheduler picks, among the four oldest beats of an issue window and the chain heads, one whose bank is free at its read and write edges, without passing an earlier beat of its own line.
+     - The scheduler picks, among the chain heads and an issue window of four beats that opened new lines, one whose bank is free at its read edge, without passing an earlier beat of its own line.
        A write queue of two rows per bank gave the same rates but widened the forward select.
-     - ``+test=workload`` (``reduce_bytes_per_lane_cycle``, ``scalar_ops_per_cycle``, rate on random ways printed)
+     - ``+test=workload`` (``reduce_bytes_per_lane_cycle``, ``scalar_ops_per_cycle``, ``random_way_ops_per_cycle`` printed), model run ``pipeline``
    * - 4
      - Dirty line A is evicted by a miss to C while ``mwr_ready`` stays low.
        A new beat to A misses and its ``mrq`` is accepted ahead of the write, and the read returns A without its last update.
      - high
-     - A miss holds its ``mrq`` while its line is the one assigned to the write-back buffer, from I2 of the evicting miss until ``mwr`` has accepted that line's write.
-       The hold was first planned from the time the rows reach the buffer, and the message model showed that too late.
-     - ``+test=evict``, ``model/amu_messages.m``, ``model/amu_pipeline.m``
+     - A miss holds its ``mrq`` while the write-back buffer is busy with its line, until ``mwr`` has accepted that line's write.
+       Misses are handled in allocation order, because with misses in any order the message model found a hold on the buffer alone too late for a victim still waiting for the buffer.
+     - The hold cannot be reached in the unit as built.
+       Every line outside the line table is dirty and the write-back buffer holds one line, so a miss to the line in the buffer has a dirty victim of its own and waits for the buffer until that line's write has been accepted.
+       The hold is covered by the model run ``messages`` from its start state with a clean line and by the negative runs ``messages_no_hold`` and ``pipeline_no_hold``.
+       Its mutant survives the testbench, and ``+test=evict`` covers evictions with ``mwr_ready`` held low without reaching the hold.
    * - 5
      - A read of line Y goes out with id 0, the core alone is reset, and the first miss after it (line X) also takes id 0.
        Y's data then fills X.
      - high
      - ``mrq_id`` carries a three-bit generation that advances at the end of each core reset.
        Beats of another generation, or without an outstanding read, are dropped and counted.
-     - ``+test=core_reset``, ``model/amu_messages.m``
+     - ``+test=core_reset``, model run ``messages``, negative run ``messages_generation_wrap``
    * - 6
      - The toggle handshake sent a copy only when a value changed.
        After a register reset alone the registers read their reset values while the core kept the old enable and limit.
        After a core reset alone the core refused every beat as disabled while ``ENABLE`` read 1.
      - medium
-     - The register side sends a copy after every write, when its own reset ends, and when it sees the end of a core reset.
+     - The register side sends a copy after every write, when its own reset ends, and while the core holds no copy after a core reset.
        ``req_ready`` stays low after a core reset until that copy has arrived.
-     - ``+test=csr_reset``, ``+test=core_reset``
+     - ``+test=csr_reset``, ``+test=core_reset``, ``+test=csr``
    * - 7
      - At one operation a cycle a bank has a read or a write on every edge.
        A registered ``mrd`` beat finds no free edge among the writes already committed, and ``mrd`` has no back-pressure, so a row is lost.
      - medium
-     - Read data lands in a fill buffer of six beats, which covers the five committed writes.
-       While it holds a row, new issue to that row's bank stops, and the line's chain issues when both rows are in the bank.
-     - ``+test=fill_stream``, ``model/amu_pipeline.m``
+     - Read data lands in a fill buffer of six rows, which covers the five committed writes.
+       While it holds a row, new issue to that row's bank stops, and the line's chain may go on when both rows are in the bank.
+     - ``+test=fill_stream``, model run ``pipeline``, which reaches at most four beats, so the depth of six is shown by hand
    * - 8
      - The kit's model of ``fakeram_256x64`` ORs the write data into the row.
        A fetch-add of 2 to an element holding 2 writes 4 and the model keeps 6, which would fail the rebank comparison for a reason outside the RTL.
@@ -77,6 +80,10 @@ Port timing is checked at SS by the timing sign-off.
        Scalar atomics to distinct lines are then held to 0.5 a cycle against 1.0.
      - high
      - Each ready input drives the load enable of its own interface's output register without a register, the one exception to registered ports.
-     - ``+test=workload`` (``scalar_ops_per_cycle``), port timing of ``rsp_ready``, ``mrq_ready`` and ``mwr_ready`` at SS
+     - ``+test=workload`` (``scalar_ops_per_cycle``), timing sign-off of ``rsp_ready``, ``mrq_ready`` and ``mwr_ready`` at SS
 
-The recomputed budgets hold by estimate: the 255 um by 127 um outline with its 231 um north macro row, the 1,223 south-edge pins on M5 and M7, the line-buffer read of about 540 ps at SS with 150 ps left on the address side, a static drop of at most 0.44% at a data macro, and the 4,000 to 6,000 hold delay cells of the 1,193 macro inputs, now counted in the area.
+The budgets were recomputed after the first synthesis, which gave 74,519 cells against the planned 50,000.
+The outline derived from its area is 272 um by 136 um, with a north macro row of 236 um and room for the 1,223 south-edge pins on M5 and M7.
+By estimate the line-buffer read takes about 540 ps at SS, and the static drop at a data macro is at most 0.44%.
+The address side of the data macros, estimated at 150 ps of margin, had none left at the first placement.
+The 4,000 to 6,000 hold delay cells of the 1,193 macro inputs come on top of the synthesized area.

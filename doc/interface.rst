@@ -362,6 +362,7 @@ The table gives the outcome wherever beats meet on one resource.
 The line table has 32 entries, one for each line in flight, and the request store holds 64 waiting beats.
 A chain counts the beats of its line that have been accepted and not yet issued to the line buffer.
 A beat that takes a new line table entry is never answered RETRY.
+The count is taken two cycles after the beat is accepted and can still include a beat that issued in the cycle before, so a beat can be answered RETRY with one place left in its chain.
 
 Line buffer and DRAM
 --------------------
@@ -462,7 +463,7 @@ A core reset alone clears the line table, the valid and dirty bits of every line
 Once it ends, ``req_ready`` rises after the register side has seen the end and copied ``ENABLE`` and ``CHAIN_LIMIT`` to the core.
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
 
-A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` is low during it.
+A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset and stays low during it.
 The counters, which live in the core domain, keep their values.
 The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
 ``req_ready`` is low while that copy is in flight.

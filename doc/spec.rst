@@ -9,7 +9,7 @@ Order is therefore kept per line, and operations on different lines are independ
 
 Request beats of 256 bits arrive on a valid/ready port.
 A beat whose line is resident in the line buffer is executed in the pipeline, and the old value returns as a response beat.
-A beat whose line is missing causes a DRAM read, after a dirty victim has been written back.
+A beat whose line is missing causes a DRAM read, which is sent once a dirty victim has been moved to the write-back buffer.
 Beats to a line that is already in flight wait behind it in a chain, in arrival order.
 A request/acknowledge register port on its own clock holds the enable, the chain limit and the error counters.
 
@@ -38,7 +38,7 @@ Targets
    * - hold corners
      - SS and FF
    * - size
-     - about 50,000 instances (estimate) and eleven SRAM macros
+     - about 75,000 instances before hold buffers (first synthesis) and eleven SRAM macros
    * - outline
      - 2:1 rectangle at 52% starting utilization
    * - routing layers
@@ -77,22 +77,24 @@ The two clocks are asynchronous, and all signals between them pass through one o
      - 1
 
 Each reset pin is asserted asynchronously and is released through ``amu_reset_sync`` on the clock of its domain.
-The synchronizer output then passes through a pipelined reset tree of one or two register stages, so that the fan-out meets 1.25 ns.
 There are three reset synchronizers: ``rst_n`` on ``clk``, ``csr_rst_n`` on ``csr_clk``, and ``rst_n`` on ``csr_clk`` for the register side's view of the core reset.
 Their flip-flops are the only ones with an asynchronous reset.
 The other flip-flops have a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
 Only control state is reset.
 Datapath registers carry a valid bit and have no reset.
 
-While a domain is in reset, no port behind it accepts a transfer.
-``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are low during a core reset and ``mrd`` beats are dropped.
-``csr_ack`` is low during a register-domain reset.
+The core synchronizer output reaches the core units through two register stages, one common to all and one for each unit, so that the fan-out meets 1.25 ns.
+The units therefore see the reset two ``clk`` edges after the pin falls and clear their state at the next edge.
+The ports must close sooner, so ``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are gated with the synchronizer output itself and fall with the pin.
+The same signal stops ``mrd_valid`` ahead of its port register and blocks the transfer logic of the three output ports.
+The register side and the core half of ``amu_csr`` (configuration copy, counters) use their synchronizer outputs without a tree.
+``csr_ack`` is cleared at the first ``csr_clk`` edge of a register-domain reset.
 What each reset alone does to the state seen at the ports is given in Interface, section Resets.
 
 Pipeline
 --------
 
-A beat passes the ingress stages I0 to I2, waits in the issue window or in its line's chain, and is issued by the scheduler in stage S.
+A beat passes the ingress stages I0 to I2 and then waits in the issue window or in its line's chain until the scheduler picks it in stage S.
 Stage timing from S onwards is counted in clock edges, with edge ``e`` the edge that ends S.
 
 .. list-table::
@@ -104,13 +106,13 @@ Stage timing from S onwards is counted in clock edges, with edge ``e`` the edge 
      - work
    * - I0
      -
-     - port register and skid buffer
+     - port register with ``ENABLE`` sampled, decode of operation and type, skid buffer of two beats
    * - I1
      -
      - line table match on the line address, tag macro read of the set
    * - I2
      -
-     - tag compare and hit way, line table entry allocated or chain appended, a miss passed to ``amu_dram``
+     - tag compare, hit way and victim, refusal, line table entry allocated or chain appended, beat written to the issue window or the request store, miss written to the miss queue
    * - S
      - ``e``
      - scheduler pick, bank read at edge ``e``
@@ -119,7 +121,7 @@ Stage timing from S onwards is counted in clock edges, with edge ``e`` the edge 
      - macro access, wire, way select and forward select into the operand register
    * - X1
      - ``e+2``
-     - lanes
+     - lanes, response beat written into the response queue
    * - X2
      - ``e+3``
      - lanes
@@ -134,7 +136,7 @@ Stage timing from S onwards is counted in clock edges, with edge ``e`` the edge 
      - response port register, at the earliest
 
 FP32 addition takes the three stages X1 to X3, and integer results are carried to X3 to give all operations the same write edge.
-The old value is in the operand register after X0, and the response beat is formed from it without waiting for the lanes.
+The old value is in the operand register after X0, and the response beat is formed from it in X1 without waiting for the lanes.
 
 Bank timing
 ~~~~~~~~~~~
@@ -144,30 +146,42 @@ An operation reads its row at edge ``e`` and writes the whole row at edge ``e+5`
 The distance of five edges is odd.
 A stream that alternates between the two banks therefore reads each bank on every second edge and writes it on the edges in between, and both banks sustain one operation a cycle.
 
-A second operation on the same row issues exactly four edges after the first, or six or more.
+A second operation on the same row is picked exactly four edges after the first, or six or more.
 At four edges its read returns the row before the first write, and X0 selects the first operation's X3 result register instead (the forward).
 At six or more edges the read returns the written row.
 Five edges would put its read on the edge of the first write, so that slot is never used.
 One to three edges are not allowed, because the first result is not yet in X3.
 
+Each bank port serves, in this order, the W write, a fill row, a victim row read and the scheduler's pick.
+
 Scheduling
 ~~~~~~~~~~
 
-The scheduler looks at the four oldest beats of the issue window and at the chain heads.
-It picks one operation whose bank is free at its read edge and at its write edge, and it does not let a beat pass an earlier beat of its own line.
-A write in W owns its bank's edge, and a pick for that bank waits.
-A whole-line reduction is two beats in one bank, and two such lines in different banks interleave, one row a cycle.
-When both ways of a set are empty, a fill takes way ``req_addr[0]``, which makes lines of consecutive sets alternate banks.
+The scheduler picks at most one operation a cycle.
+Its candidates are the chain heads of all 32 line table entries and the four beats of the issue window.
+A chain head is a candidate when both halves of its line are in the bank, the window holds no beat of its entry, its beat has been written into the request store macros, and no operation on its row was issued one, two or three edges before.
+Every candidate also needs an open bank and a free place in the response queue (see `Responses`_).
+
+Any candidate chain head goes before the window.
+Among the chain heads the pick is round-robin by entry, starting above the entry picked last, and among the window beats the oldest candidate is picked.
+The pick is one-hot, and its priority is a prefix OR of logarithmic depth.
+
+A bank is closed to the pick while a W write falls on the read edge, while a fill row waits for the bank and while a victim's rows are being read from it.
+The flag is registered from the next-state values of X3, the fill buffer and the miss queue, so the pick does not wait for them.
+Only one operation is picked a cycle, and every operation writes five edges after its read, so a pick that avoids the W write at its read edge also finds its own write edge free.
+The same rule closes the bank to a same-row operation at five edges.
+
+A whole-line reduction is two beats in one bank.
+When both ways of a set are empty, a fill takes way ``req_addr[0]``, so lines of consecutive sets alternate banks and the rows of two such lines interleave at one a cycle.
 
 I1 and I2 overlap the lookup of one beat with the table update of the beat ahead of it.
-The beat in I1 is compared with the beat in I2:
+Only the beat in I2 holds its entry, and an entry is not freed while the beat in I2 matches it.
 
-* a match on the line takes the entry, way and tag that I2 allocates or appends to in the same cycle,
-* a beat without a line table match repeats its tag read whenever I2 rewrites a tag of the same set in that cycle, whether the victim is dirty, clean or invalid,
-* a beat counts in its entry's chain from its I1 match on, and stays counted while I1 waits, so the entry is not freed under it.
+* A beat in I1 whose line I2 allocates in the same cycle takes the entry that I2 allocates.
+* I1 does not advance in a cycle in which I2 writes a tag, of any set, and repeats its tag read in the next cycle. The tag macro has one port, and the repeat also gives I1 the tag that I2 has written.
+* I1 repeats its line table match in every cycle while it waits. If the entry that it matched is freed at the edge at which the beat moves to I2, the match is dropped, and I2 handles the beat as one to a line not in flight with the tag read made at that edge.
 
-A beat in I2 that cannot go on holds I2, I1 and the port, because the beat behind it has already made its I1 match and must not pass it.
-This happens while the line table, the request store or the issue window is full, both ways of the set are held, or the write-back buffer is busy with another line.
+The last rule keeps a beat that waits in I2 for a way from being blocked by an entry held for the beat behind it.
 
 Units
 -----
@@ -181,27 +195,27 @@ Units
    * - ``amu``
      - top level, port registers, reset synchronizers and reset tree
    * - ``amu_ingress``
-     - skid buffer, decode, issue window of four beats, writes of waiting beats to the request store
+     - decode, skid buffer, I1 and I2, ``req_ready``, issue window of four beats
    * - ``amu_req_store``
-     - request store of 64 beats in two ``fakeram7_64x256``, next pointers and metadata in flip-flops
+     - request store of 64 beats in two ``fakeram7_64x256`` with an append buffer of two beats, next pointers, halves and free list in flip-flops
    * - ``amu_line_table``
-     - 32 exact-match entries of lines in flight, each with state, way, chain head, tail and count
+     - 32 exact-match entries of lines in flight, each with address, way, filled halves, chain head, tail and counts
    * - ``amu_tag``
-     - tags of both ways in one ``fakeram7_128x64``, valid, dirty and LRU bits in flip-flops
+     - tags of both ways in one ``fakeram7_128x64``, valid, dirty and LRU bits in flip-flops, hit and victim choice
    * - ``amu_sched``
-     - one pick a cycle among the issue window and the chain heads, by bank
+     - one pick a cycle among the chain heads and the issue window, bank ports, stage records from X0 to W
    * - ``amu_data_bank``
      - one way of 256 rows of 256 bits in four ``fakeram_256x64``
    * - ``amu_exec``
-     - way and forward select, the lanes, result row
+     - way and forward select, operands, the lanes, result row, response beat
    * - ``amu_lane``
      - one 32-bit ALU lane, X1 to X3, with lanes paired for 64-bit elements
    * - ``amu_resp``
-     - response beats, response queue and port
+     - response queue, refused queue and response port
    * - ``amu_dram``
-     - misses, read requests, fill buffer, evictions and write-back buffer
+     - miss queue, victim row reads, write-back buffer, read requests, read data acceptance and fill buffer
    * - ``amu_csr``
-     - register port, registers, counter snapshot, crossings to the core
+     - register port, registers, counters and their snapshot, crossings to the core
    * - ``amu_sync``
      - two-flip-flop synchronizer
    * - ``amu_reset_sync``
@@ -209,10 +223,12 @@ Units
    * - ``amu_clock_gate``
      - wrapper of ``ICGx1_ASAP7_75t_R``
 
-The number of lanes is ``LANES`` in the package ``amu_pkg``, from four to eight, and is the default of the parameter of ``amu_exec``.
-The plan is eight, which processes one 256-bit beat a cycle.
-The final value is chosen after the first synthesis, to bring the instance count nearest 50,000.
+The number of lanes is ``LANES`` in the package ``amu_pkg`` and is the default of the parameter of ``amu_exec``.
+It is 8, which processes one 256-bit row a cycle, and it stays at 8 because the row datapath and the bank timing need one whole row every cycle.
+Below 8 the upper elements pass through unchanged, so such a value serves only for an area trial and is not functional.
 Lane ``2k`` holds the low and lane ``2k+1`` the high 32 bits of 64-bit element ``k``, and the pair exchanges its carry and compare results at the end of X1.
+The compare-swap new value of lane ``i`` is wired from the operand of lane ``i`` XOR 4, 128 bits away.
+For BF16 the mask bits of element ``i`` are ``req_mask[4i+3:4i]``, the bytes of the binary32 element of the line, and not the bytes of the bfloat16 operand.
 
 Memories
 --------
@@ -269,52 +285,122 @@ Order, flow control and hazards
 Chains
 ~~~~~~
 
-A beat whose line is in the line table is appended to that line's chain in arrival order and waits in the request store.
-Only the chain head may issue.
-A beat to a line that is not in flight takes a new entry.
-If its line hits, it issues from the issue window and is not written to the request store.
-An entry is freed at the edge that ends the W cycle of its last operation, unless I1 matches it in that cycle.
-A line that is in the line table is not chosen as a victim.
+A beat to a line that is not in flight takes a free line table entry in I2.
+If the line hits, the beat goes to the issue window and is not written to the request store.
+If it misses, the beat is the first of its chain in the request store, and the line goes to the miss queue (see `Misses and write-back`_).
+A beat whose line is in the line table is appended to that line's chain in arrival order.
+Only the chain head may issue, and only after the window beat of its entry, if there is one, has issued.
 
-A beat that cannot go on waits in I2 (see `Scheduling`_).
-The beats behind it wait in I1, the port register and the skid buffer, and ``req_ready`` stays low until the wait ends.
+An appended beat first enters the append buffer of two beats in ``amu_req_store`` and is written into the macros in a cycle without a chain read.
+The next pointers and halves of the chains are in flip-flops, so the next head is known as soon as a beat is picked.
+A request store place is freed at the edge that ends X0 of its beat.
+
+An entry is freed at the edge that ends the cycle after the W of its last operation, provided that its chain is empty, the window holds no beat of it, both halves have been filled and the beat in I2 does not match it.
+A line that is in the line table is never chosen as a victim.
+
+Flow control and refusals
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``req_ready`` is registered.
+It is high only while the core holds a configuration copy and none is in flight, the skid buffer has room, and both the free line table entries and the free request store places outnumber the beats between the port and I2 plus the one that may arrive while ``req_ready`` falls.
+A beat is therefore never taken when it could find the line table or the request store full, and such a beat waits at the port.
+With no entry freed, exactly 32 beats to new lines are taken.
+
+A beat in I2 that cannot go on holds I2, I1 and the port register, and the skid buffer takes the beats that arrive while ``req_ready`` falls.
 At most four beats are taken beyond the one that waits.
-A beat that would make a chain longer than ``CHAIN_LIMIT`` is answered RETRY.
-A beat with an invalid operation is answered ERROR, and a beat accepted while the unit is disabled is answered DISABLED.
-These beats enter no chain and change no memory, and each is counted in its register.
-Their responses may overtake OK responses of the same line.
+This happens while:
+
+* both ways of the set hold lines in flight (a miss without a victim way),
+* the miss queue is full,
+* the issue window is full (a new line that hits),
+* the append buffer is full (a chain beat or a miss),
+* the refused queue is full (a refused beat).
+
+``ENABLE`` is sampled at the edge that accepts the beat, and the beat carries the result with it.
+``CHAIN_LIMIT`` is applied in I2, two cycles after acceptance at the earliest.
+The chain count of an entry is its beat in the window plus its beats in the request store, the append buffer included.
+A beat to a line in flight is answered RETRY when that count is ``CHAIN_LIMIT`` or more.
+A beat is counted from its append in I2 until the edge that ends X0, one cycle after its issue edge, so in that cycle the decision is conservative by one.
+A beat that takes a new entry is never answered RETRY.
+
+A beat with an invalid operation is answered ERROR, and a beat accepted while the unit is disabled is answered DISABLED, with DISABLED before ERROR and ERROR before RETRY.
+A refused beat enters no chain, changes no memory and leaves I2 for the refused queue, and its counter is incremented at the same edge.
 
 Misses and write-back
 ~~~~~~~~~~~~~~~~~~~~~
 
-In I2 of a miss the victim's tag is rewritten to the new line and marked filling, before the victim's rows are read.
+In I2 of a miss the victim way's tag is rewritten to the new line, marked valid and clean, and the new entry is allocated with neither half filled.
 A later beat to the new line then matches the line table, and a beat to the victim misses.
-If the victim is dirty, the write-back buffer, which holds one line, takes the victim's address in the same cycle.
-A miss whose dirty victim finds the buffer busy waits in I2 until the buffer is free.
-The scheduler reads the victim's two rows into the buffer, ahead of updates and on a read edge only, and the buffer sends them as two ``mwr`` beats.
-The miss sends its ``mrq`` after the rows have been read.
-The read id is the line table index in ``mrq_id[4:0]`` and the generation in ``mrq_id[7:5]``.
+The miss enters a miss queue of four with its entry, line address, way, the victim's tag and whether the victim is dirty.
 
-A miss holds its ``mrq`` while its line equals the address in the write-back buffer, from I2 of the evicting miss until the ``mwr_last`` beat of that line is accepted.
+Misses are handled one at a time, strictly in allocation order, by the head of the queue:
+
+#. If the victim is dirty, the head waits until the write-back buffer is free and claims it with the victim's address.
+#. It reads the victim's two rows into the buffer, half 0 and then half 1. Each read takes an edge at which the bank has no W write and no fill row, and new issue to the bank stops until both rows are read.
+#. It loads its ``mrq`` into the port register, and the next miss becomes the head.
+
+A clean or invalid victim goes straight to the ``mrq``.
+The read id is the line table index in ``mrq_id[4:0]`` and the generation in ``mrq_id[7:5]``.
+The write-back buffer holds one line.
+Half 0 waits in the ``mwr`` port register and half 1 in a register behind it, and they leave in that order, the second with ``mwr_last``.
+The buffer is free again when the ``mwr_last`` beat is accepted.
+
+A miss holds its ``mrq`` while the write-back buffer is busy with the same line, until the ``mwr_last`` beat of that line is accepted.
 The channel controller orders a read after an accepted write to the same line, and the read then returns the written data.
-The hold starts in I2, not when the rows reach the buffer, because a victim may wait for the buffer while another miss to the same line goes ahead (see `Protocol models`_).
+Because misses go in allocation order, a victim that still waits for the buffer belongs to a miss ahead in the queue, and a later miss to that line cannot send its ``mrq`` before the victim is in the buffer (see `Murphi models`_).
+
+The hold cannot engage in the unit as built.
+Every beat answered OK marks its line dirty, and a line is clean only from its allocation until its first operation, while it is in the line table.
+A miss to the line in the write-back buffer therefore finds a dirty victim of its own and waits for the buffer, which is free only after the ``mwr_last`` beat.
+The hold is kept because it costs one comparator and protects a clean victim or a deeper buffer.
+It is covered by the message model, and a mutant of it survives the testbench.
 
 Fills
 ~~~~~
 
 Because ``mrd`` has no back-pressure, ``mrq`` is sent only when its fill has a place to land.
-Read data lands in a fill buffer of six beats.
-While the buffer holds a row, new issue to that row's bank stops.
-At most five writes are committed to a bank at that point (those of operations read at the five edges before), and they drain within five edges.
-One ``mrd`` beat can arrive each cycle, and six beats cover the first beat and those arriving during the drain.
-The fill buffer writes the oldest row of each bank at an edge where that bank has no W write and no read.
-The issue stop applies to victim row reads as well.
-The chain of the line may issue when both rows are in the bank.
+``mrd`` beats are registered at the port.
+Both halves of a read are marked outstanding when its ``mrq`` is loaded.
+A beat is accepted when its generation is the one in use and its half of the entry in ``mrd_id[4:0]`` is outstanding.
 
-An ``mrd`` beat whose id has no outstanding read, or carries another generation, is dropped and counted in ``DROP_COUNT``.
-This protects a new line from the data of a read that was outstanding at a core reset.
-The generation has eight values, and the unit cannot detect a read whose beats arrive after eight core resets, because they carry the generation in use again.
+An accepted beat lands in a fill buffer of six rows, in a free slot or in one that drains at the same edge.
+The buffer writes one row an edge in total, the oldest row whose bank has no W write at that edge, and the write goes ahead of a victim row read and of the pick.
+While the buffer holds a row for a bank, new issue to that bank stops.
+A half counts as filled at the edge of its write, and the chain of the line may issue when both halves are in the bank.
+
+The depth of six is shown by hand and is not model-checked.
+One ``mrd`` beat can arrive each cycle, and only a W write in its bank keeps a row from draining.
+Once a row waits, its bank takes no new issue, so at most five W writes remain on it, those of operations read at the five edges before.
+At an edge without a drain every row present has therefore arrived within the last five edges, which makes five rows and the one arriving, and a slot that drains at that edge takes the arriving beat.
+
+An ``mrd`` beat whose half has no outstanding read, or that carries another generation, is dropped and counted in ``DROP_COUNT``.
+Beats that arrive during a core reset are dropped without a count.
+The generation protects a new line from the data of a read that was outstanding at a core reset.
+It has eight values, and the unit cannot detect a read whose beats arrive after eight core resets, because they carry the generation in use again.
 The channel controller must return both beats of a read before the seventh core reset that follows its ``mrq``, which leaves one reset of margin.
+
+Responses
+~~~~~~~~~
+
+OK responses are written into a response queue of eight beats in issue order.
+The scheduler takes a credit for every pick and picks only while a credit is left, so the queue never overflows.
+Beats of one line issue in acceptance order, so their OK responses leave in that order.
+Refused beats wait in a queue of four in acceptance order, and their responses may overtake OK responses of the same line.
+The port register is loaded from whichever queue holds a beat, and from the two queues in turn while both do.
+
+Line state and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each way of a set has a valid and a dirty bit, and each set has one LRU bit, all in flip-flops.
+A tag write in I2 of a miss marks its way valid and clean.
+Every beat that is picked marks its line dirty at the edge that ends X0, even when no element changes, so every eviction of a valid line is a write-back.
+Lines are written back only on eviction, and a core reset clears every valid and dirty bit.
+
+The LRU bit names the way not used last.
+A line counts as used when a beat to it is accepted and not refused, which in I2 is a hit that opens a new entry, an append to its chain or the allocation of a miss.
+The victim is a way that holds no line in flight.
+When only one way qualifies it is taken, and when both do, an invalid way goes first, way ``req_addr[0]`` when both are invalid, and the LRU way when both are valid.
+When both ways hold lines in flight, the miss waits in I2.
 
 Register port and crossings
 ---------------------------
@@ -326,15 +412,16 @@ The register side copies ``ENABLE``, ``CHAIN_LIMIT`` and the generation to the c
 
 * after every write to ``CONTROL`` or ``CHAIN_LIMIT``,
 * when its own reset ends,
-* when it sees, through a synchronizer, that a core reset has ended.
+* while the core, as seen through a synchronizer, holds no copy, which is the case from a core reset until the first copy after it has arrived.
 
-The generation advances each time the register side sees the end of a core reset.
-The core takes a new generation only with the first copy after its own reset, and the register side follows the generation in use by the core.
+The copy-in-flight level rises one ``csr_clk`` cycle before the copy leaves, so the core stops taking beats before the new values arrive.
+Every copy carries the generation in use plus one, and the core takes the generation only with the first copy after its own reset.
+The register side reloads the generation in use from the core while the core holds a copy.
 A register reset alone therefore leaves the generation unchanged, because reads issued before it are still outstanding and their beats must not be dropped.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
-A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core.
+A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the core is in reset.
 
-The counters count in the core domain and are not cleared by a register reset alone.
+The counters count in the core domain and are cleared only by a core reset.
 A read of a counter takes a snapshot of all four through a handshake.
 During a core reset such a read completes with the counters at zero and ``CORE_RESET`` set in ``STATUS``.
 
@@ -387,24 +474,25 @@ The flow swaps ``DFFHQN`` cells for ``SDFH`` cells on the database after synthes
 It then stitches 16 chains in the ``clk`` domain and one in the ``csr_clk`` domain, ordered by placement.
 ``SDFHx1`` has only an inverting output, and the data inverts at each stage of a chain.
 No chain ends on the first stage of a synchronizer.
-With about 12,000 flip-flops (estimate), a ``clk`` chain is about 750 stages long.
+The first synthesis has 15,886 flip-flops, so a ``clk`` chain is just under 1,000 stages long.
 
 The scan ports are in the RTL from the start, with ``scan_out`` tied low until insertion, so that the pin order is fixed before layout.
-Clock gates are instantiated through ``amu_clock_gate`` on the wide registers (pipeline rows, line table entries, write-back buffer), and ``scan_en`` drives their test enable.
+The 74 clock gates are instantiated through ``amu_clock_gate`` on the wide registers, and ``scan_en`` drives their test enable.
+They load the skid buffer, the I1 and I2 registers, the issue window, the line table addresses, the append buffer, the operand register, the lane stages, the response queue, the fill buffer and the second half of the write-back buffer.
 In ``shift`` all gated registers are therefore clocked.
 The resets must be held inactive during shift.
 
 Floorplan
 ---------
 
-The core is a 2:1 rectangle of about 255 um by 127 um at 52% starting utilization (see `Area and outline`_).
+The core is a 2:1 rectangle of about 272 um by 136 um at 52% starting utilization, derived from the first synthesis (see `Area and outline`_).
 The floorplan follows the data flow from the south-edge pins into the pipeline and back.
 
 Macros
 ~~~~~~
 
 The eight data macros stand in a row along the north edge as four columns.
-Column ``c`` holds bits ``64c`` to ``64c+63`` of both ways as a facing pair, way 0 mirrored and way 1 not, around a shared pin channel of about 8 um.
+Column ``c`` holds bits ``64c`` to ``64c+63`` of both ways as a facing pair, way 0 mirrored and way 1 not, around a common pin channel of about 8 um.
 The channel also holds the hold buffers of the macro inputs, and a partial placement blockage keeps half of it free for them.
 Lanes ``2c`` and ``2c+1`` are placed directly south of column ``c``, with the way select, below the macros that feed them.
 
@@ -433,27 +521,27 @@ The register port, the clocks, the resets and the scan ports are on the west edg
    * - ``req_``
      - request beats in
      - 345
-     - 0 to 72
+     - 0 to 77
      - 500 ps
    * - ``rsp_``
      - responses out
      - 274
-     - 72 to 129
+     - 77 to 138
      - 500 ps
    * - ``mrq_``
      - DRAM read requests out
      - 44
-     - 129 to 138
+     - 138 to 148
      - 450 ps
    * - ``mrd_``
      - DRAM read data in
      - 266
-     - 138 to 194
+     - 148 to 207
      - 560 ps
    * - ``mwr_``
      - DRAM writes out
      - 294
-     - 194 to 255
+     - 207 to 272
      - 450 ps
    * - ``csr_``
      - register port, west edge
@@ -486,7 +574,7 @@ Clocking
 --------
 
 ``clk`` and ``csr_clk`` enter on the west edge.
-The ``clk`` tree reaches about 12,000 flip-flops (estimate) and the eleven macros.
+The ``clk`` tree reaches nearly all of the 15,886 flip-flops of the first synthesis, its 74 clock gates and the eleven macros.
 The macros' clock pins hang on the same tree as the flip-flops and are balanced with them.
 They are not clocked early, because the address side of the data macros has the smallest setup margin in the block (see `Line-buffer read`_).
 Clock gates sit in the tree ahead of the wide registers, and the tree is balanced through them.
@@ -495,12 +583,39 @@ The ``csr_clk`` tree serves the register block in the west channel only.
 Sizes and margins
 -----------------
 
-The figures in this section are estimates made from the plan before synthesis.
+The area and instance figures in this section are measured on the first synthesis of the RTL, with OpenROAD-flow-scripts, ``LANES`` = 8, ASAP7 at ``CORNER`` WC and LVT and RVT cells.
+The timing, hold and IR-drop figures are estimates, which the sign-off checks on the layout.
 The macro figures rest on the kit's macro views, which are typical-only, and a 10% derate is applied to them at SS and FF.
-Measured figures are recorded in ``runs/`` from named runs.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - first synthesis
+     - cells
+     - area (um2)
+   * - ``DFFHQNx1`` flip-flops (0.292 um2)
+     - 15,886
+     - 4,632
+   * - ``ICGx1`` clock gates
+     - 74
+     - 19
+   * - other standard cells
+     - about 58,550
+     - 5,546
+   * - macros at their Liberty area
+     - 11
+     - 8,883
+   * - total
+     - 74,519
+     - 19,080
+
+The plan estimated 50,000 instances and 12,000 flip-flops.
+``LANES`` stays at 8 (see `Units`_), so the estimate is corrected to about 75,000 instances before hold buffers.
+The outline counts the macros at their LEF footprint.
 
 .. list-table::
    :header-rows: 1
@@ -516,34 +631,37 @@ Area and outline
      - 5,618
    * - macros
      - 9,091
-   * - 12,000 scan flip-flops (``SDFHx1``, 0.365 um2)
-     - 4,374
-   * - 38,000 other cells, hold buffers included (0.09 um2 on average)
-     - 3,426
+   * - standard cells of the first synthesis (19,080 - 8,883)
+     - 10,197
    * - total
-     - 16,891
+     - 19,288
 
-At 52% utilization the core is 16,891 / 0.52 = 32,483 um2.
-A 2:1 rectangle of that area is 254.9 um by 127.4 um.
-The outline is fixed from the first synthesis by the same arithmetic.
+At 52% utilization the core is 19,288 / 0.52 = 37,092 um2.
+A 2:1 rectangle of that area is 272.4 um by 136.2 um.
+This outline is derived from the first synthesis.
+The floorplan script computes the outline by the same arithmetic from the synthesized netlist that it reads, after the swap to scan flip-flops, and rounds the height to whole pairs of rows.
+The swap adds 0.073 um2 for each flip-flop (about 1,160 um2 here), so the script's outline is about 3% larger in each direction and the margins below grow with it.
+The hold delay cells of the macro inputs are added after placement and raise the utilization by about one point (see `Hold on macro inputs`_).
 
 Macro row
 ~~~~~~~~~
 
-A column pair is 2 x 16.72 + 8 = 41.44 um wide, and the four pairs take 165.8 um.
-With the tag macro (16.72 um), the request store (33.25 um) and the west channel (15 um), the north row takes 230.7 um of the 254.9 um width.
-The remaining 24.2 um holds the gaps between the pairs and beside the tag macro (about 5 um) and the pin channel east of the request store (about 19 um).
-The data macros are 42.0 um tall, which leaves about 85 um below them for the lanes, the exec logic and the south band.
-The request store stack is 93.6 um tall and leaves 33.8 um at the south-west for the ingress and the request port registers.
+A column pair is 2 x 16.72 + 8 = 41.44 um wide.
+The four pairs stand back to back with 1.08 um between them and 1.08 um from the east edge, which takes 4 x 41.44 + 4 x 1.08 = 170.1 um.
+The tag macro (16.72 um) is placed 1.08 um west of the columns, and the request store (33.25 um) 15 um from the west edge.
+Together they take 236.1 um of the 272.4 um width, which leaves a channel of 36.3 um between the request store and the tag macro for the ingress.
+The floorplan script stops when that channel is narrower than 8 um.
+The data macros are 42.0 um tall, which leaves about 94 um below them for the lanes, the exec logic and the south band.
+The request store stack is 93.6 um tall and leaves 42.6 um at the south-west for the ingress and the request port registers.
 
 South-edge pins
 ~~~~~~~~~~~~~~~
 
 The south-edge interfaces have 345 + 274 + 44 + 266 + 294 = 1,223 pins.
 Alternating layers put 612 pins on M5 (48 nm pitch) and 611 on M7 (64 nm pitch).
-At the tightest pitch they need 611 x 0.064 = 39.1 um of edge, against 254.9 um.
-Spread evenly, two pins of one layer are 0.42 um apart, which is about six M7 tracks.
-The 112 west-edge pins take less than 10 um of the 127.4 um edge.
+At the tightest pitch they need 611 x 0.064 = 39.1 um of edge, against 272.4 um.
+Spread evenly, two pins of one layer are 0.45 um apart, which is about seven M7 tracks.
+The 112 west-edge pins take less than 10 um of the 136.2 um edge.
 
 Line-buffer read
 ~~~~~~~~~~~~~~~~
@@ -577,6 +695,8 @@ After the rebank each column feeds only the two lanes below it, which keeps the 
 The address side of the same macros is tighter.
 The scheduler's pick (flip-flop output 90 ps, about 16 gate levels of 45 ps), about 180 um of buffered wire to the far column (120 ps), the macro setup of 55 ps with derate, 45 ps of OCV, 30 ps of skew and 40 ps of uncertainty add up to about 1,100 ps.
 That leaves about 150 ps, which is why the macros are not clocked early.
+The first placement (SS, ideal clocks, placement parasitics) found the path longer than this estimate, with 21 gate levels and five buffers from a scheduler stage register to the address of the east data macro and -0.3 ps of slack.
+The margin is therefore not there as built, and the pick decode ahead of the macro address must become shallower.
 
 Hot-line loop
 ~~~~~~~~~~~~~
@@ -614,14 +734,14 @@ Hit latency
    * - 8
      - response taken with ``rsp_ready`` high
 
-A hit on an idle unit is answered in eight cycles, one less than the bound of nine.
+A hit on an idle unit is answered in eight cycles, one less than the bound of nine, and the workload run measures the same.
 
 Throughput
 ~~~~~~~~~~
 
 With eight lanes one 256-bit row is processed each cycle, which is 8 lanes x 4 bytes x 800 MHz = 25.6 GB/s for whole-line reductions, or 4 bytes per lane per cycle.
 Scalar atomics to distinct lines issue at one a cycle (800 million a second) when the lines alternate between the two ways.
-On lines of random way, bank conflicts lower the rate to about 0.87 a cycle by count with a window of four beats.
+On lines of random way, bank conflicts lower the rate, and the workload run measures 0.81 a cycle.
 A hot line takes one operation every four cycles.
 
 Hold on macro inputs
@@ -631,7 +751,7 @@ The macros need 50 ps of hold at all corners, 55 ps with the derate.
 With 10 ps of uncertainty, up to 20 ps of skew and the OCV on the clock branches, against about 35 ps of flip-flop clock to output at FF, a macro input is 40 to 60 ps short.
 A delay cell (``HB1xp67``) gives about 12 ps at FF, so each input needs three to five.
 The macros have 8 x 74 + 73 + 2 x 264 = 1,193 inputs besides their clocks, which need about 4,000 to 6,000 delay cells.
-They take 233 to 350 um2, which is part of the cell area above.
+They take 233 to 350 um2, which is not in the synthesized area.
 A column's 148 inputs need about 43 um2 of delay cells, 13% of its 8 um by 42 um channel.
 
 Static IR drop
@@ -699,9 +819,9 @@ A passing run ends with the line ``BENCH PASS``.
    * - ``+test=random +seed=2``
      - the same with heavy back-pressure
    * - ``+test=evict``
-     - two lines of one set alternating with ``mwr_ready`` held low
+     - least recently used victims in 96 sets checked against the write-back addresses, a dirty victim while the other way fills, a victim that misses again while it waits for the write-back buffer, and three lines of one set in rotation with ``mwr_ready`` held low
    * - ``+test=full``
-     - full line table, full request store, chain limit
+     - full request store, full line table with no read data returned, both ways of a set in flight, chain limit lowered and at a hot line
    * - ``+test=errors``
      - invalid operations, compare-swap masks in both halves, the unit disabled, counters
    * - ``+test=csr``
@@ -723,58 +843,143 @@ Both builds run ``+test=workload``, ``+test=random +seed=1`` and ``+test=bypass`
 The two streams of each run must be identical line for line.
 A difference in any field, or a run that does not end with ``BENCH PASS``, fails the comparison.
 
-Protocol models
-~~~~~~~~~~~~~~~
+Murphi models
+~~~~~~~~~~~~~
 
 The line table, the chains and the fill and eviction path are model-checked in Murphi, at the smallest size at which beats collide on a line, a set, a bank and a read id.
-``make model`` translates each model with rumur, compiles it with ``gcc -O2 -mcx16`` and fails on an error, on a missing tool or on a run longer than five minutes.
-It also runs each model with one rule of this specification switched off, and such a run passes only when the verifier reports the error that the rule prevents.
+Both models follow the RTL as built, and their rules, sizes and counterexamples are described in their own document, Protocol models.
+``make model`` sets the constants of each run, translates the model with ``rumur --threads 4``, compiles it with ``gcc -O2 -mcx16 -pthread`` and runs the verifier for at most 300 s.
+A run fails on an error, on a time-out and on a missing tool.
+Each model is also run with one rule switched off, and such a run passes only when the verifier stops with the error that the rule prevents.
 Data is abstracted to the number of operations applied to a line or row, so a lost update or a stale read shows as a wrong count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 26 26
+   :widths: 18 28 28 26
 
    * - model
      - scope
      - size
      - left out
    * - ``model/amu_messages.m``
-     - messages between requesters, line table, tags, write-back buffer and channel controller, with an unexpected message as an error
+     - messages between requesters, line table, tags, write-back buffer and channel controller, with an unexpected message as an error, counts modulo 2
      - 3 lines in one set of 2 ways, 2 entries, ``CHAIN_LIMIT`` of 2, 3 beats in flight, a write-back buffer of 1 line, 2 generations, 1 core reset
-     - cycle timing, the two halves of a line, ERROR and DISABLED, the register and response ports, the request store capacity, a second set
+     - cycle timing, the two halves of a line (the two ``mrd`` beats stay separate), ERROR and DISABLED, the register and response ports, the request store capacity, a second set
    * - ``model/amu_pipeline.m``
-     - the same protocol cycle by cycle from I1 to W, with the tables, stalls and bypasses of this specification
-     - 3 lines in one set, 2 entries, a request store of 2 beats, the issue window of 4, the fill buffer of 6, 4 beats offered
+     - the same protocol cycle by cycle from I1 to W, with the tables, stalls and bypasses of this specification, exact counts
+     - 3 lines in one set (2 banks of 2 rows), 2 entries, a request store of 2 beats, the issue window of 4, the fill buffer of 6, a write-back buffer of 1 line, 4 beats offered (3 with liveness)
      - core resets and generations, RETRY, ERROR and DISABLED, the ports, a second set, the lanes
 
+Each model starts empty or with one line resident and clean in way 1.
+The second start state is needed because every operation sets the dirty bit, so no run of the unit holds a clean line outside the line table.
 Both models check ownership (one entry and one way for each line), data (each operation finds the count left by its predecessor, and each fill and victim row carries the latest count), per-line order and the read-id protocol.
-Freedom from deadlock is checked as a liveness property, which in the pipeline model is run with three beats offered to keep the run short.
-With two entries no more than four ``mrd`` beats are in flight, so the six-beat depth of the fill buffer rests on the count in `Fills`_.
+Freedom from deadlock is checked as a liveness property, which takes most of the run time, so the pipeline model checks it in a run with three beats offered.
+With two entries no more than four ``mrd`` beats are in flight, so the six-row depth of the fill buffer rests on the count in `Fills`_.
 
-The decisions that the models had to make are part of this specification: the tag rewrite and write-back address in I2 of a miss, the I2 hold, the chain count from I1, the entry release at the end of W, the victim row reads, and the fill write rule.
-The models found the faults below in the plan, and each was fixed here.
+The models take the rules of this specification: the tag rewrite in I2 of a miss, misses in allocation order with the head claiming the write-back buffer, the ``mrq`` hold on the buffer's address, the I2 hold, the entry held by I2 only, the entry release in the cycle after W, the tag read repeated after every tag write, the scheduler's row rule, the victim row reads and the fill write of one row an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 8 24
+
+   * - run
+     - setting
+     - states
+     - time (s)
+     - result
+   * - ``messages``
+     - as built
+     - 3,202,724
+     - 65
+     - no error
+   * - ``messages_any_order``
+     - misses in any order, hold extended to victims still waiting for the buffer
+     - 3,765,040
+     - 76
+     - no error
+   * - ``pipeline``
+     - as built, without liveness
+     - 6,624,008
+     - 132
+     - no error
+   * - ``pipeline_live``
+     - as built, 3 beats offered, with liveness
+     - 376,158
+     - 30
+     - no error
+   * - ``pipeline_pin_in_i1``
+     - an I1 match counted in the chain at once and kept while I1 waits
+     - 6,699,408
+     - 134
+     - no error
+   * - ``messages_no_hold``
+     - no ``mrq`` hold
+     - 11,108
+     - 0
+     - write-back accepted while a read of its line is outstanding
+   * - ``messages_any_order_hold_buffer_only``
+     - misses in any order, hold on the buffer only
+     - 2,443
+     - 0
+     - fill older than the last accepted write
+   * - ``messages_generation_wrap``
+     - 2 core resets with 2 generations
+     - 219
+     - 0
+     - ``mrd`` beat in a state that expects none
+   * - ``pipeline_no_bypass``
+     - no I1 and I2 compare
+     - 161
+     - 0
+     - second entry for one line
+   * - ``pipeline_repeat_dirty_only``
+     - tag read repeated only after a dirty victim
+     - 1,546,753
+     - 27
+     - hit on a way that holds another line
+   * - ``pipeline_no_pin``
+     - no entry held for the beat in I2
+     - 364,089
+     - 6
+     - beat appended to an entry that was freed
+   * - ``pipeline_no_forward``
+     - no forward at four edges
+     - 14,388
+     - 0
+     - operation did not see its predecessor
+   * - ``pipeline_no_hold``
+     - no ``mrq`` hold
+     - 3,668,473
+     - 66
+     - write-back accepted while a read of its line is outstanding
+
+``make model`` exits with status 0 when every run gives its expected result, as in the table.
+The times are wall-clock seconds with four threads on a machine running other jobs, and a failing run counts the states explored before its error.
+The script was seen to fail on a path without ``rumur`` and on a failing run entered as one that must pass, and its time-out branch has not been exercised.
+
+The negative runs gave the following rules and testbench scenarios.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 26 40
 
    * - finding
-     - fix
+     - rule
      - testbench scenario
-   * - With the ``mrq`` hold on the write-back buffer alone, a miss to a dirty victim whose rows were still waiting for the busy buffer was read from DRAM before its write-back.
-     - hold from I2 of the evicting miss (`Misses and write-back`_)
-     - X and Y of one set resident and dirty, ``mwr_ready`` low, a fetch-add of 1 to Z and one to Y in the next cycle, ``mwr_ready`` released 100 cycles later, after which the second fetch-add to Y returns 1
+   * - With misses in any order and the hold on the write-back buffer alone, a miss to a victim whose rows still waited for the busy buffer was read from DRAM before the victim's write-back.
+     - misses in allocation order (`Misses and write-back`_)
+     - in ``+test=evict``, a victim that misses again while it waits for the write-back buffer, with ``mwr_ready`` low for 100 cycles
+   * - Without the ``mrq`` hold, a write-back is accepted after the read of its line, but only from the start state with a clean line.
+     - hold kept, not reachable in the unit (`Misses and write-back`_)
+     - none, and a mutant of the hold survives the testbench
    * - A read outstanding across eight core resets carries the generation in use again, and its beats fill another line.
      - requirement on the channel controller (`Fills`_)
-     - both beats of a read delayed across up to six core resets, then a miss that takes the same entry, with the late beats dropped and counted
+     - in ``+test=core_reset``, reads outstanding across core resets, whose late beats are dropped while new misses take the same entries
    * - With the tag read repeated only after a dirty victim, a beat to a clean victim in the next cycle hit the way taken for the new line.
-     - repeat after any tag rewrite of the set (`Scheduling`_)
-     - none, because every beat sets the dirty bit and no clean line is outside the line table
+     - repeat after every tag write (`Scheduling`_)
+     - none, because no clean line is outside the line table
 
-The runs with a rule switched off also confirm the I1 and I2 compare, the chain count from I1, the forward at four edges and the ``mrq`` hold.
-The chain count is exercised by one fetch-add to a line and a second one k cycles later, for k from 1 to 12.
-Sizes, run times and results of each model are listed in ``model/README.rst``.
+The runs ``pipeline_no_bypass``, ``pipeline_no_pin`` and ``pipeline_no_forward`` confirm the I1 and I2 compare, the entry held by I2 and the forward at four edges.
 
 Other checks
 ~~~~~~~~~~~~
