@@ -1,0 +1,31 @@
+read_db build/flow/4_tap.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# rails on M1 and M2 and straps on M9, which are the block's supply pins.
+# Every rail meets every M9 strap of its net through a stacked via.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# macro grid
+# pdngen joins a strap layer only to the next layer that crosses it, and M8
+# runs parallel to the M2 rails. The M8 straps therefore lie over the macros,
+# where there are no rails. Cut pitches of 0.114 um keep the via arrays clear
+# of the spacing and GDS wire rules.
+define_pdn_grid -name macros -macro -voltage_domains CORE \
+  -cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+
+pdngen
+
+write_db build/flow/5_pdn.odb
