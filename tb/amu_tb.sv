@@ -186,6 +186,7 @@ module amu_tb;
   bit     started;
   longint cycle;
   longint watchdog_cycles;
+  int     release_quiet_edges;
   bit     judge_core;
   bit     judge_csr;
   bit     core_reset_active;
@@ -524,8 +525,8 @@ module amu_tb;
       fail($sformatf("core reset %0d edges old: req_ready %0d rsp_valid %0d mrq_valid %0d mwr_valid %0d",
                      core_reset_edges, req_ready, rsp_valid, mrq_valid, mwr_valid));
 
-    // the register side needs two csr_clk edges to see the end of a core reset
-    if (judge_core && !core_reset_active && core_release_edges <= 8 && req_ready)
+    // the register side needs a csr_clk period at least to see the end of a core reset
+    if (judge_core && !core_reset_active && core_release_edges <= release_quiet_edges && req_ready)
       fail($sformatf("req_ready high %0d edges after rst_n rose", core_release_edges));
 
     // request port
@@ -633,6 +634,21 @@ module amu_tb;
     end
   endtask
 
+  // beats still waiting in the ingress may meet a new value
+  function automatic void enable_unsure();
+    enable_sure = 1'b0;
+    foreach (outstanding[i])
+      records[outstanding[i]].enable_sure = 1'b0;
+  endfunction
+
+  function automatic void limit_may_fall(int limit);
+    if (limit < limit_low)
+      limit_low = limit;
+    foreach (outstanding[i])
+      if (records[outstanding[i]].limit_low > limit_low)
+        records[outstanding[i]].limit_low = limit_low;
+  endfunction
+
   // register accesses, through one requester process
   task automatic csr_access(input bit write, input logic [5:0] addr, input logic [31:0] value,
                             output logic [31:0] rdata, input int extra_hold = 0);
@@ -658,14 +674,9 @@ module amu_tb;
       if (csr_queue.size() > 0) begin
         request = csr_queue.pop_front();
         if (request.write && request.addr == CSR_CONTROL)
-          enable_sure = 1'b0;
-        // a beat waiting in the ingress may meet the new limit
-        if (request.write && request.addr == CSR_CHAIN_LIMIT && int'(request.value[5:0]) < limit_low) begin
-          limit_low = int'(request.value[5:0]);
-          foreach (outstanding[i])
-            if (records[outstanding[i]].limit_low > limit_low)
-              records[outstanding[i]].limit_low = limit_low;
-        end
+          enable_unsure();
+        if (request.write && request.addr == CSR_CHAIN_LIMIT)
+          limit_may_fall(int'(request.value[5:0]));
 
         #(DRIVE_DELAY);
         csr_we    = request.write;
@@ -769,8 +780,10 @@ module amu_tb;
     dram_quiet = 1'b0;
   endtask
 
+  // the release comes just before a csr_clk edge, the earliest that the register side can see it
   task automatic core_reset_end();
-    @(posedge clk);
+    @(posedge csr_clk);
+    repeat (8) @(posedge clk);
     core_reset_active  = 1'b0;
     core_release_edges = 0;
     #(DRIVE_DELAY);
@@ -987,6 +1000,38 @@ module amu_tb;
     offer_readback(addr, half, (ops_line + 11) % 16);
   endfunction
 
+  // an addend that cancels most of value (kinds 0 and 1) or loses its low bits in the alignment (kind 2)
+  function automatic logic [31:0] near_addend(logic [31:0] value, int kind, int bits);
+    logic [31:0] low;
+    logic [31:0] addend;
+    low = (32'd1 << (bits + 1)) - 32'd1;
+    case (kind)
+      0: addend = ((value ^ 32'h8000_0000) & ~low) | (random32() & low);
+      1: addend = {!value[31], value[30:23] - 8'd1, 23'h7f_ffff & ~23'(low) | 23'(random32()) & 23'(low)};
+      default: begin
+        addend = {1'(random32()), value[30:23] - 8'(pick(1, 30)), 23'(random32())};
+        addend[22:0] = addend[22:0] & ~23'((32'd1 << pick(0, 23)) - 32'd1);
+      end
+    endcase
+    return addend;
+  endfunction
+
+  // a smaller addend whose lowest set bit (lowest) lands just below the round bit (variants 0 and 2)
+  // or on it (1 and 3), added (0 and 1) or subtracted (2 and 3)
+  function automatic logic [31:0] sticky_addend(logic [31:0] value, int lowest, int variant);
+    logic [23:0] significand;
+    int          distance;
+    distance    = (variant % 2 == 0) ? lowest + 3 : lowest + 2;
+    significand = 24'(random32()) | 24'h80_0000;
+    significand = significand & ~((24'd1 << lowest) - 24'd1);
+    significand[lowest] = 1'b1;
+    if (variant % 2 == 0 && lowest + 2 < 23) begin
+      significand[lowest + 1] = 1'b0;
+      significand[lowest + 2] = 1'b1;
+    end
+    return {value[31] ^ (variant >= 2), value[30:23] - 8'(distance), significand[22:0]};
+  endfunction
+
   task automatic test_ops();
     logic [31:0]  old32 [8];
     logic [31:0]  new32 [8];
@@ -1019,6 +1064,38 @@ module amu_tb;
       ops_case(OP_FETCH_ADD, TYPE_FP32, pack32(old32), pack32(new32), '1);
       ops_case(OP_VADD, TYPE_FP32, pack32(new32), pack32(old32), '1);
       ops_case(OP_VADD, TYPE_FP32, pack32(old32), pack32(new32), 32'h0f0f_f0f0);
+    end
+
+    // cancellation and rounding in every lane
+    for (int r = 0; r < 36; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = {1'(random32()), 8'(pick(100, 150)), 23'(random32())};
+        new32[i] = near_addend(old32[i], r % 3, (5 * r + 7 * i) % 24);
+      end
+      ops_case(OP_FETCH_ADD, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_VADD, TYPE_FP32, pack32(new32), pack32(old32), '1);
+    end
+
+    // differences of a few units in the last place, down to a single one
+    for (int r = 0; r < 28; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = {1'(random32()), 8'(pick(100, 150)), 23'(r < 16 ? (r + i) % 4 : pick(0, 7))};
+        new32[i] = {!old32[i][31], old32[i][30:23] - 8'(r < 16 ? 1 : pick(0, 3)),
+                    23'h7f_ffff - 23'(r < 16 ? ((r + i) / 4) % 4 : pick(0, 7))};
+      end
+      ops_case(OP_FETCH_ADD, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_VADD, TYPE_FP32, pack32(new32), pack32(old32), '1);
+    end
+
+    // the lowest set bit of the smaller addend at each place next to the round bit, with the
+    // larger addend even and then a power of two
+    for (int r = 0; r < 192; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        old32[i] = {1'(random32()), 8'(pick(120, 140)), r < 96 ? 23'(random32()) & ~23'd1 : 23'd0};
+        new32[i] = sticky_addend(old32[i], (r + 3 * i) % 24, (r / 24) % 4);
+      end
+      ops_case(OP_FETCH_ADD, TYPE_FP32, pack32(old32), pack32(new32), '1);
+      ops_case(OP_VADD, TYPE_FP32, pack32(new32), pack32(old32), '1);
     end
 
     // integer sums with carries
@@ -1226,36 +1303,74 @@ module amu_tb;
     registers_done = 1'b1;
   endtask
 
+  // lines A B A C A B A B C B A of one set: reads A B C B C A, write-backs B C A C
+  function automatic int lru_step_line(int step);
+    case (step)
+      0, 2, 4, 6, 10: return 0;
+      1, 5, 7, 9:     return 1;
+      default:        return 2;
+    endcase
+  endfunction
+
+  function automatic void check_lru_logs(int tag, int sets);
+    logic [33:0] reads [128][$];
+    logic [33:0] writes [128][$];
+    int          read_order [6] = '{0, 1, 2, 1, 2, 0};
+    int          write_order [4] = '{1, 2, 0, 2};
+    bit          wrong;
+    foreach (dram_read_log[i])
+      reads[dram_read_log[i][6:0]].push_back(dram_read_log[i]);
+    foreach (dram_write_log[i])
+      writes[dram_write_log[i][6:0]].push_back(dram_write_log[i]);
+    for (int set = 0; set < sets; set++) begin
+      wrong = reads[set].size() != 6 || writes[set].size() != 4;
+      for (int i = 0; i < 6 && !wrong; i++)
+        wrong = reads[set][i] != line_of(tag + read_order[i], set);
+      for (int i = 0; i < 4 && !wrong; i++)
+        wrong = writes[set][i] != line_of(tag + write_order[i], set);
+      if (wrong)
+        fail($sformatf("set %0d: lines read %p and written back %p for the order A B A C A B A B C B A, expected reads A B C B C A and write-backs B C A C",
+                       set, reads[set], writes[set]));
+    end
+  endfunction
+
   // evictions with write-backs held up
   task automatic test_evict();
     logic [33:0] rotation [6];
 
-    // least recently used victim, one beat at a time
     set_dram(3, 20, 100, 100, 1);
     set_traffic(0, 100, 1);
+
+    // least recently used victim, in sets 0 to 95 at once
     dram_read_log.delete();
     dram_write_log.delete();
-    for (int step = 0; step < 7; step++) begin
-      case (step)
-        0, 2, 4, 6: rotation[0] = line_of(40, 7'h2a);
-        1, 5:       rotation[0] = line_of(41, 7'h2a);
-        default:    rotation[0] = line_of(42, 7'h2a);
-      endcase
-      offer(make_beat(OP_SWAP, TYPE_INT32, rotation[0], 1'(step % 2), random_data(), 32'h0000_ff00, step));
+    for (int step = 0; step < 11; step++) begin
+      for (int set = 0; set < 96; set++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(60 + lru_step_line(step), set), 1'(set % 2),
+                        random_data(), 32'hf << (4 * (step % 8)), (set + step) % 16));
       wait_idle();
       wait_cycles(20);
     end
-    if (dram_read_log.size() != 4 || dram_read_log[0] != line_of(40, 7'h2a) || dram_read_log[1] != line_of(41, 7'h2a) ||
-        dram_read_log[2] != line_of(42, 7'h2a) || dram_read_log[3] != line_of(41, 7'h2a))
-      fail($sformatf("lines read %p for the order A B A C A B A, expected A B C B", dram_read_log));
-    if (dram_write_log.size() != 2 || dram_write_log[0] != line_of(41, 7'h2a) || dram_write_log[1] != line_of(42, 7'h2a))
-      fail($sformatf("lines written back %p for the order A B A C A B A, expected B C", dram_write_log));
+    check_lru_logs(60, 96);
+
+    // a dirty victim in one way while the other way is being filled
+    for (int set = 96; set < 128; set++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT64, line_of(70, set), 1'b0, random_data(), '1, set % 16));
+    wait_idle();
+    for (int set = 96; set < 128; set++) begin
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(71, set), 1'b1, random_data(), '1, set % 16));
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(72, set), 1'b0, random_data(), '1, (set + 1) % 16));
+    end
+    wait_idle();
+    for (int set = 96; set < 128; set++)
+      offer_readback(line_of(70, set), 1'b0, set % 16);
+    wait_idle();
 
     // a victim still waiting for the write-back buffer misses again
     for (int i = 0; i < 6; i++)
       rotation[i] = line_of(50 + i % 3, 7'h3c + i / 3);
     for (int i = 0; i < 4; i++)
-      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[i < 2 ? 1 - i : 5 - i], 1'b0, 32'd1, 32'h0000_000f, i));
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[i < 2 ? 1 - i : 6 - i], 1'b0, 32'd1, 32'h0000_000f, i));
     wait_idle();
     set_dram(3, 20, 100, 0, 1);
     offer(make_beat(OP_FETCH_ADD, TYPE_INT32, rotation[5], 1'b0, 32'd1, 32'h0000_000f, 5));
@@ -1300,24 +1415,11 @@ module amu_tb;
     set_dram(2, 6, 100, 100, 1);
     set_traffic(0, 100, 1);
 
-    // 40 misses to distinct sets, with no read data returned
-    dram_hold = 1'b1;
-    first = next_seq;
-    for (int s = 0; s < 40; s++)
-      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(7, s), 1'b0, random_data(), '1, s % 16));
-    wait_cycles(200);
-    // the ingress may hold the beat that waits and four more
-    accepted = next_seq - first;
-    $display("line table full: %0d of 40 beats to new lines taken", accepted);
-    if (accepted < 32 || accepted > 37)
-      fail($sformatf("%0d beats to new lines taken with every read outstanding, 32 to 37 expected", accepted));
-    if (req_ready)
-      fail("req_ready high with the line table full");
-    dram_hold = 1'b0;
-    wait_idle();
+    fill_line_table(7);
 
     // 12 beats on each of 8 missing lines fill the request store
     dram_hold = 1'b1;
+    dram_read_log.delete();
     first = next_seq;
     for (int b = 0; b < 12; b++)
       for (int l = 0; l < 8; l++)
@@ -1330,11 +1432,14 @@ module amu_tb;
       fail($sformatf("%0d beats taken with 96 waiting on 8 missing lines, 64 to 69 expected", accepted));
     if (req_ready)
       fail("req_ready high with the request store full");
+    if (dram_read_log.size() != 8)
+      fail($sformatf("%0d reads for 8 missing lines", dram_read_log.size()));
     dram_hold = 1'b0;
     wait_idle();
 
     // both ways of a set in flight hold a third line of the set in the ingress
     dram_hold = 1'b1;
+    dram_read_log.delete();
     first = next_seq;
     offer(make_beat(OP_SWAP, TYPE_INT32, line_of(11, 7'h70), 1'b0, random_data(), '1, 1));
     offer(make_beat(OP_SWAP, TYPE_INT32, line_of(12, 7'h70), 1'b1, random_data(), '1, 2));
@@ -1348,6 +1453,8 @@ module amu_tb;
       fail($sformatf("%0d beats taken with both ways of their set in flight, 2 to 7 expected", accepted));
     if (req_ready)
       fail("req_ready high with a beat waiting for a way");
+    if (dram_read_log.size() != 2)
+      fail($sformatf("%0d reads with a beat waiting for a way, 2 expected", dram_read_log.size()));
     dram_hold = 1'b0;
     wait_idle();
 
@@ -1377,6 +1484,24 @@ module amu_tb;
       fail($sformatf("chain limit 1 on a missing line: %0d OK and %0d RETRY of 3, 1 and 2 expected",
                      group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
 
+    // chains longer than 32 beats, behind 0, 15 and 23 other missing lines
+    csr_write(CSR_CHAIN_LIMIT, 40);
+    for (int round = 0; round < 3; round++) begin
+      clear_groups();
+      dram_hold = 1'b1;
+      for (int n = 0; n < (round == 0 ? 0 : round == 1 ? 15 : 23); n++)
+        offer(make_beat(OP_SWAP, TYPE_INT32, line_of(16 + round, 64 + n), 1'b0, random_data(), '1, n % 16));
+      for (int b = 0; b < 48; b++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(19 + round, 7'h5f), 1'(b % 2), random_data(),
+                        32'hf << (4 * (b % 8)), b % 16), GROUP_CHAIN);
+      wait_cycles(200);
+      dram_hold = 1'b0;
+      wait_idle();
+      if (group_ok[GROUP_CHAIN] != 40 || group_retry[GROUP_CHAIN] != 8)
+        fail($sformatf("chain limit 40 on a missing line: %0d OK and %0d RETRY of 48, 40 and 8 expected",
+                       group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
+    end
+
     // a resident hot line at limit 4
     csr_write(CSR_CHAIN_LIMIT, 4);
     for (int b = 0; b < 40; b++)
@@ -1385,6 +1510,34 @@ module amu_tb;
     check_counters("chain limit");
     csr_write(CSR_CHAIN_LIMIT, 16);
     check_lines();
+
+    // every line table entry is free again
+    fill_line_table(15);
+  endtask
+
+  // 40 misses to distinct sets with no read data returned: one read for each of the 32 entries
+  task automatic fill_line_table(int tag);
+    longint first;
+    longint accepted;
+
+    dram_hold = 1'b1;
+    dram_read_log.delete();
+    first = next_seq;
+    for (int s = 0; s < 40; s++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(tag, s), 1'b0, random_data(), '1, s % 16));
+    wait_cycles(200);
+
+    // the ingress may hold the beat that waits and four more
+    accepted = next_seq - first;
+    $display("line table full: %0d of 40 beats to new lines taken, %0d reads", accepted, dram_read_log.size());
+    if (accepted < 32 || accepted > 37)
+      fail($sformatf("%0d beats to new lines taken with every read outstanding, 32 to 37 expected", accepted));
+    if (dram_read_log.size() != 32)
+      fail($sformatf("%0d reads outstanding with the line table full, 32 expected", dram_read_log.size()));
+    if (req_ready)
+      fail("req_ready high with the line table full");
+    dram_hold = 1'b0;
+    wait_idle();
   endtask
 
   // invalid beats and the enable
@@ -1618,8 +1771,8 @@ module amu_tb;
     // values are uncertain until the defaults have been copied
     @(posedge csr_clk);
     #2.1;
-    enable_sure = 1'b0;
-    limit_low   = 3;
+    enable_unsure();
+    limit_may_fall(3);
     csr_rst_n = 1'b0;
     csr_reset_active = 1'b1;
     csr_reset_edges  = 0;
@@ -1682,6 +1835,8 @@ module amu_tb;
 
   // fills landing in a full-rate stream
   task automatic test_fill_stream();
+    int misses;
+
     set_dram(4, 30, 100, 100, 1);
     set_traffic(0, 100, 1);
     for (int s = 0; s < 64; s++)
@@ -1698,6 +1853,25 @@ module amu_tb;
                         32'hf << (4 * pick(0, 7)), n % 16));
     end
     wait_idle();
+
+    // read data in bursts of one beat a cycle into way 1 of the even sets, while the stream keeps
+    // the way 1 bank busy and most line table entries wait for the data
+    for (int round = 0; round < 8; round++) begin
+      misses = 14 + 2 * round;
+      for (int n = 0; n < misses; n++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(17, 2 * n), 1'(n % 2), random_data(), 32'hf, n % 16));
+      wait_idle();
+      dram_hold = 1'b1;
+      for (int n = 0; n < misses; n++)
+        for (int b = 0; b <= n % 3; b++)
+          offer_random(line_of(30 + round, 2 * n), 1'(pick(0, 1)), (n + b) % 16);
+      wait_cycles(40);
+      for (int n = 0; n < 96; n++)
+        offer_random(line_of(17, 2 * ((n / 3 + 5 * round) % 32) + 1), 1'(n % 2), n % 16);
+      wait_cycles(pick(2, 12));
+      dram_hold = 1'b0;
+      wait_idle();
+    end
     check_lines();
   endtask
 
@@ -1782,6 +1956,7 @@ module amu_tb;
     stream_print = $test$plusargs("stream");
     period_ns = 1.25;
     void'($value$plusargs("period_ns=%f", period_ns));
+    release_quiet_edges = $rtoi(10.0 / period_ns);
     random_state = seed_state(seed, 32'h51);
 
     started            = 1'b0;
