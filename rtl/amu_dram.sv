@@ -351,9 +351,11 @@ module amu_dram
         slot_older[FILL_SLOTS*k +: FILL_SLOTS] <= slot_older[FILL_SLOTS*k +: FILL_SLOTS] | slot_insert;
     end
 
+    // the slot loads whenever it is open, because its old row is dead after this edge either way.
+    // this keeps the mrd id decode and outstanding check off the clock gate enable.
     amu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_insert[k]),
+      .enable      (slot_open[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[k])
     );

@@ -120,13 +120,11 @@ module amu_ingress
   logic                    i1_valid;
   logic                    i1_load;
   logic                    i1_advance;
-  logic                    i1_clock;
   logic [LINE_ENTRIES-1:0] i1_match;
 
   beat_t                   i2_beat;
   logic                    i2_valid;
   logic                    i2_go;
-  logic                    i2_clock;
   logic [LINE_ENTRIES-1:0] i2_match;
   logic                    i2_matched;
   logic [4:0]              i2_match_entry;
@@ -204,7 +202,9 @@ module amu_ingress
     logic  load;
     beat_t beat;
 
-    assign load = skid_push && (skid_tail == slot);
+    // the tail slot takes every port beat, and a push only moves the tail. a beat that goes
+    // straight to I1 leaves a copy in a free slot, and the enable comes from registers alone.
+    assign load = port_valid && (skid_tail == slot);
 
     amu_clock_gate u_gate (
       .clk         (clk),
@@ -229,15 +229,10 @@ module amu_ingress
       i1_valid <= (skid_count != 2'd0) || port_valid;
   end
 
-  amu_clock_gate u_i1_gate (
-    .clk         (clk),
-    .enable      (i1_load),
-    .test_enable (scan_en),
-    .gated_clk   (i1_clock)
-  );
-
-  always_ff @(posedge i1_clock)
-    i1_beat <= (skid_count != 2'd0) ? skid_beat[skid_head] : port_beat;
+  // i1_load comes late from the I2 decision, too late for a clock gate enable
+  always_ff @(posedge clk)
+    if (i1_load)
+      i1_beat <= (skid_count != 2'd0) ? skid_beat[skid_head] : port_beat;
 
   assign lookup_addr     = i1_beat.addr;
   assign tag_read_enable = i1_advance;
@@ -262,16 +257,11 @@ module amu_ingress
       i2_valid <= i1_advance;
   end
 
-  amu_clock_gate u_i2_gate (
-    .clk         (clk),
-    .enable      (i1_advance),
-    .test_enable (scan_en),
-    .gated_clk   (i2_clock)
-  );
-
-  always_ff @(posedge i2_clock) begin
-    i2_beat  <= i1_beat;
-    i2_match <= i1_match & ~entry_free;
+  always_ff @(posedge clk) begin
+    if (i1_advance) begin
+      i2_beat  <= i1_beat;
+      i2_match <= i1_match & ~entry_free;
+    end
   end
 
   // the ways held in the set of the next I2 beat are registered. An allocation in I2 at the
@@ -403,9 +393,10 @@ module amu_ingress
         slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] <= slot_older[WINDOW_SLOTS*k +: WINDOW_SLOTS] | (WINDOW_SLOTS'(1) << window_free);
     end
 
+    // an empty slot loads every cycle, so the late I2 decision stays off the gate enable
     amu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (insert),
+      .enable      (!slot_valid[k]),
       .test_enable (scan_en),
       .gated_clk   (slot_clock[k])
     );

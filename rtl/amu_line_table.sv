@@ -186,9 +186,10 @@ module amu_line_table
         entry_tail[e] <= append_index;
     end
 
+    // a free entry loads every cycle, so the late I2 decision stays off the gate enable
     amu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (allocate),
+      .enable      (!entry_valid[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[e])
     );

@@ -60,6 +60,13 @@ module amu_sched
     logic       half;
   } stage_t;
 
+  typedef struct packed {
+    logic       way;
+    logic [6:0] set;
+    logic       half;
+    logic [5:0] head;
+  } head_row_t;
+
   stage_t                  stage_x0;
   stage_t                  stage_x1;
   stage_t                  stage_x2;
@@ -67,7 +74,8 @@ module amu_sched
   stage_t                  stage_w;
 
   logic [1:0]              bank_open;
-  logic [LINE_ENTRIES-1:0] row_busy [2];
+  logic [2*LINE_ENTRIES-1:0] row_busy;
+  logic [2*LINE_ENTRIES-1:0] row_pick;
   logic [LINE_ENTRIES-1:0] chain_ready;
   logic [LINE_ENTRIES-1:0] chain_upper;
   logic [LINE_ENTRIES-1:0] chain_after;
@@ -78,6 +86,8 @@ module amu_sched
   logic [6:0]              chain_set;
   logic                    chain_half;
   logic [5:0]              chain_head;
+  head_row_t [LINE_ENTRIES-1:0] head_rows;
+  head_row_t               chain_row;
   logic [WINDOW_SLOTS-1:0] window_ready;
   logic                    window_found;
   logic [1:0]              window_pick;
@@ -98,16 +108,31 @@ module amu_sched
       bank_open <= ~({stage_x3.valid && stage_x3.way, stage_x3.valid && !stage_x3.way} | fill_hold_next | evict_hold_next);
   end
 
-  // a row read 1 to 3 edges ago has no result yet, and at 4 edges the result is forwarded from X3
+  // a row read 1 to 3 edges ago has no result yet, and at 4 edges the result is forwarded from X3.
+  // the busy rows are registered from the pick, X0 and X1, so the pick does not start with a
+  // decode of the stage entries.
   always_comb begin
-    row_busy[0] = '0;
-    row_busy[1] = '0;
-    if (stage_x0.valid)
-      row_busy[stage_x0.half][stage_x0.entry] = 1'b1;
-    if (stage_x1.valid)
-      row_busy[stage_x1.half][stage_x1.entry] = 1'b1;
-    if (stage_x2.valid)
-      row_busy[stage_x2.half][stage_x2.entry] = 1'b1;
+    for (int e = 0; e < LINE_ENTRIES; e++) begin
+      for (int h = 0; h < 2; h++) begin
+        if (chain_found)
+          row_pick[LINE_ENTRIES*h + e] = chain_pick[e] && (entry_head_half[e] == 1'(h));
+        else
+          row_pick[LINE_ENTRIES*h + e] = window_found && (slot_entry[window_pick] == 5'(e)) && (slot_half[window_pick] == 1'(h));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int e = 0; e < LINE_ENTRIES; e++) begin
+        if (!rst_n)
+          row_busy[LINE_ENTRIES*h + e] <= 1'b0;
+        else
+          row_busy[LINE_ENTRIES*h + e] <= row_pick[LINE_ENTRIES*h + e] ||
+            (stage_x0.valid && (stage_x0.entry == 5'(e)) && (stage_x0.half == 1'(h))) ||
+            (stage_x1.valid && (stage_x1.entry == 5'(e)) && (stage_x1.half == 1'(h)));
+      end
+    end
   end
 
   // every bit above the lowest set bit, by a prefix OR of logarithmic depth
@@ -123,32 +148,49 @@ module amu_sched
     return request & ~above(request);
   endfunction
 
+  // row of the lowest requesting entry, by a tree of multiplexers
+  function automatic head_row_t lowest_row(input logic [LINE_ENTRIES-1:0] request,
+                                           input head_row_t [LINE_ENTRIES-1:0] rows);
+    logic [LINE_ENTRIES-1:0]      found;
+    head_row_t [LINE_ENTRIES-1:0] row;
+    found = request;
+    row   = rows;
+    for (int width = LINE_ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        row[i]   = found[2*i] ? row[2*i] : row[2*i+1];
+        found[i] = found[2*i] || found[2*i+1];
+      end
+    end
+    return row[0];
+  endfunction
+
   // chain heads, round robin from the last pick
   for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_chain
     assign chain_ready[e] = credit_ok && entry_valid[e] && entry_resident[e] && !entry_window[e] &&
-                            entry_ready[e] && !row_busy[entry_head_half[e]][e] && bank_open[entry_way[e]];
+                            entry_ready[e] && !row_busy[{entry_head_half[e], 5'(e)}] && bank_open[entry_way[e]];
   end
 
   assign chain_upper = chain_ready & chain_after;
   assign chain_found = |chain_ready;
   assign chain_pick  = (|chain_upper) ? lowest(chain_upper) : lowest(chain_ready);
 
-  // the pick is one-hot, so its fields are taken with an AND-OR
+  // the bank and store addresses come from multiplexer trees beside the pick, so they do not
+  // wait for the one-hot pick and an AND-OR behind it
+  for (genvar e = 0; e < LINE_ENTRIES; e++) begin : g_head_row
+    assign head_rows[e] = {entry_way[e], entry_set[e], entry_head_half[e], entry_head[e]};
+  end
+
+  assign chain_row  = (|chain_upper) ? lowest_row(chain_upper, head_rows) : lowest_row(chain_ready, head_rows);
+  assign chain_way  = chain_row.way;
+  assign chain_set  = chain_row.set;
+  assign chain_half = chain_row.half;
+  assign chain_head = chain_row.head;
+
   always_comb begin
     chain_entry = '0;
-    chain_way   = 1'b0;
-    chain_set   = '0;
-    chain_half  = 1'b0;
-    chain_head  = '0;
-    for (int e = 0; e < LINE_ENTRIES; e++) begin
-      if (chain_pick[e]) begin
+    for (int e = 0; e < LINE_ENTRIES; e++)
+      if (chain_pick[e])
         chain_entry = chain_entry | 5'(e);
-        chain_way   = chain_way | entry_way[e];
-        chain_set   = chain_set | entry_set[e];
-        chain_half  = chain_half | entry_head_half[e];
-        chain_head  = chain_head | entry_head[e];
-      end
-    end
   end
 
   // entries above the last pick

@@ -259,7 +259,7 @@ module amu_tb;
 
   csr_request_t csr_queue [$];
   logic [31:0]  csr_result;
-  int           csr_issued;
+  int           csr_requested;
   int           csr_completed;
 
   // register port monitor
@@ -659,8 +659,8 @@ module amu_tb;
     request.value      = value;
     request.extra_hold = extra_hold;
     csr_queue.push_back(request);
-    csr_issued++;
-    ticket = csr_issued;
+    csr_requested++;
+    ticket = csr_requested;
     wait (csr_completed >= ticket);
     rdata = csr_result;
   endtask
@@ -745,7 +745,7 @@ module amu_tb;
     csr_expect(CSR_DROP,     (drop_expected > 16'hffff) ? 32'hffff : drop_expected, {what, ", DROP_COUNT"});
   endtask
 
-  // reset helpers
+  // core reset steps
   task automatic core_reset_start();
     @(negedge clk);
     port_quiet = 1'b1;
@@ -1016,7 +1016,7 @@ module amu_tb;
     return addend;
   endfunction
 
-  // a smaller addend whose lowest set bit (lowest) lands just below the round bit (variants 0 and 2)
+  // a smaller addend whose lowest set bit lands just below the round bit (variants 0 and 2)
   // or on it (1 and 3), added (0 and 1) or subtracted (2 and 3)
   function automatic logic [31:0] sticky_addend(logic [31:0] value, int lowest, int variant);
     logic [23:0] significand;
@@ -1484,16 +1484,17 @@ module amu_tb;
       fail($sformatf("chain limit 1 on a missing line: %0d OK and %0d RETRY of 3, 1 and 2 expected",
                      group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
 
-    // chains longer than 32 beats, behind 0, 15 and 23 other missing lines
+    // chains longer than 32 beats, behind 0, 15, 23 and 20 other missing lines. the last chain
+    // keeps to one half at a time, so its beats follow each other on one row.
     csr_write(CSR_CHAIN_LIMIT, 40);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       clear_groups();
       dram_hold = 1'b1;
-      for (int n = 0; n < (round == 0 ? 0 : round == 1 ? 15 : 23); n++)
+      for (int n = 0; n < (round == 0 ? 0 : round == 1 ? 15 : round == 2 ? 23 : 20); n++)
         offer(make_beat(OP_SWAP, TYPE_INT32, line_of(16 + round, 64 + n), 1'b0, random_data(), '1, n % 16));
       for (int b = 0; b < 48; b++)
-        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(19 + round, 7'h5f), 1'(b % 2), random_data(),
-                        32'hf << (4 * (b % 8)), b % 16), GROUP_CHAIN);
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(19 + round, 7'h5f), round == 3 ? 1'(b / 24) : 1'(b % 2),
+                        random_data(), 32'hf << (4 * (b % 8)), b % 16), GROUP_CHAIN);
       wait_cycles(200);
       dram_hold = 1'b0;
       wait_idle();
@@ -2018,7 +2019,7 @@ module amu_tb;
     set_dram(10, 30, 100, 100, 1);
 
     csr_result    = '0;
-    csr_issued    = 0;
+    csr_requested    = 0;
     csr_completed = 0;
     fork
       forever #(period_ns / 2.0) clk = ~clk;

@@ -5,7 +5,7 @@ package amu_tb_pkg;
   // bench inputs of the unit change this long after a clock edge (ns)
   localparam real DRIVE_DELAY = 0.1;
 
-  // dram contents, shared by the dram model and the checker
+  // dram contents, read and written by the dram model and read by the checker
   logic [511:0] dram_lines [logic [33:0]];
 
   // lines read and written, in the order the dram model took them
@@ -22,7 +22,7 @@ package amu_tb_pkg;
     dram_lines[addr] = line;
   endfunction
 
-  // The helpers below stay out of line (no_inline_task) because inlining them at every call site
+  // The functions below stay out of line (no_inline_task) because inlining them at every call site
   // made the bench take many minutes to compile.
 
   // xorshift64*, so that every run depends on +seed alone

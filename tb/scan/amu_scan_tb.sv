@@ -12,7 +12,7 @@ module amu_scan_tb;
   logic [16:0] scan_in = '0;
   logic [16:0] scan_out;
 
-  // functional inputs are left open: in shift every scan flop takes SI
+  // functional inputs are left open, since every scan flop takes SI in shift
   amu dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -32,7 +32,7 @@ module amu_scan_tb;
   int unsigned cycles;
   logic [31:0] lfsr [0:16];
 
-  // one line a cycle: the bits seen at scan_out, then the bits applied to scan_in
+  // one line a cycle, with the bits seen at scan_out and then those applied to scan_in
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) begin
       $display("SHIFT FAIL no +cycles");
