@@ -14,6 +14,8 @@ VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module a
 all: ci
 
 -include flow/flow.mk
+-include flow/backend.mk
+-include scripts/checks.mk
 
 # bench on the rtl, every run
 sim: $(BUILD)/sim/rebanked/Vamu_tb
@@ -77,7 +79,7 @@ lane-test: $(BUILD)/unit/lane/Vamu_lane_tb
 	@tail -1 $(BUILD)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := ci-function lane-test csr-test rebank-selftest rebank ci-flow
+CI_STEPS := ci-function lane-test csr-test rebank-selftest rebank ci-flow check-fourstate checks-selftest
 
 ci:
 	@passed=0; failed=0; \

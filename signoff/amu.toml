@@ -41,3 +41,50 @@ scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asserted asynchronously and released through its own domain's reset synchronizer"
+
+# register block crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.copy_busy", "u_csr.copy_toggle", "u_csr.snapshot_toggle"]
+to = ["u_csr.u_sync_to_core.stage1"]
+reason = "copy and snapshot requests cross to clk as levels and toggles through the two-flop synchronizer u_csr.u_sync_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.cfg_valid", "u_csr.copy_seen", "u_csr.snapshot_seen"]
+to = ["u_csr.u_sync_to_csr.stage1"]
+reason = "the core's answers cross to csr_clk as levels and toggles through the two-flop synchronizer u_csr.u_sync_to_csr"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.copy_enable", "u_csr.copy_chain_limit", "u_csr.copy_generation"]
+to = ["u_csr.cfg_enable", "u_csr.cfg_chain_limit", "u_csr.cfg_generation"]
+reason = "the copy registers are loaded when copy_toggle flips and hold until the core answers, and the core loads them only on the flip seen at the output of u_csr.u_sync_to_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.retry_snapshot", "u_csr.error_snapshot", "u_csr.disabled_snapshot", "u_csr.drop_snapshot"]
+to = ["u_csr.csr_rdata"]
+reason = "the snapshot is taken when snapshot_toggle arrives in the core and is read into csr_rdata only after the answer returns through u_csr.u_sync_to_csr, when it is still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.cfg_generation"]
+to = ["u_csr.generation"]
+reason = "cfg_generation changes only at the first copy after a core reset, while cfg_valid is low, and generation loads it only while cfg_valid seen through u_csr.u_sync_to_csr is high"
+
+# ports without a function in this netlist
+[[allow]]
+what = "constant_output"
+names = ["csr_rdata[16]", "csr_rdata[17]", "csr_rdata[18]", "csr_rdata[19]", "csr_rdata[20]", "csr_rdata[21]", "csr_rdata[22]", "csr_rdata[23]", "csr_rdata[24]", "csr_rdata[25]", "csr_rdata[26]", "csr_rdata[27]", "csr_rdata[28]", "csr_rdata[29]", "csr_rdata[30]", "csr_rdata[31]"]
+reason = "every register is at most 16 bits wide, so the upper read data bits are tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[2]"]
+reason = "status codes 4 to 7 are never sent"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the writable registers hold at most six bits, so the upper write data bits are not read"

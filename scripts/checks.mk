@@ -1,0 +1,138 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+THREADS ?= 4
+
+CHECKS_OUT := $(BUILD)/checks
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_RTL := $(shell jq -r '.files[]' design.json)
+CHECK_BENCH := $(shell jq -r '.bench.files[]' design.json)
+RAM_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v
+CLOCK_GATE_MODEL := tb/macros/ICGx1_ASAP7_75t_R.v
+
+SYNTH_NETLIST ?= build/flow/results/1_synth.v
+FINAL_DB ?= build/flow/final/amu.odb
+CLOCK_DB ?= $(FINAL_DB)
+PLACED_DB ?= build/flow/8_place.odb
+CHAIN_ORDER ?= build/flow/scan_chains.txt
+FINAL_NETLIST := $(CHECKS_OUT)/final/amu.v
+
+CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: checks check-fourstate check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist
+
+checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist
+
+# cell models
+# Icarus takes the kit's own models, which exist only as RVT; the other
+# flavours are the same functions under their own names.
+$(CHECKS_OUT)/cells/asap7_cells.v:
+	mkdir -p $(@D)
+	for vt in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v $(KIT_MODELS)/empty.v; \
+	done > $@.partial
+	mv $@.partial $@
+
+# Verilator reads no UDP, so its models come from the Liberty functions.
+# Liberty has no function for the clock gate, whose own model is used.
+LIBERTY_TT := $(foreach vt,RVT LVT SLVT,$(addprefix $(KIT_LIBERTY)/asap7sc7p5t_, \
+	AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+	SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
+
+$(CHECKS_OUT)/cells/asap7_liberty_cells.v:
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(LIBERTY_TT); write_verilog -noattr $@.partial"
+	for vt in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(KIT_MODELS)/empty.v; \
+	done >> $@.partial
+	mv $@.partial $@
+
+# netlist of the final database, written afresh on every run
+final-netlist: $(FINAL_DB)
+	DESIGN=$(FINAL_DB) NETLIST=$(FINAL_NETLIST) $(CHECK_OPENROAD) scripts/write_netlist.tcl
+
+# four-state reset
+check-fourstate: $(CHECKS_OUT)/cells/asap7_cells.v $(SYNTH_NETLIST)
+	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/rtl $(CHECK_RTL) $(RAM_MODELS) $(CLOCK_GATE_MODEL)
+	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/synth $(SYNTH_NETLIST) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
+
+check-fourstate-final: $(CHECKS_OUT)/cells/asap7_cells.v final-netlist
+	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/final $(FINAL_NETLIST) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
+
+# threshold voltage share
+check-slvt: $(FINAL_DB)
+	mkdir -p $(CHECKS_OUT)
+	set -o pipefail; DESIGN=$(FINAL_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl 2>&1 \
+	  | grep -v "^\[\(INFO\|WARNING\)" | tee $(CHECKS_OUT)/slvt_share.log
+
+# scan shift through every chain
+check-scan: $(CHECKS_OUT)/cells/asap7_cells.v final-netlist
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(CHAIN_ORDER) \
+	  --cells $(CHECKS_OUT)/cells/asap7_cells.v --models $(RAM_MODELS) --out $(CHECKS_OUT)/scan
+
+# clock arrivals after the tree
+check-clock-skew: $(CLOCK_DB)
+	mkdir -p $(CHECKS_OUT)/clock_skew
+	set -o pipefail; for corner in ss ff; do \
+	  DESIGN=$(CLOCK_DB) CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_skew.tcl 2>&1 \
+	    | grep -v "^\[\(INFO\|WARNING\)" | tee $(CHECKS_OUT)/clock_skew/$$corner.log || exit 1; \
+	done
+
+# rebank proof on the final netlist
+# A gate-level run of the workload takes about a second, so every rebank run
+# is repeated on the netlist.
+rebank-netlist: $(BUILD)/sim/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_cells.v final-netlist
+	mkdir -p $(CHECKS_OUT)/rebank
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module amu_tb \
+	  -Mdir $(CHECKS_OUT)/rebank/obj rtl/amu_pkg.sv $(CHECK_BENCH) $(FINAL_NETLIST) \
+	  $(CHECKS_OUT)/cells/asap7_liberty_cells.v $(RAM_MODELS) $(CLOCK_GATE_MODEL) > $(CHECKS_OUT)/rebank/build.log 2>&1 \
+	  || (grep -m 10 %Error $(CHECKS_OUT)/rebank/build.log; exit 1)
+	@set -e; for run in workload random_1 bypass; do \
+	  case $$run in \
+	    workload) arguments="+test=workload" ;; \
+	    random_1) arguments="+test=random +seed=1" ;; \
+	    bypass) arguments="+test=bypass" ;; \
+	  esac; \
+	  timeout 600 $(BUILD)/sim/old_bank/Vamu_tb $$arguments +stream +period_ns=1.25 > $(CHECKS_OUT)/rebank/old_bank_$$run.log; \
+	  timeout 600 $(CHECKS_OUT)/rebank/obj/Vamu_tb $$arguments +stream +period_ns=1.25 > $(CHECKS_OUT)/rebank/netlist_$$run.log; \
+	  grep -q '^BENCH PASS' $(CHECKS_OUT)/rebank/old_bank_$$run.log; \
+	  grep -q '^BENCH PASS' $(CHECKS_OUT)/rebank/netlist_$$run.log; \
+	  echo "$$run ($$arguments):"; \
+	  python3 scripts/compare_streams.py $(CHECKS_OUT)/rebank/old_bank_$$run.log $(CHECKS_OUT)/rebank/netlist_$$run.log; \
+	done
+
+# every check must fail on its bad input
+checks-selftest: $(CHECKS_OUT)/cells/asap7_cells.v
+	mkdir -p $(CHECKS_OUT)/selftest
+	! scripts/fourstate.sh $(CHECKS_OUT)/selftest/fourstate \
+	  $(filter-out rtl/amu_reset_sync.sv,$(CHECK_RTL)) tests/cases/checks/amu_reset_sync_unreset.sv \
+	  $(RAM_MODELS) $(CLOCK_GATE_MODEL) > $(CHECKS_OUT)/selftest/fourstate.log
+	grep -q "^FOURSTATE ERROR .*power-up: rsp_valid = x" $(CHECKS_OUT)/selftest/fourstate.log
+	! DESIGN=tests/cases/checks/slvt_heavy.v TOP=slvt_heavy $(CHECK_OPENROAD) scripts/slvt_share.tcl \
+	  > $(CHECKS_OUT)/selftest/slvt_share.log 2>&1
+	grep -q "^FAIL: SLVT share 50.00% is above 25.0%" $(CHECKS_OUT)/selftest/slvt_share.log
+	! python3 scripts/scan_shift.py --netlist tests/cases/checks/scan_broken.v \
+	  --chains tests/cases/checks/scan_broken_chains.txt --cells $(CHECKS_OUT)/cells/asap7_cells.v \
+	  --out $(CHECKS_OUT)/selftest/scan > $(CHECKS_OUT)/selftest/scan_shift.log
+	grep -q "^FAIL: chain 5: u_chain5_flop2 at position 2 does not take SI from u_chain5_flop1" $(CHECKS_OUT)/selftest/scan_shift.log
+	grep -q "^FAIL: chain 5: scan_out\[5\] is" $(CHECKS_OUT)/selftest/scan_shift.log
+	! DESIGN=$(CHECKS_OUT)/selftest/missing.odb CORNER=ss $(CHECK_OPENROAD) scripts/clock_skew.tcl \
+	  > $(CHECKS_OUT)/selftest/clock_skew.log 2>&1
+	grep -q "^FAIL: .*missing.odb does not exist" $(CHECKS_OUT)/selftest/clock_skew.log
+	! DESIGN=$(PLACED_DB) CORNER=ss $(CHECK_OPENROAD) scripts/clock_skew.tcl \
+	  > $(CHECKS_OUT)/selftest/clock_skew_untreed.log 2>&1
+	grep -q "^FAIL: clk drives .* pins straight from its port" $(CHECKS_OUT)/selftest/clock_skew_untreed.log
+	@echo "PASS: every check failed on its bad input"
+
+# the shift must also fail on the real netlist with one chain cut
+check-scan-broken: $(CHECKS_OUT)/cells/asap7_cells.v
+	mkdir -p $(CHECKS_OUT)/selftest/broken
+	DESIGN=$(FINAL_DB) CHAIN_ORDER=$(CHAIN_ORDER) NETLIST=$(CHECKS_OUT)/selftest/broken/amu.v \
+	  $(CHECK_OPENROAD) tests/cases/checks/break_chain.tcl
+	! python3 scripts/scan_shift.py --netlist $(CHECKS_OUT)/selftest/broken/amu.v --chains $(CHAIN_ORDER) \
+	  --cells $(CHECKS_OUT)/cells/asap7_cells.v --models $(RAM_MODELS) --out $(CHECKS_OUT)/selftest/broken \
+	  > $(CHECKS_OUT)/selftest/broken/scan_shift.log
+	grep "^FAIL" $(CHECKS_OUT)/selftest/broken/scan_shift.log
+	grep -q "^FAIL: chain 3: .* does not take SI from" $(CHECKS_OUT)/selftest/broken/scan_shift.log
+	grep -q "^FAIL: chain 3: scan_out\[3\] is" $(CHECKS_OUT)/selftest/broken/scan_shift.log
