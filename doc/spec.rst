@@ -477,8 +477,10 @@ No chain ends on the first stage of a synchronizer.
 The first synthesis has 15,886 flip-flops, so a ``clk`` chain is just under 1,000 stages long.
 
 The scan ports are in the RTL from the start, with ``scan_out`` tied low until insertion, so that the pin order is fixed before layout.
-The 74 clock gates are instantiated through ``amu_clock_gate`` on the wide registers, and ``scan_en`` drives their test enable.
-They load the skid buffer, the I1 and I2 registers, the issue window, the line table addresses, the append buffer, the operand register, the lane stages, the response queue, the fill buffer and the second half of the write-back buffer.
+The 72 clock gates are instantiated through ``amu_clock_gate`` on the wide registers, and ``scan_en`` drives their test enable.
+They load the skid buffer, the issue window, the line table addresses, the append buffer, the operand register, the lane stages, the response queue, the fill buffer and the second half of the write-back buffer.
+Every gate enable comes from registers through a few gates, because a gate is clocked ahead of its own flip-flops and the ICG needs about 96 ps of setup at SS.
+The I1 and I2 registers take a hold multiplexer instead, since their load decision is late in the cycle.
 In ``shift`` all gated registers are therefore clocked.
 The resets must be held inactive during shift.
 
@@ -574,7 +576,7 @@ Clocking
 --------
 
 ``clk`` and ``csr_clk`` enter on the west edge.
-The ``clk`` tree reaches nearly all of the 15,886 flip-flops of the first synthesis, its 74 clock gates and the eleven macros.
+The ``clk`` tree reaches nearly all of the 15,886 flip-flops of the first synthesis, its 72 clock gates and the eleven macros.
 The macros' clock pins hang on the same tree as the flip-flops and are balanced with them.
 They are not clocked early, because the address side of the data macros has the smallest setup margin in the block (see `Line-buffer read`_).
 Clock gates sit in the tree ahead of the wide registers, and the tree is balanced through them.
