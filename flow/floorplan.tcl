@@ -92,19 +92,21 @@ set site_width 0.054
 # data columns along the north edge
 # column c holds bits 64c to 64c+63 of both ways. Way 0 is mirrored so that
 # the pair faces a shared pin channel, and neighbouring pairs stand back to back.
+# The column pitch is four M9 strap pitches, so the power grid can give every
+# pin channel the same pair of straps.
 lassign [size [lindex $data 0]] data_width data_height
 set pin_channel 8.0
-set back_gap 1.08
+set column_pitch 43.2
+set back_gap [expr {$column_pitch - 2 * $data_width - $pin_channel}]
 # place_macro puts the pins on the M4 tracks, which moves a macro by up to
 # half a track, so each starts a little below the edge
 set data_y [expr {$core_top - $data_height - 0.05}]
-set x [to_grid [expr {$core_right - 1.08 - 4 * (2 * $data_width + $pin_channel) - 3 * $back_gap}] $site_width]
-set columns_left $x
+set columns_left [to_grid [expr {$core_right - 4 * $column_pitch + $back_gap - 1.08}] $site_width]
 foreach column {0 1 2 3} {
+  set x [expr {$columns_left + $column * $column_pitch}]
   place_macro -macro_name [[dict get $data_macro 0 $column] getName] -location [list $x $data_y] -orientation MY
   set x [to_grid [expr {$x + $data_width + $pin_channel + $site_width - 1e-6}] $site_width]
   place_macro -macro_name [[dict get $data_macro 1 $column] getName] -location [list $x $data_y] -orientation R0
-  set x [to_grid [expr {$x + $data_width + $back_gap + $site_width - 1e-6}] $site_width]
 }
 
 # tag macro west of the columns, pins towards the line table

@@ -3,7 +3,7 @@ set liberty_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 
 # corners
-# A stage may set corners to {slow fast} before it sources this file, for
+# a stage may set corners to {slow fast} before it sources this file, for
 # setup and hold repair in one session. SIMPLE_RVT_FF ships in two releases,
 # so every library is named by its own release.
 if {![info exists corners]} {

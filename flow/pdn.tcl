@@ -11,7 +11,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+
+# the rails in a pin channel between facing data macros reach the grid only
+# through the M9 straps that cross the channel. The straps are therefore set
+# 2.7 um either side of the channel centre, a VDD and a VSS strap, and the
+# column pitch repeats that for every channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set data {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend data $inst
+  }
+}
+set channel_centre {}
+foreach west $data {
+  foreach east $data {
+    set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+    if {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && $gap > 0 && $gap < 10 * $dbu} {
+      lappend channel_centre [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2.0 / $dbu}]
+    }
+  }
+}
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set offset [expr {fmod([tcl::mathfunc::min {*}$channel_centre] - 2.7 - $core_left, 10.8)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 

@@ -80,9 +80,13 @@ set expected [lsort [concat [lrepeat 2 fakeram7_64x256] [list fakeram7_128x64] [
 if {$kinds ne $expected} {
   fail "macros are $kinds"
 }
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
+  if {([$box xMin] - [$core xMin]) % $site_width} {
+    fail "macro $name is off the site grid"
+  }
   if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
     fail "macro $name lies outside the core"
   }
@@ -131,6 +135,7 @@ foreach inst $macros {
   }
 }
 set previous_right [[$tag getBBox] xMax]
+set previous "the tag macro"
 foreach column {0 1 2 3} {
   if {![dict exists $data_macro $column 0] || ![dict exists $data_macro $column 1]} {
     fail "column $column lacks a macro of each way"
@@ -143,9 +148,10 @@ foreach column {0 1 2 3} {
     fail [format "pin channel of column %d is %.2f um" $column $channel]
   }
   if {[$west xMin] < $previous_right} {
-    fail "column $column is not east of the tag macro and column [expr {$column - 1}]"
+    fail "column $column is not east of $previous"
   }
   set previous_right [$east xMax]
+  set previous "column $column"
 }
 foreach inst $store {
   if {[[$inst getBBox] xMax] > [[$tag getBBox] xMin]} {
@@ -165,7 +171,7 @@ if {[llength $store] == 2} {
   }
 }
 if {$failures == $before} {
-  pass "11 macros fixed in the core without overlap, orientation and order as planned"
+  pass "11 macros fixed on the site grid in the core without overlap, orientation and order as planned"
 }
 
 # keep-outs

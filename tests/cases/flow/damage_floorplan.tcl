@@ -2,15 +2,18 @@ read_db build/flow/6_global_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# a way 0 data macro turned to R0
+# the east way 0 data macro turned to R0
+set east_x 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
-    $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    $inst setPlacementStatus FIRM
-    break
+  if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"
+      && [[$inst getBBox] xMin] > $east_x} {
+    set turned $inst
+    set east_x [[$inst getBBox] xMin]
   }
 }
+$turned setPlacementStatus PLACED
+$turned setOrient R0
+$turned setPlacementStatus FIRM
 
 # bits 0 and 1 of req_data swapped on the south edge
 set first [lindex [[$block findBTerm {req_data[0]}] getBPins] 0]
