@@ -91,4 +91,4 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/amu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+	signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_function

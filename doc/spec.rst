@@ -568,7 +568,9 @@ Power and routing
 ~~~~~~~~~~~~~~~~~
 
 Standard-cell rails are on M1 and M2.
-The power straps are on M8 and M9, with stacked vias down to the rails and to the macros' M4 power pins.
+The power straps are on M9 across the whole core and on M8 over the macro row, with stacked vias down to the rails and to the macros' M4 power pins.
+M8 runs parallel to the M2 rails, and pdngen could not fit M8 straps across the standard-cell rows together with the pin channels (PDN-0179), so the rails reach M9 directly through stacked vias.
+The data columns repeat every 43.2 um, four M9 strap pitches, so that a VDD and a VSS strap run over the rows of every pin channel.
 The block's supply pins are its M9 straps.
 Signals route on M2 to M7.
 

@@ -1,0 +1,92 @@
+Runs
+====
+
+Every figure is at SS (0.63 V, 100 C) with scan flops, 5% OCV (10% on the typical-only macros) and 40 ps of setup uncertainty, from ``make`` targets on 8 threads, unless the row says otherwise.
+Placement runs use ideal clocks and placement parasitics.
+A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 9 9 10 9 8 19
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area
+   * - synthesis 1 (LANES 8)
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 74,146 cells, 9,960 um2 of cells
+   * - placement 1
+     - detailed placement
+     - -0.3
+     - -0.3
+     - not timed
+     - \-
+     - \-
+     - 74,519 cells, 11,327 um2
+   * - placement without ``-noabc``
+     - detailed placement
+     - -17.8
+     - -171
+     - not timed
+     - \-
+     - \-
+     - 71,948 cells
+   * - placement with ``-noabc``
+     - detailed placement
+     - -2.2
+     - -3.2
+     - not timed
+     - \-
+     - \-
+     - 71,950 cells
+   * - placement 2
+     - detailed placement
+     - +0.6
+     - 0
+     - not timed
+     - \-
+     - \-
+     - 71,659 cells, 11,146 um2
+   * - clock tree trial
+     - clock tree, before repair
+     - -147
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - placement 3 (RTL with registered gate enables)
+     - floorplan, failed the grid check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - placement 4
+     - detailed placement
+     - +0.5
+     - 0
+     - not timed
+     - \-
+     - \-
+     - 74,259 cells and 4,945 taps, 11,454 um2, 52%
+
+Records of the runs that decided something:
+
+- ``synth-first.rst``: the first synthesis, the lane count and the corrected instance estimate
+- ``place-first.rst``: placement against the 5% bound, and the choice of ``-noabc``
+- ``cts-gate-enables.rst``: clock gate enables that missed setup after the clock tree
+- ``grid-pin-channel.rst``: a pin channel without an M9 strap over its rails
+- ``yosys-netlist-hang.rst``: the bench on the RTL as Yosys reads it
+- ``mutants-first-draw.rst``: the first mutant draw and the tests that answered it

@@ -1,0 +1,65 @@
+# Alfalfa-AMU
+
+Alfalfa-AMU (`amu`) is the memory-side atomic and reduction unit of a pooled CXL memory expander, one beside each DDR5 channel controller.
+It executes fetch-add, swap, compare-swap, min/max and vector add on one 64-byte line at a time, for INT32, INT64 and FP32 elements and BF16 operands accumulated in FP32, with order kept per line.
+The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a request store on two `fakeram7_64x256`, tags on one `fakeram7_128x64`, and a two-way line buffer of eight `fakeram_256x64`, four per way, which replace the withdrawn 256x256 shape at unchanged latency.
+
+![placed amu](runs/amu_place.png)
+
+The picture shows the placed block (280.8 by 140.4 um core, 283.0 by 142.6 um die): the eight data macros along the north edge as four column pairs, the tag macro west of them, the request store stacked on the west side, and the wide-interface pins on the south edge.
+
+## Targets and results
+
+Figures are from the runs named in the last column, recorded in `runs/`.
+Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncertainty.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | WNS +0.5 ps, TNS 0 at placement with ideal clocks; not yet closed after the clock tree and routing | placement 4 (`make place`) |
+| register clock `csr_clk` | 100 MHz, asynchronous | included in the placement figure above | placement 4 |
+| uncertainty | 40 ps setup, 10 ps hold | as constrained; held by `signoff --early` (sdc) | CI flow run |
+| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; held by `signoff --early` (sdc, constrained) | CI flow run |
+| outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core, 52.0% at floorplan | placement 4, `check_floorplan` |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9 | `check_floorplan` |
+| static IR drop | 2% per rail | not measured yet | none |
+| SLVT share | at most 25% of instances | 0 of 72,031 cells | `make check-slvt` on the stitched database |
+| hit latency | at most 9 cycles | 8 | bench workload run (`signoff --only bench`) |
+| scalar atomics | 1 per cycle to distinct lines | 1.000 | bench workload run |
+| hot line | 4 cycles per op | 4.000 | bench workload run |
+| reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | bench workload run |
+| rebank | old-bank and rebanked streams equal cycle for cycle | 1,744, 2,972 and 576 beats equal | `make rebank` |
+| instances | about 50,000 (estimate) | 74,259 cells and 4,945 taps before the clock tree; the estimate is corrected in the specification | placement 4 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, control passed | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | `signoff --only coverage` |
+
+The block is not signed off.
+What is still open stands in `signoff/pending`, and `runs/` records the runs behind each figure.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with pipeline, memories, floorplan, clocking and the derivation of sizes and margins
+- `doc/interface.rst`: ports, encodings, order rules, registers, resets and the measured streams
+- `doc/design_review.rst`: the review findings and the tests or runs that cover them
+- `model/README.rst`: the Murphi models of the line table protocol and the pipeline
+- `runs/runs.rst`: the table of runs and the records of runs that decided something
+
+## Building and testing
+
+The tools are those of the machine image: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (`/opt/orfs/flow`), KLayout, Icarus Verilog and the `signoff` command, which is the project's sign-off.
+`jq` is installed by `.ci/run`, and `make model` installs `rumur`.
+`build/` holds every result and can be a link to a cache folder.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`, the unit tests of the lane and the register block, the rebank proof, the flow through global placement with the floorplan and constraint checks, `signoff run --early` on the placed database, the four-state reset simulation on the RTL and the synthesized netlist, and each own check on its bad input.
+
+| target | what it does |
+|---|---|
+| `make sim` | the twelve bench runs on the RTL |
+| `make rebank` | the bench on the old 256x256 bank model and on the rebanked RTL, with the response streams compared cycle for cycle |
+| `make lane-test`, `make csr-test` | unit tests of `amu_lane` and `amu_csr` |
+| `make model` | the Murphi models (outside CI) |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow` |
+| `make signoff` | every check of the `signoff` command |
