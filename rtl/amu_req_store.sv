@@ -112,9 +112,7 @@ module amu_req_store
     logic [5:0]            index;
     logic [4:0]            entry;
 
-    // the free tail slot loads every cycle, so the gate enable needs no
-    // part of the late append decision
-    assign load = buffer_room && (buffer_tail == slot);
+    assign load = alloc_enable && (buffer_tail == slot);
 
     amu_clock_gate u_gate (
       .clk         (clk),
