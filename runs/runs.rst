@@ -90,3 +90,4 @@ Records of the runs that decided something:
 - ``grid-pin-channel.rst``: a pin channel without an M9 strap over its rails
 - ``yosys-netlist-hang.rst``: the bench on the RTL as Yosys reads it
 - ``mutants-first-draw.rst``: the first mutant draw and the tests that answered it
+- ``fourstate-netlist-hang.rst``: a gate enable change that stopped the four-state netlist simulation
