@@ -14,7 +14,7 @@ CLOCK_GATE_MODEL := tb/macros/ICGx1_ASAP7_75t_R.v
 SYNTH_NETLIST ?= build/flow/results/1_synth.v
 FINAL_DB ?= build/flow/final/amu.odb
 CLOCK_DB ?= $(FINAL_DB)
-PLACED_DB ?= build/flow/8_place.odb
+PLACED_DB ?= build/flow/6_global_place.odb
 CHAIN_ORDER ?= build/flow/scan_chains.txt
 FINAL_NETLIST := $(CHECKS_OUT)/final/amu.v
 
@@ -103,7 +103,7 @@ rebank-netlist: $(BUILD)/sim/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_
 	done
 
 # every check must fail on its bad input
-checks-selftest: $(CHECKS_OUT)/cells/asap7_cells.v
+checks-selftest: $(CHECKS_OUT)/cells/asap7_cells.v $(PLACED_DB)
 	mkdir -p $(CHECKS_OUT)/selftest
 	! scripts/fourstate.sh $(CHECKS_OUT)/selftest/fourstate \
 	  $(filter-out rtl/amu_reset_sync.sv,$(CHECK_RTL)) tests/cases/checks/amu_reset_sync_unreset.sv \

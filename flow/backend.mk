@@ -1,0 +1,82 @@
+FINAL := $(FLOW_OUT)/final
+FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu.lef $(FINAL)/amu_slow.lib $(FINAL)/amu_typical.lib \
+	$(FINAL)/amu_fast.lib $(FINAL)/amu_func.sdc $(FINAL)/amu_shift.sdc
+
+define view
+	mkdir -p $(FLOW_LOGS)
+	set -o pipefail; VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log
+endef
+
+.PHONY: chains cts route gds views signoff-run
+
+# scan chains
+chains: $(FLOW_OUT)/9_chains.odb
+
+$(FLOW_OUT)/9_chains.odb: $(FLOW_OUT)/8_place.odb flow/scan_chains.tcl flow/load.tcl
+	$(call stage,scan_chains)
+
+# clock tree
+cts: $(FLOW_OUT)/10_cts.odb
+
+$(FLOW_OUT)/10_cts.odb: $(FLOW_OUT)/9_chains.odb flow/cts.tcl $(FLOW_SDC)
+	$(call stage,cts)
+
+# routing
+route: $(FLOW_OUT)/12_detail_route.odb
+
+$(FLOW_OUT)/11_global_route.odb: $(FLOW_OUT)/10_cts.odb flow/global_route.tcl $(FLOW_SDC)
+	$(call stage,global_route)
+
+$(FLOW_OUT)/12_detail_route.odb: $(FLOW_OUT)/11_global_route.odb flow/detail_route.tcl
+	$(call stage,detail_route)
+
+# fill and final database
+$(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/12_detail_route.odb flow/finish.tcl $(FLOW_SDC)
+	$(call stage,finish)
+
+# gds
+# the technology file lists its LEF files relative to the DEF's folder. The
+# fakeram macros have no layout in the kit and stay empty cells.
+gds: $(FINAL)/amu.gds
+
+$(FINAL)/klayout.lyt: $(PLATFORM_COPY)/config.mk
+	mkdir -p $(FINAL)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM_COPY)/KLayout/asap7.lyt \
+		--output $@ \
+		--lef-files $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+			$(PLATFORM_COPY)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(PLATFORM_COPY)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+			$(PLATFORM_COPY)/lef/fakeram7_64x256.lef \
+			$(PLATFORM_COPY)/lef/fakeram7_128x64.lef \
+			$(PLATFORM_COPY)/lef/fakeram_256x64.lef \
+		--reference-dir $(FINAL)
+
+$(FINAL)/amu.gds: $(FINAL)/amu.def $(FINAL)/klayout.lyt
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+		-rd design_name=amu \
+		-rd in_def=$(FINAL)/amu.def \
+		-rd in_files="$(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds" \
+		-rd seal_file="" \
+		-rd out_file=$@ \
+		-rd tech_file=$(FINAL)/klayout.lyt \
+		-rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_LOGS)/gds.log
+
+# hand-off views
+# each timing model is written in a session of its own
+views: $(FINAL_VIEWS)
+
+$(FINAL)/amu.v $(FINAL)/amu.lef: $(FINAL)/amu.odb flow/views.tcl
+	$(call view,common)
+
+$(FINAL)/amu_%.lib: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/views.tcl $(FLOW_SDC)
+	$(call view,$*)
+
+$(FINAL)/amu_%.sdc: flow/sdc/amu_%.sdc
+	mkdir -p $(FINAL)
+	cp $< $@
+
+# sign-off on the final layout
+signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds
+	signoff run signoff/amu.toml -j $(FLOW_THREADS) --out $(FLOW_OUT)/signoff
