@@ -81,6 +81,46 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - \-
      - 74,259 cells and 4,945 taps, 11,454 um2, 52%
+   * - clock tree, earlier placement (4 threads)
+     - clock tree and repair
+     - +0.1
+     - 0
+     - +15.9 SS, +9.9 FF
+     - \-
+     - \-
+     - 1,250 hold buffers
+   * - global route, earlier placement
+     - global route and repair
+     - -18.3
+     - -27.8
+     - met
+     - 0
+     - \-
+     - \-
+   * - detailed route, earlier placement
+     - first router iteration, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 60,575 after iteration 1
+     - 29 GB peak memory
+   * - chains and clock tree, placement 4
+     - clock tree and repair
+     - -0.7
+     - -0.7
+     - +19.7 SS, +10.0 FF
+     - \-
+     - \-
+     - 21,710 um2 with macros, 55%, 1,924 hold buffers
+   * - global route, placement 4
+     - global route and repair
+     - -0.5
+     - -1.4
+     - +21.0 SS, +8.9 FF
+     - 0
+     - \-
+     - 21,762 um2 with macros, 55%
 
 Records of the runs that decided something:
 
@@ -91,3 +131,4 @@ Records of the runs that decided something:
 - ``yosys-netlist-hang.rst``: the bench on the RTL as Yosys reads it
 - ``mutants-first-draw.rst``: the first mutant draw and the tests that answered it
 - ``fourstate-netlist-hang.rst``: a gate enable change that stopped the four-state netlist simulation
+- ``backend-first-pass.rst``: scan chains, clock tree and routing on the first placements
