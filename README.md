@@ -15,7 +15,7 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | WNS +0.5 ps, TNS 0 at placement with ideal clocks; not yet closed after the clock tree and routing | placement 4 (`make place`) |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | WNS +0.5 ps, TNS 0 at placement with ideal clocks; after the clock tree and global route WNS -0.5 ps, TNS -1.4 ps, hold +21.0 ps at SS and +8.9 ps at FF; not routed | placement 4 (`make place`), global route on placement 4 |
 | register clock `csr_clk` | 100 MHz, asynchronous | included in the placement figure above | placement 4 |
 | uncertainty | 40 ps setup, 10 ps hold | as constrained; held by `signoff --early` (sdc) | CI flow run |
 | port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; held by `signoff --early` (sdc, constrained) | CI flow run |
