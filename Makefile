@@ -55,8 +55,10 @@ model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/run.sh
 
-signoff:
-	signoff run signoff/amu.toml
+# the whole sign-off from a clean checkout: layout, views, the signoff command, own checks
+signoff: gds views
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory checks
 
 clean:
 	rm -rf $(BUILD)/sim

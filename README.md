@@ -62,4 +62,6 @@ It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`
 | `make lane-test`, `make csr-test` | unit tests of `amu_lane` and `amu_csr` |
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow` |
+| `make chains`, `make cts`, `make route`, `make gds`, `make views` | scan chains, clock tree, routing, GDS and the hand-off views (netlist, LEF, Liberty by corner, SPEF, SDC) |
+| `make checks` | the project's own checks on the final database: four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist |
 | `make signoff` | every check of the `signoff` command |
