@@ -77,6 +77,10 @@ Ports
      - in
      - 1
      - last beat of the request, returned in the response
+   * - ``req_first``
+     - in
+     - 1
+     - first beat of the request
    * - ``rsp_valid``
      - out
      - 1
@@ -210,9 +214,9 @@ Elements that are partly masked, and all bytes of inactive elements, are left un
 Operations
 ----------
 
-Each request is one or more beats, and the last beat has ``req_last`` set.
+Each request is one or two beats, offered back to back with no other beat between them.
+The first beat has ``req_first`` set and the last beat has ``req_last`` set, so a one-beat request has both.
 The unit treats every beat as an operation of its own on one half of one line, so a request over the whole line is two beats, one for each half.
-The beats of a request need not follow each other on the port.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +374,8 @@ Line buffer and DRAM
 The unit keeps up to 256 lines in a two-way buffer of 128 sets, indexed by ``req_addr[6:0]``.
 After a core reset every line is invalid.
 A beat to a line that is not in the buffer is a miss.
-The unit picks a way of the set that holds no line in flight, an invalid one first and way ``req_addr[0]`` when both are invalid, else the least recently used.
+The unit picks a way of the set that holds no line in flight, an invalid one first, else the least recently used.
+When both ways are invalid, the fill takes the way opposite to the one that the unit's previous fill of an empty set took, starting with way 0 after a core reset.
 A line counts as used when a beat to it is accepted and not refused.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
@@ -380,13 +385,13 @@ The generation repeats after eight core resets, so the channel controller must r
 The channel controller must perform a read after every write to the same line that it accepted before the read.
 The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
 Every beat answered OK marks its line dirty, even when no element changes.
-Lines are written back only on eviction, and a core reset discards the buffer, dirty lines too.
+Lines are written back on eviction and by a flush (see `Flush`_), and a core reset discards the buffer, dirty lines too.
 A core reset can cut a line write after its first beat, so the channel controller must discard a line write whose ``mwr_last`` beat it has not accepted.
 
 Flow control
 ------------
 
-``req_ready`` is low while the core domain is in reset, and until the configuration has been copied to the core after a reset of either domain.
+``req_ready`` is low while the core domain is in reset, until the configuration has been copied to the core after a reset of either domain, and during a flush.
 A beat that cannot go on, because the request store is full, or because it needs a new line table entry and none is free or both ways of its set hold lines in flight, waits in the ingress.
 The ingress takes at most four beats beyond the one that waits, and then holds ``req_ready`` low until the wait ends.
 ``req_ready`` may be low for other internal reasons for a few cycles at a time, and the requester must not make ``req_valid`` depend on ``req_ready``.
@@ -426,6 +431,11 @@ A new access may start once ``csr_ack`` is low.
      - RO
      - none
      - bit 0 ``CORE_RESET``: the core domain is in reset, or its end has not yet been seen; bit 1 ``COPY_PENDING``: a configuration copy has not yet reached the core; both bits follow the state and have no reset value of their own
+   * - 0x03
+     - ``FLUSH``
+     - RW
+     - 0
+     - bit 0 ``BUSY``: writing 1 starts a flush, and the bit reads 1 until the flush has ended; writing 0 has no effect; other bits read 0
    * - 0x04
      - ``RETRY_COUNT``
      - RO
@@ -452,8 +462,24 @@ The read data of a write is 0.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the core holds the new value, so it applies to every beat accepted after ``csr_ack`` rises.
 A beat accepted earlier that is still waiting in the ingress may be judged by either value.
 While the core is in reset, such a write is acknowledged at once, and the value reaches the core after the reset ends.
+A write of 1 to ``FLUSH`` is acknowledged once the core has taken the command, and a read that follows it returns ``BUSY`` set until the flush has ended.
 The counters count in the core domain and are read through a snapshot of all four, so a read takes a few core and register cycles.
 A counter read while the core domain is in reset returns 0.
+
+Flush
+-----
+
+A flush writes every dirty line back to DRAM and leaves every line invalid, so that the channel controller can then read and write those lines directly.
+From the edge at which the core takes the command, ``req_ready`` stays low.
+Beats accepted before that edge are performed and answered first.
+Every dirty line is then written back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set, in any order of lines, and every line is made invalid.
+The flush ends when the ``mwr_last`` beat of its last line write has been accepted, and ``req_ready`` then rises.
+A beat accepted after the flush to a line that it wrote back is a miss and reads the line with ``mrq``.
+Software must run a flush before a planned core reset, and before the channel controller reads or writes a line that an atomic has updated.
+
+A write of 1 to ``FLUSH.BUSY`` during a flush is acknowledged and has no further effect.
+A core reset ends a flush, and ``BUSY`` reads 0 once the register side has seen the reset.
+A register-domain reset alone does not stop a flush, and once it has ended, ``BUSY`` again reads 1 until the flush has ended.
 
 Resets
 ------
@@ -461,6 +487,9 @@ Resets
 A core reset alone clears the line table, the valid and dirty bits of every line, the counters and every beat in flight, whose responses are lost.
 ``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are low during it, and ``mrd`` beats are dropped without being counted.
 Once it ends, ``req_ready`` rises after the register side has seen the end and copied ``ENABLE`` and ``CHAIN_LIMIT`` to the core.
+This holds for a core reset of any length, including a pulse shorter than one ``csr_clk`` period that ``STATUS.CORE_RESET`` never shows.
+A core reset can cut a request after its first beat.
+From the end of a core reset, the unit accepts and drops, without a response or a count, every beat with ``req_first`` low until it accepts a beat with ``req_first`` high, which it takes as usual, as it does every beat after it.
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
 
 A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset and stays low during it.
@@ -488,7 +517,7 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
      - single INT32 fetch-adds to resident lines on an idle unit, the largest count
      - at most 9
    * - ``scalar_ops_per_cycle``
-     - INT32 fetch-adds, one beat each, to 512 beats over resident lines of consecutive sets, so that ways alternate; responses taken per cycle between the 64th and the 448th response
+     - INT32 fetch-adds, one beat each, to 512 beats over resident lines of consecutive sets, loaded in order, so that ways alternate; responses taken per cycle between the 64th and the 448th response
      - at least 1.0
    * - ``hot_line_cycles_per_op``
      - 128 INT32 fetch-adds to one element of one resident line, offered whenever fewer than eight of them are waiting for a response; cycles per response between the 16th and the 112th response
@@ -496,5 +525,9 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
    * - ``reduce_bytes_per_lane_cycle``
      - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response, with the lane count ``LANES`` of the package ``amu_pkg``
      - at least 4.0
+
+   * - ``stride_two_ops_per_cycle``
+     - the scalar stream over the 64 lines at line addresses 0, 2, 4 to 126, loaded in that order after a core reset
+     - at least 1.0
 
 Lines of random way are measured by the same scalar stream over resident lines whose ways follow a pseudo-random sequence, and its rate is printed but not bounded.
