@@ -478,6 +478,7 @@ A beat accepted after the flush to a line that it wrote back is a miss and reads
 Software must run a flush before a planned core reset, and before the channel controller reads or writes a line that an atomic has updated.
 
 A write of 1 to ``FLUSH.BUSY`` during a flush is acknowledged and has no further effect.
+While the core is in reset, such a write is acknowledged at once and starts no flush, because the reset discards every line.
 A core reset ends a flush, and ``BUSY`` reads 0 once the register side has seen the reset.
 A register-domain reset alone does not stop a flush, and once it has ended, ``BUSY`` again reads 1 until the flush has ended.
 
@@ -526,6 +527,9 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
      - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response, with the lane count ``LANES`` of the package ``amu_pkg``
      - at least 4.0
 
+   * - ``evict_stream_ops_per_cycle``
+     - the scalar stream, 1,024 beats long, in which beat 128 goes to a line that misses in a set whose victim is dirty; responses taken per cycle between the 256th and the 960th response
+     - at least 1.0
    * - ``stride_two_ops_per_cycle``
      - the scalar stream over the 64 lines at line addresses 0, 2, 4 to 126, loaded in that order after a core reset
      - at least 1.0
