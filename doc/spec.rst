@@ -106,7 +106,7 @@ Stage timing from S onwards is counted in clock edges, with edge ``e`` the edge 
      - work
    * - I0
      -
-     - port register with ``ENABLE`` sampled, decode of operation and type, skid buffer of two beats
+     - port register with ``ENABLE`` sampled, drop of beats after a core reset, decode of operation and type, skid buffer of two beats
    * - I1
      -
      - line table match on the line address, tag macro read of the set
@@ -326,6 +326,12 @@ A beat that takes a new entry is never answered RETRY.
 A beat with an invalid operation is answered ERROR, and a beat accepted while the unit is disabled is answered DISABLED, with DISABLED before ERROR and ERROR before RETRY.
 A refused beat enters no chain, changes no memory and leaves I2 for the refused queue, and its counter is incremented at the same edge.
 
+A core reset can cut a request after its first beat, and the rest of it must not run as a request of its own.
+The ingress reset therefore sets a flag that is cleared by the first beat in the port register with ``req_first`` set.
+While the flag is set, a beat in the port register with ``req_first`` low is neither pushed into the skid buffer nor loaded into I1, so it gets no response, enters no counter and changes no state.
+The flag and ``req_first`` are both registers, so the drop adds one gate beside the I2 decision on the skid buffer push and no logic on ``req_ready``.
+``req_ready`` still counts a dropped beat among the beats between the port and I2 for one cycle, which is conservative.
+
 Misses and write-back
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -420,6 +426,7 @@ The register side reloads the generation in use from the core while the core hol
 A register reset alone therefore leaves the generation unchanged, because reads issued before it are still outstanding and their beats must not be dropped.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the core is in reset.
+The core clears ``cfg_valid`` in its reset and holds it low until a copy arrives, so a copy follows a core reset of any length, including a pulse that falls between two ``csr_clk`` edges.
 
 The counters count in the core domain and are cleared only by a core reset.
 A read of a counter takes a snapshot of all four through a handshake.
@@ -522,7 +529,7 @@ The register port, the clocks, the resets and the scan ports are on the west edg
      - input and output delay
    * - ``req_``
      - request beats in
-     - 345
+     - 346
      - 0 to 77
      - 500 ps
    * - ``rsp_``
@@ -661,9 +668,9 @@ The request store stack is 93.6 um tall and leaves 42.6 um at the south-west for
 South-edge pins
 ~~~~~~~~~~~~~~~
 
-The south-edge interfaces have 345 + 274 + 44 + 266 + 294 = 1,223 pins.
-Alternating layers put 612 pins on M5 (48 nm pitch) and 611 on M7 (64 nm pitch).
-At the tightest pitch they need 611 x 0.064 = 39.1 um of edge, against 272.4 um.
+The south-edge interfaces have 346 + 274 + 44 + 266 + 294 = 1,224 pins.
+Alternating layers put 612 pins on M5 (48 nm pitch) and 612 on M7 (64 nm pitch).
+At the tightest pitch they need 612 x 0.064 = 39.2 um of edge, against 272.4 um.
 Spread evenly, two pins of one layer are 0.45 um apart, which is about seven M7 tracks.
 The 112 west-edge pins take less than 10 um of the 136.2 um edge.
 

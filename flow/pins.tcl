@@ -40,7 +40,7 @@ proc on_track {value offset pitch} {
 # the channel controller's order, west to east, with bit 0 of each bus at
 # its west end. Pins alternate between M5 and M7 to halve the pitch per layer.
 set south_pins [bus_pins $bus_bits {
-  req_valid req_ready req_data req_mask req_op req_type req_host req_tag req_addr req_half req_last
+  req_valid req_ready req_data req_mask req_op req_type req_host req_tag req_addr req_half req_last req_first
   rsp_valid rsp_ready rsp_data rsp_host rsp_tag rsp_status rsp_last
   mrq_valid mrq_ready mrq_addr mrq_id
   mrd_valid mrd_data mrd_id mrd_half

@@ -17,6 +17,7 @@ module amu
   input  logic [33:0]  req_addr,
   input  logic         req_half,
   input  logic         req_last,
+  input  logic         req_first,
 
   output logic         rsp_valid,
   input  logic         rsp_ready,
@@ -117,6 +118,7 @@ module amu
   logic [33:0]  port_addr;
   logic         port_half;
   logic         port_last;
+  logic         port_first;
   logic         port_disabled;
 
   logic         mrd_port_valid;
@@ -147,6 +149,7 @@ module amu
     port_addr      <= req_addr;
     port_half      <= req_half;
     port_last      <= req_last;
+    port_first     <= req_first;
     port_disabled  <= !cfg_enable;
     mrd_port_valid <= mrd_valid && core_reset_sync;
     mrd_port_data  <= mrd_data;
@@ -294,6 +297,7 @@ module amu
     .port_addr          (port_addr),
     .port_half          (port_half),
     .port_last          (port_last),
+    .port_first         (port_first),
     .port_disabled      (port_disabled),
     .ready              (ingress_ready),
     .cfg_valid          (cfg_valid),

@@ -15,6 +15,7 @@ module amu_ingress
   input  logic [33:0]                              port_addr,
   input  logic                                     port_half,
   input  logic                                     port_last,
+  input  logic                                     port_first,
   input  logic                                     port_disabled,
   output logic                                     ready,
 
@@ -101,6 +102,8 @@ module amu_ingress
     logic [255:0]          data;
   } beat_t;
 
+  logic                    resync;
+  logic                    port_taken;
   beat_t                   port_beat;
   logic                    op_allowed;
   logic                    cas_split;
@@ -168,10 +171,22 @@ module amu_ingress
   assign port_beat.fields   = {port_last, port_tag, port_host, port_type, port_op, port_mask};
   assign port_beat.data     = port_data;
 
+  // resynchronization after a core reset
+  // the reset can cut a request after its first beat, so beats are dropped until the next first
+  // beat, and the rest of the cut request never runs alone
+  assign port_taken = port_valid && (port_first || !resync);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      resync <= 1'b1;
+    else if (port_valid && port_first)
+      resync <= 1'b0;
+  end
+
   // skid buffer behind the port register
   assign i1_load   = !i1_valid || i1_advance;
   assign skid_pop  = i1_load && (skid_count != 2'd0);
-  assign skid_push = port_valid && !(i1_load && (skid_count == 2'd0));
+  assign skid_push = port_taken && !(i1_load && (skid_count == 2'd0));
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
 
@@ -226,7 +241,7 @@ module amu_ingress
     if (!rst_n)
       i1_valid <= 1'b0;
     else if (i1_load)
-      i1_valid <= (skid_count != 2'd0) || port_valid;
+      i1_valid <= (skid_count != 2'd0) || port_taken;
   end
 
   // i1_load comes late from the I2 decision, too late for a clock gate enable

@@ -200,7 +200,7 @@ if {$rows_in} {
 
 # pins
 set south_order {
-  req_valid req_ready req_data req_mask req_op req_type req_host req_tag req_addr req_half req_last
+  req_valid req_ready req_data req_mask req_op req_type req_host req_tag req_addr req_half req_last req_first
   rsp_valid rsp_ready rsp_data rsp_host rsp_tag rsp_status rsp_last
   mrq_valid mrq_ready mrq_addr mrq_id
   mrd_valid mrd_data mrd_id mrd_half

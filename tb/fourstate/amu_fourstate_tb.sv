@@ -25,6 +25,7 @@ module amu_fourstate_tb;
   logic [33:0]  req_addr;
   logic         req_half;
   logic         req_last;
+  logic         req_first;
   logic         rsp_valid;
   logic         rsp_ready;
   logic [255:0] rsp_data;
@@ -73,6 +74,7 @@ module amu_fourstate_tb;
     req_addr  = 'x;
     req_half  = 1'bx;
     req_last  = 1'bx;
+    req_first = 1'bx;
     rsp_ready = 1'bx;
     mrq_ready = 1'bx;
     mrd_valid = 1'bx;
@@ -207,6 +209,7 @@ module amu_fourstate_tb;
     req_addr  = addr;
     req_half  = 1'b0;
     req_last  = 1'b1;
+    req_first = 1'b1;
     @(negedge clk);
     while (req_ready !== 1'b1)
       @(negedge clk);
@@ -221,6 +224,7 @@ module amu_fourstate_tb;
     req_addr  = 'x;
     req_half  = 1'bx;
     req_last  = 1'bx;
+    req_first = 1'bx;
   endtask
 
   task automatic wait_response(input logic [7:0] tag);

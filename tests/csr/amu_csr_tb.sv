@@ -503,6 +503,16 @@ module amu_csr_tb;
       csr_read(RETRY_COUNT, 32'h0, "counter cleared by a short core reset");
     end
 
+    // core resets shorter than a register cycle, with the register side idle
+    for (int step = 0; step < 16; step++) begin
+      csr_tick();
+      #(0.25 * step);
+      assert_core_reset();
+      #(1.25 * (1 + step % 4));
+      rst_pin_n = 1'b1;
+      wait_settled("core reset shorter than a register cycle");
+    end
+
     // core reset with the core clock stopped, just after a snapshot request has left
     pulse_counters(4, 0, 1, 0, 0);
     fork
