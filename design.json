@@ -16,6 +16,7 @@
     "rtl/amu_ingress.sv",
     "rtl/amu_resp.sv",
     "rtl/amu_dram.sv",
+    "rtl/amu_flush.sv",
     "rtl/amu.sv"
   ],
   "inc": [],

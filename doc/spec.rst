@@ -214,6 +214,8 @@ Units
      - response queue, refused queue and response port
    * - ``amu_dram``
      - miss queue, victim row reads, write-back buffer, read requests, read data acceptance and fill buffer
+   * - ``amu_flush``
+     - flush engine, which drains the unit, walks the sets and queues a write-back for every dirty line
    * - ``amu_csr``
      - register port, registers, counters and their snapshot, crossings to the core
    * - ``amu_sync``
@@ -305,6 +307,7 @@ Flow control and refusals
 It is high only while the core holds a configuration copy and none is in flight, the skid buffer has room, and both the free line table entries and the free request store places outnumber the beats between the port and I2 plus the one that may arrive while ``req_ready`` falls.
 A beat is therefore never taken when it could find the line table or the request store full, and such a beat waits at the port.
 With no entry freed, exactly 32 beats to new lines are taken.
+A flush also holds ``req_ready`` low, from the edge that takes its command until it ends (see `Flush`_).
 
 A beat in I2 that cannot go on holds I2, I1 and the port register, and the skid buffer takes the beats that arrive while ``req_ready`` falls.
 At most four beats are taken beyond the one that waits.
@@ -394,13 +397,51 @@ Line state and replacement
 Each way of a set has a valid and a dirty bit, and each set has one LRU bit, all in flip-flops.
 A tag write in I2 of a miss marks its way valid and clean.
 Every beat that is picked marks its line dirty at the edge that ends X0, even when no element changes, so every eviction of a valid line is a write-back.
-Lines are written back only on eviction, and a core reset clears every valid and dirty bit.
+Lines are written back on eviction and by a flush, and a core reset clears every valid and dirty bit.
 
 The LRU bit names the way not used last.
 A line counts as used when a beat to it is accepted and not refused, which in I2 is a hit that opens a new entry, an append to its chain or the allocation of a miss.
 The victim is a way that holds no line in flight.
 When only one way qualifies it is taken, and when both do, an invalid way goes first, way ``req_addr[0]`` when both are invalid, and the LRU way when both are valid.
 When both ways hold lines in flight, the miss waits in I2.
+
+Flush
+~~~~~
+
+A write of 1 to ``FLUSH`` reaches the core as a command (see `Register port and crossings`_), and ``amu_flush`` then writes every dirty line back and clears every valid and dirty bit.
+It reuses the eviction path of ``amu_dram`` and the read port of the tag macro, and adds no logic to the hit pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - work
+   * - ``IDLE``
+     - waits for a command, and ``req_ready`` falls at the edge that takes it
+   * - ``DRAIN``
+     - waits until the ingress holds no beat, the line table holds no entry and the response port is empty, in two cycles in a row
+   * - ``READ``
+     - reads the tag row of the current set and registers the valid and dirty bits of its two ways
+   * - ``WRITE``
+     - puts a write-back of each valid dirty way into the miss queue, one a cycle while the queue has room, and clears the valid and dirty bits of the set with the last one, then moves to the next set, or to ``FINISH`` after set 127
+   * - ``FINISH``
+     - waits until the miss queue is empty and the write-back buffer is free, which is the edge after the last ``mwr_last`` beat has been accepted
+
+``BUSY`` reads the engine's own busy flip-flop, which is set from ``DRAIN`` to the end of ``FINISH``.
+An empty line table means that no operation is in the pipeline and no fill or read is pending, because an entry is freed only after the W of its last operation and after both halves have been filled.
+The response port reloads at every edge at which it is empty, so ``rsp_valid`` low in two cycles in a row, with nothing upstream, shows that every response has left.
+No beat arrives during the walk, so its tag reads, valid clears and write-backs meet no I1 read, I2 tag write or operation.
+
+A flush write-back enters the miss queue as a miss whose victim is the dirty line itself, with a flag that suppresses its ``mrq``.
+It claims the write-back buffer, reads the two rows and leaves two ``mwr`` beats as an eviction does, and it leaves the queue once its rows are read.
+The write-back buffer holds one line, and with ``mwr_ready`` high a line takes six cycles from the claim until the buffer is free again.
+The walk takes two cycles per set, and a third for a set with two dirty lines, but stops while the miss queue of four is full.
+After the drain, a flush of N dirty lines therefore takes between about max(256, 6N) cycles, when the dirty lines are spread over the sets, and 256 + 6N cycles, when they sit in the first sets.
+An empty buffer takes about 260 cycles and a buffer of 256 dirty lines about 1,540.
+
+A core reset clears the engine and the miss queue, and a line write already started may be cut after its first beat.
+A register-domain reset alone does not reach the engine.
 
 Register port and crossings
 ---------------------------
@@ -420,6 +461,15 @@ The register side reloads the generation in use from the core while the core hol
 A register reset alone therefore leaves the generation unchanged, because reads issued before it are still outstanding and their beats must not be dropped.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the core is in reset.
+
+A write of 1 to ``FLUSH`` raises a request level, which crosses to ``clk`` through its own synchronizer.
+The core takes the command at the first edge at which the synchronized request is high and its answer level is still low, and the answer then follows the request.
+The write is acknowledged once the answer has crossed back, and the request falls with the acknowledge.
+The next write of 1 waits until the answer has fallen.
+Because request and answer return to zero, a reset of one side alone cannot raise a command, and ``flush_request`` is the only register of the handshake with a reset value.
+While the core is in reset a write of 1 is acknowledged at once without a command.
+``BUSY`` is the engine's busy flip-flop through a synchronizer, and it reads 0 while the register side sees the core in reset.
+The busy flip-flop rises at the same edge as the answer, and a read follows the acknowledge by at least three ``csr_clk`` edges, so a read after the acknowledge always finds ``BUSY`` set until the flush ends.
 
 The counters count in the core domain and are cleared only by a core reset.
 A read of a counter takes a snapshot of all four through a handshake.
@@ -462,6 +512,12 @@ During a core reset such a read completes with the counters at zero and ``CORE_R
    * - counter snapshot (four of 16 bits)
      - ``clk`` to ``csr_clk``
      - data held, taken once the returning toggle is synchronized
+   * - flush request
+     - ``csr_clk`` to ``clk``
+     - level through ``amu_sync`` (``u_flush_to_core``)
+   * - flush answer and flush busy
+     - ``clk`` to ``csr_clk``
+     - levels through ``amu_sync`` (``u_flush_to_csr``)
 
 Each data bus is held stable while it is read in the other domain and is qualified by a synchronizer output of the receiving domain, which makes it safe without a synchronizer of its own.
 Each crossing is bounded by ``set_max_delay`` of at most 1.25 ns and has no hold check.

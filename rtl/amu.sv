@@ -70,6 +70,7 @@ module amu
   logic rst_exec;
   logic rst_resp;
   logic rst_dram;
+  logic rst_flush;
 
   amu_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -99,6 +100,7 @@ module amu
     rst_exec        <= core_reset_tree;
     rst_resp        <= core_reset_tree;
     rst_dram        <= core_reset_tree;
+    rst_flush       <= core_reset_tree;
   end
 
   // port registers
@@ -280,6 +282,20 @@ module amu
   logic [7:0]                                response_tag;
   logic                                      response_last;
 
+  logic                                      flush_command;
+  logic                                      flush_hold;
+  logic                                      flush_busy;
+  logic                                      ingress_idle;
+  logic                                      flush_tag_read;
+  logic                                      flush_tag_clear;
+  logic [6:0]                                flush_set;
+  logic [1:0]                                flush_dirty;
+  logic [1:0][TAG_BITS-1:0]                  flush_tags;
+  logic                                      flush_writeback;
+  logic                                      flush_writeback_way;
+  logic [TAG_BITS-1:0]                       flush_writeback_tag;
+  logic                                      flush_writeback_idle;
+
   amu_ingress u_ingress (
     .clk                (clk),
     .rst_n              (rst_ingress),
@@ -297,8 +313,9 @@ module amu
     .port_disabled      (port_disabled),
     .ready              (ingress_ready),
     .cfg_valid          (cfg_valid),
-    .cfg_busy           (cfg_busy),
+    .cfg_busy           (cfg_busy || flush_hold),
     .cfg_chain_limit    (cfg_chain_limit),
+    .idle               (ingress_idle),
     .lookup_addr        (lookup_addr),
     .lookup_match       (lookup_match),
     .lookup_held_ways   (lookup_held_ways),
@@ -428,6 +445,11 @@ module amu
     .write_way       (victim_way),
     .touch_enable    (tag_touch_enable),
     .touch_way       (tag_touch_way),
+    .flush_read      (flush_tag_read),
+    .flush_clear     (flush_tag_clear),
+    .flush_set       (flush_set),
+    .flush_dirty     (flush_dirty),
+    .flush_tags      (flush_tags),
     .dirty_enable    (x0_valid),
     .dirty_set       (x0_set),
     .dirty_way       (x0_way)
@@ -571,6 +593,11 @@ module amu
     .miss_way        (victim_way),
     .miss_evict      (miss_evict),
     .miss_victim_tag (miss_victim_tag),
+    .flush_enable    (flush_writeback),
+    .flush_set       (flush_set),
+    .flush_way       (flush_writeback_way),
+    .flush_tag       (flush_writeback_tag),
+    .flush_idle      (flush_writeback_idle),
     .entry_way       (entry_way),
     .entry_set       (entry_set),
     .write_busy      (write_busy),
@@ -602,6 +629,28 @@ module amu
     .count_drop      (count_drop)
   );
 
+  // flush engine
+  amu_flush u_flush (
+    .clk              (clk),
+    .rst_n            (rst_flush),
+    .command          (flush_command),
+    .hold             (flush_hold),
+    .busy             (flush_busy),
+    .ingress_idle     (ingress_idle),
+    .entry_valid      (entry_valid),
+    .response_valid   (rsp_valid_reg),
+    .tag_read         (flush_tag_read),
+    .tag_clear        (flush_tag_clear),
+    .tag_set          (flush_set),
+    .tag_dirty        (flush_dirty),
+    .tag_rows         (flush_tags),
+    .writeback_room   (miss_room),
+    .writeback_idle   (flush_writeback_idle),
+    .writeback_enable (flush_writeback),
+    .writeback_way    (flush_writeback_way),
+    .writeback_tag    (flush_writeback_tag)
+  );
+
   amu_csr u_csr (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_reset_sync),
@@ -619,6 +668,8 @@ module amu
     .cfg_enable      (cfg_enable),
     .cfg_chain_limit (cfg_chain_limit),
     .cfg_generation  (cfg_generation),
+    .flush_command   (flush_command),
+    .flush_busy      (flush_busy),
     .count_retry     (count_retry),
     .count_error     (count_error),
     .count_disabled  (count_disabled),

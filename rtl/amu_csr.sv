@@ -17,6 +17,8 @@ module amu_csr (
   output logic        cfg_enable,
   output logic [5:0]  cfg_chain_limit,
   output logic [2:0]  cfg_generation,
+  output logic        flush_command,
+  input  logic        flush_busy,
   input  logic        count_retry,
   input  logic        count_error,
   input  logic        count_disabled,
@@ -26,6 +28,7 @@ module amu_csr (
   localparam logic [5:0] ADDR_CONTROL     = 6'h00;
   localparam logic [5:0] ADDR_CHAIN_LIMIT = 6'h01;
   localparam logic [5:0] ADDR_STATUS      = 6'h02;
+  localparam logic [5:0] ADDR_FLUSH       = 6'h03;
   localparam logic [5:0] ADDR_COUNTERS    = 6'h04;
 
   localparam logic       ENABLE_RESET      = 1'b1;
@@ -36,6 +39,8 @@ module amu_csr (
     WRITE_WAIT,
     SNAPSHOT_START,
     SNAPSHOT_WAIT,
+    FLUSH_START,
+    FLUSH_WAIT,
     ACKNOWLEDGE
   } state_t;
 
@@ -84,6 +89,9 @@ module amu_csr (
   logic        access_start;
   logic        write_config;
   logic        counter_address;
+  logic        write_flush;
+  logic        flush_taken_sync;
+  logic        flush_busy_sync;
   logic [31:0] register_value;
 
   assign copy_idle       = copy_toggle == copy_ack_sync;
@@ -92,12 +100,14 @@ module amu_csr (
   assign access_start    = state == IDLE && port_req;
   assign write_config    = access_start && port_we && (port_addr == ADDR_CONTROL || port_addr == ADDR_CHAIN_LIMIT);
   assign counter_address = port_addr[5:2] == ADDR_COUNTERS[5:2];
+  assign write_flush     = access_start && port_we && port_addr == ADDR_FLUSH && port_wdata[0];
 
   always_comb begin
     case (port_addr)
       ADDR_CONTROL:     register_value = {31'd0, enable};
       ADDR_CHAIN_LIMIT: register_value = {26'd0, chain_limit};
       ADDR_STATUS:      register_value = {30'd0, copy_pending, !core_running};
+      ADDR_FLUSH:       register_value = {31'd0, core_running && flush_busy_sync};
       default:          register_value = '0;
     endcase
   end
@@ -128,6 +138,8 @@ module amu_csr (
             state <= WRITE_WAIT;
           end else if (access_start && !port_we && counter_address) begin
             state <= SNAPSHOT_START;
+          end else if (write_flush) begin
+            state <= FLUSH_START;
           end else if (access_start) begin
             state   <= ACKNOWLEDGE;
             csr_ack <= 1'b1;
@@ -149,6 +161,20 @@ module amu_csr (
         end
         SNAPSHOT_WAIT: begin
           if (!core_running || snapshot_idle) begin
+            state   <= ACKNOWLEDGE;
+            csr_ack <= 1'b1;
+          end
+        end
+        FLUSH_START: begin
+          if (!core_running) begin
+            state   <= ACKNOWLEDGE;
+            csr_ack <= 1'b1;
+          end else if (!flush_taken_sync) begin
+            state <= FLUSH_WAIT;
+          end
+        end
+        FLUSH_WAIT: begin
+          if (!core_running || flush_taken_sync) begin
             state   <= ACKNOWLEDGE;
             csr_ack <= 1'b1;
           end
@@ -336,5 +362,44 @@ module amu_csr (
       default: snapshot_value = {16'd0, drop_snapshot};
     endcase
   end
+
+  // flush command, a four-phase handshake of levels. the request and its answer return to zero,
+  // so a reset of either side alone cannot raise a command.
+  logic flush_request;
+  logic flush_request_sync;
+  logic flush_taken;
+
+  always_ff @(posedge csr_clk) begin
+    if (!csr_rst_n)
+      flush_request <= 1'b0;
+    else if (state == FLUSH_START && core_running && !flush_taken_sync)
+      flush_request <= 1'b1;
+    else if (state == FLUSH_WAIT && (!core_running || flush_taken_sync))
+      flush_request <= 1'b0;
+  end
+
+  amu_sync #(
+    .WIDTH (1)
+  ) u_flush_to_core (
+    .clk      (clk),
+    .async_in (flush_request),
+    .sync_out (flush_request_sync)
+  );
+
+  // the answer is not reset and follows the request, as the seen flags do
+  always_ff @(posedge clk)
+    flush_taken <= flush_request_sync;
+
+  assign flush_command = flush_request_sync && !flush_taken;
+
+  // BUSY rises at the edge that takes the command, with the answer. a read follows the
+  // acknowledge by at least three csr_clk edges, so BUSY has crossed by then.
+  amu_sync #(
+    .WIDTH (2)
+  ) u_flush_to_csr (
+    .clk      (csr_clk),
+    .async_in ({flush_busy, flush_taken}),
+    .sync_out ({flush_busy_sync, flush_taken_sync})
+  );
 
 endmodule

@@ -15,6 +15,12 @@ module amu_dram
   input  logic                           miss_evict,
   input  logic [TAG_BITS-1:0]            miss_victim_tag,
 
+  input  logic                           flush_enable,
+  input  logic [6:0]                     flush_set,
+  input  logic                           flush_way,
+  input  logic [TAG_BITS-1:0]            flush_tag,
+  output logic                           flush_idle,
+
   input  logic [LINE_ENTRIES-1:0]        entry_way,
   input  logic [LINE_ENTRIES-1:0][6:0]   entry_set,
 
@@ -63,6 +69,8 @@ module amu_dram
   logic [MISS_DEPTH-1:0]               queue_way;
   logic [MISS_DEPTH-1:0]               queue_evict;
   logic [MISS_DEPTH-1:0][TAG_BITS-1:0] queue_victim_tag;
+  logic [MISS_DEPTH-1:0]               queue_request;
+  logic                                queue_push;
   logic [1:0]                          queue_head;
   logic [1:0]                          queue_tail;
   logic [2:0]                          queue_count;
@@ -90,6 +98,7 @@ module amu_dram
   logic                                mrq_free;
   logic                                mrq_hazard;
   logic                                mrq_load;
+  logic                                writeback_only;
 
   logic [2*LINE_ENTRIES-1:0]           outstanding;
   logic [4:0]                          mrd_entry;
@@ -108,8 +117,10 @@ module amu_dram
   logic [FILL_SLOTS-1:0]               slot_insert;
   logic [FILL_SLOTS-1:0]               slot_open;
 
-  // miss queue
+  // miss queue, which also takes the write-backs of a flush
   assign miss_room  = queue_count != 3'(MISS_DEPTH);
+  assign queue_push = miss_enable || flush_enable;
+  assign flush_idle = (queue_count == '0) && !writeback_busy;
   assign head_entry = queue_entry[queue_head];
   assign head_addr  = queue_addr[queue_head];
   assign head_way   = queue_way[queue_head];
@@ -120,21 +131,30 @@ module amu_dram
       queue_tail  <= '0;
       queue_count <= '0;
     end else begin
-      if (miss_enable)
+      if (queue_push)
         queue_tail <= queue_tail + 1'b1;
       if (queue_pop)
         queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(miss_enable) - 3'(queue_pop);
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
   end
 
+  // a flush write-back has the victim's own line as its address and sends no mrq
   always_ff @(posedge clk) begin
-    if (miss_enable) begin
+    if (flush_enable) begin
+      queue_entry[queue_tail]      <= miss_entry;
+      queue_addr[queue_tail]       <= {flush_tag, flush_set};
+      queue_way[queue_tail]        <= flush_way;
+      queue_evict[queue_tail]      <= 1'b1;
+      queue_victim_tag[queue_tail] <= flush_tag;
+      queue_request[queue_tail]    <= 1'b0;
+    end else if (miss_enable) begin
       queue_entry[queue_tail]      <= miss_entry;
       queue_addr[queue_tail]       <= miss_addr;
       queue_way[queue_tail]        <= miss_way;
       queue_evict[queue_tail]      <= miss_evict;
       queue_victim_tag[queue_tail] <= miss_victim_tag;
+      queue_request[queue_tail]    <= 1'b1;
     end
   end
 
@@ -162,7 +182,7 @@ module amu_dram
         if (|evict_read)
           phase_next = PHASE_REQUEST;
       default:
-        if (mrq_load)
+        if (mrq_load || writeback_only)
           phase_next = PHASE_START;
     endcase
   end
@@ -238,8 +258,9 @@ module amu_dram
   // read request, held while the same line waits in the write-back buffer
   assign mrq_free   = !mrq_valid || (mrq_ready && port_open);
   assign mrq_hazard = writeback_busy && (mwr_addr == head_addr);
-  assign mrq_load   = (phase == PHASE_REQUEST) && mrq_free && !mrq_hazard;
-  assign queue_pop  = mrq_load;
+  assign writeback_only = (phase == PHASE_REQUEST) && !queue_request[queue_head];
+  assign mrq_load       = (phase == PHASE_REQUEST) && queue_request[queue_head] && mrq_free && !mrq_hazard;
+  assign queue_pop      = mrq_load || writeback_only;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -21,6 +21,7 @@ module amu_ingress
   input  logic                                     cfg_valid,
   input  logic                                     cfg_busy,
   input  logic [5:0]                               cfg_chain_limit,
+  output logic                                     idle,
 
   output logic [33:0]                              lookup_addr,
   input  logic [LINE_ENTRIES-1:0]                  lookup_match,
@@ -218,6 +219,9 @@ module amu_ingress
 
     assign skid_beat[slot] = beat;
   end
+
+  // no beat between the port register and the end of I2
+  assign idle = !port_valid && (skid_count == 2'd0) && !i1_valid && !i2_valid;
 
   // I1: line table match and tag read
   assign i1_advance = i1_valid && (!i2_valid || i2_go) && !tag_write_enable;

@@ -22,6 +22,12 @@ module amu_tag
   input  logic                touch_enable,
   input  logic                touch_way,
 
+  input  logic                flush_read,
+  input  logic                flush_clear,
+  input  logic [6:0]          flush_set,
+  output logic [1:0]          flush_dirty,
+  output logic [1:0][TAG_BITS-1:0] flush_tags,
+
   input  logic                dirty_enable,
   input  logic [6:0]          dirty_set,
   input  logic                dirty_way
@@ -53,7 +59,7 @@ module amu_tag
       macro_write[TAG_BITS-1:0] = lookup_tag;
   end
 
-  assign macro_address = write_enable ? lookup_set : read_set;
+  assign macro_address = write_enable ? lookup_set : flush_read ? flush_set : read_set;
 
   fakeram7_128x64 u_macro (
     .rd_out  (macro_read),
@@ -61,7 +67,7 @@ module amu_tag
     .we_in   (write_enable),
     .wd_in   (macro_write),
     .clk     (clk),
-    .ce_in   (read_enable | write_enable)
+    .ce_in   (read_enable | write_enable | flush_read)
   );
 
   // the valid bits of the set are taken with the tag read, because only a tag write changes them
@@ -69,6 +75,14 @@ module amu_tag
   always_ff @(posedge clk)
     if (read_enable)
       set_valid <= {line_valid[{read_set, 1'b1}], line_valid[{read_set, 1'b0}]};
+
+  // dirty ways of the set that a flush reads
+  always_ff @(posedge clk)
+    if (flush_read)
+      flush_dirty <= {line_valid[{flush_set, 1'b1}] & line_dirty[{flush_set, 1'b1}],
+                      line_valid[{flush_set, 1'b0}] & line_dirty[{flush_set, 1'b0}]};
+
+  assign flush_tags = {way_tag[1], way_tag[0]};
 
   // hit and victim of the beat in I2
   assign set_dirty = {line_dirty[{lookup_set, 1'b1}], line_dirty[{lookup_set, 1'b0}]};
@@ -111,6 +125,12 @@ module amu_tag
       end
       if (dirty_enable)
         line_dirty[{dirty_set, dirty_way}] <= 1'b1;
+      if (flush_clear) begin
+        line_valid[{flush_set, 1'b0}] <= 1'b0;
+        line_valid[{flush_set, 1'b1}] <= 1'b0;
+        line_dirty[{flush_set, 1'b0}] <= 1'b0;
+        line_dirty[{flush_set, 1'b1}] <= 1'b0;
+      end
     end
   end
 

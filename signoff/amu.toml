@@ -73,6 +73,18 @@ from = ["u_csr.cfg_generation"]
 to = ["u_csr.generation"]
 reason = "cfg_generation changes only at the first copy after a core reset, while cfg_valid is low, and generation loads it only while cfg_valid seen through u_csr.u_sync_to_csr is high"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.flush_request"]
+to = ["u_csr.u_flush_to_core.stage1"]
+reason = "the flush request crosses to clk as a level through its own two-flop synchronizer u_csr.u_flush_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush.busy", "u_csr.flush_taken"]
+to = ["u_csr.u_flush_to_csr.stage1"]
+reason = "the flush answer and the engine's busy flip-flop cross to csr_clk as levels through the two-flop synchronizer u_csr.u_flush_to_csr"
+
 # ports without a function in this netlist
 [[allow]]
 what = "constant_output"

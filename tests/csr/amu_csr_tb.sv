@@ -5,6 +5,7 @@ module amu_csr_tb;
   localparam logic [5:0] CONTROL        = 6'h00;
   localparam logic [5:0] CHAIN_LIMIT    = 6'h01;
   localparam logic [5:0] STATUS         = 6'h02;
+  localparam logic [5:0] FLUSH          = 6'h03;
   localparam logic [5:0] RETRY_COUNT    = 6'h04;
   localparam logic [5:0] ERROR_COUNT    = 6'h05;
   localparam logic [5:0] DISABLED_COUNT = 6'h06;
@@ -65,6 +66,8 @@ module amu_csr_tb;
   logic        cfg_enable;
   logic [5:0]  cfg_chain_limit;
   logic [2:0]  cfg_generation;
+  logic        flush_command;
+  logic        flush_busy = 1'b0;
   logic        count_retry    = 1'b0;
   logic        count_error    = 1'b0;
   logic        count_disabled = 1'b0;
@@ -87,6 +90,8 @@ module amu_csr_tb;
     .cfg_enable      (cfg_enable),
     .cfg_chain_limit (cfg_chain_limit),
     .cfg_generation  (cfg_generation),
+    .flush_command   (flush_command),
+    .flush_busy      (flush_busy),
     .count_retry     (count_retry),
     .count_error     (count_error),
     .count_disabled  (count_disabled),
@@ -179,8 +184,37 @@ module amu_csr_tb;
     repeat (2) core_tick();
   endtask
 
+  // flush engine model, in which a command starts a flush of flush_length core cycles unless one runs
+  int flush_length   = 100;
+  int flush_left     = 0;
+  int flush_commands = 0;
+  int flush_starts   = 0;
+
+  always @(posedge clk) begin
+    if (flush_command === 1'b1)
+      flush_commands++;
+    if (!rst_n) begin
+      flush_busy <= 1'b0;
+    end else if (flush_command === 1'b1 && !flush_busy) begin
+      flush_busy <= 1'b1;
+      flush_left = flush_length;
+      flush_starts++;
+    end else if (flush_busy) begin
+      flush_left--;
+      if (flush_left <= 0)
+        flush_busy <= 1'b0;
+    end
+  end
+
+  task automatic wait_flush_end;
+    while (flush_busy)
+      core_tick();
+    repeat (4) csr_tick();
+  endtask
+
   // register port
   logic [31:0] last_rdata;
+  int          ack_commands;
   int          last_cycles;
   bit          last_acknowledged;
   int          accesses            = 0;
@@ -205,6 +239,7 @@ module amu_csr_tb;
     last_rdata        = csr_rdata;
     ack_enable        = cfg_enable;
     ack_limit         = cfg_chain_limit;
+    ack_commands      = flush_commands;
     accesses++;
     for (int i = 0; i < accesses % 4 && last_acknowledged && csr_rst_pin_n; i++) begin
       csr_tick();
@@ -337,7 +372,7 @@ module amu_csr_tb;
     expected_limit  = 6'd16;
   endtask
 
-  logic [5:0]  unmapped[9] = '{6'h03, 6'h08, 6'h0C, 6'h14, 6'h1F, 6'h20, 6'h21, 6'h24, 6'h3F};
+  logic [5:0]  unmapped[9] = '{6'h0B, 6'h08, 6'h0C, 6'h14, 6'h1F, 6'h20, 6'h21, 6'h24, 6'h3F};
   logic [31:0] before_count;
   logic [31:0] after_count;
 
@@ -361,6 +396,7 @@ module amu_csr_tb;
     csr_read(DROP_COUNT, 32'h0, "DROP_COUNT in the first cycle after the core reset");
     wait_settled("power-up");
     csr_read(CHAIN_LIMIT, 32'd20, "CHAIN_LIMIT written during core reset");
+    csr_read(FLUSH, 32'h0, "FLUSH reset value");
 
     // every register
     write_control(32'h0, "CONTROL write 0");
@@ -390,6 +426,33 @@ module amu_csr_tb;
     csr_read(CONTROL, 32'h1, "CONTROL unchanged by unmapped writes");
     csr_read(CHAIN_LIMIT, 32'd16, "CHAIN_LIMIT unchanged by unmapped writes");
     check(cfg_enable === 1'b1 && cfg_chain_limit === 6'd16, "core unchanged by unmapped writes");
+
+    // flush command and BUSY
+    before_count = flush_commands;
+    csr_write(FLUSH, 32'h1, "FLUSH write 1");
+    check(ack_commands == before_count + 1, "FLUSH command taken by the core before the acknowledge");
+    check(flush_busy === 1'b1, "flush running after the FLUSH acknowledge");
+    csr_read(FLUSH, 32'h1, "FLUSH reads BUSY during the flush");
+    wait_flush_end();
+    csr_read(FLUSH, 32'h0, "FLUSH reads 0 after the flush");
+    check(flush_commands == before_count + 1 && flush_starts == 1, "one command for one FLUSH write");
+    csr_write(FLUSH, 32'hFFFF_FFFE, "FLUSH write 0");
+    check(flush_commands == before_count + 1, "FLUSH write 0 sends no command");
+    csr_read(FLUSH, 32'h0, "FLUSH reads 0 after a write of 0");
+    flush_length = 400;
+    csr_write(FLUSH, 32'hFFFF_FFFF, "FLUSH write all ones");
+    csr_write(FLUSH, 32'h1, "FLUSH write 1 during a flush");
+    check(ack_commands == before_count + 3, "FLUSH write during a flush taken by the core");
+    check(flush_starts == 2, "FLUSH write during a flush starts nothing");
+    csr_read(FLUSH, 32'h1, "FLUSH reads BUSY after a write during a flush");
+    csr_write(FLUSH, 32'h0, "FLUSH write 0 during a flush");
+    csr_read(FLUSH, 32'h1, "FLUSH still BUSY after a write of 0");
+    wait_flush_end();
+    csr_read(FLUSH, 32'h0, "FLUSH reads 0 after the second flush");
+    csr_write(FLUSH, 32'h1, "FLUSH write 1 at once after a flush");
+    csr_read(FLUSH, 32'h1, "FLUSH reads BUSY again");
+    wait_flush_end();
+    flush_length = 100;
 
     // counters and snapshots
     pulse_counters(100, 1, 2, 3, 7);
@@ -462,6 +525,24 @@ module amu_csr_tb;
     expected_enable = 1'b1;
     csr_write(CONTROL, 32'h1, "CONTROL write in the first cycle after a core reset");
     wait_settled("after a core reset in a write");
+
+    // core reset during a flush, and a FLUSH write in the reset
+    flush_length = 2000;
+    csr_write(FLUSH, 32'h1, "FLUSH write before a core reset");
+    repeat (3) csr_tick();
+    assert_core_reset();
+    csr_read(FLUSH, 32'h0, "FLUSH reads 0 at once in a core reset");
+    before_count = flush_commands;
+    csr_write(FLUSH, 32'h1, "FLUSH write in a core reset");
+    check(last_cycles <= PROMPT_CYCLES, "FLUSH write in a core reset acknowledged at once");
+    release_core_reset();
+    csr_read(FLUSH, 32'h0, "FLUSH in the first cycle after a core reset during a flush");
+    wait_settled("after a core reset during a flush");
+    check(flush_commands == before_count && flush_busy === 1'b0, "no flush from a FLUSH write in a core reset");
+    flush_length = 100;
+    csr_write(FLUSH, 32'h1, "FLUSH write after a core reset");
+    csr_read(FLUSH, 32'h1, "FLUSH reads BUSY after a core reset");
+    wait_flush_end();
 
     // core resets of every length and phase against a write
     for (int step = 0; step < 24; step++) begin
@@ -563,6 +644,39 @@ module amu_csr_tb;
     csr_read(CONTROL, 32'h1, "CONTROL back to its reset value");
     csr_read(DROP_COUNT, 32'd3, "counters kept in a register reset");
     wait_settled("after a register reset in a read");
+
+    // register reset alone during a flush
+    flush_length = 1500;
+    csr_write(FLUSH, 32'h1, "FLUSH write before a register reset");
+    before_count = flush_commands;
+    repeat (3) csr_tick();
+    csr_rst_pin_n = 1'b0;
+    repeat (5) csr_tick();
+    release_csr_reset();
+    csr_read(FLUSH, 32'h1, "FLUSH in the first cycle after a register reset during a flush");
+    check(flush_busy === 1'b1, "flush kept in a register reset");
+    wait_flush_end();
+    csr_read(FLUSH, 32'h0, "FLUSH reads 0 after a flush across a register reset");
+    check(flush_commands == before_count, "no flush command from a register reset");
+    wait_settled("after a register reset during a flush");
+
+    // register reset alone in the middle of a FLUSH write
+    flush_length = 100;
+    before_count = flush_starts;
+    fork
+      csr_access(1'b1, FLUSH, 32'h1);
+      begin
+        repeat (1) csr_tick();
+        #2.7;
+        csr_rst_pin_n = 1'b0;
+      end
+    join
+    repeat (5) csr_tick();
+    release_csr_reset();
+    wait_flush_end();
+    check(flush_starts <= before_count + 1, "a FLUSH write cut by a register reset starts one flush at most");
+    csr_read(FLUSH, 32'h0, "FLUSH after a register reset in a FLUSH write");
+    wait_settled("after a register reset in a FLUSH write");
 
     // register reset alone in the middle of a configuration write
     fork
