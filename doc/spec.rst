@@ -167,12 +167,17 @@ Among the chain heads the pick is round-robin by entry, starting above the entry
 The pick is one-hot, and its priority is a prefix OR of logarithmic depth.
 
 A bank is closed to the pick while a W write falls on the read edge, while a fill row waits for the bank and while a victim's rows are being read from it.
-The flag is registered from the next-state values of X3, the fill buffer and the miss queue, so the pick does not wait for them.
+A bank that was read at one of the three edges before is also closed on every second edge, the edges given to the other way, so that two busy ways are read on alternate edges.
+Without this rule a stall, such as a fill or a victim read, can leave two reads of one bank on adjacent edges.
+Their writes close the bank again five edges later and the pattern repeats, so a stream on alternating ways stays below one a cycle.
+A bank that was not read at the three edges before takes any edge, so a lone beat does not wait.
+The flag is registered from X0 to X3, a parity flip-flop and the next-state values of the fill buffer and the miss queue, so the pick does not wait for them.
 Only one operation is picked a cycle, and every operation writes five edges after its read, so a pick that avoids the W write at its read edge also finds its own write edge free.
 The same rule closes the bank to a same-row operation at five edges.
 
 A whole-line reduction is two beats in one bank.
-When both ways of a set are empty, a fill takes way ``req_addr[0]``, so lines of consecutive sets alternate banks and the rows of two such lines interleave at one a cycle.
+Fills of empty sets take the two ways in turn, so lines loaded in order after a core reset alternate banks whatever their set numbers, and the rows of two such lines interleave at one a cycle.
+Lines 0, 2, 4 to 126, for example, land in ways 0, 1, 0 and so on, and scalar atomics cycling through them issue at one a cycle.
 
 I1 and I2 overlap the lookup of one beat with the table update of the beat ahead of it.
 Only the beat in I2 holds its entry, and an entry is not freed while the beat in I2 matches it.
@@ -399,7 +404,10 @@ Lines are written back only on eviction, and a core reset clears every valid and
 The LRU bit names the way not used last.
 A line counts as used when a beat to it is accepted and not refused, which in I2 is a hit that opens a new entry, an append to its chain or the allocation of a miss.
 The victim is a way that holds no line in flight.
-When only one way qualifies it is taken, and when both do, an invalid way goes first, way ``req_addr[0]`` when both are invalid, and the LRU way when both are valid.
+When only one way qualifies it is taken, and when both do, an invalid way goes first and the LRU way is taken when both are valid.
+When both are invalid, the fill takes the way opposite to the one that the previous fill of an empty set took.
+That way is one flip-flop in ``amu_tag``, toggled by each tag write into an empty set and cleared by a core reset, so the first such fill takes way 0.
+A fill into a set with one invalid way leaves it unchanged.
 When both ways hold lines in flight, the miss waits in I2.
 
 Register port and crossings

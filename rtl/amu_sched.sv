@@ -74,6 +74,8 @@ module amu_sched
   stage_t                  stage_w;
 
   logic [1:0]              bank_open;
+  logic                    edge_parity;
+  logic [1:0]              bank_recent;
   logic [2*LINE_ENTRIES-1:0] row_busy;
   logic [2*LINE_ENTRIES-1:0] row_pick;
   logic [LINE_ENTRIES-1:0] chain_ready;
@@ -101,11 +103,26 @@ module amu_sched
   assign write_busy[0] = stage_w.valid && !stage_w.way;
   assign write_busy[1] = stage_w.valid && stage_w.way;
 
+  // a bank read in the last three edges is read again only on edges of its own parity. Otherwise a
+  // stall can leave two reads of one bank on adjacent edges whose writes recreate the pair five edges
+  // later, and a stream on alternating ways stays below one a cycle. An idle bank takes any edge.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      edge_parity <= 1'b0;
+    else
+      edge_parity <= !edge_parity;
+
+  assign bank_recent[0] = (stage_x0.valid && !stage_x0.way) || (stage_x1.valid && !stage_x1.way) ||
+                          (stage_x2.valid && !stage_x2.way);
+  assign bank_recent[1] = (stage_x0.valid && stage_x0.way) || (stage_x1.valid && stage_x1.way) ||
+                          (stage_x2.valid && stage_x2.way);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       bank_open <= 2'b11;
     else
-      bank_open <= ~({stage_x3.valid && stage_x3.way, stage_x3.valid && !stage_x3.way} | fill_hold_next | evict_hold_next);
+      bank_open <= ~({stage_x3.valid && stage_x3.way, stage_x3.valid && !stage_x3.way} | fill_hold_next | evict_hold_next |
+                     ({edge_parity, !edge_parity} & bank_recent));
   end
 
   // a row read 1 to 3 edges ago has no result yet, and at 4 edges the result is forwarded from X3.

@@ -35,11 +35,13 @@ module amu_tag
   logic [255:0]        line_valid;
   logic [255:0]        line_dirty;
   logic [127:0]        lru_way;
+  logic                empty_way;
 
   logic [1:0]          set_valid;
   logic [1:0]          set_dirty;
   logic [1:0]          way_match;
   logic [1:0]          way_free;
+  logic                empty_set;
 
   // tag macro, one row per set
   assign way_tag[0] = macro_read[TAG_BITS-1:0];
@@ -80,12 +82,14 @@ module amu_tag
 
   assign way_free     = ~held_ways;
   assign victim_found = |way_free;
+  assign empty_set    = (way_free == 2'b11) && (set_valid == 2'b00);
 
+  // victim way, fills of empty sets taking the ways in turn
   always_comb begin
     if (way_free != 2'b11)
       victim_way = way_free[1];
-    else if (set_valid == 2'b00)
-      victim_way = lookup_set[0];
+    else if (empty_set)
+      victim_way = empty_way;
     else if (set_valid != 2'b11)
       victim_way = set_valid[0];
     else
@@ -101,6 +105,7 @@ module amu_tag
       line_valid <= '0;
       line_dirty <= '0;
       lru_way    <= '0;
+      empty_way  <= 1'b0;
     end else begin
       if (write_enable) begin
         line_valid[{lookup_set, write_way}] <= 1'b1;
@@ -109,6 +114,8 @@ module amu_tag
       end else if (touch_enable) begin
         lru_way[lookup_set] <= !touch_way;
       end
+      if (write_enable && empty_set)
+        empty_way <= !empty_way;
       if (dirty_enable)
         line_dirty[{dirty_set, dirty_way}] <= 1'b1;
     end
