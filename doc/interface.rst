@@ -375,7 +375,7 @@ The unit keeps up to 256 lines in a two-way buffer of 128 sets, indexed by ``req
 After a core reset every line is invalid.
 A beat to a line that is not in the buffer is a miss.
 The unit picks a way of the set that holds no line in flight, an invalid one first, else the least recently used.
-When both ways are invalid, the fill takes the way opposite to the one that the unit's previous fill of an empty set took, starting with way 0 after a core reset.
+When both ways are invalid, the fill takes the way opposite to the one that the unit's previous fill of an empty set took, starting with way 0 after a core reset, and a flush does not restart the alternation.
 A line counts as used when a beat to it is accepted and not refused.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
