@@ -34,6 +34,7 @@ package amu_ref_pkg;
     logic [33:0]  addr;
     logic         half;
     logic         last;
+    logic         first;
   } beat_t;
 
   typedef struct packed {

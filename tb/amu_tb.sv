@@ -13,6 +13,7 @@ module amu_tb;
   localparam int GROUP_REDUCE     = 4;
   localparam int GROUP_RANDOM_WAY = 5;
   localparam int GROUP_CHAIN      = 6;
+  localparam int GROUP_WATCH      = 7;
 
   // eight, not seven: with seven groups Verilator 5.046 lost push_back on elements of group_times
   localparam int GROUPS           = 8;
@@ -21,6 +22,7 @@ module amu_tb;
   localparam logic [5:0] CSR_CONTROL     = 6'h00;
   localparam logic [5:0] CSR_CHAIN_LIMIT = 6'h01;
   localparam logic [5:0] CSR_STATUS      = 6'h02;
+  localparam logic [5:0] CSR_FLUSH       = 6'h03;
   localparam logic [5:0] CSR_RETRY       = 6'h04;
   localparam logic [5:0] CSR_ERROR       = 6'h05;
   localparam logic [5:0] CSR_DISABLED    = 6'h06;
@@ -48,6 +50,7 @@ module amu_tb;
   logic [33:0]  req_addr;
   logic         req_half;
   logic         req_last;
+  logic         req_first;
   logic         rsp_valid;
   logic         rsp_ready;
   logic [255:0] rsp_data;
@@ -95,6 +98,7 @@ module amu_tb;
     .req_addr   (req_addr),
     .req_half   (req_half),
     .req_last   (req_last),
+    .req_first  (req_first),
     .rsp_valid  (rsp_valid),
     .rsp_ready  (rsp_ready),
     .rsp_data   (rsp_data),
@@ -183,6 +187,8 @@ module amu_tb;
   } offer_t;
 
   // run state
+  bit     test_start;
+  bit     test_done;
   bit     started;
   longint cycle;
   longint watchdog_cycles;
@@ -194,6 +200,7 @@ module amu_tb;
   int     core_release_edges;
   bit     csr_reset_active;
   int     csr_reset_edges;
+  int     csr_edges;
 
   // request driver
   logic   next_valid;
@@ -229,6 +236,24 @@ module amu_tb;
   longint       last_refusal_seq;
   logic [511:0] ref_lines [logic [33:0]];
   bit           touched [logic [33:0]];
+
+  // beats with req_first low after a core reset are taken and dropped
+  bit           resync;
+  int           dropped_beats;
+  bit           dropped_id [4096];
+
+  // line buffer ways by the fill rule, true for orderly streams only
+  logic [33:0]  way_line [128][2];
+  bit           way_valid [128][2];
+  bit           way_older [128];
+  bit           empty_fill_way;
+
+  // flush in progress from its acknowledge until req_ready rises
+  bit           flush_active;
+  bit           flush_writes_held;
+
+  // beats of GROUP_WATCH must be answered within watch_bound cycles
+  longint       watch_bound;
 
   // configuration as the core should hold it
   bit     enable_sure;
@@ -268,7 +293,7 @@ module amu_tb;
   logic [31:0] csr_rdata_seen;
 
   function automatic void fail(string reason);
-    bench_fail(reason);
+    bench_fail($sformatf("%s (cycle %0d)", reason, cycle));
   endfunction
 
   function automatic int unsigned random32();
@@ -344,11 +369,58 @@ module amu_tb;
     offers.push_back(item);
   endfunction
 
-  function automatic void offer_random(logic [33:0] addr, logic half, int host, bit last = 1'b1);
+  function automatic void offer_random(logic [33:0] addr, logic half, int host, bit last = 1'b1,
+                                      bit first = 1'b1);
     logic [3:0] op;
     logic [2:0] kind;
     random_pair(op, kind);
-    offer(make_beat(op, kind, addr, half, random_operand(op, kind, addr, half), random_mask(op, kind), host, last));
+    offer(make_beat(op, kind, addr, half, random_operand(op, kind, addr, half), random_mask(op, kind), host, last,
+                    first));
+  endfunction
+
+  // a request over the whole line, half 0 then half 1
+  function automatic void offer_line_random(logic [33:0] addr, int host);
+    offer_random(addr, 1'b0, host, 1'b0, 1'b1);
+    offer_random(addr, 1'b1, host, 1'b1, 1'b0);
+  endfunction
+
+  function automatic int way_of(logic [33:0] addr);
+    for (int w = 0; w < 2; w++)
+      if (way_valid[addr[6:0]][w] && way_line[addr[6:0]][w] == addr)
+        return w;
+    return -1;
+  endfunction
+
+  // an invalid way first, the way after the last empty-set fill if both are, else the older one
+  function automatic void way_use(logic [33:0] addr);
+    int  set;
+    int  way;
+    set = int'(addr[6:0]);
+    way = way_of(addr);
+    if (way < 0) begin
+      if (!way_valid[set][0] && !way_valid[set][1]) begin
+        way = int'(empty_fill_way);
+        empty_fill_way = !empty_fill_way;
+      end else if (!way_valid[set][0]) begin
+        way = 0;
+      end else if (!way_valid[set][1]) begin
+        way = 1;
+      end else begin
+        way = int'(way_older[set]);
+      end
+      way_valid[set][way] = 1'b1;
+      way_line[set][way]  = addr;
+    end
+    way_older[set] = (way == 0);
+  endfunction
+
+  function automatic void ways_clear(bit core_reset);
+    for (int set = 0; set < 128; set++) begin
+      way_valid[set][0] = 1'b0;
+      way_valid[set][1] = 1'b0;
+    end
+    if (core_reset)
+      empty_fill_way = 1'b0;
   endfunction
 
   // fetch-add of zero over a whole half returns it unchanged
@@ -374,6 +446,14 @@ module amu_tb;
     record_t other;
     int      chain;
 
+    if (resync && !on_port.beat.first) begin
+      dropped_beats++;
+      dropped_id[{on_port.beat.host, on_port.beat.tag}] = 1'b1;
+      return;
+    end
+    resync = 1'b0;
+    dropped_id[{on_port.beat.host, on_port.beat.tag}] = 1'b0;
+
     record.beat         = on_port.beat;
     record.group        = on_port.group;
     record.seq          = next_seq;
@@ -390,6 +470,9 @@ module amu_tb;
         chain++;
     end
     record.chain = chain;
+
+    if (!record.invalid && record.enable_sure && record.enable_value)
+      way_use(record.beat.addr);
 
     records[next_seq] = record;
     outstanding.push_back(next_seq);
@@ -412,6 +495,9 @@ module amu_tb;
     logic [511:0] line;
 
     seq = id_owner[{rsp_host, rsp_tag}];
+    if (seq < 0 && dropped_id[{rsp_host, rsp_tag}])
+      fail($sformatf("response to host %0d tag %0d, a beat with req_first low taken after a core reset, which must be dropped",
+                     rsp_host, rsp_tag));
     if (seq < 0)
       fail($sformatf("response for host %0d tag %0d, which has no beat outstanding", rsp_host, rsp_tag));
     record = records[seq];
@@ -506,6 +592,7 @@ module amu_tb;
   // core clock side of the bench
   always @(posedge clk) begin
     int tag;
+    bit second;
 
     if (started)
       cycle = cycle + 1;
@@ -529,17 +616,29 @@ module amu_tb;
     if (judge_core && !core_reset_active && core_release_edges <= release_quiet_edges && req_ready)
       fail($sformatf("req_ready high %0d edges after rst_n rose", core_release_edges));
 
-    // request port
-    if (judge_core && req_valid && req_ready) begin
+    // flush from its acknowledge until req_ready rises
+    if (flush_active && req_ready) begin
+      if (flush_writes_held)
+        fail("req_ready high during a flush, with every mwr beat held back");
+      flush_ended();
+    end
+
+    // request port; the second beat of a request follows the first at once
+    if (judge_core && !core_reset_active && req_valid && req_ready) begin
       accept_beat();
       port_busy = 1'b0;
     end
     if (port_quiet)
       port_busy = 1'b0;
-    if (!port_busy && !port_quiet && offers.size() > 0 && !(idle_percent > 0 && pick(0, 99) < idle_percent) &&
-        !(window_limit > 0 && offers[0].group == window_group && group_waiting[window_group] >= window_limit)) begin
+    second = offers.size() > 0 && !offers[0].beat.first;
+    if (!port_busy && !port_quiet && offers.size() > 0 &&
+        (second || (!(idle_percent > 0 && pick(0, 99) < idle_percent) &&
+                    !(window_limit > 0 && offers[0].group == window_group &&
+                      group_waiting[window_group] >= window_limit)))) begin
       on_port = offers.pop_front();
       tag = free_tag(on_port.beat.host);
+      if (tag < 0 && second)
+        fail($sformatf("no free tag of host %0d for the second beat of a request", on_port.beat.host));
       if (tag < 0) begin
         offers.push_front(on_port);
       end else begin
@@ -560,6 +659,7 @@ module amu_tb;
       next_beat.addr = {2'(random32()), random32()};
       next_beat.half = 1'(random32());
       next_beat.last = 1'(random32());
+      next_beat.first = 1'(random32());
     end
 
     // response port
@@ -580,6 +680,11 @@ module amu_tb;
     if (mrd_valid && mrd_stale && count_drops)
       drop_expected++;
 
+    if (group_waiting[GROUP_WATCH] > 0)
+      foreach (outstanding[i])
+        if (records[outstanding[i]].group == GROUP_WATCH && cycle - records[outstanding[i]].accepted > watch_bound)
+          fail($sformatf("no response within %0d cycles for %s", watch_bound, describe(records[outstanding[i]])));
+
     next_rsp_ready = port_quiet ? 1'b0 : random_rsp_ready();
   end
 
@@ -596,11 +701,13 @@ module amu_tb;
     req_addr  = next_beat.addr;
     req_half  = next_beat.half;
     req_last  = next_beat.last;
+    req_first = next_beat.first;
     rsp_ready = next_rsp_ready;
   end
 
   // register clock side of the bench
   always @(posedge csr_clk) begin
+    csr_edges++;
     if (csr_reset_active) begin
       csr_reset_edges++;
       if (csr_reset_edges == 3)
@@ -691,6 +798,9 @@ module amu_tb;
             fail($sformatf("no csr_ack for %s of address %h", request.write ? "write" : "read", request.addr));
         end while (!csr_ack);
         rdata = csr_rdata;
+        if (request.write && request.addr == CSR_FLUSH && request.value[0] && !flush_active && judge_core &&
+            !core_reset_active)
+          flush_active = 1'b1;
         if (request.write && rdata != 0)
           fail($sformatf("read data %h of a write to address %h", rdata, request.addr));
 
@@ -745,22 +855,25 @@ module amu_tb;
     csr_expect(CSR_DROP,     (drop_expected > 16'hffff) ? 32'hffff : drop_expected, {what, ", DROP_COUNT"});
   endtask
 
-  // core reset steps
-  task automatic core_reset_start();
-    @(negedge clk);
-    port_quiet = 1'b1;
-    dram_quiet = 1'b1;
-    dram_hold  = 1'b1;
-    offers.delete();
-    @(posedge clk);
-    #(period_ns * 0.3);
+  function automatic void flush_ended();
+    flush_active = 1'b0;
+    if (outstanding.size() != 0)
+      fail($sformatf("flush ended with %0d beats accepted before it unanswered", outstanding.size()));
+    foreach (touched[addr])
+      if (dram_read(addr) != ref_line(addr))
+        fail($sformatf("line %h differs in dram at the end of a flush\n  dram      %0128h\n  reference %0128h",
+                       addr, dram_read(addr), ref_line(addr)));
+    ways_clear(1'b0);
+  endfunction
+
+  // rst_n falls; in-flight beats are lost, and so is the buffer
+  function automatic void core_reset_assert();
     rst_n = 1'b0;
     core_reset_active  = 1'b1;
     core_reset_edges   = 0;
     core_release_edges = 0;
     count_drops        = 1'b0;
 
-    // in-flight beats are lost, and so is the buffer
     foreach (outstanding[i])
       id_owner[{records[outstanding[i]].beat.host, records[outstanding[i]].beat.tag}] = -1;
     records.delete();
@@ -774,7 +887,21 @@ module amu_tb;
     error_seen    = 0;
     disabled_seen = 0;
     drop_expected = 0;
+    resync        = 1'b1;
+    flush_active  = 1'b0;
+    ways_clear(1'b1);
+  endfunction
 
+  // core reset steps
+  task automatic core_reset_start();
+    @(negedge clk);
+    port_quiet = 1'b1;
+    dram_quiet = 1'b1;
+    dram_hold  = 1'b1;
+    offers.delete();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    core_reset_assert();
     wait_cycles(6);
     port_quiet = 1'b0;
     dram_quiet = 1'b0;
@@ -802,6 +929,14 @@ module amu_tb;
     end
     @(negedge clk);
     count_drops = 1'b1;
+  endtask
+
+  // a whole core reset with no read data held back
+  task automatic core_reset_pulse();
+    core_reset_start();
+    core_reset_end();
+    wait_core_ready();
+    dram_hold = 1'b0;
   endtask
 
   task automatic check_lines(int host_base = 0);
@@ -851,12 +986,15 @@ module amu_tb;
     real hot_rate;
     real reduce_rate;
     real random_way_rate;
+    real stride_rate;
+    real evict_rate;
     bit  missed;
+    bit  wanted [128];
 
     set_dram(20, 40, 100, 100, 1);
     set_traffic(0, 100, 1);
 
-    // lines of sets 0 to 127, each in way set[0]
+    // lines of sets 0 to 127 fill empty sets in order, so their ways alternate
     for (int s = 0; s < 128; s++)
       offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, s), 1'b0, random_data(), '1, s % 16));
     wait_idle();
@@ -875,6 +1013,16 @@ module amu_tb;
     wait_idle();
     scalar_rate = rate_between(GROUP_SCALAR, 64, 448);
 
+    // the scalar stream again, with beat 128 missing in set 64, whose older way holds a dirty line
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(4, 64), 1'b0, random_data(), '1, 0));
+    wait_idle();
+    group_times[GROUP_SCALAR].delete();
+    for (int i = 0; i < 1024; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, i == 128 ? line_of(5, 64) : line_of(1, i % 128), 1'((i / 128) % 2),
+                      random_data(), 32'hf << (4 * pick(0, 7)), i % 16), GROUP_SCALAR);
+    wait_idle();
+    evict_rate = rate_between(GROUP_SCALAR, 256, 960);
+
     // at most eight hot-line beats wait for a response
     window_group = GROUP_HOT;
     window_limit = 8;
@@ -889,29 +1037,52 @@ module amu_tb;
 
     for (int s = 0; s < 128; s++)
       for (int h = 0; h < 2; h++)
-        offer(make_beat(OP_VADD, TYPE_FP32, line_of(1, s), h[0], random_fp32_data(), '1, (2 * s + h) % 16),
+        offer(make_beat(OP_VADD, TYPE_FP32, line_of(1, s), h[0], random_fp32_data(), '1, s % 16, h == 1, h == 0),
               GROUP_REDUCE);
     wait_idle();
     reduce_rate = rate_between(GROUP_REDUCE, 32, 224) * 32.0 / real'(amu_pkg::LANES);
 
-    // ways of random order: a second line of the set first when the target must take way set[0]
+    // ways in random order: a third line of the set goes first when line 2 must evict line 1
     for (int s = 0; s < 128; s++) begin
-      if (pick(0, 1) == s % 2)
+      wanted[s] = 1'(pick(0, 1));
+      if (way_of(line_of(1, s)) == int'(wanted[s]))
         offer(make_beat(OP_SWAP, TYPE_INT32, line_of(3, s), 1'b0, random_data(), 32'h0000_000f, s % 16));
       offer(make_beat(OP_SWAP, TYPE_INT32, line_of(2, s), 1'b0, random_data(), 32'h0000_000f, (s + 1) % 16));
     end
     wait_idle();
+    for (int s = 0; s < 128; s++)
+      if (way_of(line_of(2, s)) != int'(wanted[s]))
+        fail($sformatf("way model places line %h in way %0d, not %0d", line_of(2, s), way_of(line_of(2, s)),
+                       wanted[s]));
     for (int i = 0; i < 512; i++)
       offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(2, i % 128), 1'((i / 128) % 2), random_data(),
                       32'hf << (4 * pick(0, 7)), i % 16), GROUP_RANDOM_WAY);
     wait_idle();
     random_way_rate = rate_between(GROUP_RANDOM_WAY, 64, 448);
 
+    // lines 0, 2 .. 126 after a core reset: every set is even and empty, so only the fill rule
+    // spreads them over both ways
+    core_reset_pulse();
+    for (int k = 0; k < 64; k++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, 34'(2 * k), 1'b0, random_data(), '1, k % 16));
+    wait_idle();
+    for (int k = 0; k < 64; k++)
+      if (way_of(34'(2 * k)) != k % 2)
+        fail($sformatf("way model places line %0d in way %0d", 2 * k, way_of(34'(2 * k))));
+    group_times[GROUP_SCALAR].delete();
+    for (int i = 0; i < 512; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, 34'(2 * (i % 64)), 1'((i / 64) % 2), random_data(),
+                      32'hf << (4 * pick(0, 7)), i % 16), GROUP_SCALAR);
+    wait_idle();
+    stride_rate = rate_between(GROUP_SCALAR, 64, 448);
+
     $display("FIGURE hit_latency_cycles %0d", group_latency[GROUP_LATENCY]);
     $display("FIGURE scalar_ops_per_cycle %.3f", scalar_rate);
     $display("FIGURE hot_line_cycles_per_op %.3f", hot_rate);
     $display("FIGURE reduce_bytes_per_lane_cycle %.3f", reduce_rate);
     $display("FIGURE random_way_ops_per_cycle %.3f", random_way_rate);
+    $display("FIGURE stride_two_ops_per_cycle %.3f", stride_rate);
+    $display("FIGURE evict_stream_ops_per_cycle %.3f", evict_rate);
     missed = 1'b0;
     if (hit_latency > 9.0) begin
       $display("hit latency %0.0f cycles, at most 9 allowed", hit_latency);
@@ -927,6 +1098,14 @@ module amu_tb;
     end
     if (reduce_rate < 4.0) begin
       $display("reduction %.3f bytes per lane cycle, at least 4.0 needed", reduce_rate);
+      missed = 1'b1;
+    end
+    if (stride_rate < 1.0) begin
+      $display("stride-two rate %.3f, at least 1.0 needed", stride_rate);
+      missed = 1'b1;
+    end
+    if (evict_rate < 1.0) begin
+      $display("rate after a dirty eviction %.3f, at least 1.0 needed", evict_rate);
       missed = 1'b1;
     end
     if (missed)
@@ -1251,8 +1430,7 @@ module amu_tb;
           // six lines over each of eight sets, so that misses evict
           addr = line_of(pick(1, 6), 64 + pick(0, 7));
           if (pick(0, 2) == 0) begin
-            offer_random(addr, 1'b0, host, 1'b0);
-            offer_random(addr, 1'b1, host, 1'b1);
+            offer_line_random(addr, host);
             n += 2;
           end else begin
             offer_random(addr, 1'(pick(0, 1)), host);
@@ -1405,6 +1583,7 @@ module amu_tb;
     wait_idle(60000);
     set_dram(3, 20, 100, 100, 1);
     check_lines();
+    flush_case();
   endtask
 
   // line table, request store and chain limit
@@ -1638,9 +1817,14 @@ module amu_tb;
     csr_write(CSR_CHAIN_LIMIT, 32'h0000_002a);
     csr_expect(CSR_CHAIN_LIMIT, 32'h2a, "CHAIN_LIMIT after writing 2a");
 
+    // writing 0 to FLUSH.BUSY has no effect
+    csr_write(CSR_FLUSH, 32'hffff_fffe);
+    csr_expect(CSR_FLUSH, 32'h0, "FLUSH after writing ffff_fffe");
+
     // read-only and unused addresses ignore writes
     for (int a = 2; a < 64; a++)
-      csr_write(6'(a), 32'hffff_ffff);
+      if (a != CSR_FLUSH)
+        csr_write(6'(a), 32'hffff_ffff);
     for (int a = 2; a < 64; a++)
       csr_expect(6'(a), 32'h0, "read-only or unused address after a write");
     csr_expect(CSR_CONTROL, 32'h1, "CONTROL after writes elsewhere");
@@ -1751,6 +1935,9 @@ module amu_tb;
     set_dram(5, 30, 100, 100, 1);
     check_lines();
     check_counters("end of core reset test");
+    short_reset_case();
+    cut_request_case();
+    check_lines();
   endtask
 
   // register reset alone
@@ -1874,6 +2061,8 @@ module amu_tb;
       wait_idle();
     end
     check_lines();
+    victim_case();
+    check_lines();
   endtask
 
   // back-to-back beats on one line and one set
@@ -1922,7 +2111,480 @@ module amu_tb;
     end
     wait_idle();
     check_lines();
+    stale_tag_case();
+    check_lines();
   endtask
+
+  // misses to two new lines of one set in adjacent cycles, with the tags of lost lines left in the
+  // set. Variants 1 and 2 first send one or two refused beats (DISABLED, then ERROR) to other lines of
+  // the set, which would leave clean ways if the unit fetched lines for refused beats. It fetches none,
+  // and every OK beat marks its line dirty, so a clean valid way cannot be made from the ports.
+  // Variant 1 has slow read data, so that both misses wait for their fills together.
+  task automatic stale_tag_case();
+    logic [511:0] lost [8][2];
+    int           writes;
+    int           seen [logic [33:0]];
+    int           base;
+
+    set_traffic(0, 100, 1);
+    for (int variant = 0; variant < 3; variant++) begin
+      if (variant == 1)
+        set_dram(40, 80, 100, 100, 1);
+      else
+        set_dram(2, 12, 100, 100, 1);
+      base = 60 + 8 * variant;
+      for (int i = 0; i < 8; i++)
+        for (int w = 0; w < 2; w++)
+          offer(make_beat(OP_FETCH_ADD, TYPE_INT64, line_of(base + w, 104 + i), 1'(w), random_data(), '1, i));
+      wait_idle();
+      core_reset_pulse();
+      for (int i = 0; i < 8; i++)
+        for (int w = 0; w < 2; w++)
+          lost[i][w] = dram_read(line_of(base + w, 104 + i));
+
+      if (variant > 0) begin
+        csr_write(CSR_CONTROL, 32'h0);
+        for (int i = 0; i < 8; i++)
+          for (int w = 0; w < variant; w++)
+            offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(base + 2 + w, 104 + i), 1'b0, random_data(), '1, i));
+        wait_idle();
+        csr_write(CSR_CONTROL, 32'h1);
+      end
+      for (int i = 0; i < 8; i++)
+        for (int w = 0; w < variant; w++)
+          offer(make_beat(OP_SWAP, TYPE_FP32, line_of(base + 2 + w, 104 + i), 1'b0, random_data(), '1, i));
+      wait_idle();
+      writes = dram_write_log.size();
+
+      // lines A and B of each set, then updates, reads and the eviction of both by C and D
+      for (int i = 0; i < 8; i++) begin
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(base + 4, 104 + i), 1'b0, random_data(), '1, i));
+        for (int gap = 0; gap < i % 3; gap++)
+          offer_readback(line_of(base, 120), 1'(gap), 15);
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(base + 5, 104 + i), 1'b0, random_data(), '1, i + 8));
+      end
+      for (int i = 0; i < 8; i++) begin
+        offer_line_random(line_of(base + 4, 104 + i), i);
+        offer_line_random(line_of(base + 5, 104 + i), i + 8);
+      end
+      wait_idle();
+      for (int i = 0; i < 8; i++)
+        for (int l = 4; l < 6; l++) begin
+          offer_readback(line_of(base + l, 104 + i), 1'b0, i);
+          offer_readback(line_of(base + l, 104 + i), 1'b1, i + 8);
+        end
+      wait_idle();
+      for (int i = 0; i < 8; i++)
+        for (int l = 6; l < 8; l++)
+          offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(base + l, 104 + i), 1'b1, random_data(), '1, i));
+      wait_idle();
+
+      seen.delete();
+      for (int n = writes; n < dram_write_log.size(); n++) begin
+        if (dram_write_log[n][6:0] < 104 || dram_write_log[n][6:0] > 111 ||
+            (dram_write_log[n] >> 7) < base + 4 || (dram_write_log[n] >> 7) > base + 5)
+          fail($sformatf("stale tags, variant %0d: line %h written back, only lines A and B expected", variant,
+                         dram_write_log[n]));
+        if (seen.exists(dram_write_log[n]))
+          fail($sformatf("stale tags, variant %0d: line %h written back twice", variant, dram_write_log[n]));
+        seen[dram_write_log[n]] = 1;
+      end
+      for (int i = 0; i < 8; i++) begin
+        for (int l = 4; l < 6; l++)
+          if (dram_read(line_of(base + l, 104 + i)) != ref_line(line_of(base + l, 104 + i)))
+            fail($sformatf("stale tags, variant %0d: line %h after its eviction\n  dram      %0128h\n  reference %0128h",
+                           variant, line_of(base + l, 104 + i), dram_read(line_of(base + l, 104 + i)),
+                           ref_line(line_of(base + l, 104 + i))));
+        for (int w = 0; w < 2; w++)
+          if (dram_read(line_of(base + w, 104 + i)) != lost[i][w])
+            fail($sformatf("stale tags, variant %0d: line %h, lost in the core reset, was overwritten in dram",
+                           variant, line_of(base + w, 104 + i)));
+      end
+      if (seen.size() != 16)
+        fail($sformatf("stale tags, variant %0d: %0d of 16 lines A and B written back", variant, seen.size()));
+    end
+  endtask
+
+  task automatic csr_reset_pulse();
+    @(posedge csr_clk);
+    #2.1;
+    csr_rst_n = 1'b0;
+    csr_reset_active = 1'b1;
+    csr_reset_edges  = 0;
+    repeat (6) @(posedge csr_clk);
+    csr_reset_active = 1'b0;
+    #(DRIVE_DELAY);
+    csr_rst_n = 1'b1;
+  endtask
+
+  // flush alone (round 0), cut by a core reset with a FLUSH write in the reset (1), across a register
+  // reset (2)
+  task automatic flush_case();
+    logic [31:0] rdata;
+    int          polls;
+    int          base;
+
+    set_traffic(0, 100, 1);
+    for (int round = 0; round < 3; round++) begin
+      set_dram(3, 20, 100, 100, 1);
+      base = 90 + 3 * round;
+
+      // three lines over each of 48 sets, so that some are evicted and the rest stay dirty
+      for (int n = 0; n < 144; n++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT64, line_of(base + n / 48, 16 + n % 48), 1'(n % 2), random_data(), '1,
+                        n % 16));
+      wait_idle();
+
+      // write-backs are held back, so the flush cannot end before they go
+      set_dram(3, 20, 100, 0, 1);
+      flush_writes_held = 1'b1;
+      for (int n = 0; n < 40; n++)
+        offer_random(line_of(base + n % 3, 16 + n), 1'(pick(0, 1)), n % 16);
+      wait_cycles(8);
+      csr_write(CSR_FLUSH, 32'h1);
+      if (!flush_active)
+        fail("FLUSH write acknowledged, but the bench saw no flush start");
+
+      case (round)
+        0: begin
+          for (int p = 0; p < 3; p++)
+            csr_expect(CSR_FLUSH, 32'h1, "FLUSH.BUSY during a flush");
+          csr_write(CSR_FLUSH, 32'h1);
+          csr_expect(CSR_FLUSH, 32'h1, "FLUSH.BUSY after a second write of 1");
+        end
+        1: begin
+          flush_writes_held = 1'b0;
+          set_dram(3, 20, 100, 40, 2);
+          wait_cycles(pick(20, 60));
+          core_reset_start();
+          dram_read_log.delete();
+          csr_write(CSR_FLUSH, 32'h1);
+          core_reset_end();
+          wait_core_ready();
+          dram_hold = 1'b0;
+          csr_expect(CSR_FLUSH, 32'h0, "FLUSH.BUSY after a core reset in a flush and a FLUSH write in the reset");
+          set_dram(3, 20, 100, 100, 1);
+        end
+        default: begin
+          csr_reset_pulse();
+          csr_expect(CSR_FLUSH, 32'h1, "FLUSH.BUSY after a register reset in a flush");
+        end
+      endcase
+
+      if (round != 1) begin
+        flush_writes_held = 1'b0;
+        set_dram(3, 20, 100, 100, 1);
+        polls = 0;
+        do begin
+          csr_access(1'b0, CSR_FLUSH, 32'h0, rdata);
+          if (rdata[0] == 1'b0 && flush_active)
+            fail("FLUSH.BUSY reads 0 with req_ready still low in the flush");
+          if (rdata[31:1] != 0)
+            fail($sformatf("FLUSH reads %h", rdata));
+          polls++;
+          if (polls > 40)
+            fail("FLUSH.BUSY still reads 1 after 40 reads");
+        end while (rdata[0]);
+      end
+      wait_idle();
+      if (flush_active)
+        fail("req_ready still low after FLUSH.BUSY fell");
+
+      // every line is invalid, so each one is read again
+      check_lines();
+      foreach (touched[addr]) begin
+        bit found;
+        found = 1'b0;
+        foreach (dram_read_log[n])
+          found |= dram_read_log[n] == addr;
+        if (!found)
+          fail($sformatf("flush round %0d: no mrq for line %h after the flush", round, addr));
+      end
+    end
+  endtask
+
+  // rst_n low for four core cycles between two csr_clk edges, so the register side never samples it low
+  task automatic short_reset_case();
+    int     edges;
+    longint released;
+
+    // bound on req_ready after the release: the register side sees the end at its second synchronizer
+    // edge and sends the copy within four more edges (60 ns); the copy crosses two clk flops, is loaded
+    // and raises req_ready within 5 core cycles (6.25 ns). 66.25 ns, rounded up to 8 csr_clk periods.
+    localparam longint READY_BOUND = 64;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 16; n++)
+        offer_random(line_of(41, n + 32 * round), 1'(n % 2), n);
+      wait_idle();
+      @(negedge clk);
+      port_quiet = 1'b1;
+      dram_quiet = 1'b1;
+      @(posedge csr_clk);
+      #1.0;
+      edges = csr_edges;
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      core_reset_assert();
+      repeat (4) @(posedge clk);
+      #(DRIVE_DELAY);
+      core_reset_active  = 1'b0;
+      core_release_edges = 0;
+      rst_n = 1'b1;
+      released = cycle;
+      if (csr_edges != edges)
+        fail("the short core reset spans a csr_clk edge");
+      port_quiet = 1'b0;
+      dram_quiet = 1'b0;
+      while (!req_ready) begin
+        @(posedge clk);
+        if (cycle - released > READY_BOUND)
+          fail($sformatf("req_ready still low %0d cycles after a core reset of four cycles", READY_BOUND));
+      end
+      $display("core reset of four cycles: req_ready %0d cycles after the release", cycle - released);
+      @(negedge clk);
+      count_drops = 1'b1;
+      for (int n = 0; n < 16; n++)
+        offer_readback(line_of(41, n + 32 * round), 1'(n % 2), n);
+      wait_idle(2000);
+    end
+    check_counters("after a short core reset");
+  endtask
+
+  // a core reset between the two beats of a request, and a lone beat without req_first after one
+  task automatic cut_request_case();
+    logic [33:0] line;
+    longint      first_seq;
+    int          dropped;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    line = line_of(42, 7'h21);
+    offer_readback(line, 1'b0, 1);
+    wait_idle();
+    dropped   = dropped_beats;
+    first_seq = next_seq;
+    offer(make_beat(OP_VADD, TYPE_FP32, line, 1'b0, random_fp32_data(), '1, 4, 1'b0, 1'b1));
+    offer(make_beat(OP_VADD, TYPE_FP32, line, 1'b1, random_fp32_data(), '1, 4, 1'b1, 1'b0));
+    do
+      @(negedge clk);
+    while (next_seq == first_seq);
+    if (next_seq != first_seq + 1 || !port_busy || on_port.beat.first)
+      fail("the second beat of the request is not waiting on the port");
+
+    // rst_n falls before the next edge; the second beat stays valid through the reset
+    dram_quiet = 1'b1;
+    dram_hold  = 1'b1;
+    core_reset_assert();
+    wait_cycles(6);
+    dram_quiet = 1'b0;
+    core_reset_end();
+    wait_core_ready();
+    dram_hold = 1'b0;
+    while (port_busy)
+      @(negedge clk);
+    if (dropped_beats != dropped + 1)
+      fail("the second beat of the cut request was not taken after the core reset");
+    for (int n = 0; n < 4; n++) begin
+      offer_readback(line, 1'(n % 2), 5 + n);
+      offer(make_beat(OP_VADD, TYPE_FP32, line, 1'b0, random_fp32_data(), '1, 6, 1'b0, 1'b1));
+      offer(make_beat(OP_VADD, TYPE_FP32, line, 1'b1, random_fp32_data(), '1, 6, 1'b1, 1'b0));
+    end
+    wait_idle();
+
+    core_reset_start();
+    offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line, 1'b1, random_data(), '1, 7, 1'b1, 1'b0));
+    offer_readback(line, 1'b1, 8);
+    core_reset_end();
+    wait_core_ready();
+    dram_hold = 1'b0;
+    wait_idle();
+    if (dropped_beats != dropped + 2)
+      fail("a beat with req_first low offered after a core reset was not taken");
+    offer_readback(line, 1'b0, 9);
+    wait_idle();
+    check_counters("after beats dropped for req_first");
+  endtask
+
+  // a dirty victim while scalar hits alternate between the two ways' banks at one beat a cycle
+  task automatic victim_case();
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    core_reset_pulse();
+    for (int s = 0; s < 16; s++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(85, s), 1'b0, random_data(), '1, s));
+    for (int k = 0; k < 4; k++) begin
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(86, 20 + k), 1'b0, random_data(), '1, 1));
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(87, 20 + k), 1'b0, random_data(), '1, 2));
+    end
+    wait_idle();
+    dram_write_log.delete();
+    for (int s = 0; s < 16; s++)
+      if (way_of(line_of(85, s)) != s % 2)
+        fail($sformatf("way model places line %h in way %0d", line_of(85, s), way_of(line_of(85, s))));
+
+    // misses to sets 20 to 23, whose older lines lie in ways 0, 1, 0 and 1. Bound on each: I1 and I2
+    // 3 cycles, victim rows 4, two mwr beats 3, mrq 2, dram model 20 plus 2 for the two beats, fill
+    // rows 4, issue to response 9. That is 47 cycles, doubled for the beats ahead in the issue window
+    // and bank arbitration with the stream.
+    watch_bound = 100;
+    group_latency[GROUP_WATCH] = 0;
+    for (int n = 0; n < 1200; n++) begin
+      if (n % 200 == 100 && n < 900)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(88, 20 + n / 200), 1'b0, random_data(), 32'hf, 9 + n % 3),
+              GROUP_WATCH);
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(85, n % 16), 1'((n / 16) % 2), random_data(),
+                      32'hf << (4 * (n % 8)), n % 16));
+    end
+    wait_idle();
+    $display("dirty victims under a hit stream: misses answered within %0d cycles", group_latency[GROUP_WATCH]);
+    if (dram_write_log.size() != 4)
+      fail($sformatf("%0d lines written back for four misses with dirty victims", dram_write_log.size()));
+    for (int k = 0; k < 4; k++)
+      if (dram_write_log[k] != line_of(86, 20 + k))
+        fail($sformatf("line %h written back, %h expected", dram_write_log[k], line_of(86, 20 + k)));
+  endtask
+
+  function automatic bit test_known();
+    string names [16] = '{"workload", "ops", "random", "evict", "full", "errors", "csr", "core_reset", "csr_reset",
+                          "fill_stream", "bypass", "stale_tags", "flush", "short_reset", "cut_request", "victim"};
+    foreach (names[i])
+      if (names[i] == test_name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // every test runs in a process of its own, because one process holding all of them made a single
+  // generated function that took minutes to compile
+  initial begin
+    wait (test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "ops") begin
+      test_ops();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "random") begin
+      test_random();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "evict") begin
+      test_evict();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "full") begin
+      test_full();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "errors") begin
+      test_errors();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "csr") begin
+      test_csr();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "csr_reset") begin
+      test_csr_reset();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "fill_stream") begin
+      test_fill_stream();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "bypass") begin
+      test_bypass();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "stale_tags") begin
+      stale_tag_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "flush") begin
+      flush_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "short_reset") begin
+      short_reset_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "cut_request") begin
+      cut_request_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "victim") begin
+      victim_case();
+      test_done = 1'b1;
+    end
+  end
 
   initial begin
     clk        = 1'b0;
@@ -1939,6 +2601,7 @@ module amu_tb;
     req_addr   = '0;
     req_half   = 1'b0;
     req_last   = 1'b0;
+    req_first  = 1'b0;
     rsp_ready  = 1'b0;
     next_valid     = 1'b0;
     next_beat      = '0;
@@ -1960,6 +2623,8 @@ module amu_tb;
     release_quiet_edges = $rtoi(10.0 / period_ns);
     random_state = seed_state(seed, 32'h51);
 
+    test_start         = 1'b0;
+    test_done          = 1'b0;
     started            = 1'b0;
     cycle              = 0;
     watchdog_cycles    = 150000;
@@ -1988,6 +2653,13 @@ module amu_tb;
     rsp_held_last      = 1'b0;
     next_seq           = 0;
     last_refusal_seq   = -1;
+    resync             = 1'b1;
+    dropped_beats      = 0;
+    flush_active       = 1'b0;
+    flush_writes_held  = 1'b0;
+    watch_bound        = 0;
+    csr_edges          = 0;
+    ways_clear(1'b1);
     enable_sure        = 1'b1;
     enable_value       = 1'b1;
     limit_low          = 16;
@@ -2045,20 +2717,10 @@ module amu_tb;
     count_drops = 1'b1;
     @(negedge clk);
 
-    case (test_name)
-      "workload":    test_workload();
-      "ops":         test_ops();
-      "random":      test_random();
-      "evict":       test_evict();
-      "full":        test_full();
-      "errors":      test_errors();
-      "csr":         test_csr();
-      "core_reset":  test_core_reset();
-      "csr_reset":   test_csr_reset();
-      "fill_stream": test_fill_stream();
-      "bypass":      test_bypass();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!test_known())
+      fail($sformatf("unknown test %s", test_name));
+    test_start = 1'b1;
+    wait (test_done);
 
     wait_idle();
     wait_cycles(50);

@@ -184,7 +184,8 @@ package amu_tb_pkg;
   endfunction
 
   function automatic beat_t make_beat(logic [3:0] op, logic [2:0] kind, logic [33:0] addr, logic half,
-                                      logic [255:0] data, logic [31:0] mask, int host, bit last = 1'b1);
+                                      logic [255:0] data, logic [31:0] mask, int host, bit last = 1'b1,
+                                      bit first = 1'b1);
     /* verilator no_inline_task */
     beat_t beat;
     beat.data = data;
@@ -196,12 +197,14 @@ package amu_tb_pkg;
     beat.addr = addr;
     beat.half = half;
     beat.last = last;
+    beat.first = first;
     return beat;
   endfunction
 
+  // the unit's count can still hold a beat that issued the cycle before, one more than is waiting
   function automatic bit retry_plausible(record_t record);
     /* verilator no_inline_task */
-    return record.chain > 0 && record.chain >= record.limit_low;
+    return record.chain > 0 && record.chain + 1 >= record.limit_low;
   endfunction
 
   function automatic bit may_refuse(record_t record);
