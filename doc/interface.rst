@@ -214,7 +214,7 @@ Elements that are partly masked, and all bytes of inactive elements, are left un
 Operations
 ----------
 
-Each request is one or two beats, offered back to back with no other beat between them.
+Each request is one or two beats, offered back to back: idle cycles may come between the two beats, but no other beat.
 The first beat has ``req_first`` set and the last beat has ``req_last`` set, so a one-beat request has both.
 The unit treats every beat as an operation of its own on one half of one line, so a request over the whole line is two beats, one for each half.
 
@@ -376,7 +376,7 @@ After a core reset every line is invalid.
 A beat to a line that is not in the buffer is a miss.
 The unit picks a way of the set that holds no line in flight, an invalid one first, else the least recently used.
 When both ways are invalid, the fill takes the way opposite to the one that the unit's previous fill of an empty set took, starting with way 0 after a core reset, and a flush does not restart the alternation.
-A line counts as used when a beat to it is accepted and not refused.
+A line counts as used when a beat to it is accepted and not refused, and a refused beat (RETRY, ERROR or DISABLED) never fetches a line.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
 ``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation that advances after every core reset.
@@ -474,6 +474,7 @@ From the edge at which the core takes the command, ``req_ready`` stays low.
 Beats accepted before that edge are performed and answered first.
 Every dirty line is then written back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set, in any order of lines, and every line is made invalid.
 The flush ends when the ``mwr_last`` beat of its last line write has been accepted, and ``req_ready`` then rises.
+``BUSY`` reads 0 from three ``csr_clk`` periods after that edge.
 A beat accepted after the flush to a line that it wrote back is a miss and reads the line with ``mrq``.
 Software must run a flush before a planned core reset, and before the channel controller reads or writes a line that an atomic has updated.
 
@@ -489,6 +490,7 @@ A core reset alone clears the line table, the valid and dirty bits of every line
 ``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are low during it, and ``mrd`` beats are dropped without being counted.
 Once it ends, ``req_ready`` rises after the register side has seen the end and copied ``ENABLE`` and ``CHAIN_LIMIT`` to the core.
 This holds for a core reset of any length, including a pulse shorter than one ``csr_clk`` period that ``STATUS.CORE_RESET`` never shows.
+With the register port idle, ``req_ready`` rises within eight ``csr_clk`` periods of the end of the core reset.
 A core reset can cut a request after its first beat.
 From the end of a core reset, the unit accepts and drops, without a response or a count, every beat with ``req_first`` low until it accepts a beat with ``req_first`` high, which it takes as usual, as it does every beat after it.
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
