@@ -83,7 +83,66 @@ Port timing is checked at SS by the timing sign-off.
      - ``+test=workload`` (``scalar_ops_per_cycle``), timing sign-off of ``rsp_ready``, ``mrq_ready`` and ``mwr_ready`` at SS
 
 The budgets were recomputed after the first synthesis, which gave 74,519 cells against the planned 50,000.
-The outline derived from its area is 272 um by 136 um, with a north macro row of 236 um and room for the 1,223 south-edge pins on M5 and M7.
+The outline derived from its area is 272 um by 136 um, with a north macro row of 236 um and room for the 1,224 south-edge pins (1,223 before ``req_first`` was added) on M5 and M7.
 By estimate the line-buffer read takes about 540 ps at SS, and the static drop at a data macro is at most 0.44%.
 The address side of the data macros, estimated at 150 ps of margin, had none left at the first placement.
 The 4,000 to 6,000 hold delay cells of the 1,193 macro inputs come on top of the synthesized area.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each was run as a directed test on the design as it then stood, and the test stays in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - case
+     - failing case
+     - severity
+     - outcome and fix
+     - covered by
+   * - 1
+     - After a core reset both ways of a set are invalid and its tag row holds old tags.
+       Misses to lines A and B of that set arrive in adjacent cycles, and B, in I1, read the row before A's tag write in I2, so B's write would restore the old tag over A.
+     - high
+     - Held as built.
+       I1 does not advance in a cycle in which I2 writes any tag row, and it reads the row again in the next cycle, for fills of empty and clean ways as well as evictions.
+       A copy of the rule narrowed to dirty evictions lost an update in the test.
+     - ``+test=bypass`` (stale tags in every set, pairs of misses in adjacent cycles, reads and evictions after them)
+   * - 2
+     - A dirty line stays in the buffer until another miss evicts it.
+       A core reset then discards an acknowledged update, and an ordinary access through the channel controller sees or overwrites old data.
+     - high
+     - Fixed.
+       A ``FLUSH`` register starts a flush, which drains the unit, writes back every dirty line through the eviction path, invalidates the buffer and reports its end in ``FLUSH.BUSY``.
+       Software must flush before a planned core reset or direct access to updated lines.
+     - ``+test=evict`` (flush alone, cut by a core reset, across a register reset), ``make csr-test``
+   * - 3
+     - A core reset of four core cycles falls between two ``csr_clk`` edges, so the register side never samples it, and ``req_ready`` would stay low.
+     - high
+     - Held as built.
+       The core clears its copy-valid level in the reset and keeps it low until a copy arrives, and the register side answers that level with a copy, so a reset of any length is followed by one.
+     - ``+test=core_reset`` (four-cycle pulse between two ``csr_clk`` edges), ``make csr-test`` (sweep of 16 short resets)
+   * - 4
+     - The core alone is reset after the first beat of a two-beat vector add.
+       The requester keeps the second beat valid, and the unit took it as a one-beat request to the upper half and answered OK.
+     - high
+     - Fixed.
+       The request port has ``req_first``, and after a core reset the ingress drops beats until one with ``req_first`` set, so the cut request has no effect and no response.
+       The beats of a request are now back to back on the port.
+     - ``+test=core_reset`` (cut request, lone beat without ``req_first``)
+   * - 5
+     - Hits alternate between the banks at one a cycle while a miss waits for its dirty victim's row reads, which the hits could starve.
+     - medium
+     - Held as built, because a pending victim read closes its bank to new issue.
+       The test found a related fault: after the eviction the alternating stream settled at 0.875 a cycle, because two reads of one bank on adjacent edges repeated through their writes.
+       A bank read in the last three edges now reads again only on edges of its own parity.
+     - ``+test=fill_stream`` (response of the miss within 100 cycles under hits), ``+test=workload`` (``evict_stream_ops_per_cycle``)
+   * - 6
+     - Scalar atomics on 64 lines 128 bytes apart all filled way 0, because an empty set took way ``req_addr[0]``, and ran at 0.5 a cycle.
+     - high
+     - Fixed.
+       A fill into an empty set takes the way opposite to the previous such fill.
+     - ``+test=workload`` (``stride_two_ops_per_cycle``)
