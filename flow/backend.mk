@@ -27,8 +27,10 @@ route: $(FLOW_OUT)/12_detail_route.odb
 $(FLOW_OUT)/11_global_route.odb: $(FLOW_OUT)/10_cts.odb flow/global_route.tcl $(FLOW_SDC)
 	$(call stage,global_route)
 
+# the router alone runs on more threads; every other stage keeps FLOW_THREADS,
+# because results repeat only at a fixed thread count
 $(FLOW_OUT)/12_detail_route.odb: $(FLOW_OUT)/11_global_route.odb flow/detail_route.tcl
-	$(call stage,detail_route)
+	$(call stage,detail_route,$(ROUTE_THREADS))
 
 # fill and final database
 $(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/12_detail_route.odb flow/finish.tcl $(FLOW_SDC)

@@ -123,7 +123,10 @@ report_clock_min_period
 # timing repair
 # hold buffers may use the HB delay cells, which the platform's xp rule bars
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -repair_tns 100
+
+# the setup margin covers the legalization that follows, which cost the
+# placement 15 ps after its repair had stopped at zero
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # scan shift hold

@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 FLOW_OUT := build/flow
 FLOW_LOGS := $(FLOW_OUT)/logs
 PLATFORM_COPY := build/platform
@@ -21,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 define stage
 	mkdir -p $(FLOW_LOGS)
-	set -o pipefail; $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
+	set -o pipefail; openroad -no_init -no_splash -threads $(or $(2),$(FLOW_THREADS)) -exit flow/$(1).tcl 2>&1 | tee $(FLOW_LOGS)/$(1).log
 endef
 
 .PHONY: platform synth floorplan place ci-flow check-flow check-flow-bad early-signoff

@@ -23,7 +23,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # scan shift hold
