@@ -10,7 +10,12 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # the clock stays on M4 and above, next to its M5 estimate
 file mkdir build/flow/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 carries the pin access and M3 most of the local wiring, and both held
+# most of the first detailed route's violations, so they get less capacity
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file build/flow/reports/congestion.rpt

@@ -37,7 +37,11 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set offset [expr {fmod([tcl::mathfunc::min {*}$channel_centre] - 2.7 - $core_left, 10.8)}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# each rail meets a strap through a stack of two cuts a layer. A stack as wide
+# as the strap leaves a 1.6 um pad on M3 to M8 at every rail, which closed the
+# vertical layers under 30% of the core and gave the router 18,000 shorts on M3.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # macro grid
 # pdngen joins a strap layer only to the next layer that crosses it, and M8
