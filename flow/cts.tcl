@@ -134,6 +134,13 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 # over the functional ones replaces every clock, delay and case value, and the
 # functional set is read again afterwards.
 read_sdc flow/sdc/amu_shift.sdc
+
+# with scan_en held at 1 the timer passes no clock edge through the gates'
+# ICG cells, so the gated flip-flops' scan inputs would go unrepaired. The
+# enable is left free here, and its own port paths are not timed, because
+# both modes hold it constant.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 read_sdc $sdc
 detailed_placement
