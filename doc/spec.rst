@@ -558,7 +558,8 @@ The resets must be held inactive during shift.
 Floorplan
 ---------
 
-The core is a 2:1 rectangle of about 272 um by 136 um at 52% starting utilization, derived from the first synthesis (see `Area and outline`_).
+The core is a 2:1 rectangle at 52% starting utilization, derived from the synthesized netlist (see `Area and outline`_).
+With the scan netlist of the current RTL (74,577 cells from synthesis) the floorplan script gives a core of 280.8 um by 140.4 um at 52.1%, inside a die of 282.96 um by 142.56 um.
 The floorplan follows the data flow from the south-edge pins into the pipeline and back.
 
 Macros

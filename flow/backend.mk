@@ -80,5 +80,7 @@ $(FINAL)/amu_%.sdc: flow/sdc/amu_%.sdc
 	cp $< $@
 
 # sign-off on the final layout
+SIGNOFF_JOBS ?= 8
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds
-	signoff run signoff/amu.toml -j $(FLOW_THREADS) --out $(FLOW_OUT)/signoff
+	signoff run signoff/amu.toml -j $(SIGNOFF_JOBS) --out $(FLOW_OUT)/signoff
