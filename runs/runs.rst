@@ -122,6 +122,39 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 21,762 um2 with macros, 55%
 
+   * - detailed route, placement 4 (8 threads)
+     - router iterations 1 and 2, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 61,995 after iteration 1, 21,568 after 2
+     - 31 GB peak memory
+   * - placement 5 (RTL with flush, first-beat flag, fill way alternation; 4 threads)
+     - detailed placement
+     - -14.8
+     - -37.3
+     - not timed
+     - \-
+     - \-
+     - 74,577 cells from synthesis, 20,746 um2 with macros, 53%
+   * - clock tree, placement 5 (setup margin 20 ps, shift hold with ``scan_en`` free)
+     - clock tree and repair
+     - +20.6
+     - 0
+     - +20.2 SS, +7.6 FF
+     - \-
+     - \-
+     - 81,407 cells, 21,788 um2 with macros, 55%, 4,117 hold buffers
+   * - global route, placement 5 (two-cut rail stacks, adjustments 0.5, 0.4, 0.25, 0.15)
+     - global route and repair
+     - +18.1
+     - 0
+     - +21.4 SS, +8.0 FF
+     - 0
+     - \-
+     - 21,813 um2 with macros, 55%, 220 more hold buffers
+
 Records of the runs that decided something:
 
 - ``synth-first.rst``: the first synthesis, the lane count and the corrected instance estimate
@@ -132,3 +165,4 @@ Records of the runs that decided something:
 - ``mutants-first-draw.rst``: the first mutant draw and the tests that answered it
 - ``fourstate-netlist-hang.rst``: a gate enable change that stopped the four-state netlist simulation
 - ``backend-first-pass.rst``: scan chains, clock tree and routing on the first placements
+- ``detail-route-grid-stacks.rst``: the first detailed route, whose violations came from the rail stacks under the M9 straps
