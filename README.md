@@ -6,7 +6,7 @@ The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a re
 
 ![placed amu](runs/amu_place.png)
 
-The picture shows the placed block (280.8 by 140.4 um core, 283.0 by 142.6 um die): the eight data macros along the north edge as four column pairs, the tag macro west of them, the request store stacked on the west side, and the wide-interface pins on the south edge.
+The picture shows placement 5 after the clock tree and global route (280.8 by 140.4 um core, 282.96 by 142.56 um die, cells up to M4 without the straps): the eight data macros along the north edge as four column pairs, the tag macro west of them, the request store stacked on the west side, and the wide-interface pins on the south edge.
 
 ## Targets and results
 
@@ -15,22 +15,22 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | WNS +0.5 ps, TNS 0 at placement with ideal clocks; after the clock tree and global route WNS -0.5 ps, TNS -1.4 ps, hold +21.0 ps at SS and +8.9 ps at FF; not routed | placement 4 (`make place`), global route on placement 4 |
-| register clock `csr_clk` | 100 MHz, asynchronous | included in the placement figure above | placement 4 |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | after the clock tree and global route WNS +18.1 ps, TNS 0, hold +21.4 ps at SS and +8.0 ps at FF, with placement parasitics; detailed route not finished | global route on placement 5 (`make build/flow/11_global_route.odb`, 4 threads) |
+| register clock `csr_clk` | 100 MHz, asynchronous | included in the figure above | global route on placement 5 |
 | uncertainty | 40 ps setup, 10 ps hold | as constrained; held by `signoff --early` (sdc) | CI flow run |
 | port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; held by `signoff --early` (sdc, constrained) | CI flow run |
-| outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core, 52.0% at floorplan | placement 4, `check_floorplan` |
+| outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core in a 282.96 by 142.56 um die, 52.1% at floorplan, 55% after the clock tree | placement 5, `check_floorplan` |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9 | `check_floorplan` |
 | static IR drop | 2% per rail | not measured yet | none |
 | SLVT share | at most 25% of instances | 0 of 72,031 cells | `make check-slvt` on the stitched database |
 | hit latency | at most 9 cycles | 8 | bench workload run (`signoff --only bench`) |
-| scalar atomics | 1 per cycle to distinct lines | 1.000 | bench workload run |
+| scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on lines 0, 2 to 126, 1.000 after a dirty eviction; 0.800 on random ways (not bounded) | bench workload run |
 | hot line | 4 cycles per op | 4.000 | bench workload run |
 | reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | bench workload run |
 | rebank | old-bank and rebanked streams equal cycle for cycle | 1,744, 2,972 and 576 beats equal | `make rebank` |
-| instances | about 50,000 (estimate) | 74,259 cells and 4,945 taps before the clock tree; the estimate is corrected in the specification | placement 4 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, control passed | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.5% of branches | `signoff --only coverage` |
+| instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,407 after the clock tree and hold repair; the estimate is corrected in the specification | `signoff --only size`, clock tree on placement 5 |
+| mutants | 85% of 30, and 70% of 20 in control logic | 90% and 95% | `signoff --only mutants` |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
 
 The block is not signed off.
 What is still open stands in `signoff/pending`, and `runs/` records the runs behind each figure.
