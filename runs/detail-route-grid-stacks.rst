@@ -43,3 +43,37 @@ The global route capacity is lowered on M2 (0.5) and M3 (0.4), where the violati
      - 22.1%
      - 6.6%
      - 3.1%
+
+The next run (placement 5, with the RTL of the second review, the two-cut stacks and the new adjustments) gave the first iteration below, on 8 threads in 25 minutes at a peak of 28 GB.
+The M3 shorts fell from 18,164 to 676 and the total from 61,995 to 24,427.
+What is left sits mostly on M2, as end-of-line keep-out and recheck markers at the pins, which points at the cell density rather than the grid.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24427.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    171      0    180      0      6      0      2      0
+   EOL                  0   1044      0    131      0     60      0     10      0      0      0      0
+   Metal Spacing      233    536      0    493      0    205      0    101      0    109      0      0
+   Recheck             29   5931      0   3232      0    624      0    105      0      5      0      0
+   Short                0   1740     81    676      6    158     11     68      4      5      1      1
+   eolKeepOut           0   7656      0    517      0    251      0     42      0      0      0      3
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - first iteration
+     - M3 shorts
+     - M2 markers
+     - global route M2 / M3 usage
+   * - placement 4, 14-cut stacks, flat 0.25
+     - 61,995
+     - 18,164
+     - 27,123
+     - 36.1% / 46.0%
+   * - placement 5, two-cut stacks, 0.5 / 0.4 / 0.25 / 0.15
+     - 24,427
+     - 676
+     - 16,907
+     - 42.4% / 45.0%

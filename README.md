@@ -22,12 +22,14 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 | outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core in a 282.96 by 142.56 um die, 52.1% at floorplan, 55% after the clock tree | placement 5, `check_floorplan` |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9 | `check_floorplan` |
 | static IR drop | 2% per rail | not measured yet | none |
-| SLVT share | at most 25% of instances | 0 of 72,031 cells | `make check-slvt` on the stitched database |
+| SLVT share | at most 25% of instances | 0.00% | `make check-slvt` on the global route database of placement 5 |
 | hit latency | at most 9 cycles | 8 | bench workload run (`signoff --only bench`) |
 | scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on lines 0, 2 to 126, 1.000 after a dirty eviction; 0.800 on random ways (not bounded) | bench workload run |
 | hot line | 4 cycles per op | 4.000 | bench workload run |
 | reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | bench workload run |
-| rebank | old-bank and rebanked streams equal cycle for cycle | 1,744, 2,972 and 576 beats equal | `make rebank` |
+| rebank | old-bank and rebanked streams equal cycle for cycle | RTL: 3,339, 2,989 and 1,491 beats equal (workload, random seed 1, bypass); netlist of placement 5 after global route: 3,339, 2,989 and 1,491 beats equal | `make rebank`, `make rebank-netlist` |
+| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the same netlist |
+| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the netlist of placement 5 | `make check-fourstate`, `make check-fourstate-final` |
 | instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,407 after the clock tree and hold repair; the estimate is corrected in the specification | `signoff --only size`, clock tree on placement 5 |
 | mutants | 85% of 30, and 70% of 20 in control logic | 90% and 95% | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
@@ -63,5 +65,5 @@ It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make chains`, `make cts`, `make route`, `make gds`, `make views` | scan chains, clock tree, routing, GDS and the hand-off views (netlist, LEF, Liberty by corner, SPEF, SDC) |
-| `make checks` | the project's own checks on the final database: four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist |
+| `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist |
 | `make signoff` | every check of the `signoff` command |
