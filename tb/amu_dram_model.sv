@@ -251,6 +251,23 @@ module amu_dram_model (
       next_id    = {generation + inject_generation_step, inject_entry};
       next_half  = 1'(next_random(random_state));
       next_stale = 1'b1;
+    end else if (dram_read_order.size() > 0) begin
+      found = -1;
+      foreach (waiting[i])
+        if (found < 0 && waiting[i].addr == dram_read_order[0].addr && waiting[i].half == dram_read_order[0].half &&
+            waiting[i].epoch == epoch)
+          found = i;
+      if (found < 0)
+        bench_fail($sformatf("read data ordered for line %h half %0d, which has no read outstanding",
+                             dram_read_order[0].addr, dram_read_order[0].half));
+      void'(dram_read_order.pop_front());
+      beat = waiting[found];
+      waiting.delete(found);
+      next_valid = 1'b1;
+      next_data  = beat.data;
+      next_id    = beat.id;
+      next_half  = beat.half;
+      next_stale = 1'b0;
     end else if (ready_count > 0) begin
       choice = pick(0, ready_count - 1);
       found  = 0;

@@ -1690,9 +1690,45 @@ module amu_tb;
     check_counters("chain limit");
     csr_write(CSR_CHAIN_LIMIT, 16);
     check_lines();
+    window_order_case();
 
     // every line table entry is free again
     fill_line_table(15);
+  endtask
+
+  // a hit that opens a new entry and a second beat to its line, both held back by responses that are
+  // not taken. Misses with no read data hold the lowest 16 to 29 entries, so that the hit's entry
+  // moves over the upper half of the line table. The second beat must see the first one's result.
+  task automatic window_order_case();
+    logic [33:0] line;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    for (int s = 0; s < 16; s++)
+      offer_readback(line_of(44, s), 1'(s % 2), s);
+    wait_idle();
+
+    for (int round = 0; round < 28; round++) begin
+      line = line_of(44, 12 + round % 4);
+      dram_hold = 1'b1;
+      for (int n = 0; n < 16 + round / 2; n++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(45 + round, 64 + n), 1'b0, random_data(), 32'hf, n % 16));
+      wait_cycles(60);
+
+      // fill the response queue
+      set_traffic(0, 0, 1);
+      for (int s = 0; s < 12; s++)
+        offer_readback(line_of(44, s), 1'(s % 2), s);
+      wait_cycles(40);
+
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line, 1'b0, random_data(), 32'hff, 1));
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line, 1'b0, random_data(), 32'hff, 2));
+      wait_cycles(30 + round % 2);
+      set_traffic(0, 100, 1);
+      wait_cycles(20);
+      dram_hold = 1'b0;
+      wait_idle();
+    end
   endtask
 
   // 40 misses to distinct sets with no read data returned: one read for each of the 32 entries
@@ -2063,6 +2099,72 @@ module amu_tb;
     check_lines();
     victim_case();
     check_lines();
+    fill_burst_case();
+  endtask
+
+  // read data at one beat a cycle, five rows for the bank of the first four hits and then six for the
+  // bank of the next four, from 0 to 9 cycles after the first hit is accepted, with either bank first
+  // and on either cycle parity. After a core reset, lines filled into empty sets in order take ways
+  // 0, 1, 0 and so on, so set 2i + w holds a line in way w.
+  task automatic fill_burst_case();
+    logic [33:0] hits [2][4];
+    logic [33:0] misses [2][3];
+    read_order_t order;
+    longint      first;
+    int          bank;
+    int          parity;
+    int          offset;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    for (int round = 0; round < 40; round++) begin
+      parity = round % 2;
+      bank   = (round / 2) % 2;
+      offset = round / 4;
+      core_reset_pulse();
+      for (int i = 0; i < 4; i++)
+        for (int w = 0; w < 2; w++) begin
+          hits[w][i] = line_of(46, 2 * i + w);
+          offer_readback(hits[w][i], 1'b0, i);
+        end
+      wait_idle();
+
+      dram_hold = 1'b1;
+      for (int i = 0; i < 3; i++)
+        for (int w = 0; w < 2; w++) begin
+          misses[w][i] = line_of(46, 8 + 2 * i + w);
+          offer(make_beat(OP_FETCH_ADD, TYPE_INT32, misses[w][i], 1'b0, random_data(), 32'hf, 8 + i));
+        end
+      wait_cycles(40);
+      while (cycle % 2 != parity)
+        @(negedge clk);
+
+      first = next_seq;
+      for (int i = 0; i < 4; i++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, hits[bank][i], 1'b1, random_data(), 32'hf, 12 + i));
+      for (int i = 0; i < 4; i++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, hits[1 - bank][i], 1'b1, random_data(), 32'hf, i));
+      while (next_seq == first)
+        @(negedge clk);
+      wait_cycles(offset);
+
+      for (int n = 0; n < 12; n++) begin
+        if (n < 5) begin
+          order.addr = misses[bank][n / 2];
+          order.half = 1'(n % 2);
+        end else if (n < 11) begin
+          order.addr = misses[1 - bank][(n - 5) / 2];
+          order.half = 1'((n - 5) % 2);
+        end else begin
+          order.addr = misses[bank][2];
+          order.half = 1'b1;
+        end
+        dram_read_order.push_back(order);
+      end
+      wait_cycles(20);
+      dram_hold = 1'b0;
+      wait_idle(2000);
+    end
   endtask
 
   // back-to-back beats on one line and one set

@@ -12,6 +12,14 @@ package amu_tb_pkg;
   logic [33:0] dram_read_log [$];
   logic [33:0] dram_write_log [$];
 
+  // read data beats that the dram model sends next, one a cycle in this order, even while it holds reads
+  typedef struct {
+    logic [33:0] addr;
+    logic        half;
+  } read_order_t;
+
+  read_order_t dram_read_order [$];
+
   function automatic logic [511:0] dram_read(logic [33:0] addr);
     if (dram_lines.exists(addr))
       return dram_lines[addr];
