@@ -163,6 +163,7 @@ Records of the runs that decided something:
 - ``grid-pin-channel.rst``: a pin channel without an M9 strap over its rails
 - ``yosys-netlist-hang.rst``: the bench on the RTL as Yosys reads it
 - ``mutants-first-draw.rst``: the first mutant draw and the tests that answered it
+- ``mutants-second-draw.rst``: the draw on the RTL of the second review, three survivors caught by new tests and one equivalent at the ports
 - ``fourstate-netlist-hang.rst``: a gate enable change that stopped the four-state netlist simulation
 - ``backend-first-pass.rst``: scan chains, clock tree and routing on the first placements
 - ``detail-route-grid-stacks.rst``: the first detailed route, whose violations came from the rail stacks under the M9 straps
