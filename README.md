@@ -31,7 +31,7 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 | scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the same netlist |
 | reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the netlist of placement 5 | `make check-fourstate`, `make check-fourstate-final` |
 | instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,407 after the clock tree and hold repair; the estimate is corrected in the specification | `signoff --only size`, clock tree on placement 5 |
-| mutants | 85% of 30, and 70% of 20 in control logic | 90% and 95% | `signoff --only mutants` |
+| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports (runs/mutants-second-draw.rst) | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
 
 The block is not signed off.
