@@ -167,3 +167,4 @@ Records of the runs that decided something:
 - ``fourstate-netlist-hang.rst``: a gate enable change that stopped the four-state netlist simulation
 - ``backend-first-pass.rst``: scan chains, clock tree and routing on the first placements
 - ``detail-route-grid-stacks.rst``: the first detailed route, whose violations came from the rail stacks under the M9 straps
+- ``place-density-trial.rst``: a lower placement density, judged at global route and not taken
