@@ -56,9 +56,12 @@ model:
 	bash model/run.sh
 
 # the whole sign-off from a clean checkout: layout, views, the signoff command, own checks
+# the own checks run even when the signoff command fails, and either failure fails the target
 signoff: gds views
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory checks
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/sim

@@ -560,6 +560,7 @@ Floorplan
 
 The core is a 2:1 rectangle at 52% starting utilization, derived from the synthesized netlist (see `Area and outline`_).
 With the scan netlist of the current RTL (74,577 cells from synthesis) the floorplan script gives a core of 280.8 um by 140.4 um at 52.1%, inside a die of 282.96 um by 142.56 um.
+The RTL is ready to freeze at this outline: the first full sign-off run on its layout left only layout items open (one hold path, the macro grid's stacks and one router marker), none of which calls for an RTL change.
 The floorplan follows the data flow from the south-edge pins into the pipeline and back.
 
 Macros

@@ -2,6 +2,7 @@ Runs
 ====
 
 Every figure is at SS (0.63 V, 100 C) with scan flops, 5% OCV (10% on the typical-only macros) and 40 ps of setup uncertainty, from ``make`` targets on 8 threads, unless the row says otherwise.
+The rows from placement 5 on use 4 threads for every stage but the detailed route, and figures after detailed route are with extracted parasitics.
 Placement runs use ideal clocks and placement parasitics.
 A dash means the run did not reach the stage that gives the figure.
 
@@ -155,6 +156,15 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 21,813 um2 with macros, 55%, 220 more hold buffers
 
+   * - detailed route and sign-off, placement 5 (router 8 threads)
+     - GDS and full sign-off run (SIGNOFF FAIL)
+     - +21.9
+     - 0
+     - +8.6 SS, -1.0 FF
+     - 0
+     - 1 router marker, 19 DRC markers (M7.W.2)
+     - 81,629 cells, 55.3%, 74.0 mW, IR drop 1.71%
+
 Records of the runs that decided something:
 
 - ``synth-first.rst``: the first synthesis, the lane count and the corrected instance estimate
@@ -168,3 +178,4 @@ Records of the runs that decided something:
 - ``backend-first-pass.rst``: scan chains, clock tree and routing on the first placements
 - ``detail-route-grid-stacks.rst``: the first detailed route, whose violations came from the rail stacks under the M9 straps
 - ``place-density-trial.rst``: a lower placement density, judged at global route and not taken
+- ``signoff-first-full.rst``: the first full sign-off run, on the routed placement 5

@@ -15,27 +15,29 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | after the clock tree and global route WNS +18.1 ps, TNS 0, hold +21.4 ps at SS and +8.0 ps at FF, with placement parasitics; detailed route not finished | global route on placement 5 (`make build/flow/11_global_route.odb`, 4 threads) |
-| register clock `csr_clk` | 100 MHz, asynchronous | included in the figure above | global route on placement 5 |
-| uncertainty | 40 ps setup, 10 ps hold | as constrained; held by `signoff --early` (sdc) | CI flow run |
-| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; held by `signoff --early` (sdc, constrained) | CI flow run |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | setup +21.9 ps at SS; hold +8.6 ps at SS and -1.0 ps at FF on one scan input path (listed in `signoff/pending`) | full sign-off run on placement 5 (`make signoff-run`, runs/signoff-first-full.rst) |
+| register clock `csr_clk` | 100 MHz, asynchronous | included in the figures above; crossings passed | full sign-off run |
+| uncertainty | 40 ps setup, 10 ps hold | as constrained; the sdc check passed | full sign-off run |
+| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained and clocks passed (port skew 36 ps) | full sign-off run |
 | outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core in a 282.96 by 142.56 um die, 52.1% at floorplan, 55% after the clock tree | placement 5, `check_floorplan` |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9 | `check_floorplan` |
-| static IR drop | 2% per rail | not measured yet | none |
-| SLVT share | at most 25% of instances | 0.00% | `make check-slvt` on the global route database of placement 5 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; 19 DRC markers of M7 width at the macro grid stacks (listed) | `check_floorplan`, full sign-off run |
+| static IR drop | 2% per rail | 1.71% on VDD, 1.33% on VSS at 74.0 mW (estimate: macro power from the specification) | full sign-off run |
+| SLVT share | at most 25% of instances | 0.00% | `make check-slvt` on the final database |
 | hit latency | at most 9 cycles | 8 | bench workload run (`signoff --only bench`) |
 | scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on lines 0, 2 to 126, 1.000 after a dirty eviction; 0.800 on random ways (not bounded) | bench workload run |
 | hot line | 4 cycles per op | 4.000 | bench workload run |
 | reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | bench workload run |
-| rebank | old-bank and rebanked streams equal cycle for cycle | RTL: 3,339, 2,989 and 1,491 beats equal (workload, random seed 1, bypass); netlist of placement 5 after global route: 3,339, 2,989 and 1,491 beats equal | `make rebank`, `make rebank-netlist` |
-| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the same netlist |
-| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the netlist of placement 5 | `make check-fourstate`, `make check-fourstate-final` |
-| instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,407 after the clock tree and hold repair; the estimate is corrected in the specification | `signoff --only size`, clock tree on placement 5 |
+| rebank | old-bank and rebanked streams equal cycle for cycle | 3,339, 2,989 and 1,491 beats equal (workload, random seed 1, bypass), on the RTL and on the final netlist | `make rebank`, `make rebank-netlist` |
+| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the final netlist |
+| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the final netlist | `make check-fourstate`, `make check-fourstate-final` |
+| instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,629 placed after the clock tree and hold repair; the estimate is corrected in the specification | full sign-off run |
 | mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports (runs/mutants-second-draw.rst) | `signoff --only mutants` |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
 
 The block is not signed off.
-What is still open stands in `signoff/pending`, and `runs/` records the runs behind each figure.
+The last full sign-off run ended in SIGNOFF FAIL with 25 checks passed: one hold path at FF missed by 1.0 ps, 19 DRC markers of M7 width at the macro grid's stacks, one router marker and the first record of `runs/signoff.csv` (runs/signoff-first-full.rst).
+Those items stand in `signoff/pending`, and `runs/` records the runs behind each figure.
+The routed layout is in `runs/amu_route.png`.
 
 ## Documents
 
@@ -66,4 +68,4 @@ It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make chains`, `make cts`, `make route`, `make gds`, `make views` | scan chains, clock tree, routing, GDS and the hand-off views (netlist, LEF, Liberty by corner, SPEF, SDC) |
 | `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist |
-| `make signoff` | every check of the `signoff` command |
+| `make signoff` | the layout, the hand-off views, every check of the `signoff` command and the own checks; about 4 hours from a clean checkout by the sum of the stage times of the last pass (synthesis to placement 15 min, placement to global route 62 min, detailed route to GDS 104 min, sign-off 36 min, views and own checks 21 min), which was not run as one command |
