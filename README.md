@@ -17,6 +17,7 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 |---|---|---|---|
 | core clock `clk` | 800 MHz, setup and hold at SS and FF | setup +21.9 ps at SS; hold +8.6 ps at SS and -1.0 ps at FF on one scan input path (listed in `signoff/pending`) | full sign-off run on placement 5 (`make signoff-run`, runs/signoff-first-full.rst) |
 | register clock `csr_clk` | 100 MHz, asynchronous | included in the figures above; crossings passed | full sign-off run |
+| clock tree | SRAM clock pins on the register tree; skew and insertion measured by an own script | own script, extracted, SS: `clk` registers 197 to 292 ps (mean 236), macros 248 to 254 ps; `csr_clk` 60 ps. The signoff command gives 363 ps of latency, 74 ps of skew and 39 ps of slew; the two latencies differ and the cause has not been traced | `make check-clock-skew`, full sign-off run |
 | uncertainty | 40 ps setup, 10 ps hold | as constrained; the sdc check passed | full sign-off run |
 | port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained and clocks passed (port skew 36 ps) | full sign-off run |
 | outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core in a 282.96 by 142.56 um die, 52.1% at floorplan, 55% after the clock tree | placement 5, `check_floorplan` |
