@@ -55,3 +55,5 @@ Everything else passed, among it LVS (by trace of the GDS's metal to the cells' 
 
 The macro power and therefore the IR drop rest on the specification's macro figures and the macros' typical-only views, so they are estimates.
 The hand-off views were built after the run with ``make views``.
+
+A second run on the same database, ``signoff run signoff/amu.toml --only bench,size,placement,slack,power,goals --record``, then wrote 15 figures to ``runs/signoff.csv`` (setup slack 0.021854 ns, hold slack -0.000956 ns, power 73.98 mW, cell area 12,578 um2 and the bench figures), so that the next full run can compare them.
