@@ -32,8 +32,8 @@ Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncer
 | scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the final netlist |
 | reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the final netlist | `make check-fourstate`, `make check-fourstate-final` |
 | instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,629 placed after the clock tree and hold repair; the estimate is corrected in the specification | full sign-off run |
-| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports (runs/mutants-second-draw.rst) | `signoff --only mutants` |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `signoff --only coverage` |
+| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports (runs/mutants-second-draw.rst) | full sign-off run |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | full sign-off run |
 
 The block is not signed off.
 The last full sign-off run ended in SIGNOFF FAIL with 25 checks passed: one hold path at FF missed by 1.0 ps, 19 DRC markers of M7 width at the macro grid's stacks, one router marker and the first record of `runs/signoff.csv` (runs/signoff-first-full.rst).
