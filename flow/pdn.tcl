@@ -51,7 +51,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 define_pdn_grid -name macros -macro -voltage_domains CORE \
   -cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen

@@ -88,3 +88,17 @@ max = 4.0
 [[goal]]
 figure = "bench_reduce_bytes_per_lane_cycle"
 min = 4.0
+
+# scalar rate on the other distinct-line streams of the workload run
+[[goal]]
+figure = "bench_stride_two_ops_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_evict_stream_ops_per_cycle"
+min = 1.0
+
+# outline at RTL freeze: 2:1 at 52% starting utilization, 282.96 x 142.56 um die
+[[goal]]
+figure = "die_area_um2"
+max = 40340
