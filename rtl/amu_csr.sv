@@ -219,8 +219,8 @@ module amu_csr (
   logic       copy_busy;
   logic       copy_enable;
   logic [5:0] copy_chain_limit;
-  logic [2:0] copy_generation;
-  logic [2:0] generation;
+  logic       copy_restart;
+  logic       generation_restart;
 
   // a copy leaves one cycle after copy_busy rises, so that the core stops taking beats before
   // the new values arrive
@@ -248,17 +248,19 @@ module amu_csr (
     if (copy_launch) begin
       copy_enable      <= enable;
       copy_chain_limit <= chain_limit;
-      copy_generation  <= generation + 3'd1;
+      copy_restart     <= generation_restart;
     end
   end
 
-  // the generation is reloaded from the core while the core holds a copy, so that after a register
-  // reset the next core reset still moves to a generation that no read in flight carries
+  // generation restart
+  // the core keeps the read generation through resets of either domain. Only a register reset that
+  // meets a core reset, as at power-on, restarts it, because then no state is known on either side.
+  // The flag is set while the register side is in reset, so it is defined after power-on.
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin
-      generation <= '0;
+      generation_restart <= generation_restart || !core_running;
     end else if (core_configured) begin
-      generation <= cfg_generation;
+      generation_restart <= 1'b0;
     end
   end
 
@@ -303,11 +305,11 @@ module amu_csr (
     end
   end
 
-  // only the first copy after a core reset takes the generation, because reads in flight under the
+  // only the first copy after a core reset moves the generation, because reads in flight under the
   // current one must keep finding their entries
   always_ff @(posedge clk) begin
     if (rst_n && copy_arrived && !cfg_valid) begin
-      cfg_generation <= copy_generation;
+      cfg_generation <= copy_restart ? 3'd1 : cfg_generation + 3'd1;
     end
   end
 

@@ -103,19 +103,19 @@ module amu_sched
   assign write_busy[0] = stage_w.valid && !stage_w.way;
   assign write_busy[1] = stage_w.valid && stage_w.way;
 
-  // a bank read in the last three edges is read again only on edges of its own parity. Otherwise a
+  // a bank read two or three edges ago is read again only on edges of its own parity. Otherwise a
   // stall can leave two reads of one bank on adjacent edges whose writes recreate the pair five edges
-  // later, and a stream on alternating ways stays below one a cycle. An idle bank takes any edge.
+  // later, and a stream on alternating ways stays below one a cycle. The read four edges ago is left
+  // out because its forward successor issues on its parity, whichever parity that is. An idle bank
+  // takes any edge.
   always_ff @(posedge clk)
     if (!rst_n)
       edge_parity <= 1'b0;
     else
       edge_parity <= !edge_parity;
 
-  assign bank_recent[0] = (stage_x0.valid && !stage_x0.way) || (stage_x1.valid && !stage_x1.way) ||
-                          (stage_x2.valid && !stage_x2.way);
-  assign bank_recent[1] = (stage_x0.valid && stage_x0.way) || (stage_x1.valid && stage_x1.way) ||
-                          (stage_x2.valid && stage_x2.way);
+  assign bank_recent[0] = (stage_x0.valid && !stage_x0.way) || (stage_x1.valid && !stage_x1.way);
+  assign bank_recent[1] = (stage_x0.valid && stage_x0.way) || (stage_x1.valid && stage_x1.way);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

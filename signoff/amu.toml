@@ -57,7 +57,7 @@ reason = "the core's answers cross to csr_clk as levels and toggles through the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.copy_enable", "u_csr.copy_chain_limit", "u_csr.copy_generation"]
+from = ["u_csr.copy_enable", "u_csr.copy_chain_limit", "u_csr.copy_restart"]
 to = ["u_csr.cfg_enable", "u_csr.cfg_chain_limit", "u_csr.cfg_generation"]
 reason = "the copy registers are loaded when copy_toggle flips and hold until the core answers, and the core loads them only on the flip seen at the output of u_csr.u_sync_to_core"
 
@@ -66,12 +66,6 @@ scheme = "qualified"
 from = ["u_csr.retry_snapshot", "u_csr.error_snapshot", "u_csr.disabled_snapshot", "u_csr.drop_snapshot"]
 to = ["u_csr.csr_rdata"]
 reason = "the snapshot is taken when snapshot_toggle arrives in the core and is read into csr_rdata only after the answer returns through u_csr.u_sync_to_csr, when it is still"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.cfg_generation"]
-to = ["u_csr.generation"]
-reason = "cfg_generation changes only at the first copy after a core reset, while cfg_valid is low, and generation loads it only while cfg_valid seen through u_csr.u_sync_to_csr is high"
 
 [[crossing]]
 scheme = "synchroniser"
