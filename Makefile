@@ -9,7 +9,7 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci ci-function sim rebank rebank-selftest model lane-test csr-test signoff clean
+.PHONY: all ci ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff clean
 
 all: ci
 
@@ -83,8 +83,15 @@ lane-test: $(BUILD)/unit/lane/Vamu_lane_tb
 	$< +verilator+quiet | tee $(BUILD)/unit/lane/run.log | tail -2
 	@tail -1 $(BUILD)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'
 
+# any lane count but eight must stop elaboration
+check-lanes:
+	mkdir -p $(BUILD)
+	! yosys -p "read_slang --top amu_exec -G LANES=4 $(RTL_FILES) $(MACRO_MODELS)" > $(BUILD)/lanes.log 2>&1
+	grep -q "LANES is 4, but only eight lanes are built" $(BUILD)/lanes.log
+	yosys -q -p "read_slang --top amu $(RTL_FILES) $(MACRO_MODELS)" > $(BUILD)/lanes_default.log 2>&1
+
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := ci-function lane-test csr-test rebank-selftest rebank ci-flow check-fourstate checks-selftest
+CI_STEPS := ci-function lane-test check-lanes csr-test rebank-selftest rebank ci-flow check-fourstate checks-selftest
 
 ci:
 	@passed=0; failed=0; \

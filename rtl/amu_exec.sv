@@ -124,6 +124,11 @@ module amu_exec
     x1_last    <= x0_fields[FIELD_LAST];
   end
 
+  // the row datapath takes one 256-bit row a cycle, which needs all eight lanes
+  if (LANES != 8) begin : g_lane_count
+    $error("amu_exec: LANES is %0d, but only eight lanes are built", LANES);
+  end
+
   // lanes; the compare-swap new value is the operand of the lane 128 bits away
   for (genvar i = 0; i < 8; i++) begin : g_lane
     if (i < LANES) begin : g_alu
