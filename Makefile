@@ -59,7 +59,7 @@ model:
 # the own checks run even when the signoff command fails, and either failure fails the target
 signoff: gds views
 	status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

@@ -7,7 +7,7 @@ define view
 	set -o pipefail; VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log
 endef
 
-.PHONY: chains cts route gds views signoff-run
+.PHONY: chains cts route eco gds views signoff-run
 
 # scan chains
 chains: $(FLOW_OUT)/9_chains.odb
@@ -32,8 +32,14 @@ $(FLOW_OUT)/11_global_route.odb: $(FLOW_OUT)/10_cts.odb flow/global_route.tcl $(
 $(FLOW_OUT)/12_detail_route.odb: $(FLOW_OUT)/11_global_route.odb flow/detail_route.tcl
 	$(call stage,detail_route,$(ROUTE_THREADS))
 
+# post-route repair on extracted parasitics
+eco: $(FLOW_OUT)/13_eco.odb
+
+$(FLOW_OUT)/13_eco.odb: $(FLOW_OUT)/12_detail_route.odb flow/eco.tcl flow/load.tcl $(FLOW_SDC)
+	$(call stage,eco,$(ROUTE_THREADS))
+
 # fill and final database
-$(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/12_detail_route.odb flow/finish.tcl $(FLOW_SDC)
+$(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/13_eco.odb flow/finish.tcl $(FLOW_SDC)
 	$(call stage,finish)
 
 # gds
@@ -82,5 +88,7 @@ $(FINAL)/amu_%.sdc: flow/sdc/amu_%.sdc
 # sign-off on the final layout
 SIGNOFF_JOBS ?= 8
 
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds
-	signoff run signoff/amu.toml -j $(SIGNOFF_JOBS) --out $(FLOW_OUT)/signoff
+	signoff run signoff/amu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FLOW_OUT)/signoff

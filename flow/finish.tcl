@@ -1,4 +1,4 @@
-read_db build/flow/12_detail_route.odb
+read_db build/flow/13_eco.odb
 
 # fill
 # plain fillers only, because decap cells placed after routing can come too

@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 8
 FLOW_OUT := build/flow
 FLOW_LOGS := $(FLOW_OUT)/logs

@@ -1,0 +1,121 @@
+read_db build/flow/12_detail_route.odb
+
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/load.tcl
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# routed parasitics
+file mkdir build/flow/eco build/flow/reports
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/eco/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner build/flow/eco/routed.spef
+}
+
+proc report_slack {file tag} {
+  set report [open $file a]
+  foreach mode {func shift} {
+    read_sdc flow/sdc/amu_$mode.sdc
+    foreach corner {slow fast} {
+      foreach check {max min} {
+        set line [format "%s %s %s %s wns %.1f ps tns %.1f ps" $tag $mode $corner $check \
+          [sta::worst_slack -corner $corner -$check] [sta::total_negative_slack -corner $corner -$check]]
+        utl::info FLW 1401 $line
+        puts $report $line
+      }
+    }
+  }
+  close $report
+  read_sdc $::sdc
+}
+
+file delete build/flow/reports/eco_summary.rpt
+report_slack build/flow/reports/eco_summary.rpt before
+
+# cells before the repair
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+
+# hold repair on extracted parasitics
+# the repairs before routing worked on global-route estimates, and the
+# extracted wires moved the scan input paths by up to 10 ps. The 10 ps margin
+# is taken again here, against the extracted delays.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+read_sdc flow/sdc/amu_shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+read_sdc $sdc
+
+# legalize the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# reroute every net that touches a new or resized cell
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  incr added
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 1402 "eco: $added new or resized cells, [dict size $changed] nets rerouted"
+
+global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
+detailed_route \
+  -output_drc build/flow/reports/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file build/flow/reports/antenna_eco.rpt
+
+write_db build/flow/13_eco.odb
+
+# timing after the repair, on new parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/eco/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner build/flow/eco/eco.spef
+}
+report_slack build/flow/reports/eco_summary.rpt after
+report_checks -path_delay min -group_path_count 5 -corner fast -format full_clock_expanded \
+  > build/flow/reports/eco_hold.rpt
+report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
+  > build/flow/reports/eco_setup.rpt
