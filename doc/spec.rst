@@ -167,10 +167,12 @@ Among the chain heads the pick is round-robin by entry, starting above the entry
 The pick is one-hot, and its priority is a prefix OR of logarithmic depth.
 
 A bank is closed to the pick while a W write falls on the read edge, while a fill row waits for the bank and while a victim's rows are being read from it.
-A bank that was read at one of the three edges before is also closed on every second edge, the edges given to the other way, so that two busy ways are read on alternate edges.
+A bank that was read two or three edges before is also closed on every second edge, the edges given to the other way, so that two busy ways are read on alternate edges.
 Without this rule a stall, such as a fill or a victim read, can leave two reads of one bank on adjacent edges.
 Their writes close the bank again five edges later and the pattern repeats, so a stream on alternating ways stays below one a cycle.
-A bank that was not read at the three edges before takes any edge, so a lone beat does not wait.
+A bank that was not read two or three edges before takes any edge, so a lone beat does not wait.
+The read four edges before does not count, because the forward successor of that read, on the same row, issues exactly four edges after it and so on that read's own parity, whichever parity it took.
+Counting it held a hot line whose first beat was read on the other way's parity at six cycles an operation.
 The flag is registered from X0 to X3, a parity flip-flop and the next-state values of the fill buffer and the miss queue, so the pick does not wait for them.
 Only one operation is picked a cycle, and every operation writes five edges after its read, so a pick that avoids the W write at its read edge also finds its own write edge free.
 The same rule closes the bank to a same-row operation at five edges.
@@ -463,16 +465,17 @@ Register port and crossings
 The register port is a four-phase request and acknowledge handshake on ``csr_clk``, registered at the boundary inside ``amu_csr``.
 The registers live in the ``csr_clk`` domain, and their addresses and fields are given in Interface, section Registers.
 
-The register side copies ``ENABLE``, ``CHAIN_LIMIT`` and the generation to the core:
+The register side copies ``ENABLE`` and ``CHAIN_LIMIT`` to the core:
 
 * after every write to ``CONTROL`` or ``CHAIN_LIMIT``,
 * when its own reset ends,
 * while the core, as seen through a synchronizer, holds no copy, which is the case from a core reset until the first copy after it has arrived.
 
 The copy-in-flight level rises one ``csr_clk`` cycle before the copy leaves, so the core stops taking beats before the new values arrive.
-Every copy carries the generation in use plus one, and the core takes the generation only with the first copy after its own reset.
-The register side reloads the generation in use from the core while the core holds a copy.
-A register reset alone therefore leaves the generation unchanged, because reads issued before it are still outstanding and their beats must not be dropped.
+The generation is held in the core and advances by one at the first copy after each core reset, because reads issued before the reset may still be outstanding and their beats must be dropped.
+No reset clears it, so a register reset, before, during or after a core reset, leaves the count intact.
+The one exception is a register reset that meets a core reset, as at power-on: the register side then sets a restart flag, which every copy carries until the core holds a copy again, and the core restarts the generation at 1.
+With both domains reset at once no state on either side is known, and a generation that kept its old value would be unknown after power-on, so the interface requires that the channel controller then holds no read outstanding.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the core is in reset.
 The core clears ``cfg_valid`` in its reset and holds it low until a copy arrives, so a copy follows a core reset of any length, including a pulse that falls between two ``csr_clk`` edges.
@@ -503,7 +506,7 @@ During a core reset such a read completes with the counters at zero and ``CORE_R
    * - ``csr_rst_n``
      - pin to ``csr_clk``
      - ``amu_reset_sync``
-   * - configuration copy (``ENABLE``, ``CHAIN_LIMIT``, generation)
+   * - configuration copy (``ENABLE``, ``CHAIN_LIMIT``, generation restart flag)
      - ``csr_clk`` to ``clk``
      - toggle through ``amu_sync``, data held while the toggle crosses
    * - copy in flight
@@ -518,9 +521,6 @@ During a core reset such a read completes with the counters at zero and ``CORE_R
    * - core configured
      - ``clk`` to ``csr_clk``
      - level through ``amu_sync``
-   * - generation in use
-     - ``clk`` to ``csr_clk``
-     - data held, read only while the core is configured
    * - counter snapshot request
      - ``csr_clk`` to ``clk``
      - toggle through ``amu_sync``
@@ -560,7 +560,13 @@ Floorplan
 
 The core is a 2:1 rectangle at 52% starting utilization, derived from the synthesized netlist (see `Area and outline`_).
 With the scan netlist of the current RTL (74,577 cells from synthesis) the floorplan script gives a core of 280.8 um by 140.4 um at 52.1%, inside a die of 282.96 um by 142.56 um.
-The RTL is ready to freeze at this outline: the first full sign-off run on its layout left only layout items open (one hold path, the macro grid's stacks and one router marker), none of which calls for an RTL change.
+The RTL was frozen at this outline after the first full sign-off run, whose open items were all in the layout (one hold path, the macro grid's stacks and one router marker).
+The outline is now taken as fixed numbers, so a later netlist change moves the utilization and not the die.
+Three RTL changes were made after the freeze, each for a review finding (Design review, section Review of the later changes):
+
+* The parity rule counts bank reads two and three edges back only (finding 10), see `Scheduling`_.
+* The read generation is kept in the core and restarted only by resets of both domains at once (finding 11), see `Register port and crossings`_.
+* A lane count other than eight stops elaboration, because the row datapath takes one 256-bit row a cycle (review of the first pass layout).
 The floorplan follows the data flow from the south-edge pins into the pipeline and back.
 
 Macros
