@@ -232,7 +232,7 @@ Units
 
 The number of lanes is ``LANES`` in the package ``amu_pkg`` and is the default of the parameter of ``amu_exec``.
 It is 8, which processes one 256-bit row a cycle, and it stays at 8 because the row datapath and the bank timing need one whole row every cycle.
-Below 8 the upper elements pass through unchanged, so such a value serves only for an area trial and is not functional.
+Any other value stops elaboration of ``amu_exec`` with an error.
 Lane ``2k`` holds the low and lane ``2k+1`` the high 32 bits of 64-bit element ``k``, and the pair exchanges its carry and compare results at the end of X1.
 The compare-swap new value of lane ``i`` is wired from the operand of lane ``i`` XOR 4, 128 bits away.
 For BF16 the mask bits of element ``i`` are ``req_mask[4i+3:4i]``, the bytes of the binary32 element of the line, and not the bytes of the bfloat16 operand.
@@ -691,7 +691,9 @@ Area and outline
      - 19,080
 
 The plan estimated 50,000 instances and 12,000 flip-flops.
-``LANES`` stays at 8 (see `Units`_), so the estimate is corrected to about 75,000 instances before hold buffers.
+``LANES`` is fixed at 8 and any other value stops elaboration (see `Units`_), so the estimate is corrected to about 75,000 instances before hold buffers.
+Synthesis of a copy of the RTL with ``LANES`` = 4 and the elaboration check removed gives 64,722 cells, against 74,651 for the unchanged RTL in the same flow, which is 2,482 cells per lane, net of the 96 flip-flops that each absent lane leaves to carry the old value to the result row.
+Synthesis of ``amu_lane`` alone in the same flow gives 3,010 cells for a low lane and 2,975 for a high lane, 345 of them flip-flops.
 The outline counts the macros at their LEF footprint.
 
 .. list-table::
