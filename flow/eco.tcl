@@ -91,6 +91,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# nets at the markers that the router left are rerouted too
+set markers 0
+set drc [open build/flow/reports/detail_route_drc.rpt]
+foreach line [split [read $drc] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  incr markers
+  foreach source [regexp -all -inline {net:\S+} $line] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+close $drc
+utl::info FLW 1403 "eco: $markers router markers before the repair"
+
 foreach net [dict values $changed] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
