@@ -146,3 +146,83 @@ Each was run as a directed test on the design as it then stood, and the test sta
      - Fixed.
        A fill into an empty set takes the way opposite to the previous such fill.
      - ``+test=workload`` (``stride_two_ops_per_cycle``)
+
+Review of the later changes
+---------------------------
+
+Two findings against the built RTL were fixed in the scheduler and in the register block, and five points of the interface that they touched were settled with them.
+Each case has a directed test in the testbench, which was run on the RTL before the two fixes and on the current RTL.
+The RTL before the fixes fails ``+test=workload`` and ``+test=core_reset`` and passes the other ten bench runs.
+The current RTL passes all twelve, ``make csr-test`` and ``make rebank``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 26 16 11 11
+
+   * - case
+     - failing case or question
+     - fix or rule
+     - covered by
+     - before the fixes
+     - current RTL
+   * - finding 10
+     - Line H lies in way 0, which owns the parity-0 edges, and its first beat is read at an edge of parity 1, which an idle bank takes.
+       The read four edges back still closed the bank to that parity, so the successor was read at e+6 instead of e+4 and the line ran at 6.0 cycles per op.
+       Fill rows at e+4 and e+6 could move a line from the good phase into this one.
+     - A bank read two or three edges back closes the bank to edges of the other parity.
+       The read four edges back no longer counts, because its forward successor issues on that read's own parity.
+     - ``+test=workload`` (the hot-line window from both cycle parities with the worse one as the figure, and 60 hot-line streams in both ways from both parities and after fill rows or one beat of either bank), then the scalar, eviction and stride-two streams
+     - fails at 4.000 and 6.000 cycles per op by start parity, with 12 of the 60 streams at 6.0, and the three streams at 1.000
+     - passes at 4.000 from both parities, with every stream at 4.0 and the three streams at 1.000
+   * - finding 11
+     - A read goes out as entry 0 of generation 1 with slow DRAM.
+       A core reset follows, and a register reset ends before the core has its first copy.
+       The register side's generation was cleared, so the next generation was 1 again, and the late ``mrd`` beats of the old read filled a new line with an OK response.
+     - The generation lives in the core and advances at the first copy after every core reset.
+       It restarts at 1 only when a register reset meets a core reset, and the channel controller must then hold no read outstanding.
+     - ``+test=core_reset`` (a register reset after the second or third ``csr_clk`` edge that follows the end of a core reset, one of them ending before the first copy, and a register reset before a core reset, each with the old reads returned after new reads took their entries)
+     - fails with ``mrq_id`` 0x20 reused while the read of that id is outstanding, in the round whose register reset ended before the first copy, and passes the register reset before a core reset
+     - passes, and the late beats are dropped and counted while the new lines are answered with their own data
+   * - finding 11, resets that meet
+     - Resets of both domains together while reads of generation 1 are outstanding, with their beats returned after the resets.
+     - No register can keep a count through resets of both domains and still be known after power-on, so resets that meet restart the generation at 1 and the channel controller must hold no read outstanding.
+     - ``+test=meeting_resets`` outside the twelve runs, and ``+test=core_reset`` for the form that the rule allows, in which the DRAM model discards its reads
+     - fails the finding's form with old data answered OK, and passes the allowed form with generation 1
+     - the same, because the interface forbids the finding's form
+   * - point 1
+     - Is a beat accepted at the edge at which the core takes a FLUSH command performed before the flush?
+     - It counts as accepted before the flush and is answered before the flush writes anything back.
+     - ``+test=evict`` (a FLUSH write into a steady hit stream in four rounds, the last beat accepted at the edge at which ``req_ready`` fell, and no ``mwr`` beat while a beat is unanswered)
+     - passes
+     - passes
+   * - point 2
+     - A FLUSH write acknowledged after the core's flush has ended, while ``BUSY`` still reads 1.
+     - The core decides at the edge at which it takes the command.
+       During a flush the write has no effect, and after it a new flush starts.
+     - ``+test=evict`` (a second write in 20 rounds near the end of a flush)
+     - passes with 15 new flushes, 7 of them written while ``BUSY`` read 1, and 5 writes without effect, 4 of them acknowledged after the end
+     - passes with the same counts
+   * - point 3
+     - An eviction write-back held by ``mwr_ready`` low when a flush starts.
+     - The flush waits for it, and ends only when every ``mwr`` beat, its own and the eviction's, has been accepted.
+     - ``+test=evict`` (the miss answered, or still waiting for read data, when the flush starts)
+     - passes
+     - passes
+   * - point 4
+     - ``csr_req`` held high through a register reset.
+     - The access is taken again after the reset and acknowledged once.
+       An access cut after it had acted is performed twice, which changes no register.
+     - ``+test=csr_reset`` (writes, reads, a counter read and FLUSH writes, cut during the access or after ``csr_ack`` rose)
+     - passes with one flush for each held FLUSH write
+     - passes with one flush for each held FLUSH write
+   * - point 5
+     - Resets of both domains together.
+     - Every rule of both resets holds, the generation restarts at 1 and ``req_ready`` rises after the first copy.
+       Through the synchronizers, a pin asserted before the second ``csr_clk`` edge after the other pin rose also meets it.
+     - ``+test=core_reset`` (four rounds with a flush in its drain or a cut request, the register pin released first or up to four ``csr_clk`` periods after the core pin), and ``+test=meeting_resets +window`` for a register reset one edge after the core pin rose with the reads kept
+     - passes, and the window case fails
+     - passes, and the window case fails with ``mrq_id`` 0x20 reused, which the rule allows
+
+Each new check was also seen to fail on a changed copy of the RTL.
+A flush that skips its drain fails point 1, a command remembered through a running flush or ignored for 64 cycles after one fails point 2, and a flush that ends before the last write-back's beats have been accepted fails point 3.
+An access that starts only on a rising ``csr_req`` fails point 4, and a register block that never restarts the generation fails point 5.

@@ -379,8 +379,10 @@ When both ways are invalid, the fill takes the way opposite to the one that the 
 A line counts as used when a beat to it is accepted and not refused, and a refused beat (RETRY, ERROR or DISABLED) never fetches a line.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
 It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
-``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation that advances after every core reset.
+``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation.
+The core keeps the generation through a reset of either domain alone and advances it at the first configuration copy after every core reset.
 The generation repeats after eight core resets, so the channel controller must return both beats of a read before the seventh core reset that follows its ``mrq``.
+Resets of both domains that meet restart the generation (see `Resets`_), and the channel controller must then hold no read outstanding.
 
 The channel controller must perform a read after every write to the same line that it accepted before the read.
 The unit holds an ``mrq`` to a line whose write-back ``mwr`` has not been accepted in full until it has.
@@ -406,6 +408,9 @@ The requester drives ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr
 The unit performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read.
 The requester then lowers ``csr_req``, and the unit lowers ``csr_ack``.
 A new access may start once ``csr_ack`` is low.
+If ``csr_req`` is held high through a register-domain reset, the access is taken again after the reset has ended and acknowledged once then.
+An access that the reset cut after it had acted is therefore performed twice.
+This changes no register, because a write stores the same value again and a second write of 1 to ``FLUSH`` starts at most one more flush.
 
 .. list-table::
    :header-rows: 1
@@ -471,14 +476,18 @@ Flush
 
 A flush writes every dirty line back to DRAM and leaves every line invalid, so that the channel controller can then read and write those lines directly.
 From the edge at which the core takes the command, ``req_ready`` stays low.
-Beats accepted before that edge are performed and answered first.
+A beat accepted at that edge counts as accepted before the flush, and every beat accepted before the flush is performed and answered before the flush writes anything back.
 Every dirty line is then written back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set, in any order of lines, and every line is made invalid.
-The flush ends when the ``mwr_last`` beat of its last line write has been accepted, and ``req_ready`` then rises.
-``BUSY`` reads 0 from three ``csr_clk`` periods after that edge.
+An eviction write-back that ``mwr_ready`` still holds back when the flush starts is waited for.
+The flush ends when every ``mwr`` beat, its own and the eviction's, has been accepted, and ``req_ready`` then rises.
+``BUSY`` reads 0 from three ``csr_clk`` periods after the end of the flush.
 A beat accepted after the flush to a line that it wrote back is a miss and reads the line with ``mrq``.
 Software must run a flush before a planned core reset, and before the channel controller reads or writes a line that an atomic has updated.
 
-A write of 1 to ``FLUSH.BUSY`` during a flush is acknowledged and has no further effect.
+Whether a write of 1 to ``FLUSH.BUSY`` starts a flush is decided at the edge at which the core takes its command.
+If a flush is running then, the write is acknowledged and has no further effect, because that flush writes back every dirty line.
+If the core's flush has already ended, the write starts a new flush, even while ``BUSY`` still reads 1 in the three ``csr_clk`` periods of the crossing.
+``csr_ack`` rises two to three ``csr_clk`` periods after the core takes the command, so a write acknowledged just after the end of a flush can also have had no effect.
 While the core is in reset, such a write is acknowledged at once and starts no flush, because the reset discards every line.
 A core reset ends a flush, and ``BUSY`` reads 0 once the register side has seen the reset.
 A register-domain reset alone does not stop a flush, and once it has ended, ``BUSY`` again reads 1 until the flush has ended.
@@ -494,11 +503,19 @@ With the register port idle, ``req_ready`` rises within eight ``csr_clk`` period
 A core reset can cut a request after its first beat.
 From the end of a core reset, the unit accepts and drops, without a response or a count, every beat with ``req_first`` low until it accepts a beat with ``req_first`` high, which it takes as usual, as it does every beat after it.
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
+A register-domain reset before or after the core reset that does not meet it (see below) leaves the generation in the core, even when it ends before the first copy.
 
 A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset and stays low during it.
 The counters, which live in the core domain, keep their values.
 The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
 ``req_ready`` is low while that copy is in flight.
+
+Resets of both domains meet when one reset pin is asserted while the other is asserted, as at power-on.
+Every rule of a core reset and of a register-domain reset then holds, and ``req_ready`` rises after the first configuration copy that follows the end of both.
+The generation in ``mrq_id`` restarts at 1, because neither domain then holds a known value of it.
+The channel controller must therefore discard every read outstanding at such a reset, as it does when it is reset together with the unit.
+Each pin reaches the register side through a two-flop synchronizer on ``csr_clk``, so a pin asserted before the second rising ``csr_clk`` edge after the other pin has risen also counts as meeting it.
+In that case the generation restarts at 1 or advances, and the channel controller must discard its reads as well.
 
 Each domain takes its reset asynchronously and leaves it on its own clock.
 The first access after a reset ends, in either domain, may start in the first cycle after the reset pin rises, and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.
@@ -523,7 +540,7 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
      - INT32 fetch-adds, one beat each, to 512 beats over resident lines of consecutive sets, loaded in order, so that ways alternate; responses taken per cycle between the 64th and the 448th response
      - at least 1.0
    * - ``hot_line_cycles_per_op``
-     - 128 INT32 fetch-adds to one element of one resident line, offered whenever fewer than eight of them are waiting for a response; cycles per response between the 16th and the 112th response
+     - 128 INT32 fetch-adds to one element of one resident line, offered whenever fewer than eight of them are waiting for a response; cycles per response between the 16th and the 112th response, measured with the first beat on each cycle parity, and the larger of the two
      - at most 4.0
    * - ``reduce_bytes_per_lane_cycle``
      - FP32 vector adds of whole lines (two beats, all bytes masked) to 128 resident lines of consecutive sets; bytes of the line updated per lane per cycle between the 32nd and the 224th response, with the lane count ``LANES`` of the package ``amu_pkg``
@@ -537,3 +554,4 @@ A cycle count runs from the edge at which a beat is accepted to the edge at whic
      - at least 1.0
 
 Lines of random way are measured by the same scalar stream over resident lines whose ways follow a pseudo-random sequence, and its rate is printed but not bounded.
+A hot line in either way keeps 4.0 cycles per op whatever the cycle of its first beat, and returns to that rate after fill rows or a beat of another line have moved it by one cycle.

@@ -7,6 +7,8 @@ module amu_dram_model (
   input  logic         hold_stale,
   input  logic         quiet,
   input  int           epoch,
+  input  int           restart,
+  input  logic         restart_discard,
   input  int           latency_min,
   input  int           latency_max,
   input  int           mrq_ready_percent,
@@ -45,12 +47,14 @@ module amu_dram_model (
     logic [255:0] data;
     longint       due;
     int           epoch;
+    bit           before_restart;
   } read_beat_t;
 
   read_beat_t      waiting [$];
   longint unsigned random_state;
   longint          cycle;
   int              seen_epoch;
+  int              seen_restart;
 
   // ready back-pressure
   logic            mrq_grant;
@@ -65,6 +69,7 @@ module amu_dram_model (
   bit              generation_known;
   logic [2:0]      previous_generation;
   bit              previous_known;
+  bit              restart_expected;
 
   // read data for the next cycle
   logic            next_valid;
@@ -95,6 +100,7 @@ module amu_dram_model (
     random_state        = seed_state(seed, 32'hd7a3);
     cycle               = 0;
     seen_epoch          = 0;
+    seen_restart        = 0;
     mrq_grant           = 1'b0;
     mwr_grant           = 1'b0;
     next_mrq_grant      = 1'b0;
@@ -110,6 +116,7 @@ module amu_dram_model (
     generation_known    = 1'b0;
     previous_generation = '0;
     previous_known      = 1'b0;
+    restart_expected    = 1'b0;
     write_open          = 1'b0;
     write_addr          = '0;
     write_low           = '0;
@@ -177,6 +184,19 @@ module amu_dram_model (
       mwr_held   = 1'b0;
     end
 
+    // resets of both domains. reads kept past them are the case that the interface forbids, so their ids
+    // may be reused
+    if (restart != seen_restart) begin
+      seen_restart = restart;
+      if (restart_discard)
+        waiting.delete();
+      foreach (waiting[i])
+        waiting[i].before_restart = 1'b1;
+      generation_known = 1'b0;
+      previous_known   = 1'b0;
+      restart_expected = 1'b1;
+    end
+
     // offers must hold until taken
     if (judge && mrq_held && !(mrq_valid && mrq_addr == mrq_held_addr && mrq_id == mrq_held_id))
       bench_fail($sformatf("mrq offer for line %h id %h withdrawn or changed before it was taken",
@@ -196,7 +216,7 @@ module amu_dram_model (
     // read requests
     if (judge && mrq_valid && mrq_ready) begin
       foreach (waiting[i]) begin
-        if (waiting[i].id == mrq_id)
+        if (waiting[i].id == mrq_id && !waiting[i].before_restart)
           bench_fail($sformatf("mrq id %h reused while a read of that id is outstanding", mrq_id));
         if (waiting[i].addr == mrq_addr && waiting[i].epoch == epoch)
           bench_fail($sformatf("second mrq for line %h while its first read is outstanding", mrq_addr));
@@ -206,6 +226,9 @@ module amu_dram_model (
         bench_fail($sformatf("mrq_id generation %0d after %0d with no core reset between", mrq_id[7:5], generation));
       if (!generation_known && previous_known && mrq_id[7:5] == previous_generation)
         bench_fail($sformatf("mrq_id generation %0d did not advance over a core reset", mrq_id[7:5]));
+      if (restart_expected && mrq_id[7:5] != 3'd1)
+        bench_fail($sformatf("mrq_id generation %0d after resets of both domains, 1 expected", mrq_id[7:5]));
+      restart_expected = 1'b0;
       generation       = mrq_id[7:5];
       generation_known = 1'b1;
 
@@ -218,6 +241,7 @@ module amu_dram_model (
         beat.data  = line[256*h +: 256];
         beat.due   = cycle + longint'(pick(latency_min, latency_max));
         beat.epoch = epoch;
+        beat.before_restart = 1'b0;
         waiting.push_back(beat);
       end
     end

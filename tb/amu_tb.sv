@@ -18,6 +18,11 @@ module amu_tb;
   // eight, not seven: with seven groups Verilator 5.046 lost push_back on elements of group_times
   localparam int GROUPS           = 8;
 
+  // resets around late read data
+  localparam int LATE_CORE_FIRST     = 0;
+  localparam int LATE_REGISTER_FIRST = 1;
+  localparam int LATE_MEETING        = 2;
+
   // register addresses
   localparam logic [5:0] CSR_CONTROL     = 6'h00;
   localparam logic [5:0] CSR_CHAIN_LIMIT = 6'h01;
@@ -137,6 +142,8 @@ module amu_tb;
   logic dram_hold_stale;
   logic dram_quiet;
   int   dram_epoch;
+  int   dram_restart;
+  logic dram_restart_discard;
   int   dram_latency_min;
   int   dram_latency_max;
   int   dram_mrq_percent;
@@ -155,6 +162,8 @@ module amu_tb;
     .hold_stale        (dram_hold_stale),
     .quiet             (dram_quiet),
     .epoch             (dram_epoch),
+    .restart           (dram_restart),
+    .restart_discard   (dram_restart_discard),
     .latency_min       (dram_latency_min),
     .latency_max       (dram_latency_max),
     .mrq_ready_percent (dram_mrq_percent),
@@ -254,6 +263,12 @@ module amu_tb;
 
   // beats of GROUP_WATCH must be answered within watch_bound cycles
   longint       watch_bound;
+
+  // flush write-backs must follow every answer
+  bit           flush_answers_first;
+  longint       last_accept_cycle;
+  longint       last_accept_seq;
+  logic [7:0]   mrq_id_log [$];
 
   // configuration as the core should hold it
   bit     enable_sure;
@@ -627,6 +642,8 @@ module amu_tb;
     if (judge_core && !core_reset_active && req_valid && req_ready) begin
       accept_beat();
       port_busy = 1'b0;
+      last_accept_cycle = cycle;
+      last_accept_seq   = next_seq - 1;
     end
     if (port_quiet)
       port_busy = 1'b0;
@@ -679,6 +696,11 @@ module amu_tb;
 
     if (mrd_valid && mrd_stale && count_drops)
       drop_expected++;
+    if (mrq_valid && mrq_ready)
+      mrq_id_log.push_back(mrq_id);
+    if (flush_answers_first && mwr_valid && mwr_ready && outstanding.size() != 0)
+      fail($sformatf("mwr beat of line %h accepted with %0d beats accepted before the flush unanswered", mwr_addr,
+                     outstanding.size()));
 
     if (group_waiting[GROUP_WATCH] > 0)
       foreach (outstanding[i])
@@ -988,6 +1010,7 @@ module amu_tb;
     real random_way_rate;
     real stride_rate;
     real evict_rate;
+    real hot_phase_rate [2];
     bit  missed;
     bit  wanted [128];
 
@@ -1023,17 +1046,27 @@ module amu_tb;
     wait_idle();
     evict_rate = rate_between(GROUP_SCALAR, 256, 960);
 
-    // at most eight hot-line beats wait for a response
+    // at most eight hot-line beats wait for a response. the window runs from each cycle parity, because
+    // the first beat sets the edges on which the bank is read, and the worse count is given
     window_group = GROUP_HOT;
     window_limit = 8;
-    for (int i = 0; i < 128; i++)
-      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, 5), 1'b0, {8{32'(i + 1)}}, 32'h0000_f000, i % 16),
-            GROUP_HOT);
-    wait_idle();
+    hot_rate = 0.0;
+    for (int phase = 0; phase < 2; phase++) begin
+      group_ok[GROUP_HOT] = 0;
+      group_times[GROUP_HOT].delete();
+      while (cycle % 2 != phase)
+        @(negedge clk);
+      for (int i = 0; i < 128; i++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(1, 5), 1'b0, {8{32'(i + 1)}}, 32'h0000_f000, i % 16),
+              GROUP_HOT);
+      wait_idle();
+      if (group_ok[GROUP_HOT] != 128)
+        fail($sformatf("%0d of 128 hot-line beats answered OK", group_ok[GROUP_HOT]));
+      hot_phase_rate[phase] = 1.0 / rate_between(GROUP_HOT, 16, 112);
+      if (hot_phase_rate[phase] > hot_rate)
+        hot_rate = hot_phase_rate[phase];
+    end
     window_limit = 0;
-    if (group_ok[GROUP_HOT] != 128)
-      fail($sformatf("%0d of 128 hot-line beats answered OK", group_ok[GROUP_HOT]));
-    hot_rate = 1.0 / rate_between(GROUP_HOT, 16, 112);
 
     for (int s = 0; s < 128; s++)
       for (int h = 0; h < 2; h++)
@@ -1076,6 +1109,8 @@ module amu_tb;
     wait_idle();
     stride_rate = rate_between(GROUP_SCALAR, 64, 448);
 
+    $display("hot line from cycle parity 0 and 1: %.3f and %.3f cycles per op", hot_phase_rate[0],
+             hot_phase_rate[1]);
     $display("FIGURE hit_latency_cycles %0d", group_latency[GROUP_LATENCY]);
     $display("FIGURE scalar_ops_per_cycle %.3f", scalar_rate);
     $display("FIGURE hot_line_cycles_per_op %.3f", hot_rate);
@@ -1083,6 +1118,7 @@ module amu_tb;
     $display("FIGURE random_way_ops_per_cycle %.3f", random_way_rate);
     $display("FIGURE stride_two_ops_per_cycle %.3f", stride_rate);
     $display("FIGURE evict_stream_ops_per_cycle %.3f", evict_rate);
+    hot_phase_case();
     missed = 1'b0;
     if (hit_latency > 9.0) begin
       $display("hit latency %0.0f cycles, at most 9 allowed", hit_latency);
@@ -1110,6 +1146,97 @@ module amu_tb;
     end
     if (missed)
       fail("a performance bound was missed");
+  endtask
+
+  // hot lines moved by one edge
+  task automatic hot_phase_case();
+    logic [33:0] hot [2];
+    logic [33:0] neighbour [2];
+    logic [33:0] filled;
+    read_order_t order;
+    real         rate;
+    int          set;
+    int          offset;
+    int          slow;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    core_reset_pulse();
+
+    // empty sets fill ways 0, 1, 0 and so on after a core reset
+    for (int s = 0; s < 4; s++)
+      offer_readback(line_of(47, s), 1'b0, s);
+    wait_idle();
+    for (int w = 0; w < 2; w++) begin
+      hot[w]       = line_of(47, w);
+      neighbour[w] = line_of(47, 2 + w);
+      if (way_of(hot[w]) != w || way_of(neighbour[w]) != w)
+        fail($sformatf("way model places lines %h and %h outside way %0d", hot[w], neighbour[w], w));
+    end
+
+    set  = 8;
+    slow = 0;
+    window_group = GROUP_HOT;
+    window_limit = 8;
+    for (int w = 0; w < 2; w++)
+      for (int parity = 0; parity < 2; parity++)
+        for (int kind = 0; kind < 15; kind++) begin
+          // fill rows into the hot bank (kinds 1 to 8), a beat to the other line of the bank (9 to 12) or
+          // to a line of the other bank (13 and 14), each at one of several cycle offsets
+          if (kind >= 1 && kind <= 8) begin
+            if (int'(empty_fill_way) != w) begin
+              offer_readback(line_of(48, set), 1'b0, 1);
+              set++;
+              wait_idle();
+            end
+            filled = line_of(48, set);
+            set++;
+            dram_hold = 1'b1;
+            offer(make_beat(OP_FETCH_ADD, TYPE_INT32, filled, 1'b1, random_data(), 32'hf, 2));
+            wait_cycles(30);
+            if (way_of(filled) != w)
+              fail($sformatf("way model places line %h outside way %0d", filled, w));
+          end
+
+          clear_groups();
+          while (cycle % 2 != parity)
+            @(negedge clk);
+          for (int i = 0; i < 64; i++)
+            offer(make_beat(OP_FETCH_ADD, TYPE_INT32, hot[w], 1'b0, {8{32'(i + 1)}}, 32'h0000_f000, i % 16),
+                  GROUP_HOT);
+
+          if (kind > 0) begin
+            while (group_ok[GROUP_HOT] < 16)
+              @(negedge clk);
+            offset = (kind <= 8) ? kind - 1 : (kind <= 12) ? kind - 9 : kind - 13;
+            wait_cycles(offset);
+            if (kind <= 8) begin
+              for (int h = 0; h < 2; h++) begin
+                order.addr = filled;
+                order.half = 1'(h);
+                dram_read_order.push_back(order);
+              end
+            end else begin
+              offers.push_front('{beat: make_beat(OP_FETCH_ADD, TYPE_INT32, kind <= 12 ? neighbour[w] : neighbour[1 - w],
+                                                  1'(offset % 2), random_data(), 32'hf, 3),
+                                  group: GROUP_NONE});
+            end
+          end
+          wait_idle();
+          dram_hold = 1'b0;
+          if (group_ok[GROUP_HOT] != 64)
+            fail($sformatf("%0d of 64 hot-line beats answered OK", group_ok[GROUP_HOT]));
+          rate = (kind == 0) ? 1.0 / rate_between(GROUP_HOT, 16, 64) : 1.0 / rate_between(GROUP_HOT, 32, 64);
+          if (rate > 4.0) begin
+            $display("hot line in way %0d from cycle parity %0d, disturbance %0d: %.3f cycles per op", w, parity,
+                     kind, rate);
+            slow++;
+          end
+        end
+    window_limit = 0;
+    if (slow > 0)
+      fail($sformatf("%0d of 60 hot-line streams above 4.0 cycles per op", slow));
+    $display("hot line in both ways, from both cycle parities and after one-edge disturbances: 60 streams at 4.0 cycles per op");
   endtask
 
   // operations and corner values
@@ -1584,6 +1711,9 @@ module amu_tb;
     set_dram(3, 20, 100, 100, 1);
     check_lines();
     flush_case();
+    flush_edge_case();
+    flush_again_case();
+    flush_eviction_case();
   endtask
 
   // line table, request store and chain limit
@@ -1899,6 +2029,8 @@ module amu_tb;
     logic [31:0] rdata;
     bit          last_round;
 
+    generation_case();
+
     set_dram(150, 300, 100, 70, 4);
     set_traffic(0, 80, 3);
 
@@ -2055,6 +2187,7 @@ module amu_tb;
                      group_ok[GROUP_CHAIN], group_retry[GROUP_CHAIN]));
     check_counters("after a register reset");
     check_lines();
+    csr_held_case();
   endtask
 
   // fills landing in a full-rate stream
@@ -2405,6 +2538,515 @@ module amu_tb;
     end
   endtask
 
+  // FLUSH write into a steady hit stream
+  task automatic flush_edge_case();
+    longint fall_cycle;
+    longint last_cycle;
+    longint last_seq;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 16; s++)
+        for (int h = 0; h < 2; h++)
+          offer_readback(line_of(100 + round, s), 1'(h), s);
+      wait_idle();
+
+      flush_answers_first = 1'b1;
+      for (int n = 0; n < 400; n++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(100 + round, n % 16), 1'((n / 16) % 2), random_data(),
+                        32'hf << (4 * (n % 8)), n % 16));
+      wait_cycles(30 + 3 * round);
+      fork
+        csr_write(CSR_FLUSH, 32'h1);
+        begin
+          do
+            @(negedge clk);
+          while (req_ready);
+          fall_cycle = cycle;
+          last_cycle = last_accept_cycle;
+          last_seq   = last_accept_seq;
+        end
+      join
+      if (last_cycle != fall_cycle)
+        fail($sformatf("req_ready fell for the flush at edge %0d, but the last beat was accepted at edge %0d",
+                       fall_cycle, last_cycle));
+      while (flush_active)
+        @(negedge clk);
+      if (records.exists(last_seq))
+        fail("the beat accepted at the flush command edge is unanswered at the end of the flush");
+      flush_answers_first = 1'b0;
+      wait_idle();
+    end
+  endtask
+
+  // second FLUSH write near the end of a flush. the core decides when it takes the command, so a write
+  // can start a new flush while BUSY still reads 1, and one acknowledged after the end can have no effect
+  task automatic flush_again_case();
+    logic [31:0] busy_read;
+    logic [31:0] rdata;
+    longint      end_cycle;
+    longint      write_cycle;
+    longint      ack_cycle;
+    longint      low_run;
+    longint      low_longest;
+    bit          watching;
+    int          again;
+    int          again_busy;
+    int          ignored;
+    int          ignored_late;
+
+    set_traffic(0, 100, 1);
+    again      = 0;
+    again_busy = 0;
+    ignored    = 0;
+    ignored_late = 0;
+    for (int round = 0; round < 20; round++) begin
+      set_dram(3, 20, 100, 100, 1);
+      for (int i = 0; i < 4; i++)
+        offer(make_beat(OP_FETCH_ADD, TYPE_INT64, line_of(105 + round, 16 * i + round), 1'(i % 2), random_data(), '1, i));
+      wait_idle();
+
+      set_dram(3, 20, 100, 0, 1);
+      flush_writes_held = 1'b1;
+      csr_write(CSR_FLUSH, 32'h1);
+      wait_cycles(400);
+
+      // mwr_ready released four cycles later in each round
+
+      end_cycle   = -1;
+      write_cycle = -1;
+      ack_cycle   = -1;
+      low_run     = 0;
+      low_longest = 0;
+      watching    = 1'b1;
+      fork
+        begin
+          csr_access(1'b0, CSR_FLUSH, 32'h0, busy_read);
+          csr_write(CSR_FLUSH, 32'h1);
+          wait_cycles(600);
+          watching = 1'b0;
+        end
+        begin
+          wait_cycles(4 * round);
+          flush_writes_held = 1'b0;
+          set_dram(3, 20, 100, 100, 1);
+        end
+        while (watching) begin
+          @(posedge clk);
+          if (end_cycle < 0 && req_ready)
+            end_cycle = cycle;
+          if (write_cycle < 0 && csr_req && csr_we && csr_addr == CSR_FLUSH)
+            write_cycle = cycle;
+          if (write_cycle >= 0 && ack_cycle < 0 && csr_ack)
+            ack_cycle = cycle;
+          if (end_cycle >= 0) begin
+            low_run = req_ready ? 0 : low_run + 1;
+            if (low_run > low_longest)
+              low_longest = low_run;
+          end
+        end
+      join
+
+      // a flush with nothing dirty still visits 128 sets, two cycles each
+      if (end_cycle < 0)
+        fail("the first flush did not end");
+      if (ack_cycle < end_cycle && low_longest > 100)
+        fail($sformatf("FLUSH write acknowledged at cycle %0d in a flush that ended at %0d started another flush",
+                       ack_cycle, end_cycle));
+      if (write_cycle > end_cycle && low_longest < 200)
+        fail($sformatf("FLUSH write at cycle %0d after the flush ended at %0d started no flush", write_cycle,
+                       end_cycle));
+      if (low_longest > 100) begin
+        again++;
+        if (busy_read[0] && write_cycle < end_cycle)
+          again_busy++;
+      end else begin
+        ignored++;
+        if (ack_cycle > end_cycle)
+          ignored_late++;
+      end
+      do
+        csr_access(1'b0, CSR_FLUSH, 32'h0, rdata);
+      while (rdata[0]);
+      wait_idle();
+    end
+    $display("second FLUSH write near the end of a flush: %0d started another flush (%0d written while BUSY read 1), %0d had no effect (%0d acknowledged after the end)",
+             again, again_busy, ignored, ignored_late);
+    if (again_busy == 0 || ignored == 0)
+      fail("the second FLUSH writes did not reach both sides of the end of the flush");
+  endtask
+
+  // eviction held by mwr_ready at the flush start, its miss answered or waiting for read data
+  task automatic flush_eviction_case();
+    logic [33:0] victim;
+    int          writes;
+
+    set_traffic(0, 100, 1);
+    for (int round = 0; round < 2; round++) begin
+      set_dram(3, 20, 100, 100, 1);
+      victim = line_of(125, 40 + round);
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT64, victim, 1'b0, random_data(), '1, 1));
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT64, line_of(126, 40 + round), 1'b1, random_data(), '1, 2));
+      wait_idle();
+
+      set_dram(3, 20, 100, 0, 1);
+      dram_hold = (round == 1);
+      writes = dram_write_log.size();
+      offer(make_beat(OP_SWAP, TYPE_INT32, line_of(127, 40 + round), 1'b0, random_data(), '1, 3));
+      wait_cycles(60);
+      if (!mwr_valid)
+        fail("no write-back of the dirty victim offered");
+      if (round == 0 && outstanding.size() != 0)
+        fail("the miss with a held write-back is not answered");
+
+      flush_writes_held = 1'b1;
+      csr_write(CSR_FLUSH, 32'h1);
+      wait_cycles(150);
+      dram_hold = 1'b0;
+      wait_cycles(150);
+      if (dram_write_log.size() != writes)
+        fail("a line write completed while mwr_ready was low");
+      flush_writes_held = 1'b0;
+      set_dram(3, 20, 100, 20, 8);
+      while (flush_active)
+        @(negedge clk);
+      if (dram_write_log.size() != writes + 3 || dram_write_log[writes] != victim)
+        fail($sformatf("flush ended after %0d line writes, the first of line %h; the victim %h and two lines expected",
+                       dram_write_log.size() - writes, dram_write_log[writes], victim));
+      if (mwr_valid)
+        fail("an mwr beat is still offered after the flush ended");
+      wait_idle();
+      set_dram(3, 20, 100, 100, 1);
+    end
+  endtask
+
+  // both reset pins together, as at power-on
+  task automatic both_reset_start(bit discard, bit keep_port);
+    if (!keep_port) begin
+      @(negedge clk);
+      port_quiet = 1'b1;
+      offers.delete();
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    dram_quiet = 1'b1;
+    dram_hold  = 1'b1;
+    csr_rst_n        = 1'b0;
+    csr_reset_active = 1'b1;
+    csr_reset_edges  = 0;
+    core_reset_assert();
+    dram_restart_discard = discard;
+    dram_restart++;
+    enable_sure  = 1'b1;
+    enable_value = 1'b1;
+    limit_low    = 16;
+    wait_cycles(6);
+    port_quiet = 1'b0;
+    dram_quiet = 1'b0;
+  endtask
+
+  // register pin first, or register_lag csr_clk periods after the core pin
+  task automatic both_reset_end(int register_lag);
+    int edges;
+    if (register_lag == 0) begin
+      @(posedge csr_clk);
+      csr_reset_active = 1'b0;
+      #(DRIVE_DELAY);
+      csr_rst_n = 1'b1;
+      repeat (2) @(posedge csr_clk);
+      core_reset_end();
+    end else begin
+      core_reset_end();
+      edges = csr_edges + register_lag;
+      while (csr_edges < edges) begin
+        @(negedge clk);
+        if (req_ready)
+          fail("req_ready high in a register reset that began with a core reset");
+      end
+      csr_reset_active = 1'b0;
+      #(DRIVE_DELAY);
+      csr_rst_n = 1'b1;
+    end
+    wait_core_ready();
+  endtask
+
+  // late read data of generation 1 over resets. a register reset clears the copy toggle, and when it was
+  // high the core takes that for the last copy, so flip moves the toggle by writing CHAIN_LIMIT again.
+  task automatic late_beats_case(int mode, int offset, int length, bit flip, int tag, output bit copy_early);
+    logic [7:0] old_ids [$];
+    int         shared;
+    int         waited;
+
+    set_dram(40, 60, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    if (flip)
+      csr_write(CSR_CHAIN_LIMIT, 32'h10);
+    dram_hold = 1'b1;
+    mrq_id_log.delete();
+    for (int i = 0; i < 4; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(tag, 8 * i + 1), 1'b0, random_data(), '1, i));
+    waited = 0;
+    while (mrq_id_log.size() < 4 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (mrq_id_log.size() != 4)
+      fail($sformatf("%0d reads for four misses", mrq_id_log.size()));
+    old_ids = mrq_id_log;
+
+    copy_early = 1'b0;
+    if (mode == LATE_MEETING) begin
+      both_reset_start(1'b0, 1'b0);
+      both_reset_end(0);
+    end else begin
+      if (mode == LATE_REGISTER_FIRST) begin
+        csr_reset_pulse();
+        wait_cycles(20);
+      end
+      core_reset_start();
+      core_reset_end();
+      if (mode == LATE_CORE_FIRST) begin
+        repeat (offset) begin
+          @(posedge csr_clk);
+          copy_early |= req_ready;
+        end
+        #2.1;
+        csr_rst_n        = 1'b0;
+        csr_reset_active = 1'b1;
+        csr_reset_edges  = 0;
+        repeat (length) begin
+          @(posedge csr_clk);
+          copy_early |= req_ready;
+        end
+        csr_reset_active = 1'b0;
+        #(DRIVE_DELAY);
+        csr_rst_n = 1'b1;
+      end
+      wait_core_ready();
+    end
+
+    // new reads on the same entries, then the old beats
+    set_dram(300, 340, 100, 100, 1);
+    dram_hold_stale = 1'b1;
+    dram_hold       = 1'b0;
+    mrq_id_log.delete();
+    for (int i = 0; i < 4; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(tag + 1, 8 * i + 1), 1'b0, random_data(), '1, i + 4));
+    wait_cycles(60);
+    if (mrq_id_log.size() != 4)
+      fail($sformatf("%0d reads for four misses after the resets", mrq_id_log.size()));
+    shared = 0;
+    foreach (old_ids[i])
+      foreach (mrq_id_log[j])
+        if (old_ids[i][4:0] == mrq_id_log[j][4:0])
+          shared++;
+    if (shared == 0)
+      fail("no read after the resets took the line table entry of a held read");
+    dram_hold_stale = 1'b0;
+    wait_idle();
+    if (drop_expected != 8)
+      fail($sformatf("%0d of the 8 late beats of the old reads came back after the resets", drop_expected));
+    check_counters("late read data of an old generation");
+    $display("late beats, mode %0d, register reset %0d edges after the core reset for %0d, flip %0d: ids %h %h %h %h then %h %h %h %h, copy before the register reset ended %0d",
+             mode, offset, length, flip, old_ids[0], old_ids[1], old_ids[2], old_ids[3], mrq_id_log[0], mrq_id_log[1],
+             mrq_id_log[2], mrq_id_log[3], copy_early);
+    for (int i = 0; i < 4; i++)
+      offer_readback(line_of(tag + 1, 8 * i + 1), 1'b0, i);
+    wait_idle();
+  endtask
+
+  // resets of both domains with reads outstanding, and a flush in its drain or a cut request
+  task automatic both_resets_case(int register_lag, bit cut, int tag);
+    longint first_seq;
+    int     dropped;
+
+    set_dram(40, 60, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    csr_write(CSR_CHAIN_LIMIT, 5);
+    dram_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      offer(make_beat(OP_FETCH_ADD, TYPE_INT32, line_of(tag, 8 * i + 3), 1'(i % 2), random_data(), '1, i));
+    wait_cycles(40);
+    dropped = dropped_beats;
+    if (cut) begin
+      first_seq = next_seq;
+      offer(make_beat(OP_VADD, TYPE_FP32, line_of(tag, 7'h50), 1'b0, random_fp32_data(), '1, 4, 1'b0, 1'b1));
+      offer(make_beat(OP_VADD, TYPE_FP32, line_of(tag, 7'h50), 1'b1, random_fp32_data(), '1, 4, 1'b1, 1'b0));
+      do
+        @(negedge clk);
+      while (next_seq == first_seq);
+      if (!port_busy || on_port.beat.first)
+        fail("the second beat of the request is not waiting on the port");
+    end else begin
+      csr_write(CSR_FLUSH, 32'h1);
+      if (req_ready)
+        fail("req_ready high in a flush that waits for read data");
+    end
+
+    both_reset_start(1'b1, cut);
+    both_reset_end(register_lag);
+    dram_hold = 1'b0;
+    if (cut) begin
+      while (port_busy)
+        @(negedge clk);
+      if (dropped_beats != dropped + 1)
+        fail("the second beat of the cut request was not dropped after resets of both domains");
+    end
+    csr_expect(CSR_CONTROL, 32'h1, "CONTROL after resets of both domains");
+    csr_expect(CSR_CHAIN_LIMIT, 32'h10, "CHAIN_LIMIT after resets of both domains");
+    csr_expect(CSR_STATUS, 32'h0, "STATUS after resets of both domains");
+    csr_expect(CSR_FLUSH, 32'h0, "FLUSH after resets of both domains");
+    check_counters("after resets of both domains");
+
+    for (int i = 0; i < 8; i++)
+      offer_random(line_of(tag + 1, 8 * i + 3), 1'(i % 2), i);
+    wait_idle();
+    for (int i = 0; i < 8; i++)
+      offer_readback(line_of(tag + 1, 8 * i + 3), 1'(i % 2), i);
+    wait_idle();
+  endtask
+
+  // read generation over resets, from generation 1 at power-on
+  task automatic generation_case();
+    bit copy_early;
+    int copy_late;
+
+    copy_late = 0;
+    for (int round = 0; round < 4; round++) begin
+      late_beats_case(LATE_CORE_FIRST, 2 + round / 2, 3, round % 2 == 1, 110 + 4 * round, copy_early);
+      if (!copy_early)
+        copy_late++;
+      both_resets_case(2 * (round % 3), round % 2 == 0, 112 + 4 * round);
+    end
+    if (copy_late == 0)
+      fail("no register reset ended before the first copy after a core reset");
+    late_beats_case(LATE_REGISTER_FIRST, 0, 0, 1'b0, 126, copy_early);
+  endtask
+
+  // csr_req held high through a register reset
+  task automatic csr_held_access(bit write, logic [5:0] addr, logic [31:0] value, bit after_ack,
+                                 output logic [31:0] rdata);
+    int acks;
+    bit ack_before;
+
+    @(posedge csr_clk);
+    #(DRIVE_DELAY);
+    csr_we    = write;
+    csr_addr  = addr;
+    csr_wdata = value;
+    csr_req   = 1'b1;
+    if (after_ack) begin
+      do
+        @(posedge csr_clk);
+      while (!csr_ack);
+    end else begin
+      repeat (2) @(posedge csr_clk);
+    end
+    #2.1;
+    enable_unsure();
+    limit_may_fall(5);
+    csr_rst_n        = 1'b0;
+    csr_reset_active = 1'b1;
+    csr_reset_edges  = 0;
+    @(posedge csr_clk);
+    #(DRIVE_DELAY);
+    if (csr_ack)
+      fail("csr_ack high after the first csr_clk edge of a register reset");
+    repeat (4) @(posedge csr_clk);
+    csr_reset_active = 1'b0;
+    #(DRIVE_DELAY);
+    csr_rst_n = 1'b1;
+
+    acks       = 0;
+    ack_before = 1'b0;
+    repeat (60) begin
+      @(posedge csr_clk);
+      if (csr_ack && !ack_before)
+        acks++;
+      if (!csr_ack && ack_before)
+        fail($sformatf("csr_ack fell with csr_req held after a register reset, address %h", addr));
+      ack_before = csr_ack;
+    end
+    if (acks != 1)
+      fail($sformatf("%0d acknowledges of an access held through a register reset, address %h", acks, addr));
+    rdata = csr_rdata;
+    #(DRIVE_DELAY);
+    csr_req = 1'b0;
+    do
+      @(posedge csr_clk);
+    while (csr_ack);
+  endtask
+
+  task automatic csr_held_case();
+    logic [31:0] rdata;
+    int          flushes;
+    int          low_run;
+    bit          watching;
+
+    set_dram(3, 20, 100, 100, 1);
+    set_traffic(0, 100, 1);
+    wait_idle();
+
+    csr_held_access(1'b1, CSR_CHAIN_LIMIT, 32'h5, 1'b0, rdata);
+    csr_expect(CSR_CHAIN_LIMIT, 32'h5, "CHAIN_LIMIT written again after a register reset");
+    csr_held_access(1'b0, CSR_CHAIN_LIMIT, 32'h0, 1'b1, rdata);
+    if (rdata != 32'h10)
+      fail($sformatf("CHAIN_LIMIT read through a register reset gives %h", rdata));
+
+    for (int i = 0; i < 5; i++)
+      offer(make_beat(4'(9 + i), TYPE_INT32, line_of(23, i), 1'b0, random_data(), '1, i));
+    wait_idle();
+    csr_held_access(1'b0, CSR_ERROR, 32'h0, 1'b0, rdata);
+    if (rdata != error_seen)
+      fail($sformatf("ERROR_COUNT read through a register reset gives %h, %0d expected", rdata, error_seen));
+
+    // FLUSH write performed twice
+    for (int cut = 0; cut < 2; cut++) begin
+      for (int s = 0; s < 8; s++)
+        offer_random(line_of(24 + cut, s), 1'(s % 2), s);
+      wait_idle();
+      flushes  = 0;
+      low_run  = 0;
+      watching = 1'b1;
+      fork
+        begin
+          csr_held_access(1'b1, CSR_FLUSH, 32'h1, 1'(cut), rdata);
+          do
+            csr_access(1'b0, CSR_FLUSH, 32'h0, rdata);
+          while (rdata[0]);
+          wait_cycles(400);
+          watching = 1'b0;
+        end
+        while (watching) begin
+          @(negedge clk);
+          low_run = req_ready ? 0 : low_run + 1;
+          if (low_run == 200)
+            flushes++;
+        end
+      join
+      if (flushes < 1 || flushes > 2)
+        fail($sformatf("%0d flushes for a FLUSH write held through a register reset", flushes));
+      foreach (touched[addr])
+        if (dram_read(addr) != ref_line(addr))
+          fail($sformatf("line %h differs in dram after a FLUSH write held through a register reset", addr));
+      ways_clear(1'b0);
+      $display("FLUSH write held through a register reset, cut %0d: %0d flushes", cut, flushes);
+    end
+
+    csr_held_access(1'b1, CSR_CONTROL, 32'h0, 1'b1, rdata);
+    csr_expect(CSR_CONTROL, 32'h0, "CONTROL written again after a register reset");
+    enable_sure  = 1'b1;
+    enable_value = 1'b0;
+    for (int i = 0; i < 4; i++)
+      offer_random(line_of(23, i), 1'b0, i);
+    wait_idle();
+    csr_write(CSR_CONTROL, 32'h1);
+    csr_write(CSR_CHAIN_LIMIT, 32'h10);
+    limit_low = 16;
+    check_counters("after accesses held through register resets");
+  endtask
+
   // rst_n low for four core cycles between two csr_clk edges, so the register side never samples it low
   task automatic short_reset_case();
     int     edges;
@@ -2550,8 +3192,9 @@ module amu_tb;
   endtask
 
   function automatic bit test_known();
-    string names [16] = '{"workload", "ops", "random", "evict", "full", "errors", "csr", "core_reset", "csr_reset",
-                          "fill_stream", "bypass", "stale_tags", "flush", "short_reset", "cut_request", "victim"};
+    string names [21] = '{"workload", "ops", "random", "evict", "full", "errors", "csr", "core_reset", "csr_reset",
+                          "fill_stream", "bypass", "stale_tags", "flush", "short_reset", "cut_request", "victim",
+                          "hot_phase", "flush_rules", "generation", "csr_held", "meeting_resets"};
     foreach (names[i])
       if (names[i] == test_name)
         return 1'b1;
@@ -2689,6 +3332,55 @@ module amu_tb;
   end
 
   initial begin
+    wait (test_start);
+    if (test_name == "hot_phase") begin
+      hot_phase_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "flush_rules") begin
+      flush_edge_case();
+      flush_again_case();
+      flush_eviction_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "generation") begin
+      generation_case();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_start);
+    if (test_name == "csr_held") begin
+      csr_held_case();
+      test_done = 1'b1;
+    end
+  end
+
+  // reads kept over resets that meet, which the interface forbids, so the run is not among the bench's
+  // own. with +window the register reset follows the core reset by one csr_clk edge.
+  bit meeting_copy_early;
+
+  initial begin
+    wait (test_start);
+    if (test_name == "meeting_resets") begin
+      if ($test$plusargs("window"))
+        late_beats_case(LATE_CORE_FIRST, 1, 3, 1'b0, 110, meeting_copy_early);
+      else
+        late_beats_case(LATE_MEETING, 0, 0, 1'b0, 110, meeting_copy_early);
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
     clk        = 1'b0;
     csr_clk    = 1'b0;
     rst_n      = 1'b0;
@@ -2760,6 +3452,9 @@ module amu_tb;
     flush_active       = 1'b0;
     flush_writes_held  = 1'b0;
     watch_bound        = 0;
+    flush_answers_first = 1'b0;
+    last_accept_cycle  = -1;
+    last_accept_seq    = -1;
     csr_edges          = 0;
     ways_clear(1'b1);
     enable_sure        = 1'b1;
@@ -2787,6 +3482,8 @@ module amu_tb;
     dram_hold_stale  = 1'b0;
     dram_quiet       = 1'b0;
     dram_epoch       = 0;
+    dram_restart     = 0;
+    dram_restart_discard = 1'b1;
     dram_inject       = 1'b0;
     dram_inject_entry = '0;
     dram_inject_step  = '0;
