@@ -509,6 +509,7 @@ A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their r
 The counters, which live in the core domain, keep their values.
 The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
 ``req_ready`` is low while that copy is in flight.
+A register-domain reset that starts after a core reset has ended, but before the first copy has reached the core, can let the core take the values of the last copy made before the core reset and accept beats with them during the register reset, until the reset values are copied once it has ended.
 
 Resets of both domains meet when one reset pin is asserted while the other is asserted, as at power-on.
 Every rule of a core reset and of a register-domain reset then holds, and ``req_ready`` rises after the first configuration copy that follows the end of both.

@@ -36,8 +36,8 @@ utl::info FLW 601 "[llength $blockages] pin channels at half density"
 
 # port registers
 # every register on a south-edge port is placed at its pin in the rows along
-# the south edge and held there, so that the port timing does not depend on
-# where the placer puts the logic behind it. Registers are packed in pin
+# the south edge and held there during global placement, so that the port
+# timing does not depend on where the placer puts the logic behind it. Registers are packed in pin
 # order, each in the row that leaves it closest to its pin, around the taps.
 proc port_registers {net direction depth} {
   set found {}
@@ -128,6 +128,12 @@ utl::info FLW 602 [format "%d port registers held in the %d south rows, mean %.1
   $placed $band_rows [expr {$displacement / max($placed, 1)}]]
 
 global_placement -timing_driven -density 0.6
+
+# the registers are released once the rest is placed, so that repair can size
+# them and the legalizer can move them by a few sites
+foreach inst [dict keys $targets] {
+  $inst setPlacementStatus PLACED
+}
 
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
