@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${MODEL_BUILD:-$root/build/model}
-threads=4
+threads=${MODEL_THREADS:-4}
 limit=300
 mkdir -p "$out" || exit 1
 
@@ -30,6 +30,14 @@ runs=(
   "pipeline_no_pin|amu_pipeline|PIN_MODE=0|0|beat appended to an entry that was freed"
   "pipeline_no_forward|amu_pipeline|FORWARD=false|0|operation did not see its predecessor"
   "pipeline_no_hold|amu_pipeline|HOLD_WRITEBACK=false|0|write-back accepted while a read of its line is outstanding"
+  "flush|amu_flush|-|1|pass"
+  "flush_registers|amu_flush|BEATS=1,WRITES=2,REGISTER_RESETS=1|1|pass"
+  "flush_core_reset|amu_flush|BEATS=1,WRITES=2,CORE_RESETS=1,REGISTER_RESETS=1|0|pass"
+  "flush_drain_one_cycle|amu_flush|QUIET_CYCLES=1|0|flush reads a set before every earlier beat is answered"
+  "flush_ready_after_command|amu_flush|HOLD_ON_COMMAND=false|0|beat accepted during a flush"
+  "flush_finish_on_queue|amu_flush|FINISH_WAITS_BUFFER=false|0|dirty line not in DRAM at the end of a flush"
+  "flush_keep_valid|amu_flush|CLEAR_VALID=false|0|line still valid after a flush"
+  "flush_answer_reset|amu_flush|BEATS=1,WRITES=2,CORE_RESETS=1,RESET_ANSWER=true|0|invariant \"flush only on a FLUSH write\" failed"
 )
 
 failed=0
