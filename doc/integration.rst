@@ -1,0 +1,536 @@
+Integration
+===========
+
+The pooled CXL memory expander carries eight instances of ``amu``, one beside each DDR5 channel controller.
+All eight are the same hardened block, a flat ASAP7 layout with eleven SRAM macros that runs its core at 800 MHz.
+The top level places, powers, clocks and times the block from the views in `Hand-off views`_ alone, without this repository's flow.
+The wide interfaces leave the block on its south edge, which faces the channel controller.
+The register port, the clocks, the resets and the scan ports are on the west edge.
+The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
+
+Figures that come from a layout run name that run.
+Today these figures are from the first full sign-off run, on the routed placement 5, whose open items are listed in `What the views rest on`_.
+The closing run's figures replace them.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - value
+   * - die
+     - 282.96 um x 142.56 um, origin (0, 0) at the south-west corner
+   * - core
+     - 280.8 um x 140.4 um, from (1.08, 1.08) um to (281.88, 141.48) um
+   * - margin from die to core
+     - 1.08 um on each side
+   * - rows
+     - 520 rows of the ``asap7sc7p5t`` site, 0.27 um high
+   * - signal layers
+     - M2 to M7
+   * - supply layers
+     - rails on M1 and M2, straps on M8 over the macros and on M9 over the whole core
+
+The outline has been fixed since the RTL freeze, so a later netlist change moves the utilization and not the die (Alfalfa-AMU specification, section Floorplan).
+The eight data macros stand in a row along the north edge, the tag macro is west of them and the two request store macros are stacked at the west side.
+
+Pins
+----
+
+A signal pin is a rectangle 0.4 um deep on the die edge.
+Pins alternate between two layers along each edge, starting with the lower layer, and each is placed on a routing track of its layer.
+Their centres are spread evenly along the edge, 0.228 um apart on the south edge (0.456 um between pins of one layer) and 1.194 um apart on the west edge.
+The north and east edges carry no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 10 22 40
+
+   * - edge
+     - layers (width)
+     - pins
+     - extent (um)
+     - order
+   * - south
+     - M5 (0.024 um) and M7 (0.032 um)
+     - 1,224
+     - x from 2.0 to 281.0
+     - west to east, bit 0 of each bus at its west end
+   * - west
+     - M4 (0.024 um) and M6 (0.032 um)
+     - 112
+     - y from 137.6 down to 5.0
+     - north to south, bit 0 of each bus at its north end
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - edge
+     - ports, in order
+     - pins
+     - extent (um)
+   * - south
+     - ``req_valid``, ``req_ready``, ``req_data``, ``req_mask``, ``req_op``, ``req_type``, ``req_host``, ``req_tag``, ``req_addr``, ``req_half``, ``req_last``, ``req_first``
+     - 346
+     - x = 2.0 to 80.7
+   * - south
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data``, ``rsp_host``, ``rsp_tag``, ``rsp_status``, ``rsp_last``
+     - 274
+     - x = 80.9 to 143.2
+   * - south
+     - ``mrq_valid``, ``mrq_ready``, ``mrq_addr``, ``mrq_id``
+     - 44
+     - x = 143.4 to 153.2
+   * - south
+     - ``mrd_valid``, ``mrd_data``, ``mrd_id``, ``mrd_half``
+     - 266
+     - x = 153.5 to 213.9
+   * - south
+     - ``mwr_valid``, ``mwr_ready``, ``mwr_addr``, ``mwr_data``, ``mwr_half``, ``mwr_last``
+     - 294
+     - x = 214.1 to 281.0
+   * - west
+     - ``csr_req``, ``csr_ack``, ``csr_we``, ``csr_addr``, ``csr_wdata``, ``csr_rdata``
+     - 73
+     - y = 137.6 to 51.6
+   * - west
+     - ``csr_clk`` (M6), ``csr_rst_n`` (M4), ``clk`` (M6), ``rst_n`` (M4)
+     - 4
+     - y = 50.4, 49.2, 48.0 and 46.8
+   * - west
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - y = 45.6 to 5.0
+
+The extents follow from the placement rule and are rounded.
+The pin table ``doc/pins.csv`` lists each port with its edge, order index, layer and position, and is the reference for the exact coordinates.
+It is generated from the placed pins by ``make pin-table``.
+
+The pins lie on the kit's tracks as counted from the block's origin.
+With the kit's track offsets they also lie on the top level's tracks when the origin of an unmirrored instance (R0) is placed on a multiple of 0.192 um in both directions, which is the least common multiple of the 0.048 um and 0.064 um pitches.
+A mirrored instance needs its pin positions checked against the top level's tracks.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract covers the whole die with an obstruction on each layer that the block uses, M1 to M9, and leaves only the pin shapes open.
+The top level therefore routes no wire across the block on those layers and reaches the block at its pins only.
+The block's cells stay inside its core, so the block asks for no halo.
+A halo that the top level keeps for routing access to the south-edge pins is a choice of the top level.
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps, which run north to south over the full height of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 14 50
+
+   * - net
+     - layer
+     - width
+     - pitch
+     - position
+   * - ``VDD``
+     - M9, vertical
+     - 1.6 um
+     - 10.8 um
+     - the first strap at the offset below
+   * - ``VSS``
+     - M9, vertical
+     - 1.6 um
+     - 10.8 um
+     - 5.4 um east of each ``VDD`` strap, 3.8 um of spacing between them
+
+The strap positions follow the data macros and not the outline.
+Their offset from the west edge of the core is the centre of the westmost pin channel between two facing data macros less 2.7 um, taken modulo 10.8 um.
+Each pin channel then has a ``VDD`` strap on its west side and a ``VSS`` strap on its east side over its rows, because the data columns repeat every 43.2 um, four strap pitches.
+The exact strap positions are the supply pin shapes in ``amu.lef``.
+
+Inside the block the cell rails on M1 and M2 meet the M9 straps of their net through stacked vias, and M8 straps over the macro row join the macros' M4 supply pins to M9.
+The top level connects to the block on the M9 straps over the block, with straps either crossing them from the layer above or lying on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - static IR drop at TT (0.7 V)
+     - value
+     - run
+   * - ``VDD``
+     - 1.71% (12.0 mV)
+     - first full sign-off run
+   * - ``VSS``
+     - 1.33% (9.3 mV)
+     - first full sign-off run
+   * - power on the bench's workload, of which macros
+     - 74.0 mW, 42.3 mW
+     - first full sign-off run
+   * - supply current at 0.7 V
+     - about 106 mA
+     - first full sign-off run
+   * - limit on each rail
+     - 2% (14 mV)
+     - Alfalfa-AMU specification
+
+The drop was computed with all M9 straps held at the supply along their length, so the top level feeds them along their length as well.
+The limit of 2% is the block's share of the expander's budget, counted from the block's M9 pins (Alfalfa-AMU specification, section Static IR drop).
+The drop of the top level's grid up to those pins comes on top of it.
+The documents do not give the expander's total budget, and so they set no figure for the share that the top level may use.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - serves
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - the core units, the clock gates and the eleven macros
+   * - ``csr_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the register block in the west channel
+
+The two clocks are asynchronous to each other, and the top level needs no phase or frequency relation between them.
+A path between them inside the block ends in a synchronizer or carries data that is held still while a toggle crosses.
+The block's constraints take 40 ps of setup and 10 ps of hold uncertainty on both clocks.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The top level balances each clock pin of the block as a sink whose insertion delay is that mean arrival, so that the block's registers are clocked together with those of the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - arrival at SS, extracted
+     - value
+     - run
+   * - ``clk`` at the registers, mean (the balance figure)
+     - 236 ps
+     - arrival check, first full sign-off run
+   * - ``clk`` at the registers, range
+     - 197 to 292 ps
+     - arrival check, first full sign-off run
+   * - ``clk`` at the macros, range
+     - 248 to 254 ps
+     - arrival check, first full sign-off run
+   * - ``csr_clk`` at the registers
+     - 60 ps
+     - arrival check, first full sign-off run
+   * - clock latency by the sign-off command
+     - 363 ps
+     - first full sign-off run
+   * - clock skew, port skew and clock slew by the sign-off command
+     - 74 ps, 36 ps and 39 ps
+     - first full sign-off run
+
+The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics.
+It also runs at FF, but only its SS figures are recorded.
+The two latency figures of the same run differ by 127 ps, and the cause has not been traced.
+The figure to balance against is the mean at the registers, which the closing run gives again and which then replaces the one above.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - pin
+     - domain
+     - behaviour
+   * - ``rst_n``
+     - ``clk``
+     - core reset, active low, asserted asynchronously and released inside the block on ``clk``, also seen by the register side through a synchronizer on ``csr_clk``
+   * - ``csr_rst_n``
+     - ``csr_clk``
+     - register-domain reset, active low, asserted asynchronously and released inside the block on ``csr_clk``
+
+The top level need not synchronize the release of either pin, since each reset is released through a synchronizer inside the block.
+Each pin is bounded to 1.25 ns from the pin to its synchronizers and has no hold check.
+The rules below are those of Interface, section Resets.
+
+At power-on both pins are asserted together, and the two resets meet.
+The read generation in ``mrq_id`` then restarts, so the channel controller must hold no read outstanding, as it does when it is reset together with the unit.
+A pin asserted before the second rising ``csr_clk`` edge after the other pin has risen also meets it, and the channel controller must then discard its outstanding reads as well.
+
+The pins may be released in either order.
+``req_ready`` rises after the first configuration copy that follows the end of both resets, and with the register port idle that is within eight ``csr_clk`` periods of the end of the core reset.
+Both clocks must therefore run for the unit to leave reset.
+The first access in either domain may start in the cycle after its reset pin rises and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.
+
+A core reset alone discards the lines in the buffer, dirty lines too, and the beats in flight, whose responses are lost.
+It can cut a line write after its first beat, so the channel controller must discard a line write whose ``mwr_last`` beat it has not accepted.
+The channel controller must also return both beats of a read before the seventh core reset that follows its ``mrq``.
+A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values and keeps the counters.
+Both resets must be held inactive while scan shifts.
+
+Flush before a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software must run a flush before a planned core reset, because the reset discards dirty lines.
+It writes 1 to ``FLUSH`` (address 0x03) and waits until ``FLUSH.BUSY`` reads 0, and all dirty lines have then been written back and accepted on ``mwr``.
+The same flush comes before the channel controller reads or writes a line that an atomic has updated.
+``req_ready`` stays low for the whole flush (Interface, section Flush).
+
+Scan and modes
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 40
+
+   * - mode
+     - ``clk``
+     - ``csr_clk``
+     - ``scan_en``
+     - constraints
+   * - ``func``
+     - 1.25 ns
+     - 10 ns
+     - 0
+     - ``amu_func.sdc``
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - ``amu_shift.sdc``
+
+``scan_en`` enables shift in the scan flip-flops and is also the test enable of all clock gates, so all gated registers are clocked in ``shift``.
+``scan_in[15:0]`` and ``scan_out[15:0]`` are chains 0 to 15 on ``clk``, and ``scan_in[16]`` and ``scan_out[16]`` are chain 16 on ``csr_clk``.
+All flip-flops except those of the three reset synchronizers are scan flip-flops, and the data inverts at each stage of a chain.
+The chain order is kept by the flow and is not among the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - scan figure
+     - value
+     - run
+   * - chains
+     - 17
+     - scan shift check, first full sign-off run
+   * - scan flip-flops
+     - 16,007
+     - scan shift check, first full sign-off run
+   * - cycles to shift through all chains
+     - 1,061
+     - scan shift check, first full sign-off run
+
+The scan shift check is ``make check-scan``, a simulation of the shift through each chain of the final netlist.
+No test patterns have been generated.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that belongs to the top level, counted from the mean clock arrival at the block's registers at each corner.
+For an input it is the input delay before the pin, and for an output the output delay after the pin.
+The minimum delays are 0.
+Each budget applies to both directions of its interface, so a ready input takes the budget of its interface and ``req_ready`` that of the requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 16 26
+
+   * - ports
+     - ``func`` (ps)
+     - ``shift`` (ps)
+     - against
+   * - ``req_*`` and ``rsp_*``
+     - 500
+     - 4,000
+     - ``clk``
+   * - ``mrd_*``
+     - 560
+     - 4,000
+     - ``clk``
+   * - ``mrq_*`` and ``mwr_*``
+     - 450
+     - 4,000
+     - ``clk``
+   * - ``csr_*``
+     - 4,000
+     - 4,000
+     - ``csr_clk``
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 500
+     - 4,000
+     - ``clk``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - 4,000
+     - 4,000
+     - ``csr_clk``
+   * - ``rst_n``, ``csr_rst_n``
+     - asynchronous
+     - asynchronous
+     - 1.25 ns inside the block
+
+The scan budgets and the ``clk`` budgets in ``shift`` are 40% of the clock period, the rule for ports without a budget of their own.
+The block was closed with a ``BUFx4_ASAP7_75t_R`` driving each input, the clock inputs included, and 5 fF on each output.
+All ports are registered inside the block except the ready inputs, which drive the load enables of their interface's output registers.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The Liberty views model the budgeted paths as timing arcs to the clock pins.
+An input has setup and hold arcs to ``clk`` or ``csr_clk``, and an output has a clock-to-output arc from its clock.
+The arcs include the block's clock insertion, so the top level times the block from its clock pins.
+The top level's timing with these views leaves out the paths inside the block, which the block's sign-off covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - view
+     - corner
+     - conditions
+   * - ``amu_slow.lib``
+     - SS
+     - 0.63 V, 100 C
+   * - ``amu_typical.lib``
+     - TT
+     - 0.7 V
+   * - ``amu_fast.lib``
+     - FF
+     - the kit's FF corner
+
+Each view is written by ``write_timing_model`` in a separate OpenROAD session with one corner loaded, the final database, ``amu.spef`` and the functional constraints.
+With several corners loaded, each view takes the slow corner's clock-to-output.
+The clock ports have no driving cell in that session (``set_drive 0``), because the driver would be counted into every arc.
+The data ports keep the driver and load of the constraints.
+The views model ``func`` only, and the timing of ``shift`` is not among them.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 44 24
+
+   * - macro
+     - count
+     - use
+     - size (um)
+   * - ``fakeram7_64x256``
+     - 2
+     - request store
+     - 33.25 x 46.8
+   * - ``fakeram7_128x64``
+     - 1
+     - tags
+     - 16.72 x 21.6
+   * - ``fakeram_256x64``
+     - 8
+     - line buffer data, four per way
+     - 16.72 x 42.0
+
+The block uses the kit's LEF and Liberty views of the three macros, from the ASAP7 platform of OpenROAD-flow-scripts.
+The kit ships no layout for them, so ``amu.gds`` holds their cells empty.
+The integrator must merge the memories' layouts into those cells, or accept the cells empty.
+The checks of the block's layout see the macros through their LEF alone.
+
+What the views rest on
+----------------------
+
+The views of today come from the final database of the first full sign-off run, which ended in SIGNOFF FAIL with four items open:
+
+* hold at FF missed by 1.0 ps on one path, from ``scan_in[2]`` to a scan input in the line table, in both modes,
+* 19 DRC markers of M7 width (M7.W.2) at the stacks that join the macros' M4 supply pins to the M9 straps,
+* one router marker of M4 spacing at a pin of a request store macro,
+* the missing first record of sign-off figures, which a later run has written.
+
+The macros have typical views only.
+Their single Liberty view is read at all three corners with a 10% derate, twice that of the standard cells, so macro timing in all three views is an estimate.
+Macro power is taken from the specification's figures (1.5 mW for each ``fakeram_256x64``, 1.0 mW for ``fakeram7_128x64`` and 2.0 mW for each ``fakeram7_64x256``), so the block's power and its IR drop are estimates as well.
+The kit has one set of extraction rules, and ``amu.spef`` serves all three corners.
+The two clock latency figures in `Clocks`_ disagree, and the cause has not been traced.
+
+Hand-off views
+--------------
+
+The views are written under ``build/flow/final/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - file
+     - content
+     - built by
+   * - ``amu.gds``
+     - layout, with the kit's standard cells and empty macro cells
+     - ``make gds``
+   * - ``amu.v``
+     - logical netlist, without fill, tap and end-cap cells and without supply connections
+     - ``make views``
+   * - netlist with physical cells
+     - not written
+     -
+   * - ``amu.lef``
+     - abstract with the outline, the signal pins, the M9 supply pins and the obstructions of `Keep-outs`_
+     - ``make views``
+   * - ``amu_slow.lib``, ``amu_typical.lib``, ``amu_fast.lib``
+     - timing models by corner, ``func`` only
+     - ``make views``
+   * - ``amu.spef``
+     - parasitics extracted from the final layout
+     - the finish stage, which ``make gds`` and ``make views`` run when needed
+   * - ``amu_func.sdc``, ``amu_shift.sdc``
+     - the block's constraints in each mode
+     - ``make views``
+   * - ``doc/pins.csv``
+     - pin table, committed in the repository
+     - ``make pin-table``
+
+``make signoff`` builds the layout and the views, then runs all checks of the sign-off command and the project's checks.
+The two constraint files are copies of the flow's constraints.
+They take the reference to the mean clock arrival from the sign-off command's SDC helper (``at_mean_arrival``), so today they can be read only where that helper is installed.
+
+What was checked on the views
+-----------------------------
+
+Nothing beyond what the sign-off command checks has been run on the views.
+The views of the first full sign-off run were built with ``make views`` after that run, and no make target reads them afterwards.
+The sign-off command reads ``amu.gds`` and the final database, and extracts the parasitics afresh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - run
+     - not run
+   * - ``amu.gds``
+     - the sign-off command's DRC on 87 of the die's 435 windows, which gave the 19 M7.W.2 markers, and its LVS by trace of the metal to the cells' pins (first full sign-off run)
+     - DRC on the remaining windows, LVS with a deck (the kit has none), DRC and LVS with the macro layouts merged
+   * - ``amu.v``
+     - nothing on this file; the gate-level bench and equivalence of the sign-off command, and the project's four-state, scan shift and netlist rebank checks, run on netlists written afresh from the same database
+     - simulation, equivalence or a link of ``amu.v`` itself
+   * - ``amu.lef``
+     - nothing
+     - a comparison of the abstract with the layout, a placement or route of the block in a test top level
+   * - ``amu_*.lib``
+     - nothing
+     - a comparison of the views with the flat timing of the layout, the timing of a top level with the views
+   * - ``amu.spef``
+     - read only by the sessions that write the Liberty views
+     - a comparison with the sign-off command's extraction
+   * - ``amu_func.sdc``, ``amu_shift.sdc``
+     - nothing on the copies; the sign-off command's sdc and constrained checks passed on the files that they copy (first full sign-off run)
+     - reading the copies outside this repository
+   * - ``doc/pins.csv``
+     - nothing
+     - a comparison with the pins of ``amu.lef``

@@ -44,6 +44,7 @@ The routed layout is in `runs/amu_route.png`.
 
 - `doc/spec.rst`: the specification, with pipeline, memories, floorplan, clocking and the derivation of sizes and margins
 - `doc/interface.rst`: ports, encodings, order rules, registers, resets and the measured streams
+- `doc/integration.rst`: outline, pins, supplies, clocks, resets, port budgets and the hand-off views for placing the block in the expander
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `model/README.rst`: the Murphi models of the line table protocol and the pipeline
 - `runs/runs.rst`: the table of runs and the records of runs that decided something
