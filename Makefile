@@ -48,7 +48,8 @@ rebank: $(BUILD)/sim/rebanked/Vamu_tb $(BUILD)/sim/old_bank/Vamu_tb
 
 # the comparison itself must fail on streams that differ
 rebank-selftest:
-	@! python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_one_cycle_late.log
+	@if python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_one_cycle_late.log; then \
+	  echo "FAIL: streams one cycle apart compared equal"; exit 1; fi
 	@python3 scripts/compare_streams.py tests/cases/rebank/stream_reference.log tests/cases/rebank/stream_reference.log
 
 model:

@@ -584,6 +584,11 @@ All wide interfaces are on the south edge, in the channel controller's order fro
 South-edge pins alternate between M5 and M7.
 The register port, the clocks, the resets and the scan ports are on the west edge on M4 and M6, with the register port at the north end beside the request store channel and the scan ports at the south end.
 
+The pin table committed beside this specification lists every signal port with its bus and bit, direction, edge, place in the order along that edge, layer and pin centre.
+The order runs from west to east on the south edge and from south to north on the west edge, from 0, and the centre is its x on the south edge and its y on the west edge, in um.
+``make pin-table`` writes the table from a database (the final one unless ``PIN_DB`` names another), and the sign-off holds the committed table equal to the one built from the final database.
+The supply ports are the M9 straps and are not listed.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 28 10 22 28
@@ -656,6 +661,34 @@ The macros' clock pins hang on the same tree as the flip-flops and are balanced 
 They are not clocked early, because the address side of the data macros has the smallest setup margin in the block (see `Line-buffer read`_).
 Clock gates sit in the tree ahead of the wide registers, and the tree is balanced through them.
 The ``csr_clk`` tree serves the register block in the west channel only.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints handed off with the block are the flow's own, written out as the timer takes them on the final database, so that they can be read with the netlist and Liberty alone.
+``make views`` writes one file for each mode in a session of its own.
+Each file holds the clocks with their periods, uncertainties and propagation, the case analysis of its mode, the driving cell and load of the ports, the port budgets of each interface, the bounds and false hold paths of the resets and crossings with their reasons, and the derates.
+The port budgets are plain numbers against the clock pin of one register, named by ``-reference_pin``.
+That register is the one nearest the mean clock arrival at the slow, typical and fast corners together, so a run at one corner with the flow constraints, which picks the register nearest the mean at that corner, can give slightly different port slacks.
+
+``make check-handoff-sdc`` times each mode twice on the final database at the three corners, once with the flow constraints and once with the hand-off file, and fails on any difference beyond the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - agreement
+   * - warnings while the constraints are read
+     - equal
+   * - endpoints, and each class of ``check_setup`` (unconstrained endpoints, unclocked registers, inputs and outputs without delay, several clocks on a register, loops, generated clocks)
+     - equal
+   * - worst setup and hold slack and total negative slack at each corner
+     - within 1 ps
+   * - worst setup and hold slack through each port
+     - within 1 ps
+
+``make check-handoff-sdc-bad`` drops the setup budget of ``rsp_ready`` from the ``func`` file and expects the check to fail on that port.
 
 Sizes and margins
 -----------------
@@ -1063,3 +1096,5 @@ Other checks
 
 The sign-off command checks the testbench on RTL and netlists, equivalence, crossings, timing in both modes at SS and FF, the layout and static IR drop.
 The project's scripts cover the rest: a scan shift simulation through each chain, a four-state simulation in which no control output is unknown after reset, the SLVT share, the pin order and the floorplan rules.
+The hand-off constraints are compared with the flow's as described in `Hand-off constraints`_.
+The scan shift, the four-state simulation and the rebank comparison are each planted with a fault in the sign-off's faults check: a flop halfway along chain 3 that takes its scan input from its own data net, reset synchronizers without their asynchronous clear, and a stream comparison that drops the cycle of each beat.

@@ -7,7 +7,7 @@ define view
 	set -o pipefail; VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log
 endef
 
-.PHONY: chains cts route gds views signoff-run
+.PHONY: chains cts route gds views pin-table signoff-run
 
 # scan chains
 chains: $(FLOW_OUT)/9_chains.odb
@@ -75,12 +75,20 @@ $(FINAL)/amu.v $(FINAL)/amu.lef: $(FINAL)/amu.odb flow/views.tcl
 $(FINAL)/amu_%.lib: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/views.tcl $(FLOW_SDC)
 	$(call view,$*)
 
-$(FINAL)/amu_%.sdc: flow/sdc/amu_%.sdc
-	mkdir -p $(FINAL)
-	cp $< $@
+# each mode's constraints as the timer took them, in a session of their own
+$(FINAL)/amu_%.sdc: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/handoff_sdc.tcl flow/load.tcl flow/sdc/amu_%.sdc
+	mkdir -p $(FLOW_LOGS)
+	set -o pipefail; MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(FLOW_LOGS)/views_sdc_$*.log
+
+# pin table
+PIN_DB ?= $(FINAL)/amu.odb
+PIN_TABLE ?= $(FINAL)/pins.csv
+
+pin-table:
+	DESIGN=$(PIN_DB) TABLE=$(PIN_TABLE) $(OPENROAD) scripts/pin_table.tcl
 
 # sign-off on the final layout
 SIGNOFF_JOBS ?= 8
 
-signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds
+signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds pin-table
 	signoff run signoff/amu.toml -j $(SIGNOFF_JOBS) --out $(FLOW_OUT)/signoff

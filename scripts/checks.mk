@@ -20,9 +20,9 @@ FINAL_NETLIST := $(CHECKS_OUT)/final/amu.v
 
 CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: checks check-fourstate check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist
+.PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad
 
-checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist
+checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc
 
 # cell models
 # Icarus takes the kit's own models, which exist only as RVT; the other
@@ -49,13 +49,17 @@ $(CHECKS_OUT)/cells/asap7_liberty_cells.v:
 	mv $@.partial $@
 
 # netlist of the final database, written afresh on every run
-final-netlist: $(FINAL_DB)
+# The database is no prerequisite, so that a check run in a copy without the
+# layout stages never starts them. A missing database fails the script.
+final-netlist:
 	DESIGN=$(FINAL_DB) NETLIST=$(FINAL_NETLIST) $(CHECK_OPENROAD) scripts/write_netlist.tcl
 
 # four-state reset
-check-fourstate: $(CHECKS_OUT)/cells/asap7_cells.v $(SYNTH_NETLIST)
-	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/rtl $(CHECK_RTL) $(RAM_MODELS) $(CLOCK_GATE_MODEL)
+check-fourstate: check-fourstate-rtl $(CHECKS_OUT)/cells/asap7_cells.v $(SYNTH_NETLIST)
 	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/synth $(SYNTH_NETLIST) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
+
+check-fourstate-rtl:
+	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/rtl $(CHECK_RTL) $(RAM_MODELS) $(CLOCK_GATE_MODEL)
 
 check-fourstate-final: $(CHECKS_OUT)/cells/asap7_cells.v final-netlist
 	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/final $(FINAL_NETLIST) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
@@ -101,6 +105,38 @@ rebank-netlist: $(BUILD)/sim/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_
 	  echo "$$run ($$arguments):"; \
 	  python3 scripts/compare_streams.py $(CHECKS_OUT)/rebank/old_bank_$$run.log $(CHECKS_OUT)/rebank/netlist_$$run.log; \
 	done
+
+# hand-off constraints against the flow's
+# Each mode is timed twice on the final database, with the flow sdc and with
+# the hand-off sdc, and every figure must agree.
+HANDOFF_SDC_DIR ?= build/flow/final
+HANDOFF_SPEF ?= build/flow/final/amu.spef
+HANDOFF_MODES ?= func shift
+HANDOFF_OUT ?= $(CHECKS_OUT)/handoff_sdc
+HANDOFF_TIMER = DESIGN=$(FINAL_DB) SPEF=$(HANDOFF_SPEF) $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl
+
+check-handoff-sdc:
+	mkdir -p $(HANDOFF_OUT)
+	set -o pipefail; for mode in $(HANDOFF_MODES); do \
+	  sdc=$(HANDOFF_SDC_DIR)/amu_$$mode.sdc; \
+	  test -f $$sdc || { echo "FAIL: $$sdc does not exist"; exit 1; }; \
+	  if grep -nE '^\s*source\b|/opt/|(^|[[:space:]{"])/' $$sdc; then \
+	    echo "FAIL: $$sdc sources a file or names an absolute path"; exit 1; fi; \
+	  MODE=$$mode SDC=flow/sdc/amu_$$mode.sdc FIGURES=$(HANDOFF_OUT)/flow_$$mode.txt $(HANDOFF_TIMER) 2>&1 \
+	    | grep -v "^\[\(INFO\|WARNING\)" | tee $(HANDOFF_OUT)/flow_$$mode.log || exit 1; \
+	  MODE=$$mode SDC=$$sdc FIGURES=$(HANDOFF_OUT)/handoff_$$mode.txt REFERENCE=$(HANDOFF_OUT)/flow_$$mode.txt \
+	    $(HANDOFF_TIMER) 2>&1 | grep -v "^\[\(INFO\|WARNING\)" | tee $(HANDOFF_OUT)/handoff_$$mode.log || exit 1; \
+	done
+
+# the comparison must fail on a hand-off sdc with the setup budget of rsp_ready dropped
+check-handoff-sdc-bad:
+	mkdir -p $(HANDOFF_OUT)/bad
+	sed '0,/^set_input_delay .*-max .*rsp_ready/{//d}' $(HANDOFF_SDC_DIR)/amu_func.sdc > $(HANDOFF_OUT)/bad/amu_func.sdc
+	! cmp -s $(HANDOFF_SDC_DIR)/amu_func.sdc $(HANDOFF_OUT)/bad/amu_func.sdc
+	! $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_MODES=func HANDOFF_SDC_DIR=$(HANDOFF_OUT)/bad \
+	  HANDOFF_OUT=$(HANDOFF_OUT)/bad > $(HANDOFF_OUT)/bad/check.log 2>&1
+	grep "^FAIL" $(HANDOFF_OUT)/bad/check.log
+	grep -q "^FAIL: setup_slack_port rsp_ready is" $(HANDOFF_OUT)/bad/check.log
 
 # every check must fail on its bad input
 checks-selftest: $(CHECKS_OUT)/cells/asap7_cells.v $(PLACED_DB)

@@ -94,3 +94,31 @@ reason = "status codes 4 to 7 are never sent"
 what = "unread_input"
 names = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the writable registers hold at most six bits, so the upper write data bits are not read"
+
+# committed views
+[[rebuilt]]
+committed = "doc/pins.csv"
+built = "build/flow/final/pins.csv"
+
+# own checks, each against a planted fault
+# scan shift: a flop halfway along chain 3 takes SI from its own D net
+[[fault]]
+name = "broken_scan_chain"
+build = "env DESIGN=build/flow/final/amu.odb CHAIN_ORDER=build/flow/scan_chains.txt NETLIST=build/checks/selftest/broken/amu.v BROKEN_DB=build/flow/final/amu.odb openroad -no_init -no_splash -exit tests/cases/checks/break_chain.tcl"
+command = "make check-scan"
+says = "does not take SI from"
+needs = ["build/flow/final/amu.odb", "build/flow/scan_chains.txt"]
+
+# four-state reset: the reset synchronizers lose their asynchronous clear
+[[fault]]
+name = "reset_sync_unreset"
+patch = "tests/faults/reset_sync_unreset.patch"
+command = "make check-fourstate-rtl"
+says = "power-up: rsp_valid = x"
+
+# rebank comparison: beats compared without their cycle
+[[fault]]
+name = "stream_cycle_ignored"
+patch = "tests/faults/compare_streams_no_cycle.patch"
+command = "make rebank-selftest"
+says = "streams one cycle apart compared equal"

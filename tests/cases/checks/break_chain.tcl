@@ -33,3 +33,8 @@ puts "chain 3 broken at $name"
 
 file mkdir [file dirname $netlist]
 write_verilog $netlist
+
+# the faults check plants the break in the database itself
+if {[info exists ::env(BROKEN_DB)]} {
+  write_db $::env(BROKEN_DB)
+}

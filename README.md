@@ -68,5 +68,7 @@ It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`
 | `make model` | the Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow` |
 | `make chains`, `make cts`, `make route`, `make gds`, `make views` | scan chains, clock tree, routing, GDS and the hand-off views (netlist, LEF, Liberty by corner, SPEF, SDC) |
-| `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist |
+| `make pin-table` | the table of every signal port with its edge, order, layer and centre, from the final database or `PIN_DB` |
+| `make check-handoff-sdc` | each mode timed on the final database with the flow constraints and with the hand-off constraints, which must agree; `make check-handoff-sdc-bad` shows it fail |
+| `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist, hand-off constraints |
 | `make signoff` | the layout, the hand-off views, every check of the `signoff` command and the own checks; about 4 hours from a clean checkout by the sum of the stage times of the last pass (synthesis to placement 15 min, placement to global route 62 min, detailed route to GDS 104 min, sign-off 36 min, views and own checks 21 min), which was not run as one command |
