@@ -81,6 +81,7 @@ $(FLOW_OUT)/8_place.odb: $(FLOW_OUT)/7_resize.odb flow/detail_place.tcl
 # checks
 check-flow: $(FLOW_OUT)/6_global_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+	$(OPENROAD) scripts/port_distance.tcl
 	MODE=func $(OPENROAD) scripts/check_constraints.tcl
 	MODE=shift $(OPENROAD) scripts/check_constraints.tcl
 
@@ -95,6 +96,9 @@ check-flow-bad: $(FLOW_OUT)/6_global_place.odb
 	grep -q 'overlaps' $(FLOW_BAD)/check_floorplan.log
 	grep -q 'south edge order breaks' $(FLOW_BAD)/check_floorplan.log
 	grep -q 'is not a scan flop' $(FLOW_BAD)/check_floorplan.log
+	PLACED_DB=$(FLOW_BAD)/6_global_place.odb $(OPENROAD) scripts/port_distance.tcl \
+		> $(FLOW_BAD)/port_distance.log; test $$? -eq 1
+	grep -q '^FAIL: [0-9]* port registers of mwr lie more than' $(FLOW_BAD)/port_distance.log
 	PLACED_DB=$(FLOW_BAD)/6_global_place.odb SDC=tests/cases/flow/unmatched.sdc \
 		$(OPENROAD) scripts/check_constraints.tcl > $(FLOW_BAD)/check_constraints.log; test $$? -eq 1
 	grep '^FAIL' $(FLOW_BAD)/check_constraints.log

@@ -1,7 +1,6 @@
 # distance from every south-edge pin to its port register, by interface
-# usage: PLACED_DB=... openroad -exit scripts/port_distance.tcl
 
-set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/8_place.odb"}]
+set database [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/flow/6_global_place.odb"}]
 set limit [expr {[info exists ::env(PORT_DISTANCE_UM)] ? $::env(PORT_DISTANCE_UM) : 20.0}]
 if {![file exists $database]} {
   puts "FAIL: $database does not exist"
@@ -71,7 +70,7 @@ foreach bterm [$block getBTerms] {
 }
 
 puts [format "%-6s %6s %6s %8s %8s %8s" interface pins direct "mean um" "max um" "> $limit"]
-set status 0
+set failures {}
 dict for {interface values} $figures {
   set direct [lsearch -all -inline -not $values none]
   set far 0
@@ -86,4 +85,14 @@ dict for {interface values} $figures {
   set mean [expr {$count ? $total / $count : 0.0}]
   set worst [expr {$count ? [tcl::mathfunc::max {*}$direct] : 0.0}]
   puts [format "%-6s %6d %6d %8.1f %8.1f %8d" $interface [llength $values] $count $mean $worst $far]
+  if {$far > 0} {
+    lappend failures "$far port registers of $interface lie more than $limit um from their pins"
+  }
 }
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "PASS: every south-edge port register lies within $limit um of its pin"

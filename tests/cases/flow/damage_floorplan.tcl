@@ -67,5 +67,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the mwr_last port register moved 60 um north of its pin
+set net [[$block findBTerm mwr_last] getNet]
+foreach iterm [$net getITerms] {
+  if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+    set driver [$iterm getInst]
+  }
+}
+while {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+}
+set location [$driver getLocation]
+$driver setLocation [lindex $location 0] [expr {[lindex $location 1] + 60000}]
+
 file mkdir build/flow/bad
 write_db build/flow/bad/6_global_place.odb
