@@ -580,7 +580,9 @@ Lanes ``2c`` and ``2c+1`` are placed directly south of column ``c``, with the wa
 The tag macro is placed west of the columns, next to the line table and the scheduler.
 The two request store macros are stacked at the west side, mirrored so that their pins face east towards the ingress.
 A channel of about 15 um between them and the west edge holds the register port and the synchronizers.
-A band of about 12 um along the south edge is kept for the port registers.
+The port registers of the south-edge interfaces lie in the 16 rows along the south edge (4.3 um), each at its pin.
+The global placement stage packs them in pin order at the sites nearest their pins, holds them while the rest is placed and then releases them to repair and legalization.
+In the closing pass every one of the 1,213 registers lies within 3.4 um of its pin after the global-route repair, against a mean of 72 to 80 um for the output interfaces when the placer chose (run record port-band).
 The response logic sits under the west columns towards the ``rsp_`` pins, and ``amu_dram`` in the south-east towards ``mrq_``, ``mrd_`` and ``mwr_``.
 
 Pins
