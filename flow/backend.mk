@@ -1,5 +1,5 @@
 FINAL := $(FLOW_OUT)/final
-FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu.lef $(FINAL)/amu_slow.lib $(FINAL)/amu_typical.lib \
+FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef $(FINAL)/amu_slow.lib $(FINAL)/amu_typical.lib \
 	$(FINAL)/amu_fast.lib $(FINAL)/amu_func.sdc $(FINAL)/amu_shift.sdc
 
 define view
@@ -75,7 +75,7 @@ $(FINAL)/amu.gds: $(FINAL)/amu.def $(FINAL)/klayout.lyt
 # each timing model is written in a session of its own
 views: $(FINAL_VIEWS)
 
-$(FINAL)/amu.v $(FINAL)/amu.lef: $(FINAL)/amu.odb flow/views.tcl
+$(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef: $(FINAL)/amu.odb flow/views.tcl
 	$(call view,common)
 
 $(FINAL)/amu_%.lib: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/views.tcl $(FLOW_SDC)
