@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 
 RTL_FILES := $(shell jq -r '.files[]' design.json)
 BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
