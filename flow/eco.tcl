@@ -92,9 +92,15 @@ foreach inst [$block getInsts] {
   }
 }
 # nets at the markers that the router left are rerouted too
+# the router writes no report when it leaves no marker
 set markers 0
-set drc [open build/flow/reports/detail_route_drc.rpt]
-foreach line [split [read $drc] "\n"] {
+set lines {}
+if {[file exists build/flow/reports/detail_route_drc.rpt]} {
+  set drc [open build/flow/reports/detail_route_drc.rpt]
+  set lines [split [read $drc] "\n"]
+  close $drc
+}
+foreach line $lines {
   if {![regexp {^\s*srcs:} $line]} continue
   incr markers
   foreach source [regexp -all -inline {net:\S+} $line] {
@@ -104,7 +110,6 @@ foreach line [split [read $drc] "\n"] {
     }
   }
 }
-close $drc
 utl::info FLW 1403 "eco: $markers router markers before the repair"
 
 foreach net [dict values $changed] {
