@@ -164,6 +164,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 1 router marker, 19 DRC markers (M7.W.2)
      - 81,629 cells, 55.3%, 74.0 mW, IR drop 1.71%
+   * - closing pass: placement (RTL after findings 10 and 11, macro stacks of two columns, south band of port registers; 8 threads)
+     - detailed placement
+     - -10.1
+     - -13.0
+     - not timed
+     - \-
+     - \-
+     - 74,651 cells from synthesis, 20,760 um2 with macros, 53%
+   * - closing pass: clock tree
+     - clock tree and repair
+     - +6.4
+     - 0
+     - +16.6 SS, +9.6 FF
+     - \-
+     - \-
+     - 21,821 um2 with macros, 55%, 1,800 hold buffers
+   * - closing pass: global route
+     - global route and repair
+     - +13.4
+     - 0
+     - +26.0 SS, +10.0 FF
+     - 0
+     - \-
+     - 21,873 um2 with macros, 55%, 106 more hold buffers, 801,181 um of wire
 
 Records of the runs that decided something:
 
@@ -179,3 +203,4 @@ Records of the runs that decided something:
 - ``detail-route-grid-stacks.rst``: the first detailed route, whose violations came from the rail stacks under the M9 straps
 - ``place-density-trial.rst``: a lower placement density, judged at global route and not taken
 - ``signoff-first-full.rst``: the first full sign-off run, on the routed placement 5
+- ``port-band.rst``: the port registers held at their pins in a band along the south edge
