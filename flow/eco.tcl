@@ -104,7 +104,7 @@ foreach line $lines {
   if {![regexp {^\s*srcs:} $line]} continue
   incr markers
   foreach source [regexp -all -inline {net:\S+} $line] {
-    set net [$block findNet [string range $source 4 end]]
+    set net [$block findNet [string map {\\ ""} [string range $source 4 end]]]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed [$net getName] $net
     }
