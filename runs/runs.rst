@@ -188,6 +188,14 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - \-
      - 21,873 um2 with macros, 55%, 106 more hold buffers, 801,181 um of wire
+   * - closing pass: detailed route (8 threads)
+     - detailed route, ECO started
+     - +25.8 (flow extraction)
+     - 0
+     - +13.3 SS, +1.0 FF (flow extraction, before the ECO)
+     - 0
+     - 1 router marker
+     - 647,750 um of wire, 3 h 9 min, 30.6 GB; ECO and sign-off not finished
 
 Records of the runs that decided something:
 
@@ -204,3 +212,4 @@ Records of the runs that decided something:
 - ``place-density-trial.rst``: a lower placement density, judged at global route and not taken
 - ``signoff-first-full.rst``: the first full sign-off run, on the routed placement 5
 - ``port-band.rst``: the port registers held at their pins in a band along the south edge
+- ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped

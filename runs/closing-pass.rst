@@ -1,0 +1,94 @@
+Closing pass
+============
+
+The closing pass is ``make signoff`` from a clean clone with an empty ``build/``, started on the RTL after review findings 10 and 11 and the lane count check.
+Its flow differs from placement 5 in three places, each with its own record or comment: the macro grid's M4-to-M9 stacks limited to two cut columns as the rail stacks are (against M7.W.2), the port registers held at their pins in the south band during global placement (``port-band.rst``), and the post-route ECO stage ``flow/eco.tcl`` between detailed route and fill.
+Every stage ran on 8 threads.
+The run did not reach sign-off in the session that started it: the detailed route took 3 hours, and the ECO stage was still routing when the session had to be closed.
+No figure of the ``signoff`` command exists for this layout, and the block is not signed off.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 5 min
+     - 74,651 cells, 19,172 um2
+   * - scan, floorplan, pins, taps, grid
+     - 0.5 min
+     - 280.8 by 140.4 um core, 282.96 by 142.56 um die
+   * - global placement with the south band
+     - 12.6 min
+     - 1,213 port registers at their pins
+   * - resize, detailed placement, chains
+     - 3.8 min
+     - -10.1 ps WNS at SS (placement parasitics), 17 chains
+   * - clock tree and repair
+     - 14.7 min
+     - +6.4 ps setup at SS, +9.6 ps hold at FF, 1,800 hold buffers
+   * - global route and repair
+     - 25 min
+     - 0 overflow, +13.4 ps setup at SS, +10.0 ps hold at FF, 106 more hold buffers
+   * - detailed route
+     - 3 h 9 min
+     - 1 marker after 64 iterations, 647,750 um of wire, 878,033 vias, 30.6 GB peak
+   * - ECO
+     - not finished
+     - repair done (260 new or resized cells, 518 nets rerouted); its detailed route was running
+
+Detailed route
+--------------
+
+The first three iterations took 41, 48 and 35 minutes, against 25 minutes for the first iteration of placement 5, and left 25,199, 3,023 and 2,028 violations.
+The violations have the same mix as in placement 5 (end-of-line keep-out and recheck markers on M2, shorts and spacing on M3), so the south band did not add a new kind.
+The machine ran the CI dry run beside the first two iterations, which accounts for part of the time, and the remaining iterations converged in 45 minutes to one marker.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 25199.
+   [INFO DRT-0199]   Number of violations = 3023.
+   [INFO DRT-0199]   Number of violations = 2028.
+   ...
+   violation type: Metal Spacing
+           srcs: inst:u_req_store.u_fields net:store_data\[0\]
+           bbox = (49.3060, 94.6560) - (49.3420, 94.7040) on Layer M4
+
+The marker is the same as in placement 5, at the same coordinates, although the standard cells around the request store moved with the south band.
+It therefore belongs to the pin of the macro, whose position did not change, and not to the wiring around it: the router reaches ``store_data[0]`` of the field macro only with an M4 shape that comes too close to the macro's own M4 obstruction.
+The flow's cause fix would be a macro position on which that pin meets the M4 track grid, which needs a pass from the floorplan and was not tried.
+The ECO stage reroutes the nets at every marker that the router leaves.
+
+ECO stage
+---------
+
+The stage reads the routed database, extracts its parasitics and repairs hold to a 10 ps margin in both modes, with the scan enable left free in shift as in the global route stage.
+New cells are legalized with every other cell locked, and the nets that touch new or resized cells, or a router marker, are rerouted incrementally.
+On the extracted parasitics of the flow before the repair, the worst slacks were:
+
+.. code-block:: text
+
+   [INFO FLW-1401] before func slow max wns 25.8 ps tns 0.0 ps
+   [INFO FLW-1401] before func slow min wns 13.3 ps tns 0.0 ps
+   [INFO FLW-1401] before func fast min wns 1.0 ps tns 0.0 ps
+   [INFO FLW-1401] before shift slow min wns 28.5 ps tns 0.0 ps
+   [INFO FLW-1401] before shift fast min wns 2.0 ps tns 0.0 ps
+   [INFO FLW-1403] eco: 1 router markers before the repair
+   [INFO FLW-1402] eco: 260 new or resized cells, 518 nets rerouted
+
+The scan input paths are the tightest hold paths.
+Their input delay is 0 against the mean clock arrival, while the capture flops of a chain's first stages sit anywhere under a tree whose arrivals spread by about 100 ps, so a flop clocked later than the mean needs the whole difference as data delay, and the global route estimate of the short wire from the pin is what the earlier repair relied on.
+The ECO margin of 10 ps is applied to the extracted delays of those paths, which is where the previous pass lost it.
+The detailed route of the ECO started its first iteration over the whole die, as the plain router does on a routed database, and had not ended when the session closed.
+
+What failed or went unchecked
+-----------------------------
+
+* The ECO stage did not finish, so fill, extraction, GDS, views, the ``signoff`` run, the DRC draws on other seeds, the IR drop after the grid change and the own checks on the final database were not run on this pass.
+* The grid change against M7.W.2 is therefore not yet confirmed by the deck.
+* The wall time of ``make signoff`` from a clean checkout is not known; the stages above add up to 4 h 11 min up to the start of the ECO.
+* The clock latency difference between the own script and the ``signoff`` command was not traced, because it needs the signed-off layout.
