@@ -4,41 +4,44 @@ Alfalfa-AMU (`amu`) is the memory-side atomic and reduction unit of a pooled CXL
 It executes fetch-add, swap, compare-swap, min/max and vector add on one 64-byte line at a time, for INT32, INT64 and FP32 elements and BF16 operands accumulated in FP32, with order kept per line.
 The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a request store on two `fakeram7_64x256`, tags on one `fakeram7_128x64`, and a two-way line buffer of eight `fakeram_256x64`, four per way, which replace the withdrawn 256x256 shape at unchanged latency.
 
-![placed amu](runs/amu_place.png)
+![routed amu](runs/amu_route.png)
 
-The picture shows placement 5 after the clock tree and global route (280.8 by 140.4 um core, 282.96 by 142.56 um die, cells up to M4 without the straps): the eight data macros along the north edge as four column pairs, the tag macro west of them, the request store stacked on the west side, and the wide-interface pins on the south edge.
+The picture shows the closing pass after detailed route (282.96 by 142.56 um die): the eight data macros along the north edge as four column pairs with the M8 straps over them, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
+
+## Status
+
+The block is not signed off.
+The last complete sign-off run is the first full pass (commit ab187a9, runs/signoff-first-full.rst), which ended in SIGNOFF FAIL with 25 checks passed and four items open: one hold path at FF missed by 1.0 ps, 19 DRC markers of M7 width at the macro grid's stacks, one router marker at a request store pin, and the first record of `runs/signoff.csv`.
+The closing pass carries the fixes for all four (macro stacks of two cut columns, a post-route ECO stage that repairs hold on extracted parasitics and reroutes the nets at router markers, `--record` in `make signoff`) and the RTL after the review of the later changes.
+It was run as `make signoff` from a clean checkout and reached the ECO stage after 4 h 11 min, with 0 global route overflow and one router marker, the same as before, but it has not reached the sign-off run (runs/closing-pass.rst).
+Each open item stands in `signoff/pending` with its figure and the state of its fix.
 
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`.
 Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncertainty.
+Sign-off figures are from the first full pass, and flow figures from the closing pass, on the RTL of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | setup +21.9 ps at SS; hold +8.6 ps at SS and -1.0 ps at FF on one scan input path (listed in `signoff/pending`) | full sign-off run on placement 5 (`make signoff-run`, runs/signoff-first-full.rst) |
-| register clock `csr_clk` | 100 MHz, asynchronous | included in the figures above; crossings passed | full sign-off run |
-| clock tree | SRAM clock pins on the register tree; skew and insertion measured by an own script | own script, extracted, SS: `clk` registers 197 to 292 ps (mean 236), macros 248 to 254 ps; `csr_clk` 60 ps. The signoff command gives 363 ps of latency, 74 ps of skew and 39 ps of slew; the two latencies differ and the cause has not been traced | `make check-clock-skew`, full sign-off run |
-| uncertainty | 40 ps setup, 10 ps hold | as constrained; the sdc check passed | full sign-off run |
-| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained and clocks passed (port skew 36 ps) | full sign-off run |
-| outline | 2:1 at 52% starting utilization | 280.8 by 140.4 um core in a 282.96 by 142.56 um die, 52.1% at floorplan, 55% after the clock tree | placement 5, `check_floorplan` |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; 19 DRC markers of M7 width at the macro grid stacks (listed) | `check_floorplan`, full sign-off run |
-| static IR drop | 2% per rail | 1.71% on VDD, 1.33% on VSS at 74.0 mW (estimate: macro power from the specification) | full sign-off run |
-| SLVT share | at most 25% of instances | 0.00% | `make check-slvt` on the final database |
-| hit latency | at most 9 cycles | 8 | bench workload run (`signoff --only bench`) |
-| scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on lines 0, 2 to 126, 1.000 after a dirty eviction; 0.800 on random ways (not bounded) | bench workload run |
-| hot line | 4 cycles per op | 4.000 | bench workload run |
-| reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | bench workload run |
-| rebank | old-bank and rebanked streams equal cycle for cycle | 3,339, 2,989 and 1,491 beats equal (workload, random seed 1, bypass), on the RTL and on the final netlist | `make rebank`, `make rebank-netlist` |
-| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan` on the final netlist |
-| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized netlist and the final netlist | `make check-fourstate`, `make check-fourstate-final` |
-| instances | about 50,000 (estimate) | 74,566 cells from synthesis, 81,629 placed after the clock tree and hold repair; the estimate is corrected in the specification | full sign-off run |
-| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports (runs/mutants-second-draw.rst) | full sign-off run |
-| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | full sign-off run |
-
-The block is not signed off.
-The last full sign-off run ended in SIGNOFF FAIL with 25 checks passed: one hold path at FF missed by 1.0 ps, 19 DRC markers of M7 width at the macro grid's stacks, one router marker and the first record of `runs/signoff.csv` (runs/signoff-first-full.rst).
-Those items stand in `signoff/pending`, and `runs/` records the runs behind each figure.
-The routed layout is in `runs/amu_route.png`.
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | first full pass: setup +21.9 ps at SS, hold -1.0 ps at FF on one scan input path. Closing pass, flow extraction before the ECO: setup +25.8 ps at SS, hold +1.0 ps at FF | runs/signoff-first-full.rst, runs/closing-pass.rst |
+| register clock `csr_clk` | 100 MHz, asynchronous | crossings passed | first full pass |
+| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS: `clk` registers 197 to 292 ps (mean 236), macros 248 to 254 ps. The `signoff` command gives 363 ps of latency, 74 ps of skew and 39 ps of slew; the difference is not traced | first full pass |
+| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained and clocks passed (port skew 36 ps); port registers within 3.4 um of their pins in the closing pass | first full pass, runs/port-band.rst |
+| outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 53% after placement, 55% after the clock tree | closing pass, `check_floorplan` |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; macro grid stacks now two cut columns wide, not yet judged by the deck | closing pass |
+| static IR drop | 2% per rail | 1.71% on VDD, 1.33% on VSS at 74.0 mW (estimate: macro power from the specification); not rerun after the grid change | first full pass |
+| SLVT share | at most 25% of instances | 0.00% | `make check-slvt`, first full pass |
+| hit latency | at most 9 cycles | 8 | `make sim` on this commit |
+| scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on stride two, 1.000 after a dirty eviction; 0.780 on random ways (not bounded) | `make sim` |
+| hot line | 4 cycles per op | 4.000, the worse of the two start phases | `make sim` |
+| reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | `make sim` |
+| rebank | old-bank and rebanked streams equal cycle for cycle | 7,402, 2,978 and 1,491 beats equal on the RTL; the netlist run is from the first full pass | `make rebank` |
+| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,007 flip-flops, shifted through in 1,061 cycles | `make check-scan`, first full pass |
+| reset | no control output unknown after reset (four-state) | passed on the RTL and the synthesized netlist of this commit (CI) | `make check-fourstate` |
+| instances | about 75,000 (corrected estimate) | 74,651 cells from synthesis, 81,881 after the clock tree | closing pass |
+| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports | `make ci-function` on this RTL |
+| coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `make ci-function` on this RTL |
 
 ## Documents
 
@@ -48,6 +51,13 @@ The routed layout is in `runs/amu_route.png`.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `model/README.rst`: the Murphi models of the line table protocol and the pipeline
 - `runs/runs.rst`: the table of runs and the records of runs that decided something
+
+## Hand-off views
+
+`make views` writes the views under `build/flow/final/`: `amu.gds`, the logical netlist `amu.v`, the netlist with fill, tap and supply pins `amu_physical.v`, the abstract `amu.lef`, Liberty at SS, TT and FF (`amu_slow.lib`, `amu_typical.lib`, `amu_fast.lib`, each written in a session of its own), `amu.spef`, and a stand-alone SDC for each mode (`amu_func.sdc`, `amu_shift.sdc`), written from the timed database by `flow/handoff_sdc.tcl` and checked against the flow constraints by `make check-handoff-sdc`.
+`make pin-table` writes the pin table, which a `[[rebuilt]]` entry holds equal to the committed `doc/pins.csv`.
+`doc/integration.rst` describes the views and what they rest on.
+The views of the closing pass have not been built yet, so the last built views are those of the first full pass, and release 1.0 has not been made.
 
 ## Building and testing
 
@@ -72,4 +82,4 @@ It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`
 | `make pin-table` | the table of every signal port with its edge, order, layer and centre, from the final database or `PIN_DB` |
 | `make check-handoff-sdc` | each mode timed on the final database with the flow constraints and with the hand-off constraints, which must agree; `make check-handoff-sdc-bad` shows it fail |
 | `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist, hand-off constraints |
-| `make signoff` | the layout, the hand-off views, every check of the `signoff` command and the own checks; about 4 hours from a clean checkout by the sum of the stage times of the last pass (synthesis to placement 15 min, placement to global route 62 min, detailed route to GDS 104 min, sign-off 36 min, views and own checks 21 min), which was not run as one command |
+| `make signoff` | the layout, the ECO stage, the hand-off views, every check of the `signoff` command with `--record`, and the own checks. From a clean checkout on 8 threads the closing pass took 4 h 11 min to the start of the ECO stage (detailed route 3 h 9 min); its full wall time is not yet measured |
