@@ -4,7 +4,7 @@ Closing pass
 The closing pass is ``make signoff`` from a clean clone with an empty ``build/``, started on the RTL after review findings 10 and 11 and the lane count check.
 Its flow differs from placement 5 in three places, each with its own record or comment: the macro grid's M4-to-M9 stacks limited to two cut columns as the rail stacks are (against M7.W.2), the port registers held at their pins in the south band during global placement (``port-band.rst``), and the post-route ECO stage ``flow/eco.tcl`` between detailed route and fill.
 Every stage ran on 8 threads.
-The run did not reach sign-off in the session that started it: the detailed route took 3 hours, and the ECO stage was still routing when the session had to be closed.
+The run did not reach sign-off in the session that started it: the detailed route took 3 hours, and the ECO stage was stopped 33 minutes in, during its detailed route, because the fill, GDS and sign-off run after it could not end within the session.
 No figure of the ``signoff`` command exists for this layout, and the block is not signed off.
 
 Stage times
@@ -38,8 +38,8 @@ Stage times
      - 3 h 9 min
      - 1 marker after 64 iterations, 647,750 um of wire, 878,033 vias, 30.6 GB peak
    * - ECO
-     - not finished
-     - repair done (260 new or resized cells, 518 nets rerouted); its detailed route was running
+     - stopped after 33 min
+     - repair done (260 new or resized cells, 518 nets rerouted); its detailed route at 20% of the first iteration with no violation
 
 Detailed route
 --------------
@@ -83,12 +83,13 @@ On the extracted parasitics of the flow before the repair, the worst slacks were
 The scan input paths are the tightest hold paths.
 Their input delay is 0 against the mean clock arrival, while the capture flops of a chain's first stages sit anywhere under a tree whose arrivals spread by about 100 ps, so a flop clocked later than the mean needs the whole difference as data delay, and the global route estimate of the short wire from the pin is what the earlier repair relied on.
 The ECO margin of 10 ps is applied to the extracted delays of those paths, which is where the previous pass lost it.
-The detailed route of the ECO started its first iteration over the whole die, as the plain router does on a routed database, and had not ended when the session closed.
+The detailed route of the ECO started its first iteration over the whole die, as the plain router does on a routed database, and had covered 20% of it in 10 minutes with no violation when the run was stopped.
+At that rate the ECO stage takes about an hour, most of it in this first iteration, which the router spends on nets that did not change.
 
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage did not finish, so fill, extraction, GDS, views, the ``signoff`` run, the DRC draws on other seeds, the IR drop after the grid change and the own checks on the final database were not run on this pass.
+* The ECO stage was stopped, so fill, extraction, GDS, views, the ``signoff`` run, the DRC draws on other seeds, the IR drop after the grid change and the own checks on the final database were not run on this pass.
 * The grid change against M7.W.2 is therefore not yet confirmed by the deck.
 * The wall time of ``make signoff`` from a clean checkout is not known; the stages above add up to 4 h 11 min up to the start of the ECO.
 * The clock latency difference between the own script and the ``signoff`` command was not traced, because it needs the signed-off layout.
