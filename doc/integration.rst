@@ -496,13 +496,15 @@ The views are written under ``build/flow/final/``.
      - ``make pin-table``
 
 ``make signoff`` builds the layout and the views, then runs all checks of the sign-off command and the project's checks.
-The two constraint files are copies of the flow's constraints.
-They take the reference to the mean clock arrival from the sign-off command's SDC helper (``at_mean_arrival``), so today they can be read only where that helper is installed.
+The two constraint files are written from the timed final database by ``flow/handoff_sdc.tcl``, one session for each mode, and stand alone: the port budgets are plain numbers against the reference clock pins that the flow's constraints chose at the mean clock arrival, and every exception keeps its reason as a comment.
+``make check-handoff-sdc`` times each mode with the flow's constraints and with the written file and fails on any difference.
+The views of the first full sign-off run, which are the last built, still carry copies of the flow's constraints, which need the sign-off command's SDC helper (``at_mean_arrival``).
 
 What was checked on the views
 -----------------------------
 
 Nothing beyond what the sign-off command checks has been run on the views.
+The stand-alone constraint writer and its comparison were run on a clock-tree database of the current floorplan, where both modes agreed in all 2,690 figures, and not yet on a final database.
 The views of the first full sign-off run were built with ``make views`` after that run, and no make target reads them afterwards.
 The sign-off command reads ``amu.gds`` and the final database, and extracts the parasitics afresh.
 
