@@ -119,11 +119,15 @@ place_macro -macro_name [$tag getName] -location [list $tag_x $tag_y] -orientati
 # request store at the west side
 # both macros are mirrored so that their pins face east towards the ingress.
 # The 15 um channel to the west edge holds the register port and synchronizers.
+# The two stand 0.48 um (ten M4 tracks) apart. Abutted, the upper macro's
+# lowest pin lay 48 nm from the lower macro's M4 obstruction, where wide M4
+# needs 72 nm: the router left a spacing marker there in two passes.
 lassign [size [lindex $request_store 0]] store_width store_height
 set store_x [to_grid [expr {$core_left + 15.0 + $site_width - 1e-6}] $site_width]
-set y [expr {$core_top - 0.05}]
+set store_gap 0.48
+set y [expr {$core_top - 0.05 + $store_gap}]
 foreach name [lsort [lmap inst $request_store {$inst getName}]] {
-  set y [expr {$y - $store_height}]
+  set y [expr {$y - $store_height - $store_gap}]
   place_macro -macro_name $name -location [list $store_x $y] -orientation MY
 }
 set ingress_gap [expr {$tag_x - $store_x - $store_width}]

@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 FLOW_OUT := build/flow
 FLOW_LOGS := $(FLOW_OUT)/logs
 PLATFORM_COPY := build/platform
@@ -96,6 +96,7 @@ check-flow-bad: $(FLOW_OUT)/6_global_place.odb
 	grep -q 'overlaps' $(FLOW_BAD)/check_floorplan.log
 	grep -q 'south edge order breaks' $(FLOW_BAD)/check_floorplan.log
 	grep -q 'is not a scan flop' $(FLOW_BAD)/check_floorplan.log
+	grep -q 'request store macros stand 0.000 um apart' $(FLOW_BAD)/check_floorplan.log
 	PLACED_DB=$(FLOW_BAD)/6_global_place.odb $(OPENROAD) scripts/port_distance.tcl \
 		> $(FLOW_BAD)/port_distance.log; test $$? -eq 1
 	grep -q '^FAIL: [0-9]* port registers of mwr lie more than' $(FLOW_BAD)/port_distance.log

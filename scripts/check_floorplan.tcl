@@ -169,6 +169,11 @@ if {[llength $store] == 2} {
       || [microns [expr {[$core yMax] - [lindex $upper 3]}]] > $top_gap} {
     fail "request store macros are not stacked at the north edge"
   }
+  # the upper macro's lowest M4 pin sits 48 nm above its edge; wide M4 (the
+  # lower macro's obstruction) needs 72 nm, so the two may not abut
+  if {$gap < 0.024} {
+    fail [format "request store macros stand %.3f um apart, so a pin is nearer than 72 nm to wide M4" $gap]
+  }
 }
 if {$failures == $before} {
   pass "11 macros fixed on the site grid in the core without overlap, orientation and order as planned"

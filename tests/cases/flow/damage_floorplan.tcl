@@ -85,4 +85,15 @@ set location [$driver getLocation]
 $driver setLocation [lindex $location 0] [expr {[lindex $location 1] + 60000}]
 
 file mkdir build/flow/bad
+# the lower request store macro moved up to abut the upper one
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend stores $inst
+  }
+}
+lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $stores] lower upper
+$lower setPlacementStatus PLACED
+$lower setLocation [[$lower getBBox] xMin] [expr {[[$upper getBBox] yMin] - [[$lower getBBox] getDY]}]
+$lower setPlacementStatus FIRM
+
 write_db build/flow/bad/6_global_place.odb
