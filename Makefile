@@ -9,7 +9,7 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff clean
+.PHONY: all ci ci-lane-function ci-lane-layout ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff clean
 
 all: ci
 
@@ -92,16 +92,31 @@ check-lanes:
 	yosys -q -p "read_slang --top amu $(RTL_FILES) $(MACRO_MODELS)" > $(BUILD)/lanes_default.log 2>&1
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := ci-function lane-test check-lanes csr-test rebank-selftest rebank ci-flow check-fourstate checks-selftest
+# The layout steps and the rest share no build folder, so on a machine with
+# enough cores the two lanes run side by side, each step logged to its own file.
+CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest rebank
+CI_LANE_layout := ci-flow check-fourstate checks-selftest
+CI_JOBS ?= $(if $(shell test $$(nproc) -ge 12 && echo wide),2,1)
+CI_LOGS := $(BUILD)/ci
 
 ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-function ci-lane-layout; \
+	cat $(CI_LOGS)/*.count | awk '{ passed += $$1; failed += $$2 } \
+	  END { printf "%d passed, %d failed\n", passed, failed; exit (NR != 2 || failed > 0) }'
+
+ci-lane-function ci-lane-layout: ci-lane-%:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "FAILED: $$step"; fi; \
+	for step in $(CI_LANE_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed+1)); echo "== $$step: passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed+1)); echo "== $$step: FAILED in $$(( $$(date +%s) - start )) s"; cat $(CI_LOGS)/$$step.log; \
+	  fi; \
+	  grep -E '^(PASS|FAIL|SIGNOFF) ' $(CI_LOGS)/$$step.log | sed "s/^/   $$step: /"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	echo "$$passed $$failed" > $(CI_LOGS)/$*.count
 
 ci-function:
 	signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_function
