@@ -121,10 +121,27 @@ foreach net [dict values $changed] {
 utl::info FLW 1402 "eco: $added new or resized cells, [dict size $changed] nets rerouted"
 
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
-detailed_route \
-  -output_drc build/flow/reports/eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# the router can stop on a pin that it finds no access point for, on a net
+# that was not touched (DRT-1231); that net loses its wires too, and the route
+# runs once more
+proc route_eco {} {
+  detailed_route \
+    -output_drc build/flow/reports/eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -verbose 1
+}
+if {[catch route_eco message]} {
+  if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name term_name]} {
+    error $message
+  }
+  set iterm [[$block findInst [string map {\\ ""} $inst_name]] findITerm $term_name]
+  set wire [[$iterm getNet] getWire]
+  utl::warn FLW 1404 "eco: no access point at $inst_name/$term_name, its net is rerouted"
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  route_eco
+}
 check_antennas -report_file build/flow/reports/antenna_eco.rpt
 
 write_db build/flow/13_eco.odb
