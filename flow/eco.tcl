@@ -47,6 +47,12 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
+# slew and load repair on extracted parasitics
+# the placement-stage repair worked on estimated wires, and a few routed nets
+# came out over the slow corner's 320 ps transition limit
+report_check_types -max_slew -max_capacitance -violators > build/flow/reports/eco_electrical_before.rpt
+repair_design -slew_margin 10 -cap_margin 10
+
 # hold repair on extracted parasitics
 # the repairs before routing worked on global-route estimates, and the
 # extracted wires moved the scan input paths by up to 10 ps. The 10 ps margin
@@ -157,3 +163,4 @@ report_checks -path_delay min -group_path_count 5 -corner fast -format full_cloc
   > build/flow/reports/eco_hold.rpt
 report_checks -path_delay max -group_path_count 5 -corner slow -format full_clock_expanded \
   > build/flow/reports/eco_setup.rpt
+report_check_types -max_slew -max_capacitance -violators > build/flow/reports/eco_electrical_after.rpt
