@@ -50,7 +50,11 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # of the spacing and GDS wire rules.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
   -cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# An M8 strap keeps every other M8 shape 1 um away (edges of 1 um and more),
+# so it blanks the M4-to-M9 stacks under a 3.6 um band. At a 10.8 um pitch
+# that left a stack on two M4 pins in seven, and the tag macro's pins dropped
+# 16.4 mV. At 21.6 um twice as many stacks are built.
+add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
