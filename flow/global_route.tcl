@@ -22,7 +22,9 @@ global_route -congestion_iterations 50 -verbose \
 
 # repair with routed parasitics
 estimate_parasitics -global_routing
-repair_design
+# the extracted wires of the closing pass took six nets up to 15% past the
+# slow corner's 320 ps transition limit that this estimate had met
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair_design.rpt
