@@ -136,7 +136,9 @@ proc route_eco {} {
     -drc_report_iter_step 5 \
     -verbose 1
 }
-if {[catch route_eco message]} {
+if {$added == 0 && $markers == 0} {
+  utl::info FLW 1405 "eco: no cell changed and no marker, so the routing stays as it is"
+} elseif {[catch route_eco message]} {
   if {![regexp {No access point for (\S+)/([^/\s]+)} $message -> inst_name term_name]} {
     error $message
   }
