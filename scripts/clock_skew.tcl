@@ -50,9 +50,24 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # extraction fills the database only, so the timer reads the wires back
+  # from a SPEF; without it every arrival lacked the wires (a third at SS)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef_channel [file tempfile spef .spef]
+  close $spef_channel
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics extracted
+
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 1000} {
+    puts "FAIL: the extracted wires did not reach the timer ([string trim $annotation])"
+    exit 1
+  }
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
