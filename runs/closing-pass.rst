@@ -59,9 +59,10 @@ The machine ran the CI dry run beside the first two iterations, which accounts f
            bbox = (49.3060, 94.6560) - (49.3420, 94.7040) on Layer M4
 
 The marker is the same as in placement 5, at the same coordinates, although the standard cells around the request store moved with the south band.
-It therefore belongs to the pin of the macro, whose position did not change, and not to the wiring around it: the router reaches ``store_data[0]`` of the field macro only with an M4 shape that comes too close to the macro's own M4 obstruction.
-The flow's cause fix would be a macro position on which that pin meets the M4 track grid, which needs a pass from the floorplan and was not tried.
-The ECO stage reroutes the nets at every marker that the router leaves.
+It therefore belongs to the macros and not to the wiring around them.
+The net ``store_data[0]`` is driven by ``rd_out[0]`` of the data macro ``u_req_store.u_data``, whose lowest M4 pin lies 48 nm above its bottom edge, and that edge abutted the field macro ``u_req_store.u_fields`` below it.
+The field macro's M4 obstruction is wide metal, which needs 72 nm of spacing in the technology LEF, so the pin itself stood too close to the neighbouring macro whatever the router did.
+The floorplan now leaves 0.48 um (ten M4 tracks) between the two macros, and check_floorplan fails an abutted pair (see the next pass).
 
 ECO stage
 ---------
@@ -93,3 +94,35 @@ What failed or went unchecked
 * The grid change against M7.W.2 is therefore not yet confirmed by the deck.
 * The wall time of ``make signoff`` from a clean checkout is not known; the stages above add up to 4 h 11 min up to the start of the ECO.
 * The clock latency difference between the own script and the ``signoff`` command was not traced, because it needs the signed-off layout.
+
+Sign-off run on the routed layout
+---------------------------------
+
+To see the later stages and the sign-off checks before another pass, the routed database of this pass was taken through fill, extraction and GDS without the ECO stage (its copy served as ``13_eco.odb``), and ``signoff run`` was started on it with 4 cores.
+The run was stopped by hand at 45 minutes, by a process kill aimed at another run, after its IR check and before its drc and routing checks had reported, so it has no verdict.
+Its drc and routing checks were then started again on their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, rebuilt, design, size, structure, crossings, placement, equiv, lvs, grid, bench, macros, coverage, parasitics, corners, power
+     - passed
+   * - slack
+     - passed apart from the two pending rows for hold at FF, which it asked to remove: hold +0.99 ps at FF, setup +25.8 ps at SS in func mode, the same figures as the flow's own extraction
+   * - electrical
+     - failed: 6 pins over the 320 ps transition limit at SS in both modes, worst 369.5 ps at ``u_ingress.beat_data[187]`` (scan input) and 351.2 ps behind ``port_mask[8]``
+   * - ir
+     - failed: 2.34% on VDD and 2.35% on VSS (16.4 and 16.5 mV) at the tag macro, against 2%
+
+Three causes were found and fixed for the next pass.
+
+* Transition. The global route stage repaired slew on its own parasitic estimate with no margin, and the extracted wires of six nets came out 1 to 15% over the limit. The flow's extraction shows the same six pins, and ``repair_design`` on the extracted parasitics cleared them with four buffers and one resize. Global route now repairs with a 15% slew and load margin, and the ECO stage repairs slew and load on extracted parasitics before hold.
+* IR drop. The macros reach M9 only through M4-to-M9 stacks on their M4 pins. The macro grid's M8 straps (1.6 um wide, 10.8 um pitch) keep every other M8 shape 1 um away, because the deck asks 1 um next to an edge of 1 um or more, so pdngen left a stack on only two M4 pins in seven. A data macro of way 0 had 15 VDD stacks, the tag macro 16 on VDD and 10 on VSS. At a 21.6 um strap pitch the same grid builds 35 VDD stacks on a data macro and 36 and 20 on the tag macro (counted on the pdn database of the next pass). The drop with the new grid has not been computed yet.
+* Hold margin. Extraction took the hold slack from +10.0 ps at global route to +1.0 ps at FF, so the ECO's 10 ps margin would have changed about 260 cells and rerouted the whole die. Global route now repairs hold to 20 ps, and the ECO stage leaves the routing untouched when its repair changes nothing and the router left no marker.
+
+The own clock arrival script gave a register mean of 248.5 ps at SS on this layout, against 376.5 ps for the sink arrivals in the sign-off run.
+The script extracted the wires into the database but never read them into the timer (all 84,151 drivers unannotated), so every figure it gave on a routed database lacked the wires.
+It now reads them through a SPEF and fails when they do not arrive; on this layout it gives a mean of 401.9 ps at SS.
+The remaining 25 ps were not traced; the script reports late arrivals with the 5% derate of the SDC, and whether the sign-off figure includes that derate was not checked.
