@@ -20,9 +20,9 @@ FINAL_NETLIST := $(CHECKS_OUT)/final/amu.v
 
 CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad
+.PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
 
-checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc
+checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views
 
 # cell models
 # Icarus takes the kit's own models, which exist only as RVT; the other
@@ -172,3 +172,87 @@ check-scan-broken: $(CHECKS_OUT)/cells/asap7_cells.v
 	grep "^FAIL" $(CHECKS_OUT)/selftest/broken/scan_shift.log
 	grep -q "^FAIL: chain 3: .* does not take SI from" $(CHECKS_OUT)/selftest/broken/scan_shift.log
 	grep -q "^FAIL: chain 3: scan_out\[3\] is" $(CHECKS_OUT)/selftest/broken/scan_shift.log
+
+# hand-off views read back
+# Each view is read by the tool that an integrator uses and compared with the
+# final database: the timing models against flat timing of the final netlist
+# with the extracted parasitics, the abstract against the database's outline
+# and pins, and both netlists linked against the kit and the macros.
+VIEWS_DIR ?= build/flow/final
+VIEWS_OUT ?= $(CHECKS_OUT)/views
+VIEW_CORNERS ?= slow typical fast
+VIEW_MODES ?= func shift
+VIEW_STA := timeout 1800 sta -no_init -no_splash -exit
+VIEW_FILTER := grep -v "^\(Warning\|\[INFO\|\[WARNING\)"
+
+check-views:
+	mkdir -p $(VIEWS_OUT)
+	set -o pipefail; DESIGN=$(FINAL_DB) OUT=$(VIEWS_OUT) $(CHECK_OPENROAD) scripts/check_views_database.tcl 2>&1 \
+	  | $(VIEW_FILTER) | tee $(VIEWS_OUT)/database.log
+	@set -o pipefail; status=0; \
+	FINAL=$(VIEWS_DIR) OUT=$(VIEWS_OUT) $(CHECK_OPENROAD) scripts/check_views_abstract.tcl 2>&1 \
+	  | $(VIEW_FILTER) | tee $(VIEWS_OUT)/abstract.log || status=1; \
+	NETLIST=$(VIEWS_DIR)/amu.v OUT=$(VIEWS_OUT) $(VIEW_STA) scripts/check_views_netlist.tcl 2>&1 \
+	  | $(VIEW_FILTER) | tee $(VIEWS_OUT)/netlist.log || status=1; \
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  out=$(VIEWS_OUT)/$${corner}_$$mode; \
+	  SIDE=flat CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/amu_$$mode.sdc NETLIST=$(VIEWS_OUT)/flat.v FINAL=$(VIEWS_DIR) \
+	    OUT=$$out $(VIEW_STA) scripts/check_views_timing.tcl 2>&1 | $(VIEW_FILTER) > $$out.flat.log || { cat $$out.flat.log; status=1; continue; }; \
+	  SIDE=model CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/amu_$$mode.sdc LIBERTY=$(VIEWS_DIR)/amu_$$corner.lib \
+	    OUT=$$out $(VIEW_STA) scripts/check_views_timing.tcl 2>&1 | $(VIEW_FILTER) > $$out.model.log \
+	    || { status=1; grep -q "^ROW" $$out.model.log || cat $$out.model.log; }; \
+	  grep -h "^FAIL" $$out.model.log; \
+	done; done; \
+	{ echo "corner mode check model_ps flat_ps difference_ps"; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+	  grep -h "^ROW" $(VIEWS_OUT)/$${corner}_$$mode.model.log | cut -d" " -f2-; done; done; } \
+	  | column -t | tee $(VIEWS_OUT)/timing.txt; \
+	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; else echo "check-views: PASS"; fi; \
+	exit $$status
+
+# each part must fail on a bad copy of its view
+# The copies are made from the views under VIEWS_DIR and timed against the
+# flat figures of the last check-views run: the slow view with the arc of
+# mwr_valid 50 ps later, the abstract with req_valid moved by 0.1 um, and each
+# netlist with one cell renamed.
+VIEWS_BAD := $(VIEWS_OUT)/bad
+
+check-views-bad:
+	test -f $(VIEWS_OUT)/database.txt -a -f $(VIEWS_OUT)/slow_func/flat.txt -a -f $(VIEWS_OUT)/slow_func/model.txt
+	mkdir -p $(VIEWS_BAD)/timing
+	awk '/pin\("mwr_valid"\)/ {inside = 1} inside && /cell_(rise|fall)\(/ {delay = 1} \
+	  inside && delay && /^ *values\(/ { \
+	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+	    line = sprintf("%.5f", values[1] + 50); for (i = 2; i <= count; i++) line = line sprintf(",%.5f", values[i] + 50); \
+	    $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); delay = 0} \
+	  inside && /^    }$$/ {inside = 0} {print}' $(VIEWS_DIR)/amu_slow.lib > $(VIEWS_BAD)/amu_slow.lib
+	! cmp -s $(VIEWS_DIR)/amu_slow.lib $(VIEWS_BAD)/amu_slow.lib
+	cp $(VIEWS_OUT)/slow_func/flat.txt $(VIEWS_BAD)/timing/
+	! SIDE=model CORNER=slow MODE=func SDC=$(VIEWS_DIR)/amu_func.sdc LIBERTY=$(VIEWS_BAD)/amu_slow.lib OUT=$(VIEWS_BAD)/timing \
+	  $(VIEW_STA) scripts/check_views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1
+	grep "^FAIL" $(VIEWS_BAD)/timing.log
+	grep -q "^FAIL: slow func setup_out slack is .* on the model" $(VIEWS_BAD)/timing.log
+	awk '$$1 == "setup_out" {slack[FILENAME] = $$2} END {moved = slack[ARGV[1]] - slack[ARGV[2]]; \
+	  printf "setup_out moved by %.2f ps\n", moved; exit !(moved > 49 && moved < 51)}' \
+	  $(VIEWS_OUT)/slow_func/model.txt $(VIEWS_BAD)/timing/model.txt
+	mkdir -p $(VIEWS_BAD)/abstract
+	cp $(VIEWS_OUT)/database.txt $(VIEWS_BAD)/abstract/
+	awk '/^ *PIN req_valid$$/ {inside = 1} inside && /^ *RECT / && !moved {$$2 += 0.1; $$4 += 0.1; $$0 = "        " $$0; moved = 1} \
+	  {print}' $(VIEWS_DIR)/amu.lef > $(VIEWS_BAD)/amu.lef
+	! cmp -s $(VIEWS_DIR)/amu.lef $(VIEWS_BAD)/amu.lef
+	! ABSTRACT=$(VIEWS_BAD)/amu.lef FINAL=$(VIEWS_DIR) OUT=$(VIEWS_BAD)/abstract $(CHECK_OPENROAD) scripts/check_views_abstract.tcl \
+	  > $(VIEWS_BAD)/abstract.log 2>&1
+	grep "^FAIL" $(VIEWS_BAD)/abstract.log
+	grep -q "^FAIL: pin req_valid is " $(VIEWS_BAD)/abstract.log
+	test $$(grep -c "^FAIL: pin" $(VIEWS_BAD)/abstract.log) -eq 1
+	sed '0,/ TAPCELL_ASAP7_75t_L / s// TAPCELL_ASAP7_75t_X /' $(VIEWS_DIR)/amu_physical.v > $(VIEWS_BAD)/amu_physical.v
+	! ABSTRACT=$(VIEWS_DIR)/amu.lef PHYSICAL=$(VIEWS_BAD)/amu_physical.v FINAL=$(VIEWS_DIR) OUT=$(VIEWS_BAD)/abstract \
+	  $(CHECK_OPENROAD) scripts/check_views_abstract.tcl > $(VIEWS_BAD)/physical.log 2>&1
+	grep "^FAIL" $(VIEWS_BAD)/physical.log
+	grep -q "^FAIL: .*TAPCELL_ASAP7_75t_X" $(VIEWS_BAD)/physical.log
+	mkdir -p $(VIEWS_BAD)/netlist
+	cp $(VIEWS_OUT)/database.txt $(VIEWS_BAD)/netlist/
+	sed '0,/ BUFx2_ASAP7_75t_R / s// BUFx2_ASAP7_75t_X /' $(VIEWS_DIR)/amu.v > $(VIEWS_BAD)/amu.v
+	! NETLIST=$(VIEWS_BAD)/amu.v OUT=$(VIEWS_BAD)/netlist $(VIEW_STA) scripts/check_views_netlist.tcl > $(VIEWS_BAD)/netlist.log 2>&1
+	grep "^FAIL" $(VIEWS_BAD)/netlist.log
+	grep -q "^FAIL: .* uses BUFx2_ASAP7_75t_X in 1 instances, and no library has it" $(VIEWS_BAD)/netlist.log
+	@echo "PASS: every part of check-views failed on its bad view"
