@@ -407,11 +407,24 @@ The top level's timing with these views leaves out the paths inside the block, w
      - FF
      - the kit's FF corner
 
-Each view is written by ``write_timing_model`` in a separate OpenROAD session with one corner loaded, the final database, ``amu.spef`` and the functional constraints.
+Each view is written by ``write_timing_model`` in a separate OpenROAD session with one corner loaded, the final database, the functional constraints and then ``amu.spef``.
 With several corners loaded, each view takes the slow corner's clock-to-output.
-The clock ports have no driving cell in that session (``set_drive 0``), because the driver would be counted into every arc.
-The data ports keep the driver and load of the constraints.
+No port has a driving cell in that session, because ``write_timing_model`` counts a port's driver into its arcs and the top level adds its own driver at the pin.
+The outputs keep the 5 fF load of the constraints.
 The views model ``func`` only, and the timing of ``shift`` is not among them.
+
+A Liberty arc carries one delay for both the setup and the hold side, so each corner has two views.
+``amu_<corner>.lib`` holds the latest clock-to-output delays and ``amu_<corner>_min.lib`` the earliest, and their setup and hold arcs are the same.
+The top level must read the first as its maximum library and the second as its minimum library (``read_liberty -max`` and ``read_liberty -min`` in OpenSTA).
+
+``write_timing_model`` leaves out the timing derates of the constraints, so the session puts them into the arcs.
+Each clock-to-output table is scaled by the late or early derate and then moved to the flat arrival of its output at 5 fF, the latest arrival in the maximum view and the earliest in the minimum view.
+Setup arcs are scaled by the late derate and hold arcs by the early derate.
+Both are then raised by 10% of the latest clock insertion of their clock, which is the early-to-late spread of the clock path, because the arcs cannot tell one register's insertion from another's.
+The arcs therefore carry the block's derates, and the top level must not derate them again.
+
+The reset inputs have setup arcs that count the clock insertion, whereas the block bounds them to 1.25 ns with the clock latency ignored.
+Those arcs are no budget for the top level, which has to meet only the asynchronous rule of `Resets`_.
 
 Macros
 ------
@@ -476,15 +489,18 @@ The views are written under ``build/flow/final/``.
    * - ``amu.v``
      - logical netlist, without fill, tap and end-cap cells and without supply connections
      - ``make views``
-   * - netlist with physical cells
-     - not written
-     -
+   * - ``amu_physical.v``
+     - physical netlist, with fill, tap and end-cap cells and the supply connections, for LVS at the top level
+     - ``make views``
    * - ``amu.lef``
      - abstract with the outline, the signal pins, the M9 supply pins and the obstructions of `Keep-outs`_
      - ``make views``
    * - ``amu_slow.lib``, ``amu_typical.lib``, ``amu_fast.lib``
-     - timing models by corner, ``func`` only
+     - timing models by corner with the latest clock-to-output delays, ``func`` only
      - ``make views``
+   * - ``amu_slow_min.lib``, ``amu_typical_min.lib``, ``amu_fast_min.lib``
+     - the same models with the earliest clock-to-output delays
+     - ``make views``, in the session of each corner
    * - ``amu.spef``
      - parasitics extracted from the final layout
      - the finish stage, which ``make gds`` and ``make views`` run when needed
@@ -503,10 +519,47 @@ The views of the first full sign-off run, which are the last built, still carry 
 What was checked on the views
 -----------------------------
 
-Nothing beyond what the sign-off command checks has been run on the views.
-The stand-alone constraint writer and its comparison were run on a clock-tree database of the current floorplan, where both modes agreed in all 2,690 figures, and not yet on a final database.
-The views of the first full sign-off run were built with ``make views`` after that run, and no make target reads them afterwards.
-The sign-off command reads ``amu.gds`` and the final database, and extracts the parasitics afresh.
+``make check-views`` reads each view back with the tool an integrator uses and compares it with the final database.
+The timing models are compared with flat timing of the final netlist with ``amu.spef``.
+In the flat session the netlist is written afresh from the final database and timed with OpenSTA under the hand-off constraints, with no driving cell on the clock ports.
+In the model session the maximum and minimum view of the corner are read, the block is instantiated in a wrapper with a top port for each pin, and the same constraints are applied.
+The wrapper has no register pins, so a budget counted from a reference pin is counted from the clock port and moved by that pin's flat arrival.
+The worst slack of setup and hold from the inputs and to the outputs is compared at each corner in both modes, and the model slack less the flat slack must lie between -40 ps and 3 ps.
+The reset inputs are left out, for the reason given in `Liberty views`_.
+``make check-views-bad`` shows that each comparison fails on a damaged copy of its view, and the timing comparison fails both with an arc 50 ps later and with one 10 ps earlier.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - model less flat slack (ps)
+     - SS
+     - TT
+     - FF
+   * - setup from the inputs
+     - -5.1 (``func``), -7.6 (``shift``)
+     - -4.4, -4.4
+     - -3.8, -3.8
+   * - setup to the outputs
+     - 0.2, 0.2
+     - 0.5, 0.5
+     - 0.9, 0.9
+   * - hold from the inputs
+     - -14.9, -27.7
+     - -9.4, -12.8
+     - -7.5, -7.5
+   * - hold to the outputs
+     - -0.3, -0.3
+     - -0.3, -0.3
+     - -0.3, -0.4
+
+These figures are from ``make check-views`` on the closing-pass layout without the ECO stage.
+A negative figure is pessimism of the model.
+The output figures agree to within 1 ps, because the clock-to-output tables are fitted to the flat arrival at 5 fF.
+At other loads the tables follow the slope of ``write_timing_model`` scaled by the derate, which was not compared with flat timing.
+The check arcs are pessimistic by up to 28 ps, because each takes the latest clock insertion of its clock.
+At FF the hold from ``scan_in`` is 1.6 ps short on the model and met by 6.0 ps in flat timing.
+On the same layout, views written with the clock driver in their arcs, the parasitics read before the constraints and no derates were optimistic by up to 77 ps on setup and 64 ps on hold.
 
 .. list-table::
    :header-rows: 1
@@ -519,20 +572,23 @@ The sign-off command reads ``amu.gds`` and the final database, and extracts the 
      - the sign-off command's DRC on 87 of the die's 435 windows, which gave the 19 M7.W.2 markers, and its LVS by trace of the metal to the cells' pins (first full sign-off run)
      - DRC on the remaining windows, LVS with a deck (the kit has none), DRC and LVS with the macro layouts merged
    * - ``amu.v``
-     - nothing on this file; the gate-level bench and equivalence of the sign-off command, and the project's four-state, scan shift and netlist rebank checks, run on netlists written afresh from the same database
-     - simulation, equivalence or a link of ``amu.v`` itself
+     - linked against the kit and the macro libraries, with every cell found and the ports of the database (``make check-views``)
+     - simulation or equivalence of ``amu.v`` itself
+   * - ``amu_physical.v``
+     - linked against the kit's and the macros' LEF, with every master defined, fill and tap cells present and the ports of the database (``make check-views``)
+     - LVS against ``amu.gds``
    * - ``amu.lef``
-     - nothing
-     - a comparison of the abstract with the layout, a placement or route of the block in a test top level
-   * - ``amu_*.lib``
-     - nothing
-     - a comparison of the views with the flat timing of the layout, the timing of a top level with the views
+     - the outline, every pin's layer and shapes and an obstruction on each routing layer compared with the final database (``make check-views``)
+     - a placement or route of the block in a test top level
+   * - ``amu_*.lib``, ``amu_*_min.lib``
+     - the comparison with flat timing above
+     - the timing of a top level with the views, loads other than 5 fF, ``shift`` paths that ``func`` does not time
    * - ``amu.spef``
-     - read only by the sessions that write the Liberty views
+     - read by the sessions that write the Liberty views and by the flat side of the comparison
      - a comparison with the sign-off command's extraction
    * - ``amu_func.sdc``, ``amu_shift.sdc``
-     - nothing on the copies; the sign-off command's sdc and constrained checks passed on the files that they copy (first full sign-off run)
-     - reading the copies outside this repository
+     - read by both sides of the comparison
+     - reading them outside this repository
    * - ``doc/pins.csv``
      - nothing
      - a comparison with the pins of ``amu.lef``

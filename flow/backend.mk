@@ -1,6 +1,7 @@
 FINAL := $(FLOW_OUT)/final
 FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef $(FINAL)/amu_slow.lib $(FINAL)/amu_typical.lib \
-	$(FINAL)/amu_fast.lib $(FINAL)/amu_func.sdc $(FINAL)/amu_shift.sdc
+	$(FINAL)/amu_fast.lib $(FINAL)/amu_slow_min.lib $(FINAL)/amu_typical_min.lib $(FINAL)/amu_fast_min.lib \
+	$(FINAL)/amu_func.sdc $(FINAL)/amu_shift.sdc
 
 define view
 	mkdir -p $(FLOW_LOGS)
@@ -80,6 +81,9 @@ $(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef: $(FINAL)/amu.odb flow/v
 
 $(FINAL)/amu_%.lib: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/views.tcl $(FLOW_SDC)
 	$(call view,$*)
+
+# the minimum view is written in the session of its corner
+$(foreach corner,slow typical fast,$(FINAL)/amu_$(corner)_min.lib): $(FINAL)/amu_%_min.lib: $(FINAL)/amu_%.lib ;
 
 # each mode's constraints as the timer took them, in a session of their own
 $(FINAL)/amu_%.sdc: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/handoff_sdc.tcl flow/load.tcl flow/sdc/amu_%.sdc

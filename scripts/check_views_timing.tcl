@@ -6,13 +6,13 @@ set out $::env(OUT)
 set final [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "build/flow/final"}]
 set liberty_dir [expr {[info exists ::env(LIBERTY_DIR)] ? $::env(LIBERTY_DIR) : "build/platform/lib/NLDM"}]
 
-# Model and flat slack may differ by this much, in ps. On a slow view written
-# without the clock driver or derates, setup from the inputs came within
-# 5.1 ps, because the data ports' driving cell loads the model's lumped pin
-# capacitance here and the routed port net in the flat timing. Hold stayed
-# 15 to 18 ps apart on that view, since each arc of a view is timed from one
-# clock arrival, and such a difference is meant to fail.
-set tolerance 6.0
+# bounds on model slack less flat slack, in ps
+# the arcs are fitted to the flat timing at the constraints' load, so a model
+# that is optimistic by more than rounding and the port wire has lost a derate
+set optimism 3.0
+# every check arc takes its clock's latest insertion, which cost up to 28 ps
+# of hold from the inputs at SS on the closing-pass layout
+set pessimism 40.0
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -22,7 +22,8 @@ proc fail {message} {
 if {$side eq "flat"} {
   set inputs [list $sdc $::env(NETLIST) $final/amu.spef]
 } else {
-  set inputs [list $sdc $::env(LIBERTY) $out/flat.txt]
+  set minimum [expr {[info exists ::env(MIN_LIBERTY)] ? $::env(MIN_LIBERTY) : [regsub {\.lib$} $::env(LIBERTY) _min.lib]}]
+  set inputs [list $sdc $::env(LIBERTY) $minimum $out/flat.txt]
 }
 foreach file $inputs {
   if {![file exists $file]} {
@@ -50,11 +51,15 @@ if {$side eq "flat"} {
   read_verilog $::env(NETLIST)
   link_design amu
 } else {
-  read_liberty $::env(LIBERTY)
+  # the model's clock-to-output arcs are late in the view and early in its
+  # minimum view, which times the hold side
+  read_liberty -max $::env(LIBERTY)
+  read_liberty -min $minimum
   set cell [get_lib_cells -quiet */amu]
-  if {[llength $cell] != 1} {
-    fail "$::env(LIBERTY) gives [llength $cell] cells amu, not one"
+  if {[llength $cell] != 2} {
+    fail "$::env(LIBERTY) and $minimum give [llength $cell] cells amu, not one each"
   }
+  set cell [lindex $cell 0]
 
   # wrapper with every port of the cell tied to a top port of its name
   set names {}
@@ -175,8 +180,8 @@ if {$side eq "model"} {
   close $file
   read_sdc $out/model.sdc
   # the model's arcs already carry the block's derates
-  set_timing_derate -cell_delay -early 1.0 $cell
-  set_timing_derate -cell_delay -late 1.0 $cell
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_amu]
+  set_timing_derate -cell_delay -late 1.0 [get_cells u_amu]
 } else {
   read_sdc $sdc
   read_spef $final/amu.spef
@@ -185,8 +190,11 @@ if {$side eq "model"} {
 
 # worst slack of the interface paths
 set figures {}
+# The resets are bounded inside the block with the clock latency ignored,
+# which no arc of a model can carry, so they are left out.
+set inputs [lmap port [all_inputs -no_clocks] {expr {[get_full_name $port] in {rst_n csr_rst_n} ? [continue] : $port}}]
 foreach {check path_delay from_to} {setup_in max -from setup_out max -to hold_in min -from hold_out min -to} {
-  set ports [expr {$from_to eq "-from" ? [all_inputs -no_clocks] : [all_outputs]}]
+  set ports [expr {$from_to eq "-from" ? $inputs : [all_outputs]}]
   set worst ""
   foreach end [find_timing_paths $from_to $ports -path_delay $path_delay -group_path_count 1] {
     set slack [get_property $end slack]
@@ -244,11 +252,12 @@ foreach figure [lrange $figures 0 3] {
     incr failed
   } else {
     set difference [format %.2f [expr {$model - $reference}]]
-    if {abs($difference) > $tolerance} {
+    if {$difference > $optimism || -$difference > $pessimism} {
       puts "FAIL: $corner $mode $check slack is $model ps on the model and $reference ps flat, $difference ps apart"
       incr failed
     }
   }
   puts "ROW $corner $mode $check $model $reference $difference"
 }
+puts "BOUNDS model slack less flat slack from -$pessimism to $optimism ps"
 exit [expr {$failed > 0}]

@@ -206,34 +206,37 @@ check-views:
 	{ echo "corner mode check model_ps flat_ps difference_ps"; for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
 	  grep -h "^ROW" $(VIEWS_OUT)/$${corner}_$$mode.model.log | cut -d" " -f2-; done; done; } \
 	  | column -t | tee $(VIEWS_OUT)/timing.txt; \
+	grep -h -m 1 "^BOUNDS" $(VIEWS_OUT)/slow_func.model.log | cut -d" " -f2-; \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; else echo "check-views: PASS"; fi; \
 	exit $$status
 
 # each part must fail on a bad copy of its view
 # The copies are made from the views under VIEWS_DIR and timed against the
 # flat figures of the last check-views run: the slow view with the arc of
-# mwr_valid 50 ps later, the abstract with req_valid moved by 0.1 um, and each
-# netlist with one cell renamed.
+# mwr_valid 50 ps later and 10 ps earlier, one beyond each bound, the abstract
+# with req_valid moved by 0.1 um, and each netlist with one cell renamed.
 VIEWS_BAD := $(VIEWS_OUT)/bad
 
 check-views-bad:
 	test -f $(VIEWS_OUT)/database.txt -a -f $(VIEWS_OUT)/slow_func/flat.txt -a -f $(VIEWS_OUT)/slow_func/model.txt
-	mkdir -p $(VIEWS_BAD)/timing
-	awk '/pin\("mwr_valid"\)/ {inside = 1} inside && /cell_(rise|fall)\(/ {delay = 1} \
-	  inside && delay && /^ *values\(/ { \
-	    match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
-	    line = sprintf("%.5f", values[1] + 50); for (i = 2; i <= count; i++) line = line sprintf(",%.5f", values[i] + 50); \
-	    $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); delay = 0} \
-	  inside && /^    }$$/ {inside = 0} {print}' $(VIEWS_DIR)/amu_slow.lib > $(VIEWS_BAD)/amu_slow.lib
-	! cmp -s $(VIEWS_DIR)/amu_slow.lib $(VIEWS_BAD)/amu_slow.lib
-	cp $(VIEWS_OUT)/slow_func/flat.txt $(VIEWS_BAD)/timing/
-	! SIDE=model CORNER=slow MODE=func SDC=$(VIEWS_DIR)/amu_func.sdc LIBERTY=$(VIEWS_BAD)/amu_slow.lib OUT=$(VIEWS_BAD)/timing \
-	  $(VIEW_STA) scripts/check_views_timing.tcl > $(VIEWS_BAD)/timing.log 2>&1
-	grep "^FAIL" $(VIEWS_BAD)/timing.log
-	grep -q "^FAIL: slow func setup_out slack is .* on the model" $(VIEWS_BAD)/timing.log
-	awk '$$1 == "setup_out" {slack[FILENAME] = $$2} END {moved = slack[ARGV[1]] - slack[ARGV[2]]; \
-	  printf "setup_out moved by %.2f ps\n", moved; exit !(moved > 49 && moved < 51)}' \
-	  $(VIEWS_OUT)/slow_func/model.txt $(VIEWS_BAD)/timing/model.txt
+	set -e; for shift in 50 -10; do \
+	  bad=$(VIEWS_BAD)/timing_$$shift; mkdir -p $$bad; \
+	  awk -v shift=$$shift '/pin\("mwr_valid"\)/ {inside = 1} inside && /cell_(rise|fall)\(/ {delay = 1} \
+	    inside && delay && /^ *values\(/ { \
+	      match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+	      line = sprintf("%.5f", values[1] + shift); for (i = 2; i <= count; i++) line = line sprintf(",%.5f", values[i] + shift); \
+	      $$0 = substr($$0, 1, RSTART) line substr($$0, RSTART + RLENGTH - 1); delay = 0} \
+	    inside && /^    }$$/ {inside = 0} {print}' $(VIEWS_DIR)/amu_slow.lib > $$bad/amu_slow.lib; \
+	  ! cmp -s $(VIEWS_DIR)/amu_slow.lib $$bad/amu_slow.lib; \
+	  cp $(VIEWS_OUT)/slow_func/flat.txt $$bad/; \
+	  ! SIDE=model CORNER=slow MODE=func SDC=$(VIEWS_DIR)/amu_func.sdc LIBERTY=$$bad/amu_slow.lib \
+	    MIN_LIBERTY=$(VIEWS_DIR)/amu_slow_min.lib OUT=$$bad $(VIEW_STA) scripts/check_views_timing.tcl > $$bad.log 2>&1; \
+	  grep "^FAIL" $$bad.log; \
+	  grep -q "^FAIL: slow func setup_out slack is .* on the model" $$bad.log; \
+	  awk -v shift=$$shift '$$1 == "setup_out" {slack[FILENAME] = $$2} END {moved = slack[ARGV[1]] - slack[ARGV[2]]; \
+	    printf "setup_out moved by %.2f ps\n", moved; exit !(moved > shift - 1 && moved < shift + 1)}' \
+	    $(VIEWS_OUT)/slow_func/model.txt $$bad/model.txt; \
+	done
 	mkdir -p $(VIEWS_BAD)/abstract
 	cp $(VIEWS_OUT)/database.txt $(VIEWS_BAD)/abstract/
 	awk '/^ *PIN req_valid$$/ {inside = 1} inside && /^ *RECT / && !moved {$$2 += 0.1; $$4 += 0.1; $$0 = "        " $$0; moved = 1} \
