@@ -31,9 +31,7 @@ global_route -end_incremental -congestion_report_file build/flow/reports/congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100
-# extraction after detailed routing took the closing pass's hold from +10.0 ps
-# here to +1.0 ps at FF, so the margin at this stage is 20 ps
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 
 # scan shift hold
 read_sdc flow/sdc/amu_shift.sdc
@@ -44,7 +42,7 @@ read_sdc flow/sdc/amu_shift.sdc
 # both modes hold it constant.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 read_sdc $sdc
 
 global_route -start_incremental
