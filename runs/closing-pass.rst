@@ -115,12 +115,16 @@ Its drc and routing checks were then started again on their own.
      - failed: 6 pins over the 320 ps transition limit at SS in both modes, worst 369.5 ps at ``u_ingress.beat_data[187]`` (scan input) and 351.2 ps behind ``port_mask[8]``
    * - ir
      - failed: 2.34% on VDD and 2.35% on VSS (16.4 and 16.5 mV) at the tag macro, against 2%
+   * - drc (run again on its own)
+     - passed on 87 of 435 windows; the M7.W.2 markers of the first full run are gone with the two-column stacks, and the run asked to remove their pending row
+   * - routing (run again on its own)
+     - open: the one M4 spacing marker at ``store_data[0]``, and no open, short or wire outside the die
 
 Three causes were found and fixed for the next pass.
 
 * Transition. The global route stage repaired slew on its own parasitic estimate with no margin, and the extracted wires of six nets came out 1 to 15% over the limit. The flow's extraction shows the same six pins, and ``repair_design`` on the extracted parasitics cleared them with four buffers and one resize. Global route now repairs with a 15% slew and load margin, and the ECO stage repairs slew and load on extracted parasitics before hold.
 * IR drop. The macros reach M9 only through M4-to-M9 stacks on their M4 pins. The macro grid's M8 straps (1.6 um wide, 10.8 um pitch) keep every other M8 shape 1 um away, because the deck asks 1 um next to an edge of 1 um or more, so pdngen left a stack on only two M4 pins in seven. A data macro of way 0 had 15 VDD stacks, the tag macro 16 on VDD and 10 on VSS. At a 21.6 um strap pitch the same grid builds 35 VDD stacks on a data macro and 36 and 20 on the tag macro (counted on the pdn database of the next pass). The drop with the new grid has not been computed yet.
-* Hold margin. Extraction took the hold slack from +10.0 ps at global route to +1.0 ps at FF, so the ECO's 10 ps margin would have changed about 260 cells and rerouted the whole die. Global route now repairs hold to 20 ps, and the ECO stage leaves the routing untouched when its repair changes nothing and the router left no marker.
+* Hold margin. Extraction took the hold slack from +10.0 ps at global route to +1.0 ps at FF, so the ECO's 10 ps margin changes a few hundred cells and its detailed route covers the whole die. A 20 ps margin at global route was tried on the next pass: the repair found 12,981 endpoints below it and had not ended its first iteration after 30 minutes, so the stage was stopped and the margin set back to 10 ps. The ECO stage now leaves the routing untouched when its repair changes nothing and the router left no marker.
 
 The own clock arrival script gave a register mean of 248.5 ps at SS on this layout, against 376.5 ps for the sink arrivals in the sign-off run.
 The script extracted the wires into the database but never read them into the timer (all 84,151 drivers unannotated), so every figure it gave on a routed database lacked the wires.
