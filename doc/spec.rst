@@ -579,6 +579,7 @@ Lanes ``2c`` and ``2c+1`` are placed directly south of column ``c``, with the wa
 
 The tag macro is placed west of the columns, next to the line table and the scheduler.
 The two request store macros are stacked at the west side, mirrored so that their pins face east towards the ingress.
+They stand 0.48 um (ten M4 tracks) apart, because the lowest M4 pin of the upper macro lies 48 nm above its edge, and the lower macro's M4 obstruction is wide metal that needs 72 nm.
 A channel of about 15 um between them and the west edge holds the register port and the synchronizers.
 The port registers of the south-edge interfaces lie in the 16 rows along the south edge (4.3 um), each at its pin.
 The global placement stage packs them in pin order at the sites nearest their pins, holds them while the rest is placed and then releases them to repair and legalization.
@@ -654,7 +655,9 @@ Power and routing
 ~~~~~~~~~~~~~~~~~
 
 Standard-cell rails are on M1 and M2.
-The power straps are on M9 across the whole core and on M8 over the macro row, with stacked vias down to the rails and to the macros' M4 power pins.
+The power straps are on M9 across the whole core and on M8 over the macros, with stacked vias down to the rails and to the macros' M4 power pins.
+The M8 straps over the macros have a 21.6 um pitch.
+An M8 strap keeps every other M8 shape 1 um away, so it leaves no M4-to-M9 stack in a band of 3.6 um, and at a 10.8 um pitch only two M4 pins in seven kept a stack.
 M8 runs parallel to the M2 rails, and pdngen could not fit M8 straps across the standard-cell rows together with the pin channels (PDN-0179), so the rails reach M9 directly through stacked vias.
 The data columns repeat every 43.2 um, four M9 strap pitches, so that a VDD and a VSS strap run over the rows of every pin channel.
 The block's supply pins are its M9 straps.
@@ -772,7 +775,7 @@ The tag macro (16.72 um) is placed 1.08 um west of the columns, and the request 
 Together they take 236.1 um of the 272.4 um width, which leaves a channel of 36.3 um between the request store and the tag macro for the ingress.
 The floorplan script stops when that channel is narrower than 8 um.
 The data macros are 42.0 um tall, which leaves about 94 um below them for the lanes, the exec logic and the south band.
-The request store stack is 93.6 um tall and leaves 42.6 um at the south-west for the ingress and the request port registers.
+The request store stack is 94.1 um tall and leaves 42.1 um at the south-west for the ingress and the request port registers.
 
 South-edge pins
 ~~~~~~~~~~~~~~~
@@ -914,7 +917,9 @@ The supply pins are the M9 straps themselves. They are fed along their length, a
 One stack of single cuts from V4 to V8 is about 46 ohm with the platform's via resistances.
 A data macro alone would use the whole budget with 7 stacks on each rail (2.14 mA x 46 ohm / 14 mV).
 The grid must give each data macro at least 32 stacks on each rail, which holds its drop to about 3.1 mV (0.44%) and leaves the rest of the budget to the standard cells.
-With an M9 strap of each net every 10.8 um, at least one strap of each net crosses a data macro and meets its 56 M4 stripes of that net, which lowers the estimate to about 1.8 mV (0.25%).
+With an M9 strap of each net every 10.8 um, at least one strap of each net crosses a data macro and meets its 56 M4 stripes of that net.
+The M8 straps over the macros leave a stack on fewer of them (see Floorplan), and the grid builds 35 to 74 stacks on each rail of a data macro, 36 on VDD and 20 on VSS of the tag macro and 120 to 129 on each request store macro.
+At 35 stacks the estimate is about 2.9 mV (0.41%) for a data macro.
 
 Verification
 ------------
