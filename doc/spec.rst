@@ -919,7 +919,7 @@ A data macro alone would use the whole budget with 7 stacks on each rail (2.14 m
 The grid must give each data macro at least 32 stacks on each rail, which holds its drop to about 3.1 mV (0.44%) and leaves the rest of the budget to the standard cells.
 With an M9 strap of each net every 10.8 um, at least one strap of each net crosses a data macro and meets its 56 M4 stripes of that net.
 The M8 straps over the macros leave a stack on fewer of them (see Floorplan), and the grid builds 35 to 74 stacks on each rail of a data macro, 36 on VDD and 20 on VSS of the tag macro and 120 to 129 on each request store macro.
-At 35 stacks the estimate is about 2.9 mV (0.41%) for a data macro.
+At 35 stacks of single cuts the estimate is about 2.8 mV (0.40%) for a data macro.
 
 Verification
 ------------
