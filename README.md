@@ -54,10 +54,10 @@ Sign-off figures are from the first full pass, and flow figures from the closing
 
 ## Hand-off views
 
-`make views` writes the views under `build/flow/final/`: `amu.gds`, the logical netlist `amu.v`, the netlist with fill, tap and supply pins `amu_physical.v`, the abstract `amu.lef`, Liberty at SS, TT and FF (`amu_slow.lib`, `amu_typical.lib`, `amu_fast.lib`, each written in a session of its own), `amu.spef`, and a stand-alone SDC for each mode (`amu_func.sdc`, `amu_shift.sdc`), written from the timed database by `flow/handoff_sdc.tcl` and checked against the flow constraints by `make check-handoff-sdc`.
+`make views` writes the views under `build/flow/final/`: `amu.gds`, the logical netlist `amu.v`, the netlist with fill, tap and supply pins `amu_physical.v`, the abstract `amu.lef`, Liberty at SS, TT and FF with a late and an early view each (`amu_slow.lib` and `amu_slow_min.lib`, and the same for `typical` and `fast`, each corner written in a session of its own), `amu.spef`, and a stand-alone SDC for each mode (`amu_func.sdc`, `amu_shift.sdc`), written from the timed database by `flow/handoff_sdc.tcl` and checked against the flow constraints by `make check-handoff-sdc`.
+`make check-views` reads every view back: each Liberty pair against the block's flat timing at its corner in both modes, the abstract against the database, and both netlists linked against the kit.
 `make pin-table` writes the pin table, which a `[[rebuilt]]` entry holds equal to the committed `doc/pins.csv`.
-`doc/integration.rst` describes the views and what they rest on.
-The views of the closing pass have not been built yet, so the last built views are those of the first full pass, and release 1.0 has not been made.
+`doc/integration.rst` describes the views, what they rest on and how far the Liberty views stand from flat timing.
 
 ## Building and testing
 
@@ -70,6 +70,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`, the unit tests of the lane and the register block, the rebank proof, the flow through global placement with the floorplan and constraint checks, `signoff run --early` on the placed database, the four-state reset simulation on the RTL and the synthesized netlist, and each own check on its bad input.
+On a machine with 12 cores or more the layout steps and the rest run as two lanes side by side, each step logged under `build/ci/` and printed in full when it fails.
 
 | target | what it does |
 |---|---|
