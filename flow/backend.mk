@@ -98,7 +98,7 @@ pin-table:
 	DESIGN=$(PIN_DB) TABLE=$(PIN_TABLE) $(OPENROAD) scripts/pin_table.tcl
 
 # sign-off on the final layout
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 14
 
 SIGNOFF_FLAGS ?=
 

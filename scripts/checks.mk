@@ -22,7 +22,12 @@ CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) 
 
 .PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
 
-checks: check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views
+CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views
+CHECKS_JOBS ?= 4
+
+# the checks write to folders of their own, so they run side by side
+checks:
+	$(MAKE) --no-print-directory -j $(CHECKS_JOBS) -Otarget $(CHECKS)
 
 # cell models
 # Icarus takes the kit's own models, which exist only as RVT; the other
