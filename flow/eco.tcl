@@ -47,22 +47,18 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 global_route -start_incremental
 
-# slew and load repair on extracted parasitics
-# the placement-stage repair worked on estimated wires, and a few routed nets
-# came out over the slow corner's 320 ps transition limit
+# slew, load and hold repair on extracted parasitics
+# Only what fails on the extracted wires is mended here, with no margin,
+# because any change costs a detailed route of the whole die (about an hour).
+# The margins are taken at global route, where they cost no rerouting.
 report_check_types -max_slew -max_capacitance -violators > build/flow/reports/eco_electrical_before.rpt
-repair_design -slew_margin 10 -cap_margin 10
-
-# hold repair on extracted parasitics
-# the repairs before routing worked on global-route estimates, and the
-# extracted wires moved the scan input paths by up to 10 ps. The 10 ps margin
-# is taken again here, against the extracted delays.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 
 read_sdc flow/sdc/amu_shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 read_sdc $sdc
 
 # legalize the new cells only
