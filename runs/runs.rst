@@ -196,6 +196,30 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 1 router marker
      - 647,750 um of wire, 3 h 9 min, 30.6 GB; ECO and sign-off not finished
+   * - closing pass layout, sign-off run without ECO
+     - fill, GDS and ``signoff run`` on the routed database
+     - +25.8
+     - 0
+     - +13.3 SS, +1.0 FF
+     - \-
+     - 1 router marker (open)
+     - slew 6 pins over at SS, IR 2.34% / 2.35% at the tag macro; drc passed on 87 windows
+   * - second closing pass: clock tree
+     - clock tree and repair
+     - +1.2
+     - 0
+     - +8.5 FF
+     - \-
+     - \-
+     - 21,867 um2, 55%; store macros 0.48 um apart, macro M8 pitch 21.6 um
+   * - second closing pass: global route
+     - global route and repair (15% slew margin)
+     - +2.1
+     - 0
+     - +28.8 SS, +9.8 FF
+     - 0
+     - \-
+     - 21,903 um2, 56%, 805,905 um of wire; detailed route running at this record
 
 Records of the runs that decided something:
 
@@ -213,3 +237,4 @@ Records of the runs that decided something:
 - ``signoff-first-full.rst``: the first full sign-off run, on the routed placement 5
 - ``port-band.rst``: the port registers held at their pins in a band along the south edge
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
+- ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for

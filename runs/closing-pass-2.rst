@@ -1,0 +1,70 @@
+Second closing pass
+===================
+
+The second closing pass is ``make signoff`` from a clean clone, started on the fixes that the sign-off run on the first closing-pass layout asked for (``closing-pass.rst``).
+The RTL is unchanged.
+The flow differs from the first closing pass in these places:
+
+* the request store macros stand 0.48 um apart, against the router marker at ``store_data[0]``
+* the macro grid's M8 straps have a 21.6 um pitch, against the IR drop at the macros
+* global route repairs slew and load with a 15% margin
+* the ECO stage repairs slew and load before hold, mends only what fails on the extracted parasitics, and keeps the routing when it changes nothing
+* the detailed route and the ECO stage run on 12 threads, every other stage on 8
+
+The scripts of the stages after global route were updated in the clone while the run went on, each before its stage started.
+The global route stage was stopped once, 40 minutes in, when a 20 ps hold margin proved too costly (below), and the same ``make signoff`` was started again in the same build folder, so that it went on from the clock tree database.
+The pass had not reached its sign-off run when this record was written, so the block is not signed off.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 4.5 min
+     - as in the first closing pass (same RTL and scripts)
+   * - scan, floorplan, pins, taps, grid
+     - 0.3 min
+     - request store macros at 47.376 to 94.176 um and 94.656 to 141.456 um
+   * - global placement with the south band
+     - 15 min
+     - 1,213 port registers held in the 16 south rows, mean 1.3 um from their pins
+   * - resize, detailed placement, chains
+     - 5.7 min
+     - 20,766 um2, 53%
+   * - clock tree and repair
+     - 17 min
+     - +1.2 ps setup at SS, +8.5 ps hold at FF, 21,867 um2, 55%
+   * - global route and repair (second start)
+     - 31 min
+     - 0 overflow, +2.1 ps setup at SS, +9.8 ps hold at FF, 805,905 um, 21,903 um2, 56%
+   * - detailed route (12 threads)
+     - first iteration 42 min, 24,616 violations
+     - running when this record was written
+
+The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
+
+Global route hold margin
+------------------------
+
+Extraction took the first closing pass's hold slack from +10.0 ps at global route to +1.0 ps at FF.
+A 20 ps hold margin at global route was tried first: the repair found 12,981 endpoints below it, and its first iteration had not ended after 30 minutes.
+The margin was set back to 10 ps and the stage started again.
+The ECO stage then repairs hold on the extracted parasitics, and only where the slack is negative.
+
+Detailed route threads
+----------------------
+
+The detailed route ran on 12 threads in place of 8.
+Its first iteration took 42 minutes of wall time and 6 h 17 min of processor time, against 41 minutes and 5 h 11 min on 8 threads in the first closing pass, so the extra threads gave no gain on this machine.
+
+What failed or went unchecked
+-----------------------------
+
+* The detailed route, the ECO stage, fill, GDS, views, the sign-off run and the own checks on the final database had not ended when this record was written.
+* The IR drop of the new macro grid, the transition after the global route margin and the router marker at the new request store spacing are therefore not yet judged.
+* The CI dry run covered the tree up to the closing-pass record (commit 79c56b1); the later changes to ``scripts/checks.mk`` were checked with ``make checks-selftest`` and a dry parse of ``make ci`` on a clean clone.

@@ -6,31 +6,32 @@ The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a re
 
 ![routed amu](runs/amu_route.png)
 
-The picture shows the closing pass after detailed route (282.96 by 142.56 um die): the eight data macros along the north edge as four column pairs with the M8 straps over them, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
+The picture shows the first closing pass after detailed route (282.96 by 142.56 um die): the eight data macros along the north edge as four column pairs with the M8 straps over them, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
 
 ## Status
 
 The block is not signed off.
-The last complete sign-off run is the first full pass (commit ab187a9, runs/signoff-first-full.rst), which ended in SIGNOFF FAIL with 25 checks passed and four items open: one hold path at FF missed by 1.0 ps, 19 DRC markers of M7 width at the macro grid's stacks, one router marker at a request store pin, and the first record of `runs/signoff.csv`.
-The closing pass carries the fixes for all four (macro stacks of two cut columns, a post-route ECO stage that repairs hold on extracted parasitics and reroutes the nets at router markers, `--record` in `make signoff`) and the RTL after the review of the later changes.
-It was run as `make signoff` from a clean checkout and reached the ECO stage after 4 h 11 min, with 0 global route overflow and one router marker, the same as before, but it has not reached the sign-off run (runs/closing-pass.rst).
+The last complete sign-off run is the first full pass (commit ab187a9, runs/signoff-first-full.rst), which ended in SIGNOFF FAIL with 25 checks passed and four items open.
+The first closing pass carried the fixes for those four and reached the post-route ECO stage.
+Its routed database was then taken through fill and GDS without the ECO and judged by `signoff run` (runs/closing-pass.rst): the hold miss and the M7 width markers were gone, timing met (setup +25.8 ps at SS, hold +1.0 ps at FF), and three items failed, each traced to its cause and fixed in the flow: six pins over the transition limit at SS, 2.34% IR drop at the tag macro, and the router marker at `store_data[0]`, which comes from the abutted request store macros.
+The second closing pass, `make signoff` from a clean clone with those fixes, was in detailed route at this commit (runs/closing-pass-2.rst).
 Each open item stands in `signoff/pending` with its figure and the state of its fix.
 
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`.
 Timing is at SS (0.63 V, 100 C) with scan flops, 5% OCV and 40 ps of setup uncertainty.
-Sign-off figures are from the first full pass, and flow figures from the closing pass, on the RTL of this commit.
+Sign-off figures are from the runs on the first closing-pass layout, and flow figures from the closing passes, on the RTL of this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | first full pass: setup +21.9 ps at SS, hold -1.0 ps at FF on one scan input path. Closing pass, flow extraction before the ECO: setup +25.8 ps at SS, hold +1.0 ps at FF | runs/signoff-first-full.rst, runs/closing-pass.rst |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | first closing-pass layout without ECO, `signoff` run: setup +25.8 ps at SS, hold +1.0 ps at FF; 6 pins over the 320 ps transition limit at SS | runs/closing-pass.rst |
 | register clock `csr_clk` | 100 MHz, asynchronous | crossings passed | first full pass |
-| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS: `clk` registers 197 to 292 ps (mean 236), macros 248 to 254 ps. The `signoff` command gives 363 ps of latency, 74 ps of skew and 39 ps of slew; the difference is not traced | first full pass |
+| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS, first closing-pass layout: `clk` registers 347 to 435 ps (mean 402), macros 417 to 460 ps. The script's earlier figures lacked the extracted wires (fixed); the `signoff` run's sink arrivals give a mean of 377 ps at SS | runs/closing-pass.rst |
 | port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained and clocks passed (port skew 36 ps); port registers within 3.4 um of their pins in the closing pass | first full pass, runs/port-band.rst |
 | outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 53% after placement, 55% after the clock tree | closing pass, `check_floorplan` |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; macro grid stacks now two cut columns wide, not yet judged by the deck | closing pass |
-| static IR drop | 2% per rail | 1.71% on VDD, 1.33% on VSS at 74.0 mW (estimate: macro power from the specification); not rerun after the grid change | first full pass |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; the deck passed on the first closing-pass layout (87 of 435 windows) | runs/closing-pass.rst |
+| static IR drop | 2% per rail | 2.34% on VDD, 2.35% on VSS at the tag macro on the first closing-pass layout (estimate: macro power from the specification); the macro grid now builds about twice the stacks, not yet judged | runs/closing-pass.rst |
 | SLVT share | at most 25% of instances | 0.00% | `make check-slvt`, first full pass |
 | hit latency | at most 9 cycles | 8 | `make sim` on this commit |
 | scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on stride two, 1.000 after a dirty eviction; 0.780 on random ways (not bounded) | `make sim` |
