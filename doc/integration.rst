@@ -218,28 +218,27 @@ The top level balances each clock pin of the block as a sink whose insertion del
      - value
      - run
    * - ``clk`` at the registers, mean (the balance figure)
-     - 236 ps
-     - arrival check, first full sign-off run
+     - 402 ps
+     - arrival check, first closing-pass layout
    * - ``clk`` at the registers, range
-     - 197 to 292 ps
-     - arrival check, first full sign-off run
+     - 347 to 435 ps
+     - arrival check, first closing-pass layout
    * - ``clk`` at the macros, range
-     - 248 to 254 ps
-     - arrival check, first full sign-off run
+     - 417 to 460 ps
+     - arrival check, first closing-pass layout
    * - ``csr_clk`` at the registers
-     - 60 ps
-     - arrival check, first full sign-off run
-   * - clock latency by the sign-off command
-     - 363 ps
-     - first full sign-off run
-   * - clock skew, port skew and clock slew by the sign-off command
-     - 74 ps, 36 ps and 39 ps
-     - first full sign-off run
+     - 85 ps
+     - arrival check, first closing-pass layout
+   * - ``clk`` sink arrivals in the sign-off command's timing, mean and range
+     - 377 ps, 325 to 407 ps
+     - sign-off run on the first closing-pass layout
 
 The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics.
 It also runs at FF, but only its SS figures are recorded.
-The two latency figures of the same run differ by 127 ps, and the cause has not been traced.
-The figure to balance against is the mean at the registers, which the closing run gives again and which then replaces the one above.
+The arrival check reports late arrivals, with the 5% derate of the constraints.
+Its figures of the first full sign-off run (236 ps at the registers) were taken without the extracted wires, which the script wrote into the database but did not read into the timer; it now reads them and fails when they are missing.
+The remaining 25 ps between the two figures above were not traced.
+The figure to balance against is the mean at the registers, which the signed-off layout gives again and which then replaces the one above.
 
 Resets
 ------
