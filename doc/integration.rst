@@ -9,8 +9,8 @@ The register port, the clocks, the resets and the scan ports are on the west edg
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
 Figures that come from a layout run name that run.
-Today these figures are from the first full sign-off run, on the routed placement 5, whose open items are listed in `What the views rest on`_.
-The closing run's figures replace them.
+Today these figures are from the first full sign-off run, on the routed placement 5, or from the first closing-pass layout, which was judged by a sign-off run without its ECO stage; the open items of both are listed in `What the views rest on`_.
+The figures of the signed-off layout replace them.
 
 Outline
 -------
@@ -462,13 +462,16 @@ The views of today come from the final database of the first full sign-off run, 
 * hold at FF missed by 1.0 ps on one path, from ``scan_in[2]`` to a scan input in the line table, in both modes,
 * 19 DRC markers of M7 width (M7.W.2) at the stacks that join the macros' M4 supply pins to the M9 straps,
 * one router marker of M4 spacing at a pin of a request store macro,
-* the missing first record of sign-off figures, which a later run has written.
+* the missing first record of sign-off figures.
+
+The first closing-pass layout, judged by a sign-off run without its ECO stage, met hold and the M7 width rule and left three items open: six pins over the transition limit at SS, 2.34% IR drop at the tag macro and the same router marker.
+Their fixes are in the flow, and the layout that carries them has not yet been judged, so no signed-off view exists.
 
 The macros have typical views only.
 Their single Liberty view is read at all three corners with a 10% derate, twice that of the standard cells, so macro timing in all three views is an estimate.
 Macro power is taken from the specification's figures (1.5 mW for each ``fakeram_256x64``, 1.0 mW for ``fakeram7_128x64`` and 2.0 mW for each ``fakeram7_64x256``), so the block's power and its IR drop are estimates as well.
 The kit has one set of extraction rules, and ``amu.spef`` serves all three corners.
-The two clock latency figures in `Clocks`_ disagree, and the cause has not been traced.
+The two clock arrival figures in `Clocks`_ differ by 25 ps, which was not traced.
 
 Hand-off views
 --------------
