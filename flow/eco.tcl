@@ -50,7 +50,8 @@ global_route -start_incremental
 # slew, load and hold repair on extracted parasitics
 # Only what fails on the extracted wires is mended here, with no margin,
 # because any change costs a detailed route of the whole die (about an hour).
-# The margins are taken at global route, where they cost no rerouting.
+# The margins are taken at global route, where they cost no rerouting, and
+# the constraints carry 10 ps of hold uncertainty in any case.
 report_check_types -max_slew -max_capacitance -violators > build/flow/reports/eco_electrical_before.rpt
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
