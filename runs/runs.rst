@@ -219,7 +219,15 @@ A dash means the run did not reach the stage that gives the figure.
      - +28.8 SS, +9.8 FF
      - 0
      - \-
-     - 21,903 um2, 56%, 805,905 um of wire; detailed route running at this record
+     - 21,903 um2, 56%, 805,905 um of wire
+   * - second closing pass: detailed route (12 threads)
+     - detailed route, ECO started
+     - +5.3 (flow extraction)
+     - 0
+     - +11.3 SS, -2.8 FF (flow extraction, before the ECO)
+     - 0
+     - 0
+     - 650,276 um of wire, 2 h 13 min, 32.7 GB; ECO inserted 2 hold buffers and was routing at this record
 
 Records of the runs that decided something:
 
