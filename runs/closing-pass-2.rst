@@ -13,7 +13,8 @@ The flow differs from the first closing pass in these places:
 
 The scripts of the stages after global route were updated in the clone while the run went on, each before its stage started.
 The global route stage was stopped once, 40 minutes in, when a 20 ps hold margin proved too costly (below), and the same ``make signoff`` was started again in the same build folder, so that it went on from the clock tree database.
-The pass had reached the detailed route of its ECO stage, and not its sign-off run, when this record was written, so the block is not signed off.
+The pass was stopped by hand in the detailed route of its ECO stage, which would have taken about an hour more, because the fill, GDS, views, sign-off run and checks after it could not end in the time left.
+So the block is not signed off.
 The same ``make signoff`` in the same build folder goes on from the routed database.
 
 Stage times
@@ -47,7 +48,7 @@ Stage times
      - 2 h 13 min
      - 0 markers after 8 iterations (24,616, 3,022, 1,846, 107, 5, 1, 1, 0), 650,276 um of wire, 880,292 vias, 32.7 GB peak
    * - ECO
-     - running when this record was written
+     - stopped by hand after 8 minutes, in its detailed route
      - before repair, on the flow's extraction: setup +5.3 ps at SS, hold -2.8 ps at FF (3 endpoints, the same in both modes), no transition or load miss; 2 hold buffers inserted, then its detailed route of the whole die
 
 The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
@@ -69,7 +70,7 @@ Its first iteration took 42 minutes of wall time and 6 h 17 min of processor tim
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage, fill, GDS, views, the sign-off run and the own checks on the final database had not ended when this record was written.
+* The ECO stage, fill, GDS, views, the sign-off run and the own checks on the final database did not run to their end.
 * The detailed route left no marker, so the request store spacing removed the marker at ``store_data[0]`` as far as the router's own check goes; the sign-off routing check has not run on it.
 * The flow's extraction shows no transition miss after the 15% margin at global route; the sign-off run has not judged it, nor the IR drop of the new macro grid.
 * Setup at SS is +5.3 ps on the flow's extraction, against +25.8 ps on the first closing-pass layout, and hold at FF -2.8 ps before the ECO repair.
