@@ -13,7 +13,7 @@ The flow differs from the first closing pass in these places:
 
 The scripts of the stages after global route were updated in the clone while the run went on, each before its stage started.
 The global route stage was stopped once, 40 minutes in, when a 20 ps hold margin proved too costly (below), and the same ``make signoff`` was started again in the same build folder, so that it went on from the clock tree database.
-The pass was stopped by hand in the detailed route of its ECO stage, which would have taken about an hour more, because the fill, GDS, views, sign-off run and checks after it could not end in the time left.
+The pass was stopped by hand in its ECO stage, before the detailed route that would have taken about an hour more, because the fill, GDS, views, sign-off run and checks after it could not end in the time left.
 So the block is not signed off.
 The same ``make signoff`` in the same build folder goes on from the routed database.
 
@@ -48,8 +48,8 @@ Stage times
      - 2 h 13 min
      - 0 markers after 8 iterations (24,616, 3,022, 1,846, 107, 5, 1, 1, 0), 650,276 um of wire, 880,292 vias, 32.7 GB peak
    * - ECO
-     - stopped by hand after 8 minutes, in its detailed route
-     - before repair, on the flow's extraction: setup +5.3 ps at SS, hold -2.8 ps at FF (3 endpoints, the same in both modes), no transition or load miss; 2 hold buffers inserted, then its detailed route of the whole die
+     - stopped by hand after 7 minutes, after its first hold repair and before its detailed route
+     - before repair, on the flow's extraction: setup +5.3 ps at SS, hold -2.8 ps at FF (3 endpoints at data macro inputs, the same in both modes), no transition or load miss; 2 hold buffers inserted in func mode
 
 The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
 

@@ -227,7 +227,7 @@ A dash means the run did not reach the stage that gives the figure.
      - +11.3 SS, -2.8 FF (flow extraction, before the ECO)
      - 0
      - 0
-     - 650,276 um of wire, 2 h 13 min, 32.7 GB; ECO inserted 2 hold buffers and was stopped in its detailed route
+     - 650,276 um of wire, 2 h 13 min, 32.7 GB; ECO inserted 2 hold buffers and was stopped before its detailed route
 
 Records of the runs that decided something:
 

@@ -14,7 +14,7 @@ The block is not signed off.
 The last complete sign-off run is the first full pass (commit ab187a9, runs/signoff-first-full.rst), which ended in SIGNOFF FAIL with 25 checks passed and four items open.
 The first closing pass carried the fixes for those four and reached the post-route ECO stage.
 Its routed database was then taken through fill and GDS without the ECO and judged by `signoff run` (runs/closing-pass.rst): the hold miss and the M7 width markers were gone, timing met (setup +25.8 ps at SS, hold +1.0 ps at FF), and three items failed, each traced to its cause and fixed in the flow: six pins over the transition limit at SS, 2.34% IR drop at the tag macro, and the router marker at `store_data[0]`, which comes from the abutted request store macros.
-The second closing pass, `make signoff` from a clean clone with those fixes, routed with no router marker and was stopped in the detailed route of its ECO stage (runs/closing-pass-2.rst). On the flow's extraction before the ECO it shows no transition miss, setup +5.3 ps at SS and hold -2.8 ps at FF on three endpoints, which the ECO mends with two buffers.
+The second closing pass, `make signoff` from a clean clone with those fixes, routed with no router marker and was stopped in its ECO stage, before the ECO's detailed route (runs/closing-pass-2.rst). On the flow's extraction before the ECO it shows no transition miss, setup +5.3 ps at SS and hold -2.8 ps at FF on three endpoints, which the ECO mends with two buffers.
 Each open item stands in `signoff/pending` with its figure and the state of its fix.
 
 ## Targets and results
