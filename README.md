@@ -6,7 +6,7 @@ The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a re
 
 ![routed amu](runs/amu_route.png)
 
-The picture shows the first closing pass after detailed route (282.96 by 142.56 um die): the eight data macros along the north edge as four column pairs with the M8 straps over them, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
+The picture shows the second closing pass after detailed route (282.96 by 142.56 um die), drawn by `scripts/layout_picture.py` from the routed database: the eight data macros along the north edge as four column pairs with the M8 straps over them at the 21.6 um pitch, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
 
 ## Status
 
