@@ -74,4 +74,4 @@ What failed or went unchecked
 * The detailed route left no marker, so the request store spacing removed the marker at ``store_data[0]`` as far as the router's own check goes; the sign-off routing check has not run on it.
 * The flow's extraction shows no transition miss after the 15% margin at global route; the sign-off run has not judged it, nor the IR drop of the new macro grid.
 * Setup at SS is +5.3 ps on the flow's extraction, against +25.8 ps on the first closing-pass layout, and hold at FF -2.8 ps before the ECO repair.
-* The CI dry run covered the tree up to the closing-pass record (commit 79c56b1); the later changes to ``scripts/checks.mk`` were checked with ``make checks-selftest`` and a dry parse of ``make ci`` on a clean clone.
+* A CI dry run from a clean clone on commit 755bd6c passed all nine steps in 1,909 s with the machine otherwise idle, the layout lane taking 1,905 s of it, against the 20-minute aim.
