@@ -82,55 +82,72 @@ foreach inst [$block getInsts] {
 }
 
 puts "corner $corner, mode $mode, parasitics $parasitics, rising-edge arrivals at clock pins"
-puts [format "%-8s %-11s %6s %8s %8s %8s %9s" clock sinks count min_ps mean_ps max_ps spread_ps]
 
-set failed 0
-set macros_seen {}
-foreach clock {clk csr_clk} {
-  set arrivals(registers) {}
-  set arrivals(macros) {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival > 1e6} {
-      puts "FAIL: [get_full_name $pin] has no clock arrival ($arrival)"
+# one table of late arrivals by clock and kind of sink; returns the number of
+# clock pins and macros without an arrival
+proc arrival_table {macros} {
+  puts [format "%-8s %-11s %6s %8s %8s %8s %9s" clock sinks count min_ps mean_ps max_ps spread_ps]
+  set failed 0
+  set macros_seen {}
+  foreach clock {clk csr_clk} {
+    set arrivals(registers) {}
+    set arrivals(macros) {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || $arrival > 1e6} {
+        puts "FAIL: [get_full_name $pin] has no clock arrival ($arrival)"
+        incr failed
+        continue
+      }
+      set instance [get_full_name [get_cells -of_objects $pin]]
+      if {$instance in $macros} {
+        lappend arrivals(macros) $arrival
+        lappend macros_seen $instance
+      } else {
+        lappend arrivals(registers) $arrival
+      }
+    }
+
+    foreach kind {registers macros} {
+      set values $arrivals($kind)
+      if {[llength $values] == 0} {
+        continue
+      }
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "%-8s %-11s %6d %8.1f %8.1f %8.1f %9.1f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+    if {[llength $arrivals(registers)] == 0} {
+      puts "FAIL: $clock reaches no register"
       incr failed
-      continue
-    }
-    set instance [get_full_name [get_cells -of_objects $pin]]
-    if {$instance in $macros} {
-      lappend arrivals(macros) $arrival
-      lappend macros_seen $instance
-    } else {
-      lappend arrivals(registers) $arrival
     }
   }
 
-  foreach kind {registers macros} {
-    set values $arrivals($kind)
-    if {[llength $values] == 0} {
-      continue
+  foreach macro $macros {
+    if {$macro ni $macros_seen} {
+      puts "FAIL: macro $macro has no clock arrival"
+      incr failed
     }
-    set low [tcl::mathfunc::min {*}$values]
-    set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "%-8s %-11s %6d %8.1f %8.1f %8.1f %9.1f" $clock $kind [llength $values] $low $mean $high [expr {$high - $low}]]
   }
-  if {[llength $arrivals(registers)] == 0} {
-    puts "FAIL: $clock reaches no register"
-    incr failed
-  }
+  return $failed
 }
 
-foreach macro $macros {
-  if {$macro ni $macros_seen} {
-    puts "FAIL: macro $macro has no clock arrival"
-    incr failed
-  }
-}
+# The first table is what setup timing sees: the constraints' 5% late derate
+# is on every clock buffer and wire. The second is the insertion delay that
+# the tree builds, without derate, which is the figure to compare with a
+# latency from another tool. On the first closing-pass layout at SS the
+# register means were 402.0 and 382.8 ps.
+puts "late arrivals with the constraints' timing derates"
+set failed [arrival_table $macros]
 
 # the timer's own figure, between launch and capture registers
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
+
+unset_timing_derate
+puts "insertion delay without timing derates"
+arrival_table $macros
 
 if {$failed > 0} {
   puts "FAIL: $failed clock pins or macros without an arrival"
