@@ -673,6 +673,17 @@ They are not clocked early, because the address side of the data macros has the 
 Clock gates sit in the tree ahead of the wide registers, and the tree is balanced through them.
 The ``csr_clk`` tree serves the register block in the west channel only.
 
+Post-route repair
+~~~~~~~~~~~~~~~~~
+
+The ECO stage times the routed database on its extracted wires at SS and FF in both modes and mends only what fails there.
+Transition and load misses get buffers.
+Endpoints with less than 2 ps of hold slack at FF first get LVT cells on their data path swapped for the RVT twins, nearest the endpoint first, as long as setup at SS does not lose slack.
+The kit draws the two alike apart from the threshold implant, so a swap keeps every pin and wire.
+What the swaps leave gets delay cells, and any added or resized cell, or a router marker, makes the stage clear every signal wire and route the die again.
+The router, started on the routed database with a few nets unrouted, routed every net again beside the kept wires, which ended in millions of markers and a crash (run record closing-pass-2).
+In the second closing pass the routed database had hold misses of up to 2.8 ps on three data-macro inputs; five launching flip-flops were swapped, and no cell was added (run record closing-pass-2).
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 

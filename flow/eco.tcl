@@ -40,13 +40,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
-global_route -start_incremental
-
 # threshold twins
 # The kit's L and R libraries draw each cell alike: their LEF macros differ
 # only in the threshold implant obstruction (compared for all 212 cells). An
@@ -129,9 +122,19 @@ proc swap_hold {target_ps} {
 # over the 0.01 ps by which the flow's extraction and the sign-off run's
 # differed at FF on the first closing-pass layout. The swaps are made in
 # func mode, where setup binds; in shift mode only delay cells are added.
+# The swaps are made before the incremental global route starts: a cell
+# swapped while it runs marks its nets, and the next repair command then
+# deletes their detailed wires (seen on the second closing pass).
 report_check_types -max_slew -max_capacitance -violators > build/flow/reports/eco_electrical_before.rpt
-repair_design -slew_margin 0 -cap_margin 0
 set swapped [swap_hold 2.0]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 
 read_sdc flow/sdc/amu_shift.sdc
@@ -201,6 +204,15 @@ foreach line $lines {
   }
 }
 utl::info FLW 1403 "eco: $markers router markers before the repair"
+# and so does any net that lost its wires on the way
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+  dict set changed [$net getName] $net
+}
+utl::info FLW 1408 "eco: $unrouted connected nets without wires after the repair"
 
 utl::info FLW 1402 "eco: $added new or resized cells, [dict size $changed] nets to route again"
 
@@ -212,7 +224,7 @@ utl::info FLW 1402 "eco: $added new or resized cells, [dict size $changed] nets 
 # in its connectivity check. So a change that needs routing clears every
 # signal wire, and the whole die is routed again from the new guides, which
 # takes as long as the detailed route stage.
-if {$added == 0 && $markers == 0} {
+if {$added == 0 && $markers == 0 && $unrouted == 0} {
   utl::info FLW 1405 "eco: no cell added or resized and no marker, so the routing stays as it is"
 } else {
   global_route -end_incremental -congestion_report_file build/flow/reports/congestion_eco.rpt
