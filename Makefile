@@ -98,6 +98,10 @@ CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest r
 CI_LANE_layout := ci-flow check-fourstate checks-selftest
 CI_JOBS ?= $(if $(shell test $$(nproc) -ge 12 && echo wide),2,1)
 CI_LOGS := $(BUILD)/ci
+# The layout lane is the longer one (synthesis and placement, about 30
+# minutes against 16), so the other lane yields the processor to it.
+CI_NICE_function := nice -n 10
+CI_NICE_layout :=
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
@@ -109,7 +113,7 @@ ci-lane-function ci-lane-layout: ci-lane-%:
 	@passed=0; failed=0; \
 	for step in $(CI_LANE_$*); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	  if $(CI_NICE_$*) $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	    passed=$$((passed+1)); echo "== $$step: passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    failed=$$((failed+1)); echo "== $$step: FAILED in $$(( $$(date +%s) - start )) s"; cat $(CI_LOGS)/$$step.log; \

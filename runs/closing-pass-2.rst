@@ -47,11 +47,50 @@ Stage times
    * - detailed route (12 threads)
      - 2 h 13 min
      - 0 markers after 8 iterations (24,616, 3,022, 1,846, 107, 5, 1, 1, 0), 650,276 um of wire, 880,292 vias, 32.7 GB peak
-   * - ECO
+   * - ECO, first start (buffers)
      - stopped by hand after 7 minutes, after its first hold repair and before its detailed route
      - before repair, on the flow's extraction: setup +5.3 ps at SS, hold -2.8 ps at FF (3 endpoints at data macro inputs, the same in both modes), no transition or load miss; 2 hold buffers inserted in func mode
+   * - ECO, second start (buffers, same script)
+     - 47 minutes, then a crash
+     - the detailed route routed every net again beside the kept wires: 2,746,404 markers at the end of its first iteration (36 minutes, 39.7 GB), then a segmentation fault in its connectivity check (below)
+   * - ECO, third start (threshold swaps, first version)
+     - 16 minutes, stopped by hand in the finish stage after it
+     - five flip-flops swapped for their RVT twins, no cell added; the nets at the swapped flops lost their wires (below), and hold after re-extraction read -16.7 ps at FF
+   * - ECO, fourth start (swaps before the incremental global route)
+     - 16 minutes
+     - the same five swaps, no cell added, the routing kept (0 connected nets without wires); after re-extraction setup +5.3 ps at SS, hold +2.1 ps at FF in both modes
 
 The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
+
+ECO stage
+---------
+
+The first ECO stage on this pass inserted two hold buffers and started its detailed route on the routed database with the four touched nets unrouted.
+The router read guides for all 862,175 guide boxes and made track assignment for as many wires as the first detailed route (387,396 vertical and 283,590 horizontal), so it routed every net again while the old wires stayed in place.
+Its first iteration ended after 36 minutes with 2,746,404 markers at 39.7 GB, and the router then stopped with a segmentation fault after ``checkConnectivity break, net mrd_data[31]``.
+
+The stage was rewritten in two steps (``flow/eco.tcl``):
+
+* Hold is mended first by threshold swaps.
+  Each endpoint below 2 ps of hold slack at FF gets the LVT cell on its data path nearest to it swapped for its RVT twin, as long as setup at SS keeps its slack.
+  The kit's L and R LEF macros differ only in the threshold implant obstruction (compared for all 212 cells), so the pins and wires stay.
+  On this routed database, the five launching flip-flops of the tightest data-macro inputs were swapped (``SDFHx1`` L to R), which took hold at FF from -2.8 to +2.1 ps with setup at SS unchanged at +5.3 ps.
+* A change that needs routing (an added or resized cell, a router marker, or a connected net without wires) clears every signal wire and routes the die again from the guides, which takes about as long as the detailed route stage.
+  This branch did not run on this pass.
+
+The first version swapped the cells after ``global_route -start_incremental``.
+The next ``repair_timing`` then deleted the detailed wires of the 22 nets at the swapped flops, which the re-extraction showed as nets without parasitics and hold -16.7 ps at FF.
+A session on the routed database reproduced it: a flop swapped before the incremental global route kept the wires of all five of its nets, and one swapped after it lost them at the next ``repair_timing``.
+The swaps now come before the incremental global route, and the stage counts connected nets without wires before it decides to keep the routing (0 on this pass).
+
+Judged before the sign-off run
+------------------------------
+
+Before the ECO stage, ``signoff run --only ir,electrical`` was run on a copy of the configuration pointed at the routed database (``12_detail_route.odb``), with its own output folder:
+
+* electrical: 13 of 13 items passed, in 1,097 s on three cores, so the six transition misses of the first closing-pass layout are gone;
+* ir: the check could not count the current of 5,302 cells whose supply pins were on no supply net, because the supply connection of the cells added after placement is made in the finish stage; after ``global_connect`` on a copy of that database it passed with 1.04% on VDD (7.3 mV at the tag macro) and 1.84% on VSS (12.9 mV at a hold buffer in the south-west corner), against 2.34% and 2.35% on the first closing-pass layout.
+
 
 Global route hold margin
 ------------------------
