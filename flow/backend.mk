@@ -36,7 +36,10 @@ $(FLOW_OUT)/12_detail_route.odb: $(FLOW_OUT)/11_global_route.odb flow/detail_rou
 # post-route repair on extracted parasitics
 eco: $(FLOW_OUT)/13_eco.odb
 
-$(FLOW_OUT)/13_eco.odb: $(FLOW_OUT)/12_detail_route.odb flow/eco.tcl flow/load.tcl $(FLOW_SDC)
+$(FLOW_OUT)/eco/routed.spef: $(FLOW_OUT)/12_detail_route.odb flow/eco_extract.tcl
+	$(call stage,eco_extract)
+
+$(FLOW_OUT)/13_eco.odb: $(FLOW_OUT)/12_detail_route.odb $(FLOW_OUT)/eco/routed.spef flow/eco.tcl flow/load.tcl $(FLOW_SDC)
 	$(call stage,eco,$(ROUTE_THREADS))
 
 # fill and final database
@@ -61,10 +64,15 @@ $(FINAL)/klayout.lyt: $(PLATFORM_COPY)/config.mk
 			$(PLATFORM_COPY)/lef/fakeram_256x64.lef \
 		--reference-dir $(FINAL)
 
-$(FINAL)/amu.gds: $(FINAL)/amu.def $(FINAL)/klayout.lyt
+# KLayout draws a wire's short end point unlike OpenDB (scripts/def_wire_tails.py),
+# so the GDS is streamed from a copy of the DEF without those points
+$(FINAL)/amu_stream.def: $(FINAL)/amu.def scripts/def_wire_tails.py
+	python3 scripts/def_wire_tails.py $< $@
+
+$(FINAL)/amu.gds: $(FINAL)/amu_stream.def $(FINAL)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 		-rd design_name=amu \
-		-rd in_def=$(FINAL)/amu.def \
+		-rd in_def=$(FINAL)/amu_stream.def \
 		-rd in_files="$(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds" \
 		-rd seal_file="" \
 		-rd out_file=$@ \

@@ -5,10 +5,9 @@ set ::clock_tree_built 1
 source flow/load.tcl
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# routed parasitics
-file mkdir build/flow/eco build/flow/reports
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/eco/routed.spef
+# routed parasitics, extracted in a session of their own (flow/eco_extract.tcl),
+# because extraction rewrites the wires of the database in the session
+file mkdir build/flow/reports
 foreach corner $corners {
   read_spef -corner $corner build/flow/eco/routed.spef
 }
@@ -242,7 +241,7 @@ check_antennas -report_file build/flow/reports/antenna_eco.rpt
 
 write_db build/flow/13_eco.odb
 
-# timing after the repair, on new parasitics
+# timing after the repair, on new parasitics, once the database is written
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/eco/eco.spef
 foreach corner $corners {
