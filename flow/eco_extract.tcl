@@ -7,7 +7,6 @@
 # their own, which writes nothing but the parasitics.
 read_db build/flow/12_detail_route.odb
 set platform build/platform
-source $platform/setRC.tcl
 
 file mkdir build/flow/eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
