@@ -64,15 +64,10 @@ $(FINAL)/klayout.lyt: $(PLATFORM_COPY)/config.mk
 			$(PLATFORM_COPY)/lef/fakeram_256x64.lef \
 		--reference-dir $(FINAL)
 
-# KLayout draws a wire's short end point unlike OpenDB (scripts/def_wire_tails.py),
-# so the GDS is streamed from a copy of the DEF without those points
-$(FINAL)/amu_stream.def: $(FINAL)/amu.def scripts/def_wire_tails.py
-	python3 scripts/def_wire_tails.py $< $@
-
-$(FINAL)/amu.gds: $(FINAL)/amu_stream.def $(FINAL)/klayout.lyt
+$(FINAL)/amu.gds: $(FINAL)/amu.def $(FINAL)/klayout.lyt
 	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 		-rd design_name=amu \
-		-rd in_def=$(FINAL)/amu_stream.def \
+		-rd in_def=$(FINAL)/amu.def \
 		-rd in_files="$(PLATFORM_COPY)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_COPY)/gds/asap7sc7p5t_28_R_220121a.gds" \
 		-rd seal_file="" \
 		-rd out_file=$@ \

@@ -58,7 +58,16 @@ Stage times
      - five flip-flops swapped for their RVT twins, no cell added; the nets at the swapped flops lost their wires (below), and hold after re-extraction read -16.7 ps at FF
    * - ECO, fourth start (swaps before the incremental global route)
      - 16 minutes
-     - the same five swaps, no cell added, the routing kept (0 connected nets without wires); after re-extraction setup +5.3 ps at SS, hold +2.1 ps at FF in both modes
+     - the same five swaps, no cell added, the routing kept (0 connected nets without wires); after re-extraction setup +5.3 ps at SS, hold +2.1 ps at FF in both modes; its database was written after the extraction, which had rewritten the wires (below)
+   * - fill, GDS, views, then the first sign-off run
+     - 14 minutes, then the run
+     - drc and lvs failed (below), everything judged before them passed; the ``make`` was stopped before the own checks
+   * - ECO, fifth start (extraction in a stage of its own)
+     - 3 minutes of extraction, 10 minutes of ECO
+     - the same five swaps, no cell added; the written database differs from the routed one only in the five masters (its DEF compared with the routed database's)
+   * - fill, GDS, views
+     - about 25 minutes
+     - no short wire end in the final DEF, no path warning in the GDS stage
 
 The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
 
@@ -82,6 +91,26 @@ The first version swapped the cells after ``global_route -start_incremental``.
 The next ``repair_timing`` then deleted the detailed wires of the 22 nets at the swapped flops, which the re-extraction showed as nets without parasitics and hold -16.7 ps at FF.
 A session on the routed database reproduced it: a flop swapped before the incremental global route kept the wires of all five of its nets, and one swapped after it lost them at the next ``repair_timing``.
 The swaps now come before the incremental global route, and the stage counts connected nets without wires before it decides to keep the routing (0 on this pass).
+
+First sign-off run
+------------------
+
+``make signoff`` went on after the fourth ECO start through fill, GDS and views to ``signoff run`` with 14 cores.
+Among the checks that had reported when it was stopped, lock, rebuilt, size, design, structure, bench, crossings, coverage, equiv, placement, mutants, gatesim, grid, power, electrical (13 of 13), parasitics, corners, slack (42 of 42), macros, ir (2 of 2) and rtl passed.
+Two failed.
+
+* drc: 24,653 markers of V1 enclosure by M2 (V1.M2.EN.2), 1,441 of M3 and 284 of M2 corner-to-corner spacing, 17 of V1 corner spacing and 5 of M2 and M4 spacing, spread over the 87 windows, where the first closing-pass layout had none.
+  The DEF of the routed database has no V1 via stacked straight on a V2 via, and the DEF of the ECO stage's database has 30,945 (``VIA12 VIA23`` with no M2 segment between them).
+  The ECO stage had extracted its parasitics in the session that then wrote its database, and extraction drops the router's patches, which here were the M2 pads between those stacked vias.
+  The finish stage already wrote its database before extracting, for that reason.
+  The extraction for the ECO stage is now a stage of its own (``flow/eco_extract.tcl``) that writes only the SPEF.
+* lvs: 17 wires, vias or pins of the database missing from the GDS, each a 6 nm sliver at the end of an M2 wire (``gds/wires``).
+  In the DEF of the final database those wires ended with a point 3 nm past the last one, with an end extension of 0 (``( 218310 * ) ( 218313 * 0 )``).
+  OpenDB draws each segment as a rectangle with its own extensions, so the segment before keeps its 9 nm half-width extension and the wire reaches 218.319 um.
+  KLayout's DEF reader joins such a path, ends it at 218.313 um and warns (22 warnings in the GDS stage's log, none in the first closing pass).
+  A GDS streamed from a copy of the DEF without those 17 end points passed ``signoff run --only lvs`` (7 of 7 items, on a copy of the configuration pointed at that GDS).
+  The DEFs of the routed databases of both closing passes have no such end point, so they too came from the extraction's rewrite of the wires; with the extraction in its own stage the final DEF has none, and the GDS stage's log has no such warning.
+  The DEF filter that was written for them was taken out again.
 
 Judged before the sign-off run
 ------------------------------
