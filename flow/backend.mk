@@ -1,6 +1,8 @@
 FINAL := $(FLOW_OUT)/final
-FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef $(FINAL)/amu_slow.lib $(FINAL)/amu_typical.lib \
-	$(FINAL)/amu_fast.lib $(FINAL)/amu_slow_min.lib $(FINAL)/amu_typical_min.lib $(FINAL)/amu_fast_min.lib \
+# timing models: one a corner in func mode, and one a corner in shift mode
+MODEL_VIEWS := slow typical fast slow_shift typical_shift fast_shift
+FINAL_VIEWS := $(FINAL)/amu.v $(FINAL)/amu_physical.v $(FINAL)/amu.lef \
+	$(foreach view,$(MODEL_VIEWS),$(FINAL)/amu_$(view).lib $(FINAL)/amu_$(view)_min.lib) \
 	$(FINAL)/amu_func.sdc $(FINAL)/amu_shift.sdc
 
 define view
@@ -86,7 +88,7 @@ $(FINAL)/amu_%.lib: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/views.tcl $(FLOW_SDC
 	$(call view,$*)
 
 # the minimum view is written in the session of its corner
-$(foreach corner,slow typical fast,$(FINAL)/amu_$(corner)_min.lib): $(FINAL)/amu_%_min.lib: $(FINAL)/amu_%.lib ;
+$(foreach view,$(MODEL_VIEWS),$(FINAL)/amu_$(view)_min.lib): $(FINAL)/amu_%_min.lib: $(FINAL)/amu_%.lib ;
 
 # each mode's constraints as the timer took them, in a session of their own
 $(FINAL)/amu_%.sdc: $(FINAL)/amu.odb $(FINAL)/amu.spef flow/handoff_sdc.tcl flow/load.tcl flow/sdc/amu_%.sdc

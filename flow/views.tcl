@@ -22,7 +22,14 @@ if {$view eq "common"} {
 # driving cells are withheld from every port: write_timing_model counts a
 # driver into the arcs, and the top level adds its own driver at the pin.
 # A later set_drive does not remove a driving cell in OpenSTA.
-set corners $view
+# a view is a corner, with _shift for the shift mode's timing
+if {[regexp {^(slow|typical|fast)_shift$} $view -> corner]} {
+  set mode shift
+} else {
+  set corner $view
+  set mode func
+}
+set corners $corner
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_sdc
 proc set_driving_cell {args} {}

@@ -203,7 +203,7 @@ check-views:
 	  out=$(VIEWS_OUT)/$${corner}_$$mode; \
 	  SIDE=flat CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/amu_$$mode.sdc NETLIST=$(VIEWS_OUT)/flat.v FINAL=$(VIEWS_DIR) \
 	    OUT=$$out $(VIEW_STA) scripts/check_views_timing.tcl 2>&1 | $(VIEW_FILTER) > $$out.flat.log || { cat $$out.flat.log; status=1; continue; }; \
-	  SIDE=model CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/amu_$$mode.sdc LIBERTY=$(VIEWS_DIR)/amu_$$corner.lib \
+	  SIDE=model CORNER=$$corner MODE=$$mode SDC=$(VIEWS_DIR)/amu_$$mode.sdc LIBERTY=$(VIEWS_DIR)/amu_$$corner$$(test $$mode = shift && echo _shift).lib \
 	    OUT=$$out $(VIEW_STA) scripts/check_views_timing.tcl 2>&1 | $(VIEW_FILTER) > $$out.model.log \
 	    || { status=1; grep -q "^ROW" $$out.model.log || cat $$out.model.log; }; \
 	  grep -h "^FAIL" $$out.model.log; \
