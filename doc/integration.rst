@@ -217,28 +217,30 @@ The top level balances each clock pin of the block as a sink whose insertion del
    * - arrival at SS, extracted
      - value
      - run
-   * - ``clk`` at the registers, mean (the balance figure)
-     - 402 ps
-     - arrival check, first closing-pass layout
-   * - ``clk`` at the registers, range
-     - 347 to 435 ps
-     - arrival check, first closing-pass layout
-   * - ``clk`` at the macros, range
-     - 417 to 460 ps
-     - arrival check, first closing-pass layout
-   * - ``csr_clk`` at the registers
-     - 85 ps
-     - arrival check, first closing-pass layout
-   * - ``clk`` sink arrivals in the sign-off command's timing, mean and range
-     - 377 ps, 325 to 407 ps
-     - sign-off run on the first closing-pass layout
+   * - ``clk`` at the registers, mean, without derate (the balance figure)
+     - 372.6 ps
+     - arrival check, second closing pass
+   * - ``clk`` at the registers, range, without derate
+     - 314.5 to 406.7 ps
+     - arrival check, second closing pass
+   * - ``clk`` at the macros, range, without derate
+     - 392.9 to 425.8 ps
+     - arrival check, second closing pass
+   * - ``csr_clk`` at the registers, mean, without derate
+     - 81.1 ps
+     - arrival check, second closing pass
+   * - ``clk`` at the registers, mean, with the 5% late derate
+     - 391.2 ps
+     - arrival check, second closing pass
+   * - ``clk`` at the registers, mean, without derate, at FF
+     - 222.7 ps
+     - arrival check, second closing pass
 
-The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics.
-It also runs at FF, but only its SS figures are recorded.
-The arrival check reports late arrivals, with the 5% derate of the constraints.
-Its figures of the first full sign-off run (236 ps at the registers) were taken without the extracted wires, which the script wrote into the database but did not read into the timer; it now reads them and fails when they are missing.
-The remaining 25 ps between the two figures above were not traced.
-The figure to balance against is the mean at the registers, which the signed-off layout gives again and which then replaces the one above.
+The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics, at SS and FF.
+It reports each figure twice: with the constraints' timing derates, as setup timing sees them, and without, as the insertion delay that the tree builds.
+The top level balances against the figure without derate, since its own tree builder takes none either.
+On the first closing-pass layout the sign-off command's sink arrivals had a mean of 377 ps at SS, against 382.8 ps without derate and 401.9 ps with it from the arrival check, so the derate made up 19 of the 25 ps between the two tools; the other 6 ps were not traced.
+The check's figures of the first full sign-off run (236 ps at the registers) were taken without the extracted wires, which the script wrote into the database but did not read into the timer; it now reads them and fails when they are missing.
 
 Resets
 ------
@@ -410,7 +412,7 @@ Each view is written by ``write_timing_model`` in a separate OpenROAD session wi
 With several corners loaded, each view takes the slow corner's clock-to-output.
 No port has a driving cell in that session, because ``write_timing_model`` counts a port's driver into its arcs and the top level adds its own driver at the pin.
 The outputs keep the 5 fF load of the constraints.
-The views model ``func`` only, and the timing of ``shift`` is not among them.
+The views of ``func`` are ``amu_<corner>.lib``; the same sessions with the ``shift`` constraints write ``amu_<corner>_shift.lib``, for a top level that times its scan paths through the block.
 
 A Liberty arc carries one delay for both the setup and the hold side, so each corner has two views.
 ``amu_<corner>.lib`` holds the latest clock-to-output delays and ``amu_<corner>_min.lib`` the earliest, and their setup and hold arcs are the same.
@@ -471,7 +473,6 @@ The macros have typical views only.
 Their single Liberty view is read at all three corners with a 10% derate, twice that of the standard cells, so macro timing in all three views is an estimate.
 Macro power is taken from the specification's figures (1.5 mW for each ``fakeram_256x64``, 1.0 mW for ``fakeram7_128x64`` and 2.0 mW for each ``fakeram7_64x256``), so the block's power and its IR drop are estimates as well.
 The kit has one set of extraction rules, and ``amu.spef`` serves all three corners.
-The two clock arrival figures in `Clocks`_ differ by 25 ps, which was not traced.
 
 Hand-off views
 --------------
@@ -498,11 +499,14 @@ The views are written under ``build/flow/final/``.
      - abstract with the outline, the signal pins, the M9 supply pins and the obstructions of `Keep-outs`_
      - ``make views``
    * - ``amu_slow.lib``, ``amu_typical.lib``, ``amu_fast.lib``
-     - timing models by corner with the latest clock-to-output delays, ``func`` only
+     - timing models of ``func`` by corner with the latest clock-to-output delays
      - ``make views``
    * - ``amu_slow_min.lib``, ``amu_typical_min.lib``, ``amu_fast_min.lib``
      - the same models with the earliest clock-to-output delays
      - ``make views``, in the session of each corner
+   * - ``amu_slow_shift.lib``, ``amu_typical_shift.lib``, ``amu_fast_shift.lib`` and their ``_min`` views
+     - the timing models of ``shift``, written the same way under the ``shift`` constraints
+     - ``make views``, a session for each corner
    * - ``amu.spef``
      - parasitics extracted from the final layout
      - the finish stage, which ``make gds`` and ``make views`` run when needed
@@ -539,29 +543,29 @@ The reset inputs are left out, for the reason given in `Liberty views`_.
      - TT
      - FF
    * - setup from the inputs
-     - -5.1 (``func``), -7.6 (``shift``)
-     - -4.4, -4.4
-     - -3.8, -3.8
+     - -3.9 (``func``), -3.9 (``shift``)
+     - -4.2, -2.8
+     - -3.5, -3.5
    * - setup to the outputs
-     - 0.2, 0.2
-     - 0.5, 0.5
-     - 0.9, 0.9
+     - 0.1, 0.1
+     - 0.3, 0.3
+     - -19.2, 0.6
    * - hold from the inputs
-     - -14.9, -27.7
-     - -9.4, -12.8
-     - -7.5, -7.5
+     - -14.3, -13.8
+     - -8.2, -9.5
+     - -5.3, -6.6
    * - hold to the outputs
      - -0.3, -0.3
      - -0.3, -0.3
-     - -0.3, -0.4
+     - -0.2, -0.3
 
-These figures are from ``make check-views`` on the closing-pass layout without the ECO stage.
+These figures are from ``make check-views`` on the final database of the second closing pass, the ``shift`` rows against the ``shift`` models.
 A negative figure is pessimism of the model.
-The output figures agree to within 1 ps, because the clock-to-output tables are fitted to the flat arrival at 5 fF.
+The output figures agree to within 1 ps, because the clock-to-output tables are fitted to the flat arrival at 5 fF, apart from setup to the outputs at FF in ``func``, where the model is 19 ps pessimistic.
 At other loads the tables follow the slope of ``write_timing_model`` scaled by the derate, which was not compared with flat timing.
-The check arcs are pessimistic by up to 28 ps, because each takes the latest clock insertion of its clock.
-At FF the hold from ``scan_in`` is 1.6 ps short on the model and met by 6.0 ps in flat timing.
-On the same layout, views written with the clock driver in their arcs, the parasitics read before the constraints and no derates were optimistic by up to 77 ps on setup and 64 ps on hold.
+The check arcs are pessimistic by up to 14 ps, because each takes the latest clock insertion of its clock.
+The same check with the ``shift`` rows timed on the ``func`` models, as before the ``shift`` models existed, failed: hold from the inputs at SS in ``shift`` was 56.0 ps pessimistic, because the ``func`` arcs keep the paths that ``scan_en`` closes in ``shift``.
+On the first closing-pass layout, views written with the clock driver in their arcs, the parasitics read before the constraints and no derates were optimistic by up to 77 ps on setup and 64 ps on hold.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +588,7 @@ On the same layout, views written with the clock driver in their arcs, the paras
      - a placement or route of the block in a test top level
    * - ``amu_*.lib``, ``amu_*_min.lib``
      - the comparison with flat timing above
-     - the timing of a top level with the views, loads other than 5 fF, ``shift`` paths that ``func`` does not time
+     - the timing of a top level with the views, loads other than 5 fF
    * - ``amu.spef``
      - read by the sessions that write the Liberty views and by the flat side of the comparison
      - a comparison with the sign-off command's extraction

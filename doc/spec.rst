@@ -673,6 +673,12 @@ They are not clocked early, because the address side of the data macros has the 
 Clock gates sit in the tree ahead of the wide registers, and the tree is balanced through them.
 The ``csr_clk`` tree serves the register block in the west channel only.
 
+Two figures describe the tree, and they measure different things.
+The project's arrival check (``make check-clock-skew``) times the final database with its extracted wires and gives the rising-edge arrival at every register and macro clock pin, once with the constraints' 5% late derate, as setup timing sees it, and once without, which is the insertion delay that the tree builds.
+The sign-off command gives the clock latency of the sinks in its own timing of the same layout.
+On the first closing-pass layout at SS the register means were 401.9 ps with derate and 382.8 ps without, and the sign-off command's sink mean 377 ps, so the two tools agree within 6 ps on the figure without derate (run record closing-pass).
+Skew and insertion delay of this specification are the arrival check's figures without derate; the second closing pass gives 314.5 to 406.7 ps at the registers at SS, a mean of 372.6 ps, and 392.9 to 425.8 ps at the macros (run record closing-pass-2).
+
 Post-route repair
 ~~~~~~~~~~~~~~~~~
 

@@ -112,6 +112,34 @@ Two failed.
   The DEFs of the routed databases of both closing passes have no such end point, so they too came from the extraction's rewrite of the wires; with the extraction in its own stage the final DEF has none, and the GDS stage's log has no such warning.
   The DEF filter that was written for them was taken out again.
 
+Worst paths in the sign-off run
+-------------------------------
+
+From the timing reports of the sign-off run on the final database (``signoff run`` with ``--record``, extracted, one corner at a time).
+
+.. code-block:: text
+
+   func, SS, setup
+        5.3 ps  u_exec.x1_old[207] -> u_exec.g_lane[6]...x2_old_aligned[25]
+       14.3 ps  u_exec.x1_old[207] -> u_exec.g_lane[6]...x2_old_aligned[18]
+       22.3 ps  mwr_ready -> u_dram.mwr_data[224]
+       22.5 ps  mwr_ready -> u_dram.mwr_data[203]
+       22.6 ps  u_exec.x1_old[207] -> u_exec.g_lane[6]...x2_old_aligned[15]
+   func, FF, hold (the same five in shift)
+        2.1 ps  u_exec.g_lane[3]...x3_result[7] -> u_exec.g_bank[0].u_bank.g_column[1].u_macro
+        2.2 ps  u_exec.g_lane[3]...x3_result[7] -> u_exec.g_bank[1].u_bank.g_column[1].u_macro
+        2.4 ps  u_exec.g_lane[3]...x3_result[9] -> u_exec.g_bank[1].u_bank.g_column[1].u_macro
+        2.5 ps  u_exec.g_lane[3]...x3_result[9] -> u_exec.g_bank[0].u_bank.g_column[1].u_macro
+        2.6 ps  u_exec.g_lane[2]...x3_result[18] -> u_exec.g_bank[0].u_bank.g_column[1].u_macro
+   shift, SS, setup
+      836.0 ps  u_csr.copy_restart -> u_csr.cfg_generation[0]   (path delay group)
+      837.9 ps  rst_n -> u_core_reset_sync.rst_n_sync           (path delay group)
+      838.1 ps  rst_n -> u_core_reset_sync.stage1               (path delay group)
+      838.9 ps  rst_n -> u_core_reset_csr_sync.rst_n_sync       (path delay group)
+      839.0 ps  rst_n -> u_core_reset_csr_sync.stage1           (path delay group)
+
+The setup paths at SS are the operand alignment behind the old-value register and the DRAM write port's ready input; the hold paths at FF are the lane results into the data macros' write-data pins, the class that the ECO's swaps mended.
+
 Judged before the sign-off run
 ------------------------------
 
