@@ -9,8 +9,7 @@ The register port, the clocks, the resets and the scan ports are on the west edg
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
 Figures that come from a layout run name that run.
-Today these figures are from the first full sign-off run, on the routed placement 5, or from the first closing-pass layout, which was judged by a sign-off run without its ECO stage; the open items of both are listed in `What the views rest on`_.
-The figures of the signed-off layout replace them.
+They are from the second closing pass, whose ``make signoff`` build was signed off (SIGNOFF PASS; run record closing-pass-2), unless a figure names another run.
 
 Outline
 -------
@@ -163,17 +162,17 @@ The top level connects to the block on the M9 straps over the block, with straps
      - value
      - run
    * - ``VDD``
-     - 1.71% (12.0 mV)
-     - first full sign-off run
+     - 1.04% (7.3 mV), worst at the tag macro
+     - sign-off run, second closing pass
    * - ``VSS``
-     - 1.33% (9.3 mV)
-     - first full sign-off run
+     - 1.83% (12.8 mV), worst at an input buffer in the south-west corner
+     - sign-off run, second closing pass
    * - power on the bench's workload, of which macros
-     - 74.0 mW, 42.3 mW
-     - first full sign-off run
+     - 69.3 mW, 42.2 mW
+     - sign-off run, second closing pass
    * - supply current at 0.7 V
-     - about 106 mA
-     - first full sign-off run
+     - about 99 mA
+     - sign-off run, second closing pass
    * - limit on each rail
      - 2% (14 mV)
      - Alfalfa-AMU specification
@@ -323,13 +322,13 @@ The chain order is kept by the flow and is not among the hand-off views.
      - run
    * - chains
      - 17
-     - scan shift check, first full sign-off run
+     - scan shift check, second closing pass
    * - scan flip-flops
-     - 16,007
-     - scan shift check, first full sign-off run
+     - 16,003
+     - scan shift check, second closing pass
    * - cycles to shift through all chains
      - 1,061
-     - scan shift check, first full sign-off run
+     - scan shift check, second closing pass
 
 The scan shift check is ``make check-scan``, a simulation of the shift through each chain of the final netlist.
 No test patterns have been generated.
@@ -459,15 +458,8 @@ The checks of the block's layout see the macros through their LEF alone.
 What the views rest on
 ----------------------
 
-The views of today come from the final database of the first full sign-off run, which ended in SIGNOFF FAIL with four items open:
-
-* hold at FF missed by 1.0 ps on one path, from ``scan_in[2]`` to a scan input in the line table, in both modes,
-* 19 DRC markers of M7 width (M7.W.2) at the stacks that join the macros' M4 supply pins to the M9 straps,
-* one router marker of M4 spacing at a pin of a request store macro,
-* the missing first record of sign-off figures.
-
-The first closing-pass layout, judged by a sign-off run without its ECO stage, met hold and the M7 width rule and left three items open: six pins over the transition limit at SS, 2.34% IR drop at the tag macro and the same router marker.
-Their fixes are in the flow, and the layout that carries them has not yet been judged, so no signed-off view exists.
+The views come from the final database of the second closing pass, which the sign-off command passed with all of its checks that apply (SIGNOFF PASS, run record closing-pass-2), and on which the project's own checks passed.
+The DRC deck ran on 87 of the die's 435 windows in that run; further draws are in the run record.
 
 The macros have typical views only.
 Their single Liberty view is read at all three corners with a 10% derate, twice that of the standard cells, so macro timing in all three views is an estimate.
@@ -520,7 +512,7 @@ The views are written under ``build/flow/final/``.
 ``make signoff`` builds the layout and the views, then runs all checks of the sign-off command and the project's checks.
 The two constraint files are written from the timed final database by ``flow/handoff_sdc.tcl``, one session for each mode, and stand alone: the port budgets are plain numbers against the reference clock pins that the flow's constraints chose at the mean clock arrival, and every exception keeps its reason as a comment.
 ``make check-handoff-sdc`` times each mode with the flow's constraints and with the written file and fails on any difference.
-The views of the first full sign-off run, which are the last built, still carry copies of the flow's constraints, which need the sign-off command's SDC helper (``at_mean_arrival``).
+On the final database of the second closing pass the check found all 2,690 figures of ``func`` and all 2,691 of ``shift`` in agreement.
 
 What was checked on the views
 -----------------------------
@@ -575,7 +567,7 @@ On the first closing-pass layout, views written with the clock driver in their a
      - run
      - not run
    * - ``amu.gds``
-     - the sign-off command's DRC on 87 of the die's 435 windows, which gave the 19 M7.W.2 markers, and its LVS by trace of the metal to the cells' pins (first full sign-off run)
+     - the sign-off command's DRC on 87 of the die's 435 windows with no marker outside the rules that the kit's own blocks break too, and its LVS by trace of the metal to the cells' pins (sign-off run of the second closing pass)
      - DRC on the remaining windows, LVS with a deck (the kit has none), DRC and LVS with the macro layouts merged
    * - ``amu.v``
      - linked against the kit and the macro libraries, with every cell found and the ports of the database (``make check-views``)

@@ -13,9 +13,10 @@ The flow differs from the first closing pass in these places:
 
 The scripts of the stages after global route were updated in the clone while the run went on, each before its stage started.
 The global route stage was stopped once, 40 minutes in, when a 20 ps hold margin proved too costly (below), and the same ``make signoff`` was started again in the same build folder, so that it went on from the clock tree database.
-The pass was stopped by hand in its ECO stage, before the detailed route that would have taken about an hour more, because the fill, GDS, views, sign-off run and checks after it could not end in the time left.
-So the block is not signed off.
-The same ``make signoff`` in the same build folder goes on from the routed database.
+The ECO stage was started five times in the same build folder while it was rewritten (below), each start going on from the routed database.
+The sign-off run of the last ``make signoff`` stopped at once, because a run of the start before still held its output folder; the own checks of that ``make`` ran, and ``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11`` was then started by hand on the same build.
+It gave SIGNOFF PASS, and the block is signed off on this build.
+The flow and RTL of this build are those of commit 7c06d48; the GDS stage of that commit streams the final DEF itself, and a GDS streamed so was compared with the signed-off one by KLayout's layout comparison, with no difference.
 
 Stage times
 -----------
@@ -163,11 +164,46 @@ Detailed route threads
 The detailed route ran on 12 threads in place of 8.
 Its first iteration took 42 minutes of wall time and 6 h 17 min of processor time, against 41 minutes and 5 h 11 min on 8 threads in the first closing pass, so the extra threads gave no gain on this machine.
 
+Sign-off run
+------------
+
+``signoff run signoff/amu.toml -j 11 --record`` on the build, 69 minutes beside a CI run and other checks: SIGNOFF PASS, 30 checks passed, and frozen, antenna (the kit has no antenna rules), levels and record (figures written, not compared) not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 42 of 42: setup +5.3 ps at SS (``u_exec.x1_old[207]`` to ``x2_old_aligned[25]`` of lane 6), hold +2.1 ps at FF (lane 3 ``x3_result[7]`` to a data macro's ``wd_in[39]``), +10.9 ps at SS, the same in ``shift``
+   * - electrical
+     - 13 of 13, worst transition 293.7 ps at SS against 320 ps
+   * - ir
+     - 1.04% on VDD (7.3 mV) at the tag macro, 1.83% on VSS (12.8 mV) at an input buffer at (1.3, 1.6) um
+   * - drc
+     - 3 of 3, 258 rules on 87 of 435 windows, no wire or cell of the database missing from the GDS; 35,067 markers in 15 rules that the kit's own blocks break too are not judged
+   * - lvs
+     - 7 of 7, by trace of the metal to the cells' pins
+   * - routing
+     - 6 of 6: no open, short or rule violation among 84,425 signal nets; the marker at ``store_data[0]`` is gone
+   * - clocks
+     - 16 of 16: port skew 22.7 ps at SS against 62.5 ps, clock slew 29.7 ps, sink latency 366 ps at SS
+   * - power
+     - 69.3 mW at TT on the workload, 42.2 mW of it macros
+   * - others
+     - lock, rebuilt, size, design, structure, bench, crossings, coverage, equiv, placement, mutants, gatesim, grid, parasitics, corners, macros, rtl, exceptions, constrained, sdc, goals and faults passed
+
+The own checks on the final database (``make checks``, run by the ``make signoff`` before the sign-off run) passed: four-state reset on the RTL, synthesized and final netlists, SLVT share 0.00%, scan shift of 17 chains and 16,003 flip-flops in 1,061 cycles, clock arrivals at SS and FF, rebank streams equal on the final netlist (7,402, 2,978 and 1,491 beats) and the hand-off constraints (all 2,690 figures of ``func`` and 2,691 of ``shift`` agree).
+``make check-views`` failed in that ``make`` on one row, hold from the inputs at SS in ``shift``, 56.0 ps pessimistic against a 40 ps bound, because the ``shift`` rows timed the ``func`` models.
+``make views`` now also writes ``shift`` models, and ``make check-views`` on the same final database then passed with every row between -19.2 and +0.6 ps.
+
+Clock arrivals (``make check-clock-skew``, SS, without derate): ``clk`` registers 314.5 to 406.7 ps (mean 372.6 ps), macros 392.9 to 425.8 ps, ``csr_clk`` 81.1 ps; with the 5% late derate the register mean is 391.2 ps.
+The sign-off run's sink latency is 366 ps at SS, 6.6 ps under the own figure without derate.
+
 What failed or went unchecked
 -----------------------------
 
-* The ECO stage, fill, GDS, views, the sign-off run and the own checks on the final database did not run to their end.
-* The detailed route left no marker, so the request store spacing removed the marker at ``store_data[0]`` as far as the router's own check goes; the sign-off routing check has not run on it.
-* The flow's extraction shows no transition miss after the 15% margin at global route; the sign-off run has not judged it, nor the IR drop of the new macro grid.
-* Setup at SS is +5.3 ps on the flow's extraction, against +25.8 ps on the first closing-pass layout, and hold at FF -2.8 ps before the ECO repair.
-* A CI dry run from a clean clone on commit 755bd6c passed all nine steps in 1,909 s with the machine otherwise idle, the layout lane taking 1,905 s of it, against the 20-minute aim.
+* The ECO stage's branch for added cells (clear every signal wire, route the die again) has not run.
+* @@SEEDS@@
+* The own arrival check and the sign-off run differ by 6.6 ps on the clock latency at SS without derate; the difference was not traced further.
+* The wall time of ``make signoff`` is summed from stage times (about 5 h 40 min), since the pass was started several times and ran beside other work.

@@ -228,6 +228,22 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - 0
      - 650,276 um of wire, 2 h 13 min, 32.7 GB; ECO inserted 2 hold buffers and was stopped before its detailed route
+   * - second closing pass: ECO (threshold swaps), fill, GDS, views
+     - final database
+     - +5.3 (flow extraction)
+     - 0
+     - +15.9 SS, +2.1 FF (flow extraction)
+     - 0
+     - 0
+     - 5 flip-flops swapped L to R, no cell added, routing kept; 21,903 um2, 56%
+   * - second closing pass: ``signoff run --record``
+     - sign-off, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +10.9 SS, +2.1 FF
+     - 0
+     - passed on 87 windows
+     - 30 checks passed; IR 1.04% VDD, 1.83% VSS; 69.3 mW; 11 cores beside other runs, 69 min
 
 Records of the runs that decided something:
 
@@ -245,4 +261,4 @@ Records of the runs that decided something:
 - ``signoff-first-full.rst``: the first full sign-off run, on the routed placement 5
 - ``port-band.rst``: the port registers held at their pins in a band along the south edge
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
-- ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for
+- ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
