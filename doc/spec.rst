@@ -18,6 +18,9 @@ This document describes the implementation behind it.
 The block is one flat level, ``amu``, on ASAP7.
 The RTL is SystemVerilog, synthesis uses OpenROAD-flow-scripts, and the project's Tcl stages take the netlist from floorplan to GDS.
 
+This is version 1.0 of the block, tagged ``v1.0``.
+Its layout is the build of the second closing pass, on the RTL and flow of commit 7c06d48, which the sign-off command passed (run record closing-pass-2); ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record closing-pass-2).
+
 Targets
 -------
 

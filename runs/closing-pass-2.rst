@@ -69,6 +69,12 @@ Stage times
    * - fill, GDS, views
      - about 25 minutes
      - no short wire end in the final DEF, no path warning in the GDS stage
+   * - own checks (``make checks``, four at a time)
+     - about 20 minutes, beside the sign-off run
+     - all passed but ``check-views``, which passed once the ``shift`` models were added (below)
+   * - ``make signoff-run SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11``
+     - 69 minutes, beside the checks and a CI run
+     - SIGNOFF PASS (below)
 
 The CI dry run and two sign-off runs on the first closing-pass layout ran beside synthesis, placement and global route, so those times are longer than on a quiet machine.
 
@@ -200,10 +206,17 @@ The own checks on the final database (``make checks``, run by the ``make signoff
 Clock arrivals (``make check-clock-skew``, SS, without derate): ``clk`` registers 314.5 to 406.7 ps (mean 372.6 ps), macros 392.9 to 425.8 ps, ``csr_clk`` 81.1 ps; with the 5% late derate the register mean is 391.2 ps.
 The sign-off run's sink latency is 366 ps at SS, 6.6 ps under the own figure without derate.
 
+Further draws and the release run
+---------------------------------
+
+``signoff run signoff/amu.toml --only drc --seed 2`` and ``--seed 3``, each with 3 cores and its own output folder on the same build: drc passed 3 of 3 items on both draws of 87 windows, with 34,874 and 33,663 markers in the rules that the kit's own blocks break too (not judged), so the V1, M2 and M3 classes of the first sign-off run are gone outside the first sample as well.
+
+``signoff run signoff/amu.toml --release -j 12`` on the same build, with its own output folder: SIGNOFF PASS, 31 checks passed (record 22 of 22 items within 2% of ``runs/signoff.csv``), frozen, antenna and levels not applicable; 76 minutes.
+
 What failed or went unchecked
 -----------------------------
 
 * The ECO stage's branch for added cells (clear every signal wire, route the die again) has not run.
-* @@SEEDS@@
+* DRC beyond the first sample is judged on three draws of 87 windows of 435 (the run's, seed 2 and seed 3), not on the whole die.
 * The own arrival check and the sign-off run differ by 6.6 ps on the clock latency at SS without derate; the difference was not traced further.
 * The wall time of ``make signoff`` is summed from stage times (about 5 h 40 min), since the pass was started several times and ran beside other work.
