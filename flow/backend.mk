@@ -10,7 +10,7 @@ define view
 	set -o pipefail; VIEW=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_LOGS)/views_$(1).log
 endef
 
-.PHONY: chains cts route eco gds views pin-table signoff-run
+.PHONY: chains cts route eco eco-parasitics leakage gds views pin-table signoff-run
 
 # scan chains
 chains: $(FLOW_OUT)/9_chains.odb
@@ -41,11 +41,24 @@ eco: $(FLOW_OUT)/13_eco.odb
 $(FLOW_OUT)/eco/routed.spef: $(FLOW_OUT)/12_detail_route.odb flow/eco_extract.tcl
 	$(call stage,eco_extract)
 
-$(FLOW_OUT)/13_eco.odb: $(FLOW_OUT)/12_detail_route.odb $(FLOW_OUT)/eco/routed.spef flow/eco.tcl flow/load.tcl $(FLOW_SDC)
+# The stage writes its database and then, in the same session, the
+# parasitics of that database (eco/eco.spef), which the leakage stage reads;
+# both are targets of the one recipe.
+$(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/eco/eco.spef &: $(FLOW_OUT)/12_detail_route.odb $(FLOW_OUT)/eco/routed.spef flow/eco.tcl flow/load.tcl $(FLOW_SDC)
 	$(call stage,eco,$(ROUTE_THREADS))
 
+eco-parasitics: $(FLOW_OUT)/eco/eco.spef
+
+# leakage recovery: LVT cells off the clock network take their RVT twins
+# where the slack allows, on the routed database with its wires unchanged.
+# 13_eco.odb stays as it is, as the start that [frozen] compares with.
+leakage: $(FLOW_OUT)/14_leakage.odb
+
+$(FLOW_OUT)/14_leakage.odb: $(FLOW_OUT)/13_eco.odb $(FLOW_OUT)/eco/eco.spef flow/leakage.tcl flow/swap_rules.tcl flow/load.tcl $(FLOW_SDC)
+	$(call stage,leakage)
+
 # fill and final database
-$(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/13_eco.odb flow/finish.tcl $(FLOW_SDC)
+$(FINAL)/amu.odb $(FINAL)/amu.def $(FINAL)/amu.spef: $(FLOW_OUT)/14_leakage.odb flow/finish.tcl $(FLOW_SDC)
 	$(call stage,finish)
 
 # gds

@@ -1,4 +1,4 @@
-read_db build/flow/13_eco.odb
+read_db build/flow/14_leakage.odb
 
 # fill
 # plain fillers only, because decap cells placed after routing can come too

@@ -20,9 +20,9 @@ FINAL_NETLIST := $(CHECKS_OUT)/final/amu.v
 
 CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad
+.PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad check-swaps leakage-report
 
-CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views
+CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views check-swaps
 CHECKS_JOBS ?= 4
 
 # the checks write to folders of their own, so they run side by side
@@ -87,6 +87,32 @@ check-clock-skew: $(CLOCK_DB)
 	  DESIGN=$(CLOCK_DB) CORNER=$$corner $(CHECK_OPENROAD) scripts/clock_skew.tcl 2>&1 \
 	    | grep -v "^\[\(INFO\|WARNING\)" | tee $(CHECKS_OUT)/clock_skew/$$corner.log || exit 1; \
 	done
+
+# threshold swaps of the leakage stage against its start: nothing but LVT
+# cells off the clock network taking their RVT twins
+SWAP_START ?= build/flow/13_eco.odb
+SWAP_DB ?= build/flow/14_leakage.odb
+SWAP_OUT ?= $(CHECKS_OUT)/swaps
+
+check-swaps:
+	mkdir -p $(SWAP_OUT)
+	set -o pipefail; START=$(SWAP_START) RESULT=$(SWAP_DB) $(CHECK_OPENROAD) scripts/check_swaps.tcl 2>&1 \
+	  | grep -v "^\[\(INFO\|WARNING\)" | tee $(SWAP_OUT)/check.log
+
+# standard-cell leakage by threshold class and group at TT, SS and FF, with
+# the cells binned by their setup slack at SS; a report, not a check
+# (make leakage-report LEAKAGE_DB=build/flow/13_eco.odb for the start); with
+# SIGNOFF_POWER naming a sign-off run's power/instances.tsv, its leakage of
+# the same cells is split alike
+LEAKAGE_DB ?= build/flow/14_leakage.odb
+LEAKAGE_SPEF ?= build/flow/eco/eco.spef
+LEAKAGE_OUT ?= $(CHECKS_OUT)/leakage/$(basename $(notdir $(LEAKAGE_DB))).txt
+
+leakage-report:
+	mkdir -p $(dir $(LEAKAGE_OUT))
+	set -o pipefail; DESIGN=$(LEAKAGE_DB) SPEF=$(LEAKAGE_SPEF) OUT=$(LEAKAGE_OUT) $(if $(SIGNOFF_POWER),SIGNOFF_POWER=$(SIGNOFF_POWER)) \
+	  timeout 5400 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/leakage_report.tcl 2>&1 \
+	  | grep -v "^\[\(INFO\|WARNING\)" | tee $(basename $(LEAKAGE_OUT)).log
 
 # rebank proof on the final netlist
 # A gate-level run of the workload takes about a second, so every rebank run

@@ -95,6 +95,13 @@ what = "unread_input"
 names = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the writable registers hold at most six bits, so the upper write data bits are not read"
 
+# release 1.1: the leakage stage swaps thresholds on the routed database of
+# the ECO stage, which stays on disk as the start, and changes no wire
+[frozen]
+start = "build/flow/13_eco.odb"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
 # committed views
 [[rebuilt]]
 committed = "doc/pins.csv"
@@ -122,3 +129,33 @@ name = "stream_cycle_ignored"
 patch = "tests/faults/compare_streams_no_cycle.patch"
 command = "make rebank-selftest"
 says = "streams one cycle apart compared equal"
+
+# threshold swaps: the guard of the leakage stage (proc swap_faults), run by
+# make check-swaps on the stage's database damaged in four ways
+[[fault]]
+name = "swapped_macro_clock_buffer"
+build = "env KIND=clock openroad -no_init -no_splash -exit tests/cases/checks/bad_swap.tcl"
+command = "make check-swaps"
+says = "FAIL: clock network cell macro_clock_buffer_"
+needs = ["build/flow/13_eco.odb", "build/flow/14_leakage.odb"]
+
+[[fault]]
+name = "resized_cell"
+build = "env KIND=resize openroad -no_init -no_splash -exit tests/cases/checks/bad_swap.tcl"
+command = "make check-swaps"
+says = "resized from BUFx2_ASAP7_75t_"
+needs = ["build/flow/13_eco.odb", "build/flow/14_leakage.odb"]
+
+[[fault]]
+name = "moved_cell"
+build = "env KIND=move openroad -no_init -no_splash -exit tests/cases/checks/bad_swap.tcl"
+command = "make check-swaps"
+says = "moved from"
+needs = ["build/flow/13_eco.odb", "build/flow/14_leakage.odb"]
+
+[[fault]]
+name = "added_cell"
+build = "env KIND=add openroad -no_init -no_splash -exit tests/cases/checks/bad_swap.tcl"
+command = "make check-swaps"
+says = "cell bad_swap_added_buffer (BUFx2_ASAP7_75t_R) was added"
+needs = ["build/flow/13_eco.odb", "build/flow/14_leakage.odb"]
