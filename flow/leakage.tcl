@@ -145,7 +145,12 @@ report_figures start $start_figures
 set floors {}
 foreach mode {shift func} {
   load_mode $mode
-  dict set floors $mode setup [endpoint_slacks max slow $setup_bound_ps]
+  # the setup bound of a mode is 25 ps, or its start's worst slack at SS if
+  # that is larger (shift, with its 10 ns period), so the worst setup slack
+  # can not fall in either mode
+  set bound [expr {max($setup_bound_ps, [dict get $start_figures $mode slow setup])}]
+  dict set floors $mode setup_bound $bound
+  dict set floors $mode setup [endpoint_slacks max slow $bound]
   foreach corner $corners {
     set bound [expr {[dict get $start_figures $mode $corner hold] + 1.0}]
     dict set floors $mode hold_bound $corner $bound
@@ -154,7 +159,8 @@ foreach mode {shift func} {
     say [format "floors %s %s: %d endpoints within 1 ps of the worst hold slack, %d transition or load violators of the start" \
       $mode $corner [dict size [dict get $floors $mode hold $corner]] [dict size [dict get $floors $mode electrical $corner]]]
   }
-  say "floors $mode: [dict size [dict get $floors $mode setup]] endpoints under $setup_bound_ps ps of setup at SS keep their start slack"
+  say [format "floors %s: setup at SS bound %.2f ps, %d endpoints under it keep their start slack" \
+    $mode [dict get $floors $mode setup_bound] [dict size [dict get $floors $mode setup]]]
 }
 
 # the misses of the present state against the floors of a mode, each as
@@ -163,11 +169,12 @@ proc floor_misses {mode} {
   set floors [dict get $::floors $mode]
   set misses {}
   set began [clock milliseconds]
-  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $::setup_bound_ps \
+  set setup_bound [dict get $floors setup_bound]
+  foreach end [find_timing_paths -path_delay max -corner slow -slack_max $setup_bound \
       -group_path_count 1000000 -endpoint_path_count 1] {
     set pin [get_full_name [[$end vertex] pin]]
     set slack [expr {[$end slack] * 1e12}]
-    set floor $::setup_bound_ps
+    set floor $setup_bound
     if {[dict exists $floors setup $pin]} {
       set floor [expr {min($floor, [dict get $floors setup $pin])}]
     }
@@ -392,10 +399,10 @@ proc net_loads {iterm} {
 }
 
 # cells whose swap can move a miss: for a timing miss, those on its path, the
-# loads of the nets on the path (their input pins load it), and the registers
-# on the clock nets of the registers on the path (their clock pins load the
-# tree); for a transition or load miss, the drivers of the net and of the
-# driver's inputs
+# loads of the nets that the path's cells drive (their input pins load it),
+# and the registers on the clock nets of the registers on the path (their
+# clock pins load the tree); for a transition or load miss, the drivers of
+# the net and of the driver's inputs
 proc suspects {miss} {
   lassign $miss kind corner pin
   set block [ord::get_db_block]
@@ -407,9 +414,7 @@ proc suspects {miss} {
       set inst [$block findInst $name]
       set register [is_register_master [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
-        if {$register && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend names {*}[net_loads $iterm]
-        } elseif {!$register && [$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || ($register && [[$iterm getMTerm] getName] eq "CLK")} {
           lappend names {*}[net_loads $iterm]
         }
       }
