@@ -14,8 +14,8 @@ amu,exceptions,14
 amu,hold_slack_ns,0.002137
 amu,max_delays_ns,1.25
 amu,period_ns,1.25
-amu,power_mw,69.3443
-amu,setup_slack_ns,0.005281
+amu,power_mw,68.9074
+amu,setup_slack_ns,0.00576
 amu,synth_cells,74640
 amu,timed_endpoints,67510
 amu,wire_length_um,650276
