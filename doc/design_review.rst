@@ -226,3 +226,41 @@ The current RTL passes all twelve, ``make csr-test`` and ``make rebank``.
 Each new check was also seen to fail on a changed copy of the RTL.
 A flush that skips its drain fails point 1, a command remembered through a running flush or ignored for 64 cycles after one fails point 2, and a flush that ends before the last write-back's beats have been accepted fails point 3.
 An access that starts only on a rising ``csr_req`` fails point 4, and a register block that never restarts the generation fails point 5.
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 swaps LVT cells for their RVT twins on the routed database to recover leakage, with the wires frozen.
+Five findings against that plan were shown at the boundaries between the new stage and the rest of the flow, and the stage was written with their fixes.
+The runs named below are recorded in runs/leakage-1.1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 30 32
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - 12
+     - A stage beside make's chain never reaches the GDS, one that rewrites ``13_eco.odb`` destroys the frozen start, and one that edits the final database leaves the DEF and the GDS with LVT masters.
+       Make judges the cache by dates, so a 1.0 checkout in a 1.1 build folder keeps 1.1's results; a tag made in a session does not reach the shared repository.
+     - The stage writes ``14_leakage.odb``, which the finish stage reads; nothing writes ``13_eco.odb`` after the ECO stage.
+       The README's table of releases names the commit that builds each release, which builds in an empty folder.
+     - the leakage stage in the log of the release build's ``make signoff``, between the ECO database and the finish stage, which read ``14_leakage.odb`` (the sign-off run found 16,599 cells resized against ``13_eco.odb``), and the release table in the README
+   * - 13
+     - Extraction in the stage's session rewrites the wires before the database is written (24,653 V1 enclosure markers in closing pass 2), and one SPEF read for both corners left FF hold a few ps off.
+     - The stage reads ``eco/eco.spef``, a target of the ECO stage's rule, with ``read_spef -corner`` for slow, typical and fast, and runs no extraction.
+     - ``[frozen]`` in the sign-off run of the release build passed 24 of 24 items, with 0 changes on each of ``M1`` to ``M9`` and ``V1`` to ``V8``, and 0 nets rerouted
+   * - 14
+     - At SS an RVT output transition is about a fifth slower at the same load; a swap judged on setup alone would break the transition limit on high-fanout nets with much slack, such as the ``scan_en`` tree.
+     - Every batch of swaps is checked for transition and load at SS, TT and FF in ``func``, and at the end in ``shift`` too, against the kit's limits with the transition bound 10 ps tighter (310 ps); start violators (output ports under the constraints' 5 fF load) may not get worse.
+     - the stage's worst transition at each corner and mode, at the start and at the end (unchanged, at the port ``scan_out[4]``, which the stage may not make worse), and the sign-off run's electrical check, passed with the worst transition at 301.6 ps at SS against 320 ps (293.7 ps in 1.0)
+   * - 15
+     - The clock tree stage places eleven macro clock buffers itself; an exclusion by the tree builder's names misses them, and as RVT they would take the worst hold paths into the data macros below zero.
+     - The clock network is traced from ``clk`` and ``csr_clk`` through every cell that is neither a register nor a macro, so it needs no names; the stage stops (FLW-1504, FLW-1505) if any of its cells changes master.
+     - ``make check-swaps``, which runs the stage's guard (``swap_faults``) on the written database, seen failing on a copy with one macro clock buffer swapped (fault ``swapped_macro_clock_buffer`` in the sign-off run: it exited with 2 and printed ``FAIL: clock network cell macro_clock_buffer_...``), and FF hold in both modes, +2.14 ps before and after in the stage and in the sign-off run
+   * - 16
+     - Floors taken from 1.0's figures could block the release on a figure that a clean rebuild does not repeat.
+     - Every floor is taken by the stage from its start database in the same build: each endpoint's setup at SS at or above the smaller of its start slack and 25 ps, hold at every corner at or above the start's worst, and the worst setup at SS and hold at FF in both modes at or above the start's.
+     - the start's figures beside the final ones in the run record: setup at SS +5.28 and +5.76 ps in ``func``, 832.27 and 832.89 ps in ``shift``, hold at FF +2.14 ps in both

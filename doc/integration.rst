@@ -8,8 +8,10 @@ The wide interfaces leave the block on its south edge, which faces the channel c
 The register port, the clocks, the resets and the scan ports are on the west edge.
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
+This manual describes version 1.1 of the block.
+Version 1.1 has the layout of version 1.0 (the second closing pass) with 16,599 LVT standard cells swapped for their RVT twins, which the kit draws alike apart from the threshold implant: the outline, pins, supplies, placement, clock tree and routing are unchanged, and the sign-off command's ``[frozen]`` check held them to the database before the swaps.
 Figures that come from a layout run name that run.
-They are from the second closing pass, whose ``make signoff`` build was signed off (SIGNOFF PASS; run record closing-pass-2), unless a figure names another run.
+Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change.
 
 Outline
 -------
@@ -163,16 +165,25 @@ The top level connects to the block on the M9 straps over the block, with straps
      - run
    * - ``VDD``
      - 1.04% (7.3 mV), worst at the tag macro
-     - sign-off run, second closing pass
+     - sign-off run, release 1.1 (1.04% in 1.0)
    * - ``VSS``
-     - 1.83% (12.8 mV), worst at an input buffer in the south-west corner
-     - sign-off run, second closing pass
+     - 1.77% (12.4 mV), worst at an input buffer in the south-west corner
+     - sign-off run, release 1.1 (1.83% in 1.0)
    * - power on the bench's workload, of which macros
-     - 69.3 mW, 42.2 mW
-     - sign-off run, second closing pass
+     - 68.9 mW, 42.2 mW (69.3 mW in 1.0)
+     - sign-off run, release 1.1
+   * - clock power on the workload
+     - 9.69 mW (9.73 mW in 1.0)
+     - sign-off run, release 1.1
+   * - leakage of the standard cells at TT, on the workload's states
+     - 26.0 uW (62.3 uW in 1.0)
+     - sign-off run, release 1.1, ``power/instances.tsv`` without the macros
+   * - leakage of the standard cells at SS, by the project's script
+     - 284 uW (618 uW in 1.0), 46.0%
+     - ``make leakage-report``, release 1.1
    * - supply current at 0.7 V
-     - about 99 mA
-     - sign-off run, second closing pass
+     - about 98 mA
+     - sign-off run, release 1.1
    * - limit on each rail
      - 2% (14 mV)
      - Alfalfa-AMU specification
@@ -217,23 +228,26 @@ The top level balances each clock pin of the block as a sink whose insertion del
      - value
      - run
    * - ``clk`` at the registers, mean, without derate (the balance figure)
-     - 372.6 ps
-     - arrival check, second closing pass
+     - 372.5 ps (372.6 ps in 1.0)
+     - arrival check, release 1.1
    * - ``clk`` at the registers, range, without derate
-     - 314.5 to 406.7 ps
-     - arrival check, second closing pass
+     - 314.5 to 406.6 ps, a spread of 92.1 ps
+     - arrival check, release 1.1
    * - ``clk`` at the macros, range, without derate
      - 392.9 to 425.8 ps
-     - arrival check, second closing pass
+     - arrival check, release 1.1
    * - ``csr_clk`` at the registers, mean, without derate
-     - 81.1 ps
-     - arrival check, second closing pass
+     - 81.0 ps
+     - arrival check, release 1.1
    * - ``clk`` at the registers, mean, with the 5% late derate
-     - 391.2 ps
-     - arrival check, second closing pass
+     - 391.1 ps
+     - arrival check, release 1.1
    * - ``clk`` at the registers, mean, without derate, at FF
      - 222.7 ps
-     - arrival check, second closing pass
+     - arrival check, release 1.1
+   * - port skew of ``clk`` at SS (largest distance of a port register from the mean)
+     - 22.7 ps, bound 62.5 ps
+     - sign-off run, release 1.1
 
 The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics, at SS and FF.
 It reports each figure twice: with the constraints' timing derates, as setup timing sees them, and without, as the insertion delay that the tree builds.
@@ -322,13 +336,13 @@ The chain order is kept by the flow and is not among the hand-off views.
      - run
    * - chains
      - 17
-     - scan shift check, second closing pass
+     - scan shift check, release 1.1
    * - scan flip-flops
      - 16,003
-     - scan shift check, second closing pass
+     - scan shift check, release 1.1
    * - cycles to shift through all chains
      - 1,061
-     - scan shift check, second closing pass
+     - scan shift check, release 1.1
 
 The scan shift check is ``make check-scan``, a simulation of the shift through each chain of the final netlist.
 No test patterns have been generated.
@@ -458,8 +472,8 @@ The checks of the block's layout see the macros through their LEF alone.
 What the views rest on
 ----------------------
 
-The views come from the final database of the second closing pass, which the sign-off command passed with all of its checks that apply (SIGNOFF PASS, run record closing-pass-2), and on which the project's own checks passed.
-The DRC deck ran on 87 of the die's 435 windows in that run; further draws are in the run record.
+The views come from the final database of the release-1.1 build, which the sign-off command passed with all of its checks that apply (SIGNOFF PASS, run record leakage-1.1), and on which the project's own checks passed, ``make check-views`` among them.
+The DRC deck ran on 87 of the die's 435 windows in that run; the further draws of the run record closing-pass-2 were on version 1.0's GDS, whose shapes on the routing layers version 1.1 keeps.
 
 The macros have typical views only.
 Their single Liberty view is read at all three corners with a 10% derate, twice that of the standard cells, so macro timing in all three views is an estimate.
@@ -512,7 +526,7 @@ The views are written under ``build/flow/final/``.
 ``make signoff`` builds the layout and the views, then runs all checks of the sign-off command and the project's checks.
 The two constraint files are written from the timed final database by ``flow/handoff_sdc.tcl``, one session for each mode, and stand alone: the port budgets are plain numbers against the reference clock pins that the flow's constraints chose at the mean clock arrival, and every exception keeps its reason as a comment.
 ``make check-handoff-sdc`` times each mode with the flow's constraints and with the written file and fails on any difference.
-On the final database of the second closing pass the check found all 2,690 figures of ``func`` and all 2,691 of ``shift`` in agreement.
+On the final database of release 1.1, as of the second closing pass, the check found all 2,690 figures of ``func`` and all 2,691 of ``shift`` in agreement.
 
 What was checked on the views
 -----------------------------
@@ -536,22 +550,22 @@ The reset inputs are left out, for the reason given in `Liberty views`_.
      - FF
    * - setup from the inputs
      - -3.9 (``func``), -3.9 (``shift``)
-     - -4.2, -2.8
-     - -3.5, -3.5
+     - -4.7, -2.8
+     - -3.9, -3.9
    * - setup to the outputs
      - 0.1, 0.1
      - 0.3, 0.3
      - -19.2, 0.6
    * - hold from the inputs
-     - -14.3, -13.8
-     - -8.2, -9.5
-     - -5.3, -6.6
+     - -14.5, -14.0
+     - -8.4, -9.8
+     - -6.3, -6.3
    * - hold to the outputs
      - -0.3, -0.3
      - -0.3, -0.3
-     - -0.2, -0.3
+     - -0.4, -0.4
 
-These figures are from ``make check-views`` on the final database of the second closing pass, the ``shift`` rows against the ``shift`` models.
+These figures are from ``make check-views`` on the final database of release 1.1, the ``shift`` rows against the ``shift`` models; on version 1.0's views every row was within 1.1 ps of them (second closing pass).
 A negative figure is pessimism of the model.
 The output figures agree to within 1 ps, because the clock-to-output tables are fitted to the flat arrival at 5 fF, apart from setup to the outputs at FF in ``func``, where the model is 19 ps pessimistic.
 At other loads the tables follow the slope of ``write_timing_model`` scaled by the derate, which was not compared with flat timing.
@@ -567,7 +581,7 @@ On the first closing-pass layout, views written with the clock driver in their a
      - run
      - not run
    * - ``amu.gds``
-     - the sign-off command's DRC on 87 of the die's 435 windows with no marker outside the rules that the kit's own blocks break too, and its LVS by trace of the metal to the cells' pins (sign-off run of the second closing pass)
+     - the sign-off command's DRC on 87 of the die's 435 windows with no marker outside the rules that the kit's own blocks break too, and its LVS by trace of the metal to the cells' pins (sign-off run, release 1.1)
      - DRC on the remaining windows, LVS with a deck (the kit has none), DRC and LVS with the macro layouts merged
    * - ``amu.v``
      - linked against the kit and the macro libraries, with every cell found and the ports of the database (``make check-views``)

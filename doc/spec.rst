@@ -18,8 +18,11 @@ This document describes the implementation behind it.
 The block is one flat level, ``amu``, on ASAP7.
 The RTL is SystemVerilog, synthesis uses OpenROAD-flow-scripts, and the project's Tcl stages take the netlist from floorplan to GDS.
 
-This is version 1.0 of the block, tagged ``v1.0``.
-Its layout is the build of the second closing pass, on the RTL and flow of commit 7c06d48, which the sign-off command passed (run record closing-pass-2); ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record closing-pass-2).
+This is version 1.1 of the block.
+Version 1.0 (the RTL and flow of commit 7c06d48, released at commit aa028af) was the build of the second closing pass, which the sign-off command passed (run record closing-pass-2).
+Version 1.1 keeps 1.0's RTL, testbench, floorplan, clock tree and routing, and adds one flow stage after the ECO stage that swaps LVT standard cells for their RVT twins where the timing allows (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power.
+Its build is ``make eco`` at aa028af followed by ``make signoff`` at commit 268ece3 in the same build folder of a clean clone (run record leakage-1.1).
+The sign-off command passed that build (SIGNOFF PASS, with ``[frozen]`` holding it to the database before the new stage), and the project's own checks passed on it (run record leakage-1.1). ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record leakage-1.1).
 
 Targets
 -------
@@ -681,6 +684,13 @@ The project's arrival check (``make check-clock-skew``) times the final database
 The sign-off command gives the clock latency of the sinks in its own timing of the same layout.
 On the first closing-pass layout at SS the register means were 401.9 ps with derate and 382.8 ps without, and the sign-off command's sink mean 377 ps, so the two tools agree within 6 ps on the figure without derate (run record closing-pass).
 Skew and insertion delay of this specification are the arrival check's figures without derate; the second closing pass gives 314.5 to 406.7 ps at the registers at SS, a mean of 372.6 ps, and 392.9 to 425.8 ps at the macros (run record closing-pass-2).
+Release 1.1, whose flip-flops are mostly RVT and load the tree through slightly smaller clock pins, gives 314.5 to 406.6 ps (mean 372.5 ps) and the same macro range (run record leakage-1.1).
+
+The register arrivals at SS therefore spread over 92 ps, and the mean insertion delay is 30% of the 1,250 ps period.
+The sign-off command judges the skew that the top level sees: its port skew, the largest distance of a port register's arrival from the mean, is 22.7 ps at SS against its bound of 62.5 ps in both releases, over the 1,340 port registers of ``clk``, and its own clock skew figure is 90.4 ps (release 1.1).
+Inside the block the spread enters each path as skew, and the block met 800 MHz with it.
+A faster grade would need more from the tree: less insertion, since the constraints' 5% late derate on 372.6 ps is 18.6 ps taken from every path whose ends share little of the tree; a bound on the spread that the tree builder holds rather than the 92 ps that it gave; and the port registers kept at the mean arrival, against which the port budgets count.
+The means to that are fewer and stronger buffer levels with the trunk on the upper, low-resistance layers, clock gates placed next to the registers that they feed, and a skew target at the clock tree stage.
 
 Post-route repair
 ~~~~~~~~~~~~~~~~~
@@ -692,6 +702,24 @@ The kit draws the two alike apart from the threshold implant, so a swap keeps ev
 What the swaps leave gets delay cells, and any added or resized cell, or a router marker, makes the stage clear every signal wire and route the die again.
 The router, started on the routed database with a few nets unrouted, routed every net again beside the kept wires, which ended in millions of markers and a crash (run record closing-pass-2).
 In the second closing pass the routed database had hold misses of up to 2.8 ps on three data-macro inputs; five launching flip-flops were swapped, and no cell was added (run record closing-pass-2).
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+From release 1.1 a stage after the ECO stage (``flow/leakage.tcl``) swaps LVT standard cells for their RVT twins on the routed database and writes ``14_leakage.odb``, which the finish stage reads.
+The kit draws each L and R cell alike apart from the threshold implant, so a swap changes no place, pin or wire, and ``[frozen]`` in the sign-off configuration holds the final layout to the ECO database in ports, logic, placement, clock tree, pins, pin order, outline and the wires and vias of M1 to M9.
+In the kit's TT libraries an RVT cell leaks about a tenth of its LVT twin; at SS it is slower, the flip-flops most on the paths that they launch.
+
+The stage times both modes at SS, TT and FF on the ECO stage's parasitics, read once for each corner; it runs no extraction, which would rewrite the wires of the database in its session.
+Its candidates are the LVT cells off the clock network.
+The clock network, traced from ``clk`` and ``csr_clk`` through every cell that is neither a register nor a macro, keeps its masters, because its delays set the tree's balance at every corner; this includes the macro clock buffers that the clock tree stage places itself.
+Each candidate's leakage at TT and SS and its own delay increase are measured first, with every candidate as LVT and then as RVT, and the candidates are ranked by leakage saved per ps of delay added.
+The ranked cells are swapped in batches of 2,000 in ``func``; each batch is checked against the floors, the swaps that can move a miss (those on its path, the loads of the path's nets, the registers on the same clock nets, and then the fan-in cone of the endpoint) are taken back, and a batch whose misses remain is taken back and tried in halves down to 16 cells.
+``shift`` is then checked with all swaps in place and mended the same way.
+
+The floors come from the start database in the same build: at SS no endpoint's setup slack below the smaller of its start slack and 25 ps (2% of the period); at every corner no hold slack below the smaller of the endpoint's start slack and the start's worst plus 1 ps; transition and load within the kit's limits at SS, TT and FF, with the transition bound 10 ps under 320 ps, and the few start violators (ports under the constraints' 5 fF load) no worse.
+The worst setup slack at SS and the worst hold slack at every corner, in both modes, are checked against the start before the database is written.
+The stage stops with an error if a cell was added, removed, moved or resized, or if a clock network cell changed master; ``make check-swaps`` runs the same test on the written database.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

@@ -138,3 +138,78 @@ The sign-off run's leakage of the release build (``power/instances.tsv`` of its 
    macros                      1417.900              1417.900
 
 Standard-cell leakage at TT by the sign-off run is 25.967 uW against 62.312 uW, 41.7% of 1.0's, within the target of half.
+
+Power on the workload at TT by the sign-off runs, 1.0 (measured as above) and 1.1 (the ``--record`` run of the release build):
+
+.. code-block:: text
+
+   figure (mW)        1.0       1.1
+   power            69.344    68.907
+   internal         42.314    41.985
+   switching         8.550     8.479
+   leakage           1.480     1.444   (macros 1.418 in both)
+   clock             9.731     9.685
+   sequential       12.693    12.325
+   combinational     4.713     4.690
+   macro            42.207    42.207
+
+The total falls by 0.437 mW, of which leakage is 0.036 mW; most of the rest is in the sequential group (0.368 mW less), where the swapped flip-flops are; which Liberty tables give that difference was not traced.
+
+Sign-off of the release build
+-----------------------------
+
+The ``make signoff`` at 268ece3 ran from 16:18 to 17:50 (1 h 31 min) and exited 0: leakage stage 30 minutes, finish, GDS and the views about 15 minutes, ``signoff run signoff/amu.toml -j 14 --record`` 34 minutes, the own checks four at a time about 11 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - 24 of 24 against ``13_eco.odb``: 0 changes in ports, logic, placement, clock tree, pins, pin order, outline and each of M1, V1 to V8 and M9; figures cells_resized 16,599, cells_added, cells_removed and cells_moved 0, nets_rerouted 0
+   * - slack
+     - 42 of 42: setup +5.76 ps at SS in ``func`` (1.0 +5.3), +836.0 ps in ``shift``; hold +2.14 ps at FF in both modes (1.0 +2.1), +15.6 ps at SS
+   * - electrical
+     - 13 of 13: worst transition 301.6 ps at SS against 320 ps at ``u_dram.queue_victim_tag[91]/SI`` (1.0: 293.7 ps), worst load 11.7 fF against 23.0 fF
+   * - clocks
+     - 16 of 16: port skew 22.7 ps at SS against 62.5 ps (1.0: 22.7 ps), clock slew 29.7 ps, sink latency 366.2 ps at SS
+   * - power
+     - 68.907 mW at TT on the workload, 42.2 mW of it macros; leakage 1.444 mW, 25.967 uW of it standard cells
+   * - ir
+     - 1.04% on VDD (7.3 mV) at the tag macro, 1.77% on VSS (12.4 mV) at the input buffer ``input429`` at (1.3, 1.6) um
+   * - faults
+     - 7 of 7, among them the four of the swap guard: a swapped macro clock buffer (``make check-swaps`` printed ``FAIL: clock network cell macro_clock_buffer_...``), a resized, a moved and an added cell
+   * - others
+     - rebuilt (the pin table equal to ``doc/pins.csv``), lock, size, structure, bench, design, equiv, coverage, placement, mutants, grid, crossings, parasitics, corners, gatesim, lvs, macros, drc (87 of 435 windows), rtl, routing, exceptions, constrained, sdc and goals passed; antenna (no rules in the kit), levels and record (written, not compared) not applicable
+
+The own checks on the final database passed: four-state reset on the RTL, the synthesized and the final netlist; SLVT share 0.00%; scan shift of 17 chains and 16,003 flip-flops in 1,061 cycles; clock arrivals at SS and FF; rebank streams equal on the final netlist (7,402, 2,978 and 1,491 beats); the hand-off constraints (all 2,690 figures of ``func`` and 2,691 of ``shift`` agree); ``make check-views`` on the rebuilt views (every row between -19.2 and +0.6 ps, within the -40 to +3 ps bounds); ``make check-swaps``, 16,599 swaps and no other change.
+
+Clock arrivals (``make check-clock-skew``, SS, without derate), at the start (``13_eco.odb``, run by hand with the same script) and at the end (the final database):
+
+.. code-block:: text
+
+   clock    sinks        count   min_ps  mean_ps   max_ps spread_ps
+   start
+   clk      registers    15954    314.5    372.6    406.7      92.2
+   clk      macros          11    392.9    409.5    425.8      32.9
+   csr_clk  registers       73     78.8     81.1     84.6       5.8
+   final
+   clk      registers    15954    314.5    372.5    406.6      92.1
+   clk      macros          11    392.9    409.5    425.8      32.9
+   csr_clk  registers       73     78.7     81.0     84.6       5.9
+
+The swapped flip-flops load the clock tree through RVT clock pins, which are slightly lighter; the arrivals moved by at most 0.1 ps.
+
+Release run
+-----------
+
+``signoff run signoff/amu.toml --release -j 10 --out build/signoff_release`` on the same build, with its own output folder and begun when the own checks started: SIGNOFF PASS, 32 checks passed (``[frozen]`` 24 of 24, record 22 of 22 items within 2% of ``runs/signoff.csv``), antenna and levels not applicable; 33 minutes, 17:40 to 18:14.
+
+What failed or went unchecked
+-----------------------------
+
+* Release 1.1 was not built by one ``make signoff``: the build is ``make eco`` at aa028af and ``make signoff`` at 268ece3 in the same folder, after a first ``make signoff`` at 817a4ca stopped in the leakage stage (above).
+* The leakage stage's suspects of a miss leave out the flip-flops on the upper nets of the capture register's clock path and of a port's reference register; halving found them, and 79 cells were left out.
+* The stage's worst-transition lines name the output port ``scan_out[4]`` under the constraints' 5 fF load, which the sign-off's electrical check does not report; the worst internal transition (301.6 ps at SS, sign-off) was taken from the sign-off run, not from the stage.
+* DRC ran on 87 of the 435 windows, as in 1.0; the swaps change no shape on the routing layers (``[frozen]``), and the seed-2 and seed-3 draws were not repeated.
+* The 1.0 figures of this record come from the 1.0 flow rebuilt in this build, not from the release-1.0 build, which is no longer on the machine; its sign-off power and IR figures equal those of the 1.0 release run.

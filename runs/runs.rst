@@ -244,6 +244,54 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - passed on 87 windows
      - 30 checks passed; IR 1.04% VDD, 1.83% VSS; 69.3 mW; 11 cores beside other runs, 69 min
+   * - release 1.1: ``make eco`` at aa028af in a clean clone
+     - ECO database
+     - +5.3 (flow extraction)
+     - 0
+     - +11.3 SS, +2.1 FF (flow extraction)
+     - 0
+     - 0
+     - the flow of release 1.0 from an empty build folder, 2 h 0 min; detailed route 62 min on 12 threads; the same ECO figures as 1.0
+   * - release 1.0 measured: ``signoff run --only power,ir`` on that ECO database, finished by the finish stage of aa028af
+     - sign-off, power and IR only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 69.344 mW at TT on the workload; standard-cell leakage 62.312 uW (LVT 56.111, RVT 6.201), macros 1,417.9 uW; IR 1.04% VDD, 1.82% VSS
+   * - release 1.1: leakage stage, first start (817a4ca)
+     - stopped before its database
+     - +5.76 (flow extraction)
+     - 0
+     - +15.53 SS, +2.14 FF
+     - \-
+     - \-
+     - 16,696 cells swapped with every ``func`` floor met; the worst ``shift`` setup at SS fell from 832.27 to 830.07 ps (FLW-1506), 29 min
+   * - release 1.1: leakage stage (268ece3)
+     - ``14_leakage.odb``
+     - +5.76 (flow extraction)
+     - 0
+     - +15.53 SS, +2.14 FF
+     - \-
+     - \-
+     - 16,599 of 20,857 LVT candidates swapped (13,977 registers); 36.3 uW saved at TT by the stage's own power figures; 30 min on 8 threads
+   * - release 1.1: fill, GDS, views and ``signoff run --record`` in ``make signoff`` (268ece3)
+     - sign-off, SIGNOFF PASS
+     - +5.76
+     - 0
+     - +15.6 SS, +2.14 FF
+     - 0
+     - passed on 87 windows
+     - 31 checks passed, ``[frozen]`` with 0 changes; IR 1.04% VDD, 1.77% VSS; 68.9 mW, standard-cell leakage 25.97 uW (41.7% of 1.0); 14 cores, 34 min; own checks passed
+   * - release 1.1: ``signoff run --release`` on the same build
+     - sign-off, SIGNOFF PASS
+     - +5.76
+     - 0
+     - +15.6 SS, +2.14 FF
+     - 0
+     - passed on 87 windows
+     - 32 checks passed, record 22 of 22 within 2% of ``runs/signoff.csv``; 10 cores beside the own checks, 33 min
 
 Records of the runs that decided something:
 
@@ -262,3 +310,4 @@ Records of the runs that decided something:
 - ``port-band.rst``: the port registers held at their pins in a band along the south edge
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
+- ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build

@@ -6,51 +6,83 @@ The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a re
 
 ![routed amu](runs/amu_route.png)
 
-The picture shows the signed-off layout of the second closing pass after detailed route, whose routing the ECO stage kept (282.96 by 142.56 um die), drawn by `scripts/layout_picture.py` from the routed database: the eight data macros along the north edge as four column pairs with the M8 straps over them at the 21.6 um pitch, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
+The picture shows the signed-off layout of the second closing pass after detailed route, whose routing the ECO stage kept (282.96 by 142.56 um die), drawn by `scripts/layout_picture.py` from the routed database: the eight data macros along the north edge as four column pairs with the M8 straps over them at the 21.6 um pitch, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins. Release 1.1 changes no shape that the picture draws, only the threshold implant of 16,599 cells, so the picture is 1.1's layout too.
+
+## Releases
+
+| release | builds from | released at | what changed |
+|---|---|---|---|
+| 1.0 | the flow and RTL of commit 7c06d48 | commit aa028af (tag `v1.0`, which a fresh clone does not have) | first release |
+| 1.1 | commit 268ece3 (flow: the leakage stage) | @@ | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
+
+A release builds from a clean checkout of its commit with `make signoff`, in an empty build folder: make judges its cache by dates, so a build folder of another release would keep that release's results.
 
 ## Status
 
-Release 1.0, tagged `v1.0`. The block is signed off.
-The second closing pass (runs/closing-pass-2.rst) is `make signoff` from a clean clone; `signoff run signoff/amu.toml --record` on its build gave SIGNOFF PASS (30 checks passed; frozen, antenna, levels and record not applicable), and `runs/signoff.csv` holds its 20 figures.
-The project's own checks pass on its final database: four-state reset, SLVT share, scan shift, clock arrivals, rebank on the final netlist, hand-off constraints and `make check-views`, the last once `shift` timing models were added to the views (it had failed on a `shift` row timed on the `func` model).
-`signoff run signoff/amu.toml --release` on the same build, with the release bars and its own output folder, gave SIGNOFF PASS (31 checks passed, record among them within 2% of `runs/signoff.csv`; frozen, antenna and levels not applicable).
-`signoff/pending` is empty.
+Release 1.1 is signed off: its layout was built with the flow of commit 268ece3, and its records and documents are those of the commit named in the table above. `signoff run signoff/amu.toml --release` on the same build, with its own output folder, gave SIGNOFF PASS (32 checks passed, `[frozen]` and record among them; antenna and levels not applicable). `signoff/pending` is empty.
 
-The pass was not one uninterrupted command.
-Its global route was started again once with a changed hold margin; its ECO stage was started five times while the stage was rewritten (its detailed route rerouted every net and crashed, swapped cells lost their wires, and an extraction in the same session rewrote the wires that the stage then wrote); and the sign-off run of its `make signoff` stopped at once because a run of the previous start still held the output folder, so the same `make signoff-run` was started by hand.
-Each later start went on from the databases of the stages before it, whose inputs had not changed, and the last run of every stage used the script of commit 7c06d48, the flow and RTL that the figures below come from.
-Summed from the stage times, `make signoff` takes about 5 h 40 min on this machine (detailed route 2 h 13 min on 12 threads, sign-off run 69 min on 11 cores beside other runs).
+Release 1.1 takes back standard-cell leakage without touching the RTL, the testbench, the floorplan, the clock tree or the routing of 1.0.
+A new flow stage after the ECO stage (`flow/leakage.tcl`, `make leakage`) swaps LVT standard cells off the clock network for their RVT twins, which the kit draws alike apart from the threshold implant, wherever every endpoint's timing stays above its floor, and writes `14_leakage.odb`, which the finish stage reads in place of `13_eco.odb`.
+It swapped 16,599 of the 20,857 candidates, 13,977 of them registers.
+The floors come from the stage's start in the same build: at SS no endpoint's setup slack below the smaller of its start slack and 25 ps, and no mode's worst setup slack below the start's; hold at SS, TT and FF and transition and load at the three corners no worse than at the start.
+The stage's own timing reads setup +5.28 ps at SS and hold +2.14 ps at FF before and +5.76 and +2.14 ps after, in `func`, and hold +2.14 ps at FF in `shift` before and after (runs/leakage-1.1.rst).
+The sign-off configuration's `[frozen]` table holds the final layout to `13_eco.odb` in ports, logic, placement, clock tree, pins, pin order, outline and the wires and vias of M1 to M9, and `make check-swaps` checks by the stage's own guard that no cell was added, moved or resized and that no clock network cell changed master; four planted faults (`[[fault]]` in `signoff/amu.toml`) show the guard failing.
 
-DRC beyond the first sample: the deck found no marker outside the rules that the kit's own blocks break too on two more draws of 87 windows each (`--seed 2` and `--seed 3`).
+| leakage and power | release 1.0 | release 1.1 | run |
+|---|---|---|---|
+| standard-cell leakage at TT, sign-off run (workload activity, macros left out) | 62.312 uW | 25.967 uW (41.7%) | `signoff run --only power,ir` on the 1.0 database; the 1.1 `--record` run |
+| standard-cell leakage at SS, own script (`make leakage-report`) | 617.656 uW | 284.185 uW (46.0%) | runs/leakage-1.1.rst |
+| standard-cell leakage at TT, own script | 60.602 uW | 24.282 uW (40.1%) | runs/leakage-1.1.rst |
+| total power at TT on the workload | 69.344 mW | 68.907 mW | the same sign-off runs |
 
-Open and noticed: the ECO stage's branch for added cells (full reroute) has never run; CI takes 32 to 40 minutes against the 20-minute aim (9 passed, 0 failed in 2,422 s from a clean clone of 7c06d48, beside a sign-off run), with the layout lane as the long pole.
+The release build is a clean clone with an empty build folder: `make eco` at aa028af (2 h 0 min), then `make signoff` at 268ece3 in the same folder, which went on from `13_eco.odb` (1 h 31 min of wall time, 16:18 to 17:50, beside a development copy of the leakage stage until 16:50, two runs of `make leakage-report` and, from 17:42, the release run); the first `make signoff`, at 817a4ca, stopped in the leakage stage when the worst `shift` setup slack fell by 2.2 ps, which the stage did not yet guard.
+So release 1.1 was not built by one `make signoff`; its stages before the leakage stage are 1.0's flow, unchanged.
+That `make signoff` exited 0: its `signoff run signoff/amu.toml --record` gave SIGNOFF PASS (31 checks passed, `[frozen]` among them with 0 changes in ports, logic, placement, clock tree, pins, pin order, outline and every layer from M1 to M9, and `faults` with the four planted faults of the swap guard; antenna, levels and record not applicable), `runs/signoff.csv` is recorded from it, and the own checks passed on its final database: four-state reset, SLVT share 0.00%, scan shift of 17 chains, clock arrivals, rebank on the final netlist, hand-off constraints (2,690 and 2,691 figures agree), `make check-views` on the rebuilt views, and `make check-swaps` (16,599 swaps and no other change). The pin table of the rebuilt views equals `doc/pins.csv` (the `rebuilt` check).
+
+Release 1.0 (runs/closing-pass-2.rst) was signed off on the build of the second closing pass, whose stages were started several times while the ECO stage was rewritten.
+In the review of release 1.0 it was checked once with `make signoff` as one command from a clean clone of aa028af, on an empty build cache and a quiet machine: it exited 0 with SIGNOFF PASS (29 checks passed, with lock not applicable because no lock stood beside that clone), the own checks passed, and `runs/signoff.csv` came out equal in all 20 figures, in 4 h 31 min of wall time.
+This replaces the earlier statement that 1.0's `make signoff` never ran as one command and its estimate of 5 h 40 min summed from stage times.
+
+## Open items
+
+Each item names the run that gave its figures.
+
+- **ECO routing (the flow's main open weakness).** The ECO stage's branch for added or resized cells clears every signal wire and routes the die again. It has never run, and it is not an ECO route: any later functional or metal-only change would cost a full detailed route (62 minutes on 12 threads in the release-1.1 build, 2 h 13 min in the second closing pass), and the routing of unchanged nets would not be kept, so no such change could be signed off against a `[frozen]` start. The next step is an incremental route of the changed nets only, on a routed database whose other nets are held, and spare cells placed after global placement (inputs tied, `dont_touch`) so that a metal-only fix has gates to use. Releases 1.0 and 1.1 add no cell after routing, so neither took that branch.
+- **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. This release changes no layout, so the grid is 1.0's.
+- **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
+- **CI time.** `make ci` takes 32 to 40 minutes against the 20-minute aim (9 passed, 0 failed in 2,422 s from a clean clone of 7c06d48, beside a sign-off run), with the layout lane as the long pole.
+- **Leakage left after 1.1.** By the own script at TT the clock network keeps 7.9 uW of LVT leakage (a third of 1.1's 24.3 uW), by rule, since its delays set the tree's balance; taking it back needs a clock tree built with RVT buffers at the clock tree stage and balanced again, which is a layout pass. The 4,258 LVT candidates left would save 6.4 uW more, but all but 2.9 uW of it lie on paths with 25 to 50 ps of setup slack at SS, where a register's swap costs more than the slack above the 25 ps floor (runs/leakage-1.1.rst).
+- **Leakage stage: suspects of a miss.** The cells taken back for a miss are those on its path, the loads of the path's nets, the registers on the clock nets of the path's registers and the endpoint's fan-in cone. Flip-flops on the upper nets of the capture register's clock path and of a port's reference register are not among them, so a hold miss of 0.013 ps at TT on `u_exec.g_lane[2].g_alu.u_lane.x2_unsigned/SI` (from the port `scan_in[6]`) was found only by halving its batches, and 79 cells in five groups were left out. The stage also runs 30 minutes, most of it in one thread.
+- **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`; moving it into `flow/swap_rules.tcl` would change the stage's inputs after the release build, so it waits for the next change of the stage.
+- **The issue's figure of 1.0's thresholds.** 1.0 was not nearly all LVT: 59,481 of its 87,608 standard cells were RVT already, most of the combinational cells among them, and they leaked 8% of the standard cells' total (runs/leakage-1.1.rst).
 
 ## Targets and results
 
 Figures are from the runs named in the last column, recorded in `runs/`.
 Timing is at SS (0.63 V, 100 C) and FF with scan flops, 5% OCV, 40 ps of setup and 10 ps of hold uncertainty.
-Layout figures are from the second closing pass (`make signoff`, runs/closing-pass-2.rst) and its sign-off run, on the RTL and flow of commit 7c06d48.
+Layout figures are from the release-1.1 build (`make eco` at aa028af, then `make signoff` at 268ece3, runs/leakage-1.1.rst) and its sign-off run; rows that 1.1 does not change name the second closing pass (runs/closing-pass-2.rst), the build of release 1.0 on the RTL and flow of commit 7c06d48.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | `signoff` run, extracted: setup +5.3 ps at SS, hold +2.1 ps at FF, in both modes; slew, load and fanout met | runs/closing-pass-2.rst |
-| register clock `csr_clk` | 100 MHz, asynchronous | crossings passed | runs/closing-pass-2.rst |
-| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS, without derate: `clk` registers 314.5 to 406.7 ps (mean 372.6), macros 392.9 to 425.8 ps, `csr_clk` 81.1 ps; with the 5% late derate the register mean is 391.2 ps. The `signoff` clocks check passed | `make check-clock-skew`, runs/closing-pass-2.rst |
-| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained, exceptions and clocks passed; 1,213 port registers held in the south band, mean 1.3 um from their pins at placement | runs/closing-pass-2.rst |
-| outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 53% after placement, 56% final (21,903 um2) | runs/closing-pass-2.rst |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; routing and the DRC deck passed (87 of 435 windows, and two more draws of 87 with seeds 2 and 3); the kit has no antenna rules | runs/closing-pass-2.rst |
-| static IR drop | 2% per rail | 1.04% on VDD at the tag macro, 1.83% on VSS at an input buffer in the south-west corner (`signoff` ir check) (estimate: macro power from the specification) | runs/closing-pass-2.rst |
-| SLVT share | at most 25% of instances | 0.00% | `make check-slvt`, runs/closing-pass-2.rst |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | `signoff` run, extracted: setup +5.76 ps at SS, hold +2.14 ps at FF, in both modes (1.0: +5.3 and +2.1 ps); slew, load and fanout met, worst transition 301.6 ps at SS against 320 ps (1.0: 293.7 ps) | runs/leakage-1.1.rst |
+| register clock `csr_clk` | 100 MHz, asynchronous | crossings passed | runs/leakage-1.1.rst |
+| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS, without derate: `clk` registers 314.5 to 406.6 ps (mean 372.5, 1.0: 314.5 to 406.7, mean 372.6), macros 392.9 to 425.8 ps, `csr_clk` 81.0 ps; with the 5% late derate the register mean is 391.1 ps. The `signoff` clocks check passed, port skew 22.7 ps at SS against 62.5 ps | `make check-clock-skew`, runs/leakage-1.1.rst |
+| port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained, exceptions and clocks passed (1.1); 1,213 port registers held in the south band, mean 1.3 um from their pins at placement (1.0, unchanged) | runs/leakage-1.1.rst, runs/closing-pass-2.rst |
+| outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 53% after placement, 56% final (21,903 um2); 1.1 keeps outline, placement and pins (`[frozen]` passed) | runs/closing-pass-2.rst, runs/leakage-1.1.rst |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; routing and the DRC deck passed (87 of 435 windows in each release, and two more draws of 87 with seeds 2 and 3 on 1.0); 1.1 changes no wire or via on M1 to M9 (`[frozen]`); the kit has no antenna rules | runs/leakage-1.1.rst, runs/closing-pass-2.rst |
+| static IR drop | 2% per rail | 1.04% on VDD at the tag macro, 1.77% on VSS at an input buffer in the south-west corner (`signoff` ir check; 1.0: 1.04% and 1.83%) (estimate: macro power from the specification) | runs/leakage-1.1.rst |
+| SLVT share | at most 25% of instances | 0.00% | `make check-slvt`, runs/leakage-1.1.rst |
+| standard-cell leakage (release 1.1) | at most half of 1.0's at TT, by the sign-off run | 25.967 uW against 62.312 uW, 41.7%; at SS by the own script 284.2 against 617.7 uW, 46.0% | `signoff` power check, `make leakage-report`, runs/leakage-1.1.rst |
 | hit latency | at most 9 cycles | 8 | `make sim` on this commit |
 | scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on stride two, 1.000 after a dirty eviction; 0.780 on random ways (not bounded) | `make sim` |
 | hot line | 4 cycles per op | 4.000, the worse of the two start phases | `make sim` |
 | reductions | 4 bytes per lane per cycle (25.6 GB/s with 8 lanes) | 4.000 | `make sim` |
-| rebank | old-bank and rebanked streams equal cycle for cycle | 7,402, 2,978 and 1,491 beats equal on the RTL and on the final netlist | `make rebank`, `make rebank-netlist` in runs/closing-pass-2.rst |
-| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,003 flip-flops, shifted through in 1,061 cycles on the final netlist | `make check-scan`, runs/closing-pass-2.rst |
-| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized and the final netlist | `make check-fourstate`, runs/closing-pass-2.rst |
-| instances | about 75,000 (corrected estimate) | 74,651 cells from synthesis, 82,672 in the final logical netlist (without fill and taps) | runs/closing-pass-2.rst |
-| power | (workload power for the IR drop) | 69.3 mW at TT on the workload, 42.2 mW of it macros | runs/closing-pass-2.rst |
-| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports | `signoff` run, runs/closing-pass-2.rst |
+| rebank | old-bank and rebanked streams equal cycle for cycle | 7,402, 2,978 and 1,491 beats equal on the RTL and on the final netlist | `make rebank`, `make rebank-netlist` in runs/leakage-1.1.rst |
+| scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,003 flip-flops, shifted through in 1,061 cycles on the final netlist | `make check-scan`, runs/leakage-1.1.rst |
+| reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized and the final netlist | `make check-fourstate`, runs/leakage-1.1.rst |
+| instances | about 75,000 (corrected estimate) | 74,651 cells from synthesis, 82,672 in the final logical netlist (without fill and taps); 1.1 adds and removes none | runs/closing-pass-2.rst, runs/leakage-1.1.rst |
+| power | (workload power for the IR drop) | 68.9 mW at TT on the workload (1.0: 69.3 mW), 42.2 mW of it macros | runs/leakage-1.1.rst |
+| mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports | `signoff` run, runs/leakage-1.1.rst |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.1% of branches | `make ci-function` on this RTL |
 
 ## Documents
@@ -92,5 +124,8 @@ On a machine with 12 cores or more the layout steps and the rest run as two lane
 | `make chains`, `make cts`, `make route`, `make gds`, `make views` | scan chains, clock tree, routing, GDS and the hand-off views (netlist, LEF, Liberty by corner, SPEF, SDC) |
 | `make pin-table` | the table of every signal port with its edge, order, layer and centre, from the final database or `PIN_DB` |
 | `make check-handoff-sdc` | each mode timed on the final database with the flow constraints and with the hand-off constraints, which must agree; `make check-handoff-sdc-bad` shows it fail |
-| `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist, hand-off constraints |
-| `make signoff` | the layout, the ECO stage, the hand-off views, every check of the `signoff` command with `--record`, and the own checks; about 5 h 40 min summed from the stage times of the second closing pass (runs/closing-pass-2.rst) |
+| `make checks` | the project's own checks on the final database (`FINAL_DB` names another): four-state reset, SLVT share, scan shift, clock arrivals, rebank on the netlist, hand-off constraints, the views read back (`make check-views`) and the threshold swaps (`make check-swaps`) |
+| `make leakage` | the leakage recovery stage: `14_leakage.odb` from `13_eco.odb` and the ECO stage's SPEF (`make eco-parasitics`) |
+| `make check-swaps` | the leakage stage's database against its start by the stage's own guard: nothing but LVT cells off the clock network taking their RVT twins (`SWAP_START`, `SWAP_DB` name others) |
+| `make leakage-report` | standard-cell leakage by threshold class and group at TT, SS and FF, binned by setup slack at SS (`LEAKAGE_DB`, `LEAKAGE_SPEF`; `SIGNOFF_POWER` adds a sign-off run's leakage of the same cells) |
+| `make signoff` | the layout, the ECO and leakage stages, the hand-off views, every check of the `signoff` command with `--record`, and the own checks; 4 h 31 min for release 1.0 as one command on a quiet machine, to which release 1.1 adds the leakage stage's 30 minutes (runs/leakage-1.1.rst) |
