@@ -13,7 +13,7 @@ The picture shows the signed-off layout of the second closing pass after detaile
 | release | builds from | released at | what changed |
 |---|---|---|---|
 | 1.0 | the flow and RTL of commit 7c06d48 | commit aa028af (tag `v1.0`, which a fresh clone does not have) | first release |
-| 1.1 | commit 268ece3 (flow: the leakage stage) | @@ | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
+| 1.1 | commit 268ece3 (flow: the leakage stage) | commit 89c2604 | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
 
 A release builds from a clean checkout of its commit with `make signoff`, in an empty build folder: make judges its cache by dates, so a build folder of another release would keep that release's results.
 
