@@ -62,7 +62,7 @@ Cells by their worst setup slack at SS in ``func`` through any of their signal p
 
 What a swap can take back, from these figures: at most 42.8 uW of the 60.6 uW at TT by the script (71%), which leaves the clock network's 7.9 uW and the 5.0 uW of cells that are RVT already, so no swap of this kind can go below about 21% of 1.0's leakage.
 Half of 1.0 needs about 30.3 uW, which the registers with more than 100 ps of slack give on their own.
-A register's swap costs 30 to 45 ps on the paths that it launches (clock to QN) and 5 to 14 ps on the paths that it captures (setup), so the 2,770 LVT registers below 100 ps are where the floors decide.
+A register's swap slows the clock-to-output delay of the paths that it launches and raises the setup time of those that it captures, so the 3,275 LVT registers at or below 100 ps are where the floors decide.
 
 The leakage stage
 -----------------
