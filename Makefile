@@ -16,6 +16,7 @@ all: ci
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # bench on the rtl, every run
 sim: $(BUILD)/sim/rebanked/Vamu_tb

@@ -410,7 +410,8 @@ The requester then lowers ``csr_req``, and the unit lowers ``csr_ack``.
 A new access may start once ``csr_ack`` is low.
 If ``csr_req`` is held high through a register-domain reset, the access is taken again after the reset has ended and acknowledged once then.
 An access that the reset cut after it had acted is therefore performed twice.
-This changes no register, because a write stores the same value again and a second write of 1 to ``FLUSH`` starts at most one more flush.
+For most registers this changes nothing, because a write stores the same value again and a second write of 1 to ``FLUSH`` starts at most one more flush.
+A write to a counter that is performed twice clears the counter twice, so the events counted between the two clears are lost.
 
 .. list-table::
    :header-rows: 1
@@ -443,24 +444,24 @@ This changes no register, because a write stores the same value again and a seco
      - bit 0 ``BUSY``: writing 1 starts a flush, and the bit reads 1 until the flush has ended; writing 0 has no effect; other bits read 0
    * - 0x04
      - ``RETRY_COUNT``
-     - RO
+     - RW
      - 0
-     - beats answered RETRY, saturating at 0xFFFF
+     - beats answered RETRY, saturating at 0xFFFF; a write of any value clears it
    * - 0x05
      - ``ERROR_COUNT``
-     - RO
+     - RW
      - 0
-     - beats answered ERROR, saturating at 0xFFFF
+     - beats answered ERROR, saturating at 0xFFFF; a write of any value clears it
    * - 0x06
      - ``DISABLED_COUNT``
-     - RO
+     - RW
      - 0
-     - beats answered DISABLED, saturating at 0xFFFF
+     - beats answered DISABLED, saturating at 0xFFFF; a write of any value clears it
    * - 0x07
      - ``DROP_COUNT``
-     - RO
+     - RW
      - 0
-     - ``mrd`` beats dropped, saturating at 0xFFFF
+     - ``mrd`` beats dropped, saturating at 0xFFFF; a write of any value clears it
 
 Other addresses read 0 and ignore writes, and a write to a read-only register is ignored.
 The read data of a write is 0.
@@ -470,6 +471,16 @@ While the core is in reset, such a write is acknowledged at once, and the value 
 A write of 1 to ``FLUSH`` is acknowledged once the core has taken the command, and a read that follows it returns ``BUSY`` set until the flush has ended.
 The counters count in the core domain and are read through a snapshot of all four, so a read takes a few core and register cycles.
 A counter read while the core domain is in reset returns 0.
+
+A write of any value to a counter clears that counter and no other, and is acknowledged once the core has cleared it.
+A read that starts after ``csr_ack`` rises therefore returns only events counted after the clear.
+An event at the core edge that clears the counter is counted after the clear, so the counter then reads 1.
+After a clear the counter counts and saturates as before.
+``csr_ack`` rises two to three ``csr_clk`` periods after the clearing edge.
+While the core domain is in reset, such a write is acknowledged at once, because the reset clears the counters.
+A register-domain reset alone never clears a counter, whether or not it cuts an access.
+The clear crosses to the core as a request level that falls with its answer, as the ``FLUSH`` command does, so a register-domain reset that cuts a clear leaves no request behind.
+Release 1.1 ignores a write to a counter and acknowledges it at once, and only a core reset clears its counters.
 
 Flush
 -----
@@ -506,7 +517,7 @@ The generation in ``mrq_id`` then advances, so a beat of a read sent before the 
 A register-domain reset before or after the core reset that does not meet it (see below) leaves the generation in the core, even when it ends before the first copy.
 
 A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset and stays low during it.
-The counters, which live in the core domain, keep their values.
+The counters, which live in the core domain, keep their values, and a write to a counter that the reset cuts has cleared it at most once before the reset.
 The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
 ``req_ready`` is low while that copy is in flight.
 A register-domain reset that starts after a core reset has ended, but before the first copy has reached the core, can let the core take the values of the last copy made before the core reset and accept beats with them during the register reset, until the reset values are copied once it has ended.
