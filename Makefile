@@ -4,8 +4,12 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-RTL_FILES := $(shell jq -r '.files[]' design.json)
-BENCH_FILES := $(shell jq -r '.bench.files[]' design.json)
+# the design file and the simulation folder name another copy of the sources,
+# such as the patched copy of release 1.2 (DESIGN_JSON=build/eco/design.json)
+DESIGN_JSON ?= design.json
+SIM_OUT ?= $(BUILD)/sim
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+BENCH_FILES := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
@@ -19,32 +23,32 @@ all: ci
 -include eco/eco.mk
 
 # bench on the rtl, every run
-sim: $(BUILD)/sim/rebanked/Vamu_tb
-	@set -e; jq -r '.bench.plusargs[]' design.json | while read -r args; do \
+sim: $(SIM_OUT)/rebanked/Vamu_tb
+	@set -e; jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r args; do \
 	  echo "== $$args"; $< $$args +period_ns=1.25 +verilator+quiet | grep -E "^(BENCH|FIGURE)|Error" ; done
 
 # rebank proof: the same bench on the old bank and on the rebanked rtl
-OLD_BANK_FILES := $(filter-out rtl/amu_data_bank.sv,$(RTL_FILES)) tb/old_bank/amu_data_bank.sv tb/macros/fakeram7_256x256.v
+OLD_BANK_FILES := $(filter-out %/amu_data_bank.sv,$(RTL_FILES)) tb/old_bank/amu_data_bank.sv tb/macros/fakeram7_256x256.v
 REBANK_RUNS := workload random_1 bypass
 
-$(BUILD)/sim/rebanked/Vamu_tb: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+$(SIM_OUT)/rebanked/Vamu_tb: $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS)
 	mkdir -p $(@D)
 	$(VERILATOR) -Mdir $(@D) $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 
-$(BUILD)/sim/old_bank/Vamu_tb: $(OLD_BANK_FILES) $(BENCH_FILES) $(MACRO_MODELS)
+$(SIM_OUT)/old_bank/Vamu_tb: $(OLD_BANK_FILES) $(BENCH_FILES) $(MACRO_MODELS)
 	mkdir -p $(@D)
 	$(VERILATOR) -Mdir $(@D) $(OLD_BANK_FILES) $(MACRO_MODELS) $(BENCH_FILES)
 
-rebank: $(BUILD)/sim/rebanked/Vamu_tb $(BUILD)/sim/old_bank/Vamu_tb
+rebank: $(SIM_OUT)/rebanked/Vamu_tb $(SIM_OUT)/old_bank/Vamu_tb
 	@set -e; for variant in old_bank rebanked; do \
-	  $(BUILD)/sim/$$variant/Vamu_tb +test=workload +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/workload.log; \
-	  $(BUILD)/sim/$$variant/Vamu_tb +test=random +seed=1 +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/random_1.log; \
-	  $(BUILD)/sim/$$variant/Vamu_tb +test=bypass +stream +period_ns=1.25 > $(BUILD)/sim/$$variant/bypass.log; \
+	  $(SIM_OUT)/$$variant/Vamu_tb +test=workload +stream +period_ns=1.25 > $(SIM_OUT)/$$variant/workload.log; \
+	  $(SIM_OUT)/$$variant/Vamu_tb +test=random +seed=1 +stream +period_ns=1.25 > $(SIM_OUT)/$$variant/random_1.log; \
+	  $(SIM_OUT)/$$variant/Vamu_tb +test=bypass +stream +period_ns=1.25 > $(SIM_OUT)/$$variant/bypass.log; \
 	  done
 	@set -e; for run in $(REBANK_RUNS); do \
-	  grep -q '^BENCH PASS' $(BUILD)/sim/old_bank/$$run.log; \
-	  grep -q '^BENCH PASS' $(BUILD)/sim/rebanked/$$run.log; \
-	  python3 scripts/compare_streams.py $(BUILD)/sim/old_bank/$$run.log $(BUILD)/sim/rebanked/$$run.log; \
+	  grep -q '^BENCH PASS' $(SIM_OUT)/old_bank/$$run.log; \
+	  grep -q '^BENCH PASS' $(SIM_OUT)/rebanked/$$run.log; \
+	  python3 scripts/compare_streams.py $(SIM_OUT)/old_bank/$$run.log $(SIM_OUT)/rebanked/$$run.log; \
 	  done
 
 # the comparison itself must fail on streams that differ

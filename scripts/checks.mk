@@ -6,12 +6,15 @@ THREADS ?= 4
 CHECKS_OUT := $(BUILD)/checks
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-CHECK_RTL := $(shell jq -r '.files[]' design.json)
-CHECK_BENCH := $(shell jq -r '.bench.files[]' design.json)
+DESIGN_JSON ?= design.json
+SIM_OUT ?= $(BUILD)/sim
+CHECK_RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
+CHECK_BENCH := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
 RAM_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v
 CLOCK_GATE_MODEL := tb/macros/ICGx1_ASAP7_75t_R.v
 
 SYNTH_NETLIST ?= build/flow/results/1_synth.v
+CHECK_SYNTH ?= $(SYNTH_NETLIST)
 FINAL_DB ?= build/flow/final/amu.odb
 CLOCK_DB ?= $(FINAL_DB)
 PLACED_DB ?= build/flow/6_global_place.odb
@@ -22,7 +25,7 @@ CHECK_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(THREADS) 
 
 .PHONY: checks check-fourstate check-fourstate-rtl check-fourstate-final check-slvt check-scan check-scan-broken check-clock-skew rebank-netlist checks-selftest final-netlist check-handoff-sdc check-handoff-sdc-bad check-views check-views-bad check-swaps leakage-report
 
-CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views check-swaps
+CHECKS ?= check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist check-handoff-sdc check-views check-swaps
 CHECKS_JOBS ?= 4
 
 # the checks write to folders of their own, so they run side by side
@@ -60,8 +63,8 @@ final-netlist:
 	DESIGN=$(FINAL_DB) NETLIST=$(FINAL_NETLIST) $(CHECK_OPENROAD) scripts/write_netlist.tcl
 
 # four-state reset
-check-fourstate: check-fourstate-rtl $(CHECKS_OUT)/cells/asap7_cells.v $(SYNTH_NETLIST)
-	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/synth $(SYNTH_NETLIST) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
+check-fourstate: check-fourstate-rtl $(CHECKS_OUT)/cells/asap7_cells.v $(CHECK_SYNTH)
+	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/synth $(CHECK_SYNTH) $(CHECKS_OUT)/cells/asap7_cells.v $(RAM_MODELS)
 
 check-fourstate-rtl:
 	scripts/fourstate.sh $(CHECKS_OUT)/fourstate/rtl $(CHECK_RTL) $(RAM_MODELS) $(CLOCK_GATE_MODEL)
@@ -117,10 +120,10 @@ leakage-report:
 # rebank proof on the final netlist
 # A gate-level run of the workload takes about a second, so every rebank run
 # is repeated on the netlist.
-rebank-netlist: $(BUILD)/sim/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_cells.v final-netlist
+rebank-netlist: $(SIM_OUT)/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_cells.v final-netlist
 	mkdir -p $(CHECKS_OUT)/rebank
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --timescale 1ns/1ps --top-module amu_tb \
-	  -Mdir $(CHECKS_OUT)/rebank/obj rtl/amu_pkg.sv $(CHECK_BENCH) $(FINAL_NETLIST) \
+	  -Mdir $(CHECKS_OUT)/rebank/obj $(firstword $(CHECK_RTL)) $(CHECK_BENCH) $(FINAL_NETLIST) \
 	  $(CHECKS_OUT)/cells/asap7_liberty_cells.v $(RAM_MODELS) $(CLOCK_GATE_MODEL) > $(CHECKS_OUT)/rebank/build.log 2>&1 \
 	  || (grep -m 10 %Error $(CHECKS_OUT)/rebank/build.log; exit 1)
 	@set -e; for run in workload random_1 bypass; do \
@@ -129,7 +132,7 @@ rebank-netlist: $(BUILD)/sim/old_bank/Vamu_tb $(CHECKS_OUT)/cells/asap7_liberty_
 	    random_1) arguments="+test=random +seed=1" ;; \
 	    bypass) arguments="+test=bypass" ;; \
 	  esac; \
-	  timeout 600 $(BUILD)/sim/old_bank/Vamu_tb $$arguments +stream +period_ns=1.25 > $(CHECKS_OUT)/rebank/old_bank_$$run.log; \
+	  timeout 600 $(SIM_OUT)/old_bank/Vamu_tb $$arguments +stream +period_ns=1.25 > $(CHECKS_OUT)/rebank/old_bank_$$run.log; \
 	  timeout 600 $(CHECKS_OUT)/rebank/obj/Vamu_tb $$arguments +stream +period_ns=1.25 > $(CHECKS_OUT)/rebank/netlist_$$run.log; \
 	  grep -q '^BENCH PASS' $(CHECKS_OUT)/rebank/old_bank_$$run.log; \
 	  grep -q '^BENCH PASS' $(CHECKS_OUT)/rebank/netlist_$$run.log; \

@@ -1,0 +1,3 @@
+source eco/released.tcl
+file mkdir build/eco/reports
+run_released flow/finish.tcl

@@ -1,0 +1,521 @@
+set start_db [expr {[info exists ::env(START)] ? $::env(START) : "build/flow/14_leakage.odb"}]
+set patch_data [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : "build/eco/patch_cones.tcl"}]
+set start_chains [expr {[info exists ::env(START_CHAINS)] ? $::env(START_CHAINS) : "build/flow/scan_chains.txt"}]
+set prefix eco12_
+
+read_db $start_db
+source flow/load.tcl
+source $patch_data
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+file mkdir build/eco/reports
+set report [open build/eco/reports/patch.rpt w]
+proc say {line} {
+  utl::info FLW 2001 $line
+  puts $::report $line
+  flush $::report
+}
+say "start $start_db, patch $patch_data"
+
+# start state
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+set start_nets [lmap net [$block getNets] {$net getName}]
+
+# every connection that the patch makes or breaks is recorded, so that the
+# router gets exactly the nets whose pins changed
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+proc attach {iterm net} {
+  touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  touch $net
+}
+
+# masters
+# new cells start as RVT; a register becomes the scan flop of its drive
+proc patch_master {name} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_\w+$} $name -> drive]} {
+    set name SDFHx${drive}_ASAP7_75t_R
+  } elseif {[regexp {^(.+)_ASAP7_75t_L$} $name -> base]} {
+    set name ${base}_ASAP7_75t_R
+  }
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 2002 "no master $name"
+  }
+  return $master
+}
+
+# the database net that a reference of the patch names
+proc resolve {reference} {
+  lassign $reference kind first second
+  switch $kind {
+    net {
+      set net [$::block findNet $first]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $first]
+      }
+      return $net
+    }
+    pin {
+      set inst [$::block findInst $first]
+      if {$inst eq "NULL"} {
+        utl::error FLW 2003 "leaf driver $first is not in the start database"
+      }
+      set net [[$inst findITerm $second] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 2004 "leaf pin $first/$second has no net"
+      }
+      return $net
+    }
+    port {
+      set net [[$::block findBTerm $first] getNet]
+      # an input port feeds its logic through one input buffer
+      foreach iterm [$net getITerms] {
+        if {[string match input* [[$iterm getInst] getName]]} {
+          return [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  utl::error FLW 2005 "reference $reference not understood"
+}
+
+# cone cells
+set new_cells {}
+foreach {name master pins} $patch_cells {
+  set inst [odb::dbInst_create $block [patch_master $master] $name]
+  foreach {pin reference} $pins {
+    attach [$inst findITerm $pin] [resolve $reference]
+  }
+  lappend new_cells $inst
+}
+
+# new registers
+# the clock pin and the scan pins are connected once the flop is placed
+set new_registers {}
+foreach {name master pins} $patch_new_registers {
+  set inst [odb::dbInst_create $block [patch_master $master] $name]
+  set clock_root [list {*}[dict get $pins CLK]]
+  foreach {pin reference} $pins {
+    if {$pin ne "CLK"} {
+      attach [$inst findITerm $pin] [resolve $reference]
+    }
+  }
+  lappend new_registers [list $inst $clock_root]
+}
+
+# changed registers keep their cell, place, clock and chain; only the data
+# input takes the new cone. A register whose name in the new netlist differs
+# (synthesis names the flop by its enable's polarity) takes that name, so that
+# the equivalence check pairs it by name.
+set old_data_nets {}
+set renamed {}
+foreach {name new_name pins} $patch_changed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 2006 "changed register $name is not in the start database"
+  }
+  if {$new_name ne $name} {
+    $inst rename $new_name
+    dict set start_cells $new_name [dict get $start_cells $name]
+    lappend renamed [list $name $new_name]
+  }
+  foreach {pin reference} $pins {
+    if {$pin eq "D"} {
+      lappend old_data_nets [[$inst findITerm D] getNet]
+      attach [$inst findITerm D] [resolve $reference]
+    } elseif {$pin ni {CLK QN} && [[$inst findITerm $pin] getNet] ne [resolve $reference]} {
+      utl::error FLW 2007 "changed register $name changes pin $pin, which the patch does not handle"
+    }
+  }
+}
+if {[llength $patch_removed_registers] > 0} {
+  utl::error FLW 2008 "the patch removes registers ([lindex $patch_removed_registers 0]), which it does not handle"
+}
+say "cells added: [llength $new_cells] cone cells, [llength $new_registers] registers;\
+  [expr {[llength $patch_changed_registers] / 3}] registers take a new data input, [llength $renamed] of them renamed"
+foreach item $renamed {
+  say "renamed [lindex $item 0] to [lindex $item 1]"
+}
+
+# dead cells
+# the old data cones of the changed registers lose their loads; every cell
+# whose outputs are all unread is removed, back to live logic
+proc is_read {net} {
+  expr {[llength [$net getBTerms]] > 0 || [llength [lsearch -all -inline -not \
+    [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]] > 0}
+}
+set removed {}
+set work $old_data_nets
+while {[llength $work] > 0} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[is_read $net]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [string match SDF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set outputs [lsearch -all -inline [lmap iterm [$driver getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : ""}}] ?*]
+  if {[llength [lsearch -all -inline [lmap output $outputs {is_read $output}] 1]] > 0} {
+    continue
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+  foreach net $inputs {
+    touch $net
+  }
+  odb::dbInst_destroy $driver
+  foreach output $outputs {
+    dict unset touched [$output getName]
+    odb::dbNet_destroy $output
+  }
+  lappend work {*}$inputs
+}
+say "cells removed: [llength $removed]"
+foreach item $removed {
+  say "removed [lindex $item 0] [lindex $item 1]"
+}
+
+# placement
+# each new cell starts at the mean of the pins that it connects to, new cells
+# following their neighbours, and is legalized with every start cell locked
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    return ""
+  }
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc neighbour_points {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set point [pin_point $other]
+        if {$point ne ""} {
+          lappend points $point
+        }
+      }
+    }
+  }
+  return $points
+}
+set patch_insts [concat $new_cells [lmap item $new_registers {lindex $item 0}]]
+for {set round 0} {$round < 8} {incr round} {
+  foreach inst $patch_insts {
+    set points [neighbour_points $inst]
+    if {[llength $points] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst $patch_insts {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    utl::error FLW 2009 "[$inst getName] connects to nothing placed"
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 1]
+  }
+}
+check_placement -verbose
+
+# clock roots
+# a clock net's root is its clock port or the clock gate that drives it,
+# through the buffers of the tree
+set root_of_net [dict create]
+proc clock_root {net} {
+  set path {}
+  set root ""
+  while {$root eq ""} {
+    if {[dict exists $::root_of_net [$net getName]]} {
+      set root [dict get $::root_of_net [$net getName]]
+      break
+    }
+    lappend path [$net getName]
+    foreach bterm [$net getBTerms] {
+      set root [list port [$bterm getName]]
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 2010 "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [list pin [$inst getName] GCLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      utl::error FLW 2011 "clock net [$net getName] is driven by [$inst getName] ($master)"
+    }
+  }
+  foreach name $path {
+    dict set ::root_of_net $name $root
+  }
+  return $root
+}
+
+proc is_register {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+set start_registers {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [is_register $inst]} {
+    lappend start_registers $inst
+  }
+}
+foreach item $new_registers {
+  lassign $item inst root
+  set best NULL
+  set best_distance inf
+  foreach other $start_registers {
+    if {[clock_root [[$other findITerm CLK] getNet]] eq $root} {
+      set d [distance $inst $other]
+      if {$d < $best_distance} {
+        set best $other
+        set best_distance $d
+      }
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 2012 "no start register on clock root $root for [$inst getName]"
+  }
+  attach [$inst findITerm CLK] [[$best findITerm CLK] getNet]
+  dict set root_of_net [[$best findITerm CLK] getNet] $root
+  say "clock [$inst getName] on leaf net [[[$best findITerm CLK] getNet] getName] of $root,\
+    beside [$best getName] ([format %.1f [expr {$best_distance / 1000.0}]] um)"
+}
+
+# scan
+# new flops take scan_en from the nearest start scan flop's leaf of its tree.
+# Synchronizer stages stay off the chains, with SI on their own data net as in
+# the start; every other new flop goes into the chain of its clock after the
+# nearest chain flop on the same clock root.
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+proc register_root {inst} {
+  clock_root [[$inst findITerm CLK] getNet]
+}
+
+set chains [dict create]
+set stream [open $start_chains r]
+while {[gets $stream line] >= 0} {
+  lassign $line chain position name
+  dict lappend chains $chain [string map {[ \\[ ] \\]} $name]
+}
+close $stream
+
+set first_stages {}
+foreach item $new_registers {
+  set inst [lindex $item 0]
+  set source [data_source $inst]
+  if {$source ne "NULL" && [is_register $source] && [register_root $source] ne [register_root $inst]} {
+    lappend first_stages $inst
+  }
+}
+foreach item $new_registers {
+  set inst [lindex $item 0]
+  set best NULL
+  set best_distance inf
+  foreach other $start_registers {
+    if {[$other findITerm SE] ne "NULL" && [[$other findITerm SE] getNet] ne "NULL"} {
+      set d [distance $inst $other]
+      if {$d < $best_distance} {
+        set best $other
+        set best_distance $d
+      }
+    }
+  }
+  attach [$inst findITerm SE] [[$best findITerm SE] getNet]
+
+  if {$inst in $first_stages || [data_source $inst] in $first_stages} {
+    attach [$inst findITerm SI] [[$inst findITerm D] getNet]
+    say "scan [$inst getName]: synchronizer stage, off the chains"
+    continue
+  }
+  set root [register_root $inst]
+  set best ""
+  set best_distance inf
+  dict for {chain names} $chains {
+    foreach name $names {
+      set other [$block findInst $name]
+      if {$other ne "NULL" && [register_root $other] eq $root} {
+        set d [distance $inst $other]
+        if {$d < $best_distance} {
+          set best [list $chain $name]
+          set best_distance $d
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 2013 "no chain flop on clock root $root for [$inst getName]"
+  }
+  lassign $best chain previous_name
+  set names [dict get $chains $chain]
+  set position [lsearch -exact $names $previous_name]
+  set previous [$block findInst $previous_name]
+  set previous_output [[$previous findITerm QN] getNet]
+  if {$previous_output eq "NULL"} {
+    utl::error FLW 2014 "chain flop $previous_name has no QN net"
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${prefix}scan_chain_${chain}_[$inst getName]"]
+    [$inst findITerm QN] connect $output
+  }
+  # the scan load of the flop after the insertion point, or the chain's
+  # output buffer at its end. The new flop goes in front of it, behind any
+  # hold buffers of the shift path, which keep serving.
+  if {$position == [llength $names] - 1} {
+    set next_input [[$block findInst "scan_out_buffer_$chain"] findITerm A]
+  } else {
+    set next_input [[$block findInst [lindex $names [expr {$position + 1}]]] findITerm SI]
+  }
+  set shift_net [$next_input getNet]
+  set net $shift_net
+  while {$net ne $previous_output} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      utl::error FLW 2015 "chain $chain is not stitched as its order file says after $previous_name"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  attach [$inst findITerm SI] $shift_net
+  attach $next_input $output
+  dict set chains $chain [linsert $names [expr {$position + 1}] [$inst getName]]
+  say "scan [$inst getName]: chain $chain after $previous_name"
+}
+
+set stream [open build/eco/scan_chains.txt w]
+dict for {chain names} $chains {
+  set position 0
+  foreach name $names {
+    puts $stream "$chain $position [string map {\\ {}} $name]"
+    incr position
+  }
+}
+close $stream
+global_connect
+
+# patch nets
+# every net that gained or lost a pin is routed again, and every other net
+# keeps its wires
+set patch_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    lappend patch_nets $name
+  }
+}
+set stream [open build/eco/patch_nets.txt w]
+foreach name $patch_nets {
+  puts $stream $name
+}
+close $stream
+
+# removed and renamed start cells, for the guard and the sign-off's start
+set stream [open build/eco/patch_cells.txt w]
+foreach item $removed {
+  puts $stream "removed [lindex $item 0] [lindex $item 1]"
+}
+foreach item $renamed {
+  puts $stream "renamed [lindex $item 0] [lindex $item 1]"
+}
+foreach inst $patch_insts {
+  puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
+
+# report
+set kinds [dict create]
+foreach inst $patch_insts {
+  dict incr kinds [[$inst getMaster] getName]
+}
+dict for {master count} $kinds {
+  say "added $master $count"
+}
+set new_net_count [llength [lsearch -all -not -inline -exact [lmap name $patch_nets {expr {$name in $start_nets}}] 1]]
+say "patch nets: [llength $patch_nets], of them [expr {[llength $patch_nets] - $new_net_count}] start nets\
+  with changed pins and $new_net_count new nets, of [llength [$block getNets]] nets"
+foreach name $patch_nets {
+  say "net $name [expr {$name in $start_nets ? {changed} : {new}}]"
+}
+close $report
+write_db build/eco/15_patch.odb

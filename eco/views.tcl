@@ -1,0 +1,2 @@
+source eco/released.tcl
+run_released flow/views.tcl
