@@ -13,7 +13,7 @@ BENCH_FILES := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci ci-lane-function ci-lane-layout ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff clean
+.PHONY: all ci ci-lane-function ci-lane-layout ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff signoff-base clean
 
 all: ci
 
@@ -61,9 +61,18 @@ model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/run.sh
 
-# the whole sign-off from a clean checkout: layout, views, the signoff command, own checks
+# the whole sign-off of release 1.2 from a clean checkout: the layout of
+# release 1.1 through its leakage stage, the ECO and its views, the signoff
+# command with --record, and the own checks on the ECO's final database
 # the own checks run even when the signoff command fails, and either failure fails the target
-signoff: gds views
+signoff: eco-gds eco-views
+	status=0; \
+	$(MAKE) --no-print-directory signoff-eco-run SIGNOFF_FLAGS=--record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# release 1.1's own finish, views, sign-off and checks
+signoff-base: gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -99,7 +108,7 @@ check-lanes:
 # continuous integration: every step runs, and the last line counts them
 # The layout steps and the rest share no build folder, so on a machine with
 # enough cores the two lanes run side by side, each step logged to its own file.
-CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest rebank
+CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest rebank eco-ci-function eco-csr-test eco-lane-test
 CI_LANE_layout := ci-flow check-fourstate checks-selftest
 CI_JOBS ?= $(if $(shell test $$(nproc) -ge 12 && echo wide),2,1)
 CI_LOGS := $(BUILD)/ci

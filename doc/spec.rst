@@ -495,9 +495,18 @@ While the core is in reset a write of 1 is acknowledged at once without a comman
 ``BUSY`` is the engine's busy flip-flop through a synchronizer, and it reads 0 while the register side sees the core in reset.
 The busy flip-flop rises at the same edge as the answer, and a read follows the acknowledge by at least three ``csr_clk`` edges, so a read after the acknowledge always finds ``BUSY`` set until the flush ends.
 
-The counters count in the core domain and are cleared only by a core reset.
+The counters count in the core domain and are cleared by a core reset and, from release 1.2, by a write to the counter.
 A read of a counter takes a snapshot of all four through a handshake.
 During a core reset such a read completes with the counters at zero and ``CORE_RESET`` set in ``STATUS``.
+
+A write to a counter loads the counter's select, a register of two bits, and raises a clear request level, which crosses to ``clk`` through its own synchronizer (``u_clear_to_core``) as the flush request does.
+The core clears the selected counter at the first edge at which the synchronized request is high and its answer is still low, and the answer then follows the request and crosses back through ``u_clear_to_csr``.
+An event at that edge loads the counter with 1 in place of 0, so it is counted after the clear.
+The write is acknowledged once the answer has crossed back, so a read that starts after the acknowledge takes its snapshot after the clear, and the request falls with the acknowledge.
+A toggle, as the snapshot uses, would not serve here: a register reset returns a toggle to 0, which the core takes as one more request, and for a clear that would clear the last counter selected.
+Request and answer return to zero, so a reset of one side alone raises no clear, and the select needs no reset, because the core reads it only at the edge that the synchronized request opens.
+While the core is in reset the write is acknowledged at once without a request.
+Release 1.1 ignores a write to a counter.
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +548,15 @@ During a core reset such a read completes with the counters at zero and ``CORE_R
    * - flush answer and flush busy
      - ``clk`` to ``csr_clk``
      - levels through ``amu_sync`` (``u_flush_to_csr``)
+   * - counter clear request (release 1.2)
+     - ``csr_clk`` to ``clk``
+     - level through ``amu_sync`` (``u_clear_to_core``)
+   * - counter select (release 1.2)
+     - ``csr_clk`` to ``clk``
+     - data held, read at the edge that the synchronized request opens
+   * - counter clear answer (release 1.2)
+     - ``clk`` to ``csr_clk``
+     - level through ``amu_sync`` (``u_clear_to_csr``)
 
 Each data bus is held stable while it is read in the other domain and is qualified by a synchronizer output of the receiving domain, which makes it safe without a synchronizer of its own.
 Each crossing is bounded by ``set_max_delay`` of at most 1.25 ns and has no hold check.

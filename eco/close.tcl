@@ -130,4 +130,11 @@ close $report
 if {[llength $misses] > 0} {
   utl::error FLW 2302 "[llength $misses] floors missed, the first: [lindex $misses 0]"
 }
+
+# guard
+# against the start, every start cell that the patch neither removed nor
+# renamed keeps its master, place and orientation, and every net outside
+# the patch keeps each shape of its wires
+source eco/guard.tcl
+guard_patch build/flow/14_leakage.odb [ord::get_db_block]
 write_db build/eco/17_eco.odb

@@ -4,7 +4,7 @@
 
 ECO_OUT := build/eco
 ECO_SRC := $(ECO_OUT)/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch eco/bench.patch eco/csr_test.patch)
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch eco/csr_test.patch
 ECO_DESIGN := $(ECO_OUT)/design.json
 ECO_RTL_FILES = $(shell jq -r '.files[]' $(ECO_DESIGN))
 
@@ -13,11 +13,11 @@ ECO_RTL_FILES = $(shell jq -r '.files[]' $(ECO_DESIGN))
 # patched copy
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json eco/design.jq $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/csr/*.sv)
+$(ECO_DESIGN): design.json eco/design.jq $(ECO_PATCHES) $(shell find rtl tb tests/csr tests/lane -type f)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/csr $(ECO_SRC)/tests/
+	cp -r tests/csr tests/lane $(ECO_SRC)/tests/
 	set -e; for patch in $(ECO_PATCHES); do \
 	  patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s -f < $$patch; done
 	jq -f eco/design.jq design.json > $@.partial
@@ -78,17 +78,28 @@ $(ECO_OUT)/patch_cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/patch_cone
 
 eco-patch: $(ECO_OUT)/15_patch.odb
 
-$(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/scan_chains.txt &: $(FLOW_OUT)/14_leakage.odb \
-		$(ECO_OUT)/patch_cones.tcl $(FLOW_OUT)/scan_chains.txt eco/patch.tcl flow/load.tcl $(FLOW_SDC)
+$(ECO_OUT)/15_patch.odb $(ECO_OUT)/15_patch.def $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/scan_chains.txt &: \
+		$(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef $(ECO_OUT)/patch_cones.tcl $(FLOW_OUT)/scan_chains.txt \
+		eco/patch.tcl eco/port_repeaters.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_stage,patch)
 
 # start figures, from which every floor of the stage comes
 $(ECO_OUT)/start_figures.tcl: $(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef eco/floors.tcl eco/timing.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_stage,floors)
 
-# route of the patch's nets alone, every other net held
-$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt eco/route_nets.tcl eco/splice_nets.tcl
-	$(call eco_stage,route_nets)
+# route of the patch's nets alone, in a session of its own from the patched
+# DEF with every other net held as special wires, and their wiring spliced
+# back into the patched database
+ECO_ROUTE_THREADS ?= 8
+
+$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt eco/route_nets.tcl eco/splice_nets.tcl \
+		eco/wires.tcl eco/guard.tcl
+	mkdir -p $(ECO_LOGS)
+	set -o pipefail; ECO_DEF=$(ECO_OUT)/15_patch.def ECO_NETS=$(ECO_OUT)/patch_nets.txt ECO_WIRES=$(ECO_OUT)/patch_wires.txt \
+	  ECO_WORK=$(ECO_OUT)/route openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit eco/route_nets.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/route_nets.log
+	set -o pipefail; ECO_PATCHED_DB=$(ECO_OUT)/15_patch.odb ECO_WIRES=$(ECO_OUT)/patch_wires.txt ECO_ROUTED_DB=$@ \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/splice_nets.tcl 2>&1 | tee $(ECO_LOGS)/splice_nets.log
 
 # parasitics in a session of their own
 $(ECO_OUT)/route.spef: $(ECO_OUT)/16_route.odb eco/extract.tcl
@@ -99,7 +110,7 @@ $(ECO_OUT)/route.spef: $(ECO_OUT)/16_route.odb eco/extract.tcl
 eco-close: $(ECO_OUT)/17_eco.odb
 
 $(ECO_OUT)/17_eco.odb: $(ECO_OUT)/16_route.odb $(ECO_OUT)/route.spef $(ECO_OUT)/start_figures.tcl \
-		eco/close.tcl eco/timing.tcl flow/load.tcl $(FLOW_SDC)
+		$(FLOW_OUT)/14_leakage.odb eco/close.tcl eco/timing.tcl eco/guard.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_stage,close)
 
 # fill, final database, GDS and views, by the released scripts on the ECO's
@@ -164,3 +175,55 @@ eco-pin-table:
 # sign-off of release 1.2
 signoff-eco-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/amu.odb $(ECO_FINAL)/amu.gds eco-pin-table
 	signoff run signoff/amu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
+
+# own checks of release 1.2 on the ECO's final database, in a folder of their
+# own, with the ECO's chain order, netlist, views, constraints and parasitics
+ECO_CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist \
+	check-handoff-sdc check-views check-eco-guard check-port-drive
+ECO_CHECK_SETTINGS := $(ECO_SOURCES) CHECK_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_DB=$(ECO_FINAL)/amu.odb \
+	CHECKS_OUT=$(ECO_OUT)/checks CHAIN_ORDER=$(ECO_OUT)/scan_chains.txt VIEWS_DIR=$(ECO_FINAL) \
+	HANDOFF_SDC_DIR=$(ECO_FINAL) HANDOFF_SPEF=$(ECO_FINAL)/amu.spef
+
+.PHONY: check-eco-guard check-port-drive eco-port-report
+
+eco-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) CHECKS="$(ECO_CHECKS)"
+
+# the stage's guard on the final database: no start cell outside the patch
+# moved or changed master, and no net outside it changed a wire
+GUARD_RESULT ?= $(ECO_FINAL)/amu.odb
+
+check-eco-guard:
+	mkdir -p $(ECO_OUT)/checks
+	set -o pipefail; START=$(FLOW_OUT)/14_leakage.odb RESULT=$(GUARD_RESULT) \
+	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/check_guard.tcl 2>&1 \
+	  | grep -v "^\[\(INFO\|WARNING\)" | tee $(ECO_OUT)/checks/guard.log
+
+# every output port and every new repeater input within 320 ps at SS, TT and FF
+# on the final extraction; eco-port-report writes the same table for the start
+check-port-drive:
+	mkdir -p $(ECO_OUT)/checks
+	PORT_REPORT_DATABASE=$(ECO_FINAL)/amu.odb PORT_REPORT_PARASITICS=$(ECO_FINAL)/amu.spef \
+	  PORT_REPORT_FILE=$(ECO_OUT)/checks/port_report.txt PORT_REPORT_PINS='eco12_port_*/A' PORT_REPORT_STRICT=1 \
+	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/port_report.tcl 2>&1 | grep "FLW-162\|Error"
+
+eco-port-report:
+	mkdir -p $(ECO_OUT)/reports
+	PORT_REPORT_FILE=$(ECO_OUT)/reports/port_report_start.txt \
+	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/port_report.tcl 2>&1 | grep "FLW-162\|Error"
+
+# continuous integration of release 1.2: the function checks of its own
+# configuration on the patched copy, and the unit tests on that copy
+.PHONY: eco-ci-function eco-lane-test
+
+eco-ci-function: $(ECO_DESIGN)
+	signoff run signoff/amu_eco.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_eco_function
+
+$(ECO_OUT)/unit/lane/Vamu_lane_tb: $(ECO_DESIGN)
+	mkdir -p $(@D)
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-LATCH --top-module amu_lane_tb -Mdir $(@D) \
+	  $(addprefix $(ECO_SRC)/,rtl/amu_pkg.sv rtl/amu_clock_gate.sv tb/macros/ICGx1_ASAP7_75t_R.v rtl/amu_lane.sv tests/lane/amu_lane_tb.sv)
+
+eco-lane-test: $(ECO_OUT)/unit/lane/Vamu_lane_tb
+	$< +verilator+quiet | tee $(ECO_OUT)/unit/lane/run.log | tail -2
+	@tail -1 $(ECO_OUT)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'

@@ -1,10 +1,14 @@
 set start_db [expr {[info exists ::env(START)] ? $::env(START) : "build/flow/14_leakage.odb"}]
 set patch_data [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : "build/eco/patch_cones.tcl"}]
 set start_chains [expr {[info exists ::env(START_CHAINS)] ? $::env(START_CHAINS) : "build/flow/scan_chains.txt"}]
+set start_parasitics [expr {[info exists ::env(START_SPEF)] ? $::env(START_SPEF) : "build/flow/eco/eco.spef"}]
 set prefix eco12_
 
 read_db $start_db
+set corners {slow typical fast}
+set ::clock_tree_built 1
 source flow/load.tcl
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 source $patch_data
 
 set db [ord::get_db]
@@ -18,12 +22,30 @@ proc say {line} {
 }
 say "start $start_db, patch $patch_data"
 
-# start state
+# start state, with each net's pins, so that every net whose pins change
+# is routed again
 set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-set start_nets [lmap net [$block getNets] {$net getName}]
+proc net_pins {net} {
+  lsort [concat [lmap iterm [$net getITerms] {list [[$iterm getInst] getId] [[$iterm getMTerm] getName]}] \
+    [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] [net_pins $net]
+}
+
+# port drive
+# each output port over the transition bound gets repeaters planned on its
+# measured route, from the start's own parasitics
+foreach corner $corners {
+  read_spef -corner $corner $start_parasitics
+}
+source eco/port_repeaters.tcl
+set port_nets [plan_port_repeaters build/eco/reports/port_repeaters.rpt]
+say "port repeaters: nets [join $port_nets {, }]"
 
 # every connection that the patch makes or breaks is recorded, so that the
 # router gets exactly the nets whose pins changed
@@ -159,6 +181,7 @@ proc is_read {net} {
     [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]] > 0}
 }
 set removed {}
+set removed_nets {}
 set work $old_data_nets
 while {[llength $work] > 0} {
   set net [lindex $work 0]
@@ -193,6 +216,7 @@ while {[llength $work] > 0} {
   odb::dbInst_destroy $driver
   foreach output $outputs {
     dict unset touched [$output getName]
+    lappend removed_nets [$output getName]
     odb::dbNet_destroy $output
   }
   lappend work {*}$inputs
@@ -474,18 +498,105 @@ dict for {chain names} $chains {
 close $stream
 global_connect
 
+# timing repair of the patch
+# The copied cones are the synthesized netlist, unsized. Every start cell and
+# start net is dont_touch, so that the repair sizes and buffers only the new
+# cells and nets; the resizer can not buffer a net with dont_touch loads
+# (RSZ-3006). Start nets take the parasitics of the start's extraction, and
+# the new nets estimates from placement.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $start_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $start_parasitics
+}
+set_max_transition 250 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 40 -repair_tns 100
+repair_timing -hold -hold_margin 15
+read_sdc flow/sdc/amu_shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin 15
+read_sdc $sdc
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# the repair's buffers and nets take the patch's prefix
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && ![string match ${prefix}* [$inst getName]] \
+      && [lsearch -exact $patch_insts $inst] < 0} {
+    lappend patch_insts $inst
+  }
+}
+foreach inst $patch_insts {
+  if {![string match ${prefix}* [$inst getName]] && ![regexp {^u_csr\.} [$inst getName]]} {
+    $inst rename ${prefix}[$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]] && ![string match ${prefix}* [$net getName]]} {
+    $net rename ${prefix}[$net getName]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 1]
+  }
+}
+check_placement -verbose
+
 # patch nets
-# every net that gained or lost a pin is routed again, and every other net
-# keeps its wires
+# every new net and every start net whose pins changed is routed again, and
+# every other net keeps its wires
 set patch_nets {}
-foreach name [lsort [dict keys $touched]] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
     lappend patch_nets $name
   }
 }
+set patch_nets [lsort $patch_nets]
+
+# the patch's nets lose their old wires, which the router replaces
+set cleared 0
+foreach name $patch_nets {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+say "wires cleared on $cleared start nets"
 set stream [open build/eco/patch_nets.txt w]
 foreach name $patch_nets {
+  puts $stream $name
+}
+close $stream
+set stream [open build/eco/removed_nets.txt w]
+foreach name [lsort $removed_nets] {
   puts $stream $name
 }
 close $stream
@@ -493,13 +604,13 @@ close $stream
 # removed and renamed start cells, for the guard and the sign-off's start
 set stream [open build/eco/patch_cells.txt w]
 foreach item $removed {
-  puts $stream "removed [lindex $item 0] [lindex $item 1]"
+  puts $stream [list removed {*}$item]
 }
 foreach item $renamed {
-  puts $stream "renamed [lindex $item 0] [lindex $item 1]"
+  puts $stream [list renamed {*}$item]
 }
 foreach inst $patch_insts {
-  puts $stream "added [$inst getName] [[$inst getMaster] getName]"
+  puts $stream [list added [$inst getName] [[$inst getMaster] getName]]
 }
 close $stream
 
@@ -511,11 +622,12 @@ foreach inst $patch_insts {
 dict for {master count} $kinds {
   say "added $master $count"
 }
-set new_net_count [llength [lsearch -all -not -inline -exact [lmap name $patch_nets {expr {$name in $start_nets}}] 1]]
+set new_net_count [llength [lsearch -all -not -inline -exact [lmap name $patch_nets {dict exists $start_nets $name}] 1]]
 say "patch nets: [llength $patch_nets], of them [expr {[llength $patch_nets] - $new_net_count}] start nets\
   with changed pins and $new_net_count new nets, of [llength [$block getNets]] nets"
 foreach name $patch_nets {
-  say "net $name [expr {$name in $start_nets ? {changed} : {new}}]"
+  say "net $name [expr {[dict exists $start_nets $name] ? {changed} : {new}}]"
 }
 close $report
 write_db build/eco/15_patch.odb
+write_def build/eco/15_patch.def

@@ -1,0 +1,144 @@
+set patched_def [expr {[info exists ::env(ECO_DEF)] ? $::env(ECO_DEF) : "build/eco/patched.def"}]
+set net_list [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : "build/eco/patch_nets.txt"}]
+set wire_file [expr {[info exists ::env(ECO_WIRES)] ? $::env(ECO_WIRES) : "build/eco/patch_wires.txt"}]
+set work [expr {[info exists ::env(ECO_WORK)] ? $::env(ECO_WORK) : "build/eco/route"}]
+
+set began [clock milliseconds]
+source eco/guard.tcl
+source eco/wires.tcl
+file mkdir $work [file dirname $wire_file]
+file delete $wire_file $work/drc.rpt
+
+# The scratch session starts from a DEF of the patched database, which the
+# patched database's own session writes. Started from the .odb, the router
+# finished the toy patch with no marker and then stopped with "Error: out of
+# memory" before it returned.
+set platform build/platform
+foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a
+    asap7sc7p5t_28_SL_1x_220121a fakeram7_64x256 fakeram7_128x64 fakeram_256x64} {
+  read_lef $platform/lef/$lef.lef
+}
+read_def $patched_def
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# patch nets
+set channel [open $net_list]
+set names [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+close $channel
+set patch {}
+foreach name $names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1801 "patch net $name is not in $patched_def"
+  }
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    utl::error FLW 1802 "patch net $name is special or a supply net"
+  }
+  if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+    utl::error FLW 1803 "patch net $name has wires already"
+  }
+  dict set patch $name $net
+}
+if {[dict size $patch] == 0} {
+  utl::error FLW 1804 "no patch net in $net_list"
+}
+
+# hold every other net
+# Each held net's wire becomes special wires, segments and patches as boxes
+# and vias as via boxes, and the net is marked special: the router then
+# treats them as fixed shapes and routes nothing but the patch nets.
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[dict exists $patch [$net getName]] || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - name x y
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          set via [$block findVia $name]
+        } elseif {[$block findVia $name] ne "NULL"} {
+          utl::error FLW 1805 "via $name of net [$net getName] is both a technology and a block via"
+        }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      }
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  incr held
+}
+set nets [llength [$block getNets]]
+utl::info FLW 1806 [format "route: %d nets held as special wires (%d shapes), %d patch nets, %.1f s" \
+  $held $held_shapes [dict size $patch] [expr {([clock milliseconds] - $began) / 1000.0}]]
+
+# route
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -verbose
+detailed_route -output_drc $work/drc.rpt -verbose 1
+set markers [drt::detailed_route_num_drvs]
+utl::info FLW 1807 "route: the router left $markers markers"
+if {$markers != 0} {
+  utl::error FLW 1808 "route: $markers markers left by the router, listed in $work/drc.rpt"
+}
+
+# wiring of the patch nets
+# Each net's operations are written in order with their junction numbers,
+# which the splice maps to the numbers of the new wire, and its shapes after
+# them, which the splice compares with the wire that it writes.
+set block_vias {}
+set channel [open $wire_file w]
+dict for {name net} $patch {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 1809 "route: patch net $name has no wire after the route"
+  }
+  puts $channel [list net $name]
+  foreach line [wire_operations $wire] {
+    if {[lindex $line 0] eq "via"} {
+      dict set block_vias [lindex $line 1] [$block findVia [lindex $line 1]]
+    }
+    puts $channel $line
+  }
+  foreach shape [lsort [wire_shapes $wire]] {
+    puts $channel "shape $shape"
+  }
+  puts $channel "end"
+}
+
+# block vias that the router made, with their boxes and any generation parameters
+dict for {name via} $block_vias {
+  set line "block_via $name"
+  if {[$via hasParams]} {
+    set params [$via getViaParams]
+    append line " rule [[$via getViaGenerateRule] getName] params"
+    foreach getter {getBottomLayer getCutLayer getTopLayer} {
+      append line " [[$params $getter] getName]"
+    }
+    foreach getter {getXCutSize getYCutSize getXCutSpacing getYCutSpacing getXTopEnclosure getYTopEnclosure
+        getXBottomEnclosure getYBottomEnclosure getNumCutRows getNumCutCols getXOrigin getYOrigin
+        getXTopOffset getYTopOffset getXBottomOffset getYBottomOffset} {
+      append line " [$params $getter]"
+    }
+  }
+  puts $channel $line
+  foreach box [$via getBoxes] {
+    puts $channel "via_box $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $channel
+
+set seconds [expr {([clock milliseconds] - $began) / 1000.0}]
+utl::info FLW 1813 "route: nets routed: [dict keys $patch]"
+utl::info FLW 1814 [format "route: %d of %d nets routed (%.4f%%), %d markers, %d block vias, %.1f s of wall time, wiring in %s" \
+  [dict size $patch] $nets [expr {100.0 * [dict size $patch] / $nets}] $markers [dict size $block_vias] $seconds $wire_file]
