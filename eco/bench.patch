@@ -520,7 +520,16 @@
      foreach (names[i])
        if (names[i] == test_name)
          return 1'b1;
-@@ -3365,6 +3773,22 @@
+@@ -3255,6 +3663,8 @@
+     wait (test_start);
+     if (test_name == "csr") begin
+       test_csr();
++      test_counter_clear();
++      test_counter_saturate();
+       test_done = 1'b1;
+     end
+   end
+@@ -3365,6 +3775,22 @@
      end
    end
  
@@ -543,7 +552,7 @@
    // reads kept over resets that meet, which the interface forbids, so the run is not among the bench's
    // own. with +window the register reset follows the core reset by one csr_clk edge.
    bit meeting_copy_early;
-@@ -3465,6 +3889,11 @@
+@@ -3465,6 +3891,11 @@
      disabled_seen      = 0;
      drop_expected      = 0;
      count_drops        = 1'b0;

@@ -136,5 +136,5 @@ if {[llength $misses] > 0} {
 # renamed keeps its master, place and orientation, and every net outside
 # the patch keeps each shape of its wires
 source eco/guard.tcl
-guard_patch build/flow/14_leakage.odb [ord::get_db_block]
+guard_patch [expr {[info exists ::env(START)] ? $::env(START) : "build/flow/14_leakage.odb"}] [ord::get_db_block]
 write_db build/eco/17_eco.odb

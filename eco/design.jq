@@ -1,4 +1,3 @@
 .files |= map(sub("^rtl/"; "build/eco/src/rtl/"))
 | .bench.files |= map(sub("^tb/"; "build/eco/src/tb/"))
 | .model |= sub("^tb/"; "build/eco/src/tb/")
-| .bench.plusargs += ["+test=counter_clear", "+test=counter_saturate"]

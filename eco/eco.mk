@@ -173,7 +173,7 @@ eco-pin-table:
 	$(MAKE) --no-print-directory pin-table PIN_DB=$(ECO_FINAL)/amu.odb PIN_TABLE=$(ECO_FINAL)/pins.csv
 
 # sign-off of release 1.2
-signoff-eco-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/amu.odb $(ECO_FINAL)/amu.gds eco-pin-table
+signoff-eco-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/amu.odb $(ECO_FINAL)/amu.gds $(ECO_OUT)/amu_eco_frozen.toml eco-pin-table
 	signoff run signoff/amu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_OUT)/signoff
 
 # own checks of release 1.2 on the ECO's final database, in a folder of their
@@ -184,7 +184,12 @@ ECO_CHECK_SETTINGS := $(ECO_SOURCES) CHECK_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_DB=$
 	CHECKS_OUT=$(ECO_OUT)/checks CHAIN_ORDER=$(ECO_OUT)/scan_chains.txt VIEWS_DIR=$(ECO_FINAL) \
 	HANDOFF_SDC_DIR=$(ECO_FINAL) HANDOFF_SPEF=$(ECO_FINAL)/amu.spef
 
-.PHONY: check-eco-guard check-port-drive eco-port-report
+.PHONY: check-eco-guard check-port-drive eco-port-report eco-check-fourstate-rtl
+
+# the four-state check of the patched rtl, for its planted fault: the
+# patched copy is made afresh from rtl/ first
+eco-check-fourstate-rtl: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory check-fourstate-rtl $(ECO_CHECK_SETTINGS)
 
 eco-checks: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) CHECKS="$(ECO_CHECKS)"
@@ -201,10 +206,12 @@ check-eco-guard:
 
 # every output port and every new repeater input within 320 ps at SS, TT and FF
 # on the final extraction; eco-port-report writes the same table for the start
+PORT_DRIVE_PINS ?= eco12_port_*/A
+
 check-port-drive:
 	mkdir -p $(ECO_OUT)/checks
 	PORT_REPORT_DATABASE=$(ECO_FINAL)/amu.odb PORT_REPORT_PARASITICS=$(ECO_FINAL)/amu.spef \
-	  PORT_REPORT_FILE=$(ECO_OUT)/checks/port_report.txt PORT_REPORT_PINS='eco12_port_*/A' PORT_REPORT_STRICT=1 \
+	  PORT_REPORT_FILE=$(ECO_OUT)/checks/port_report.txt PORT_REPORT_PINS='$(PORT_DRIVE_PINS)' PORT_REPORT_STRICT=1 \
 	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/port_report.tcl 2>&1 | grep "FLW-162\|Error"
 
 eco-port-report:
@@ -227,3 +234,8 @@ $(ECO_OUT)/unit/lane/Vamu_lane_tb: $(ECO_DESIGN)
 eco-lane-test: $(ECO_OUT)/unit/lane/Vamu_lane_tb
 	$< +verilator+quiet | tee $(ECO_OUT)/unit/lane/run.log | tail -2
 	@tail -1 $(ECO_OUT)/unit/lane/run.log | grep -q '^[0-9]* passed, 0 failed$$'
+
+# the sign-off's [frozen] table with the patch's cells and nets named; the
+# committed copy in signoff/ must equal it
+$(ECO_OUT)/amu_eco_frozen.toml: $(ECO_OUT)/15_patch.odb eco/frozen_except.py
+	python3 eco/frozen_except.py --lists $(ECO_OUT) --out $@

@@ -1,6 +1,6 @@
 # the start's timing, from which every floor of the stage comes
-set parasitics build/flow/eco/eco.spef
-read_db build/flow/14_leakage.odb
+set parasitics [expr {[info exists ::env(START_SPEF)] ? $::env(START_SPEF) : "build/flow/eco/eco.spef"}]
+read_db [expr {[info exists ::env(START)] ? $::env(START) : "build/flow/14_leakage.odb"}]
 source eco/timing.tcl
 
 set figures [timing_figures]

@@ -274,18 +274,23 @@ foreach inst $patch_insts {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
-    $inst setPlacementStatus LOCKED
+# legalize the new cells alone: every start cell is locked around the
+# detailed placement and takes its own status back after it
+proc legalize_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 1]
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      $inst setPlacementStatus [lindex [dict get $::start_cells [$inst getName]] 1]
+    }
   }
+  check_placement -verbose
 }
-check_placement -verbose
+legalize_new_cells
 
 # clock roots
 # a clock net's root is its clock port or the clock gate that drives it,
@@ -552,18 +557,7 @@ foreach net [$block getNets] {
   }
 }
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] ne "LOCKED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 1]
-  }
-}
-check_placement -verbose
+legalize_new_cells
 
 # patch nets
 # every new net and every start net whose pins changed is routed again, and
@@ -590,6 +584,203 @@ foreach name $patch_nets {
   }
 }
 say "wires cleared on $cleared start nets"
+
+# pin access
+# The router reaches the cells' M1 pins from M2, and a held M2 wire or via pad
+# across a new cell's pin leaves it a short that it cannot mend: the held
+# wires are fixed shapes in its session. The first routed patch kept over 300
+# markers after eight passes. So a new cell whose pins have no free M2 track
+# moves to the nearest free site where each pin has one: an M2 track crossing
+# the pin with no held M2 shape within 60 nm on either side.
+source eco/guard.tcl
+set site_rows {}
+set row_x 1e12
+set row_y 1e12
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set row_x [expr {min($row_x, $x)}]
+  set row_y [expr {min($row_y, $y)}]
+  dict lappend site_rows $y [list $x [expr {$x + [$row getSiteCount] * [$site getWidth]}] [$row getOrient]]
+}
+set row_x [expr {int($row_x)}]
+set row_y [expr {int($row_y)}]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+proc row_span {y_low y_high} {
+  set first [expr {($y_low - $::row_y) / $::row_height}]
+  set last [expr {($y_high - 1 - $::row_y) / $::row_height}]
+  lsort -integer -unique [list $first $last]
+}
+set is_new {}
+foreach inst $patch_insts {
+  dict set is_new [$inst getName] 1
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set row [expr {([$box yMin] - $row_y) / $row_height}]} {$row * $row_height + $row_y < [$box yMax]} {incr row} {
+    dict lappend occupied $row [list [$box xMin] [$box xMax]]
+  }
+}
+set pads {}
+foreach via [[ord::get_db_tech] getVias] {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M2"} {
+      dict set pads [$via getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set held_m2 {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      if {![dict exists $pads $name]} {
+        continue
+      }
+      lassign [dict get $pads $name] x1 y1 x2 y2
+      set rect [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    } elseif {[lindex $shape 0] eq "M2"} {
+      set rect [lrange $shape 1 4]
+    } else {
+      continue
+    }
+    lassign $rect x1 y1 x2 y2
+    for {set row [expr {($y1 - $row_y) / $row_height}]} {$row * $row_height + $row_y < $y2} {incr row} {
+      dict lappend held_m2 $row $rect
+    }
+  }
+}
+
+proc overlaps {intervals low high} {
+  foreach interval $intervals {
+    if {[lindex $interval 0] < $high && [lindex $interval 1] > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the longest M1 bar of each signal pin of a master, as x centre and y range
+set master_bars {}
+proc pin_bars {master} {
+  if {[dict exists $::master_bars [$master getName]]} {
+    return [dict get $::master_bars [$master getName]]
+  }
+  set bars {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set longest {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M1" && ($longest eq "" || [$box getDY] > [lindex $longest 3])} {
+          set longest [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box getDY]]
+        }
+      }
+    }
+    if {$longest ne ""} {
+      lappend bars [lrange $longest 0 2]
+    }
+  }
+  dict set ::master_bars [$master getName] $bars
+  return $bars
+}
+
+proc free_track {x low high} {
+  set covered {}
+  foreach row [row_span $low $high] {
+    if {![dict exists $::held_m2 $row]} {
+      continue
+    }
+    foreach rect [dict get $::held_m2 $row] {
+      lassign $rect x1 y1 x2 y2
+      if {$x1 < $x + 60 && $x2 > $x - 60 && $y1 < $high + 29 && $y2 > $low - 29} {
+        lappend covered [list [expr {$y1 - 29}] [expr {$y2 + 29}]]
+      }
+    }
+  }
+  for {set y [expr {$low + 9}]} {$y <= $high - 9} {incr y 3} {
+    if {![overlaps $covered $y [expr {$y + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pins_reachable {master x y orient} {
+  foreach bar [pin_bars $master] {
+    lassign $bar bar_x low high
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$::row_height - $high}] [expr {$::row_height - $low}]] low high
+    }
+    if {$orient in {MY R180}} {
+      set bar_x [expr {[$master getWidth] - $bar_x}]
+    }
+    if {![free_track [expr {$x + $bar_x}] [expr {$y + $low}] [expr {$y + $high}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set moved_for_access 0
+foreach inst $patch_insts {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [$inst getLocation] x y
+  if {[pins_reachable $master $x $y [$inst getOrient]]} {
+    continue
+  }
+  set home [list $x [expr {$x + $width}]]
+  set home_row [expr {($y - $row_y) / $row_height}]
+  set home_site [expr {($x - $row_x) / $site_width}]
+  set trials {}
+  for {set dr -15} {$dr <= 15} {incr dr} {
+    for {set ds -300} {$ds <= 300} {incr ds} {
+      lappend trials [list [expr {abs($dr) * $row_height + abs($ds) * $site_width}] [expr {$home_row + $dr}] [expr {$home_site + $ds}]]
+    }
+  }
+  set found 0
+  foreach trial [lsort -integer -index 0 $trials] {
+    lassign $trial distance row site
+    set tx [expr {$row_x + $site * $site_width}]
+    set ty [expr {$row_y + $row * $row_height}]
+    set orient ""
+    if {[dict exists $site_rows $ty]} {
+      foreach segment [dict get $site_rows $ty] {
+        lassign $segment low high segment_orient
+        if {$tx >= $low && $tx + $width <= $high} {
+          set orient $segment_orient
+        }
+      }
+    }
+    if {$orient eq "" || ([dict exists $occupied $row] && [overlaps [dict get $occupied $row] $tx [expr {$tx + $width}]])} {
+      continue
+    }
+    if {![pins_reachable $master $tx $ty $orient]} {
+      continue
+    }
+    set home_intervals [dict get $occupied $home_row]
+    dict set occupied $home_row [lreplace $home_intervals [lsearch -exact $home_intervals $home] [lsearch -exact $home_intervals $home]]
+    $inst setOrient $orient
+    $inst setLocation $tx $ty
+    dict lappend occupied $row [list $tx [expr {$tx + $width}]]
+    incr moved_for_access
+    set found 1
+    break
+  }
+  if {!$found} {
+    utl::error FLW 2016 "no free site with M2 access to every pin near [$inst getName]"
+  }
+}
+check_placement -verbose
+say "pin access: $moved_for_access new cells moved to a site where every pin has a free M2 track"
 set stream [open build/eco/patch_nets.txt w]
 foreach name $patch_nets {
   puts $stream $name

@@ -85,7 +85,7 @@ utl::info FLW 1806 [format "route: %d nets held as special wires (%d shapes), %d
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -verbose
-detailed_route -output_drc $work/drc.rpt -verbose 1
+detailed_route -output_drc $work/drc.rpt -drc_report_iter_step 5 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 utl::info FLW 1807 "route: the router left $markers markers"
 if {$markers != 0} {

@@ -1,4 +1,4 @@
-include = "signoff/amu.limits.toml"
+include = ["signoff/amu.limits.toml", "signoff/amu_eco_frozen.toml"]
 design = "build/eco/design.json"
 patience = 4
 
@@ -113,16 +113,70 @@ what = "unread_input"
 names = ["csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "the writable registers hold at most six bits, so the upper write data bits are not read"
 
-# release 1.2: a functional ECO on the routed database of release 1.1 before
-# fill, with only the patch's nets routed again
-[frozen]
-start = "build/flow/14_leakage.odb"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = []
-reason = "the patch's nets are routed again, and the cells that the patch removes or renames are named"
+# release 1.2: the [frozen] table, with the patch's cells and nets named, is
+# written by eco/frozen_except.py from the patch stage's lists
 
 # committed views
 [[rebuilt]]
 committed = "doc/pins.csv"
 built = "build/eco/final/pins.csv"
+
+[[rebuilt]]
+committed = "signoff/amu_eco_frozen.toml"
+built = "build/eco/amu_eco_frozen.toml"
+
+# own checks, each against a planted fault
+# scan shift: a flop halfway along chain 3 takes SI from its own D net
+[[fault]]
+name = "broken_scan_chain"
+build = "env DESIGN=build/eco/final/amu.odb CHAIN_ORDER=build/eco/scan_chains.txt NETLIST=build/eco/checks/selftest/broken/amu.v BROKEN_DB=build/eco/final/amu.odb openroad -no_init -no_splash -exit tests/cases/checks/break_chain.tcl"
+command = "make check-scan FINAL_DB=build/eco/final/amu.odb CHAIN_ORDER=build/eco/scan_chains.txt CHECKS_OUT=build/eco/checks"
+says = "does not take SI from"
+needs = ["build/eco/final/amu.odb", "build/eco/scan_chains.txt"]
+
+# four-state reset on the patched rtl: the reset synchronizers lose their
+# asynchronous clear
+[[fault]]
+name = "reset_sync_unreset"
+patch = "tests/faults/reset_sync_unreset.patch"
+command = "make eco-check-fourstate-rtl"
+says = "power-up: rsp_valid = x"
+
+# rebank comparison: beats compared without their cycle
+[[fault]]
+name = "stream_cycle_ignored"
+patch = "tests/faults/compare_streams_no_cycle.patch"
+command = "make rebank-selftest"
+says = "streams one cycle apart compared equal"
+
+# the ECO stage's guard (proc guard_patch), run by make check-eco-guard on
+# the final database damaged in three ways
+[[fault]]
+name = "moved_start_cell"
+build = "env KIND=move openroad -no_init -no_splash -exit tests/cases/eco/bad_patch.tcl"
+command = "make check-eco-guard"
+says = "changed outside the patch"
+needs = ["build/flow/14_leakage.odb", "build/eco/final/amu.odb", "build/eco/patch_cells.txt", "build/eco/patch_nets.txt", "build/eco/removed_nets.txt"]
+
+[[fault]]
+name = "swapped_start_cell"
+build = "env KIND=master openroad -no_init -no_splash -exit tests/cases/eco/bad_patch.tcl"
+command = "make check-eco-guard"
+says = "changed outside the patch"
+needs = ["build/flow/14_leakage.odb", "build/eco/final/amu.odb", "build/eco/patch_cells.txt", "build/eco/patch_nets.txt", "build/eco/removed_nets.txt"]
+
+[[fault]]
+name = "moved_held_wire"
+build = "env KIND=wire openroad -no_init -no_splash -exit tests/cases/eco/bad_patch.tcl"
+command = "make check-eco-guard"
+says = "changed outside the patch"
+needs = ["build/flow/14_leakage.odb", "build/eco/final/amu.odb", "build/eco/patch_cells.txt", "build/eco/patch_nets.txt", "build/eco/removed_nets.txt"]
+
+# port drive: the start's ports, three of them over 320 ps, in place of the
+# final database's
+[[fault]]
+name = "ports_without_repeaters"
+build = "cp build/flow/14_leakage.odb build/eco/final/amu.odb && cp build/flow/eco/eco.spef build/eco/final/amu.spef"
+command = "make check-port-drive PORT_DRIVE_PINS="
+says = "output ports and 0 listed pins over 320 ps"
+needs = ["build/flow/14_leakage.odb", "build/flow/eco/eco.spef", "build/eco/final/amu.odb", "build/eco/final/amu.spef"]

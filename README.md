@@ -14,10 +14,30 @@ The picture shows the signed-off layout of the second closing pass after detaile
 |---|---|---|---|
 | 1.0 | the flow and RTL of commit 7c06d48 | commit aa028af (tag `v1.0`, which a fresh clone does not have) | first release |
 | 1.1 | commit 268ece3 (flow: the leakage stage) | commit 89c2604 | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
+| 1.2 | this commit (the ECO in `eco/`, on 1.1's flow) | not yet released: its release run has not been made | the four event counters cleared by a register write, made as a functional ECO on 1.1's routed database with only the patch's nets routed again; repeaters on the three `scan_out` ports over 320 ps |
 
 A release builds from a clean checkout of its commit with `make signoff`, in an empty build folder: make judges its cache by dates, so a build folder of another release would keep that release's results.
 
 ## Status
+
+Release 1.2 is not signed off yet.
+Its ECO, sign-off configuration and own checks are in place and were run on a development build (below), and its release run, one clean `make signoff` of the committed tree in an empty build folder, is the first job of the next session.
+
+Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
+The change is made as a late change reaches a signed-off block, as a functional ECO on the routed database of release 1.1 before fill (`14_leakage.odb`), whose placement and wiring stay.
+`rtl/`, `tb/`, `tests/` and `flow/` stay as released in 1.1, so the checkout still builds release 1.1 and `signoff/amu.toml` still signs it off (`make signoff-base`).
+The RTL change, the reference model, the bench's tests and the unit test's cases are patches in `eco/`, which make applies to a copy under `build/eco/src`; `signoff/amu_eco.toml` includes the same locked limits and reads the patched copy.
+The ECO's synthesis runs the flow's own script and settings in a work folder of its own (`build/eco/orfs`), after 1.1's synthesis.
+`eco/patch_cones.py` finds the patch by function, because synthesis maps unchanged logic differently from run to run: it simulates every net of both netlists on the same weighted random values of the registers, ports and macro outputs, and takes a net of the new netlist as a leaf of the patch only where an old net with the same values and support is proved equal to it, by equal structure or on every value of a support of at most 20 inputs.
+Registers whose function changed, new registers and their cones back to those leaves are copied into the database under the prefix `eco12_` (registers keep the names of the new netlist); start cells that nothing reads any more are removed.
+The stage places the new cells near what they connect to and legalizes them with every start cell locked, moves any new cell whose pins have no free M2 track to the nearest site where they have one, hangs new flip-flops on leaf nets of their own clocks and stitches them into the chains, and repairs the copied cones with every start cell and net `dont_touch`.
+Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
+Parasitics are extracted in a session of their own, and the close stage (`eco/close.tcl`) times both modes at SS, TT and FF against floors from the start in the same build, gives a new cell its LVT twin only where a setup floor needs it, and stops when a start cell outside the patch moved or changed master or a net outside it lost or changed a wire (`eco/guard.tcl`, also `make check-eco-guard`).
+The same stage plans repeaters on the measured routes of the output ports over 320 ps (`scan_out[4]` at 436 ps, `scan_out[14]` at 402 ps and `scan_out[5]` at 379 ps at SS in 1.1, under the constraints' 5 fF load), and `make check-port-drive` holds every output port and every repeater input to 320 ps at SS, TT and FF.
+
+The release run of 1.2 is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, started first in a session on a quiet machine, with its start and end written beside the build.
+If it fails, the failure is found in its logs, mended in a commit, and `make signoff` is started again in the same build folder, which goes on from the first stage whose inputs changed; a failure in the stages of release 1.1 up to `14_leakage.odb`, which reproduced byte for byte in the development build, is recorded and the run is started again in an empty folder.
+The record (`runs/eco-1.2.rst`) then gives every run with its start, end, wall time and what failed, `runs/signoff.csv` gains the rows of the `--record` run that passed, and this README states the wall time and whether 1.2 was built by one `make signoff`.
 
 Release 1.1 is signed off: its layout was built with the flow of commit 268ece3, and its records and documents are those of the commit named in the table above. `signoff run signoff/amu.toml --release` on the same build, with its own output folder, gave SIGNOFF PASS (32 checks passed, `[frozen]` and record among them; antenna and levels not applicable). `signoff/pending` is empty.
 
@@ -47,14 +67,18 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **ECO routing (the flow's main open weakness).** The ECO stage's branch for added or resized cells clears every signal wire and routes the die again. It has never run, and it is not an ECO route: any later functional or metal-only change would cost a full detailed route (62 minutes on 12 threads in the release-1.1 build, 2 h 13 min in the second closing pass), and the routing of unchanged nets would not be kept, so no such change could be signed off against a `[frozen]` start. The next step is an incremental route of the changed nets only, on a routed database whose other nets are held, and spare cells placed after global placement (inputs tied, `dont_touch`) so that a metal-only fix has gates to use. Releases 1.0 and 1.1 add no cell after routing, so neither took that branch.
-- **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. This release changes no layout, so the grid is 1.0's.
+- **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
+- **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
+- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch takes tens of minutes (runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
+- **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served (`build/eco/reports/patch_cones.rpt`).
+- **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
+- **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
 - **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
 - **CI time.** `make ci` takes 32 to 40 minutes against the 20-minute aim (9 passed, 0 failed in 2,422 s from a clean clone of 7c06d48, beside a sign-off run), with the layout lane as the long pole.
 - **Leakage left after 1.1.** By the own script at TT the clock network keeps 7.9 uW of LVT leakage (a third of 1.1's 24.3 uW), by rule, since its delays set the tree's balance; taking it back needs a clock tree built with RVT buffers at the clock tree stage and balanced again, which is a layout pass. The 4,258 LVT candidates left would save 6.4 uW more, but all but 2.9 uW of it lie on paths with 25 to 50 ps of setup slack at SS, where a register's swap costs more than the slack above the 25 ps floor (runs/leakage-1.1.rst).
 - **Leakage stage: suspects of a miss.** The cells taken back for a miss are those on its path, the loads of the path's nets, the registers on the clock nets of the path's registers and the endpoint's fan-in cone. Flip-flops on the upper nets of the capture register's clock path and of a port's reference register are not among them, so a hold miss of 0.013 ps at TT on `u_exec.g_lane[2].g_alu.u_lane.x2_unsigned/SI` (from the port `scan_in[6]`) was found only by halving its batches, and 79 cells in five groups were left out. The stage also runs 30 minutes, most of it in one thread.
-- **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`; moving it into `flow/swap_rules.tcl` would change the stage's inputs after the release build, so it waits for the next change of the stage.
-- **The issue's figure of 1.0's thresholds.** 1.0 was not nearly all LVT: 59,481 of its 87,608 standard cells were RVT already, most of the combinational cells among them, and they leaked 8% of the standard cells' total (runs/leakage-1.1.rst).
+- **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`, and the ECO repeats the frozen flow's GDS rule (`eco/eco.mk` against `flow/backend.mk`) and its parser of electrical violators (`eco/timing.tcl` against `flow/leakage.tcl`); `flow/` stays as released while release 1.1 must build from it, so they wait for the next layout pass.
+- **1.0's thresholds.** Release 1.0 was not nearly all LVT, as the plan of release 1.1 took it to be: 59,481 of its 87,608 standard cells were RVT already, most of the combinational cells among them, and they leaked 8% of the standard cells' total (runs/leakage-1.1.rst).
 
 ## Targets and results
 
@@ -111,7 +135,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage`, the unit tests of the lane and the register block, the rebank proof, the flow through global placement with the floorplan and constraint checks, `signoff run --early` on the placed database, the four-state reset simulation on the RTL and the synthesized netlist, and each own check on its bad input.
+It runs `signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage` and the same for `signoff/amu_eco.toml` on the patched copy of release 1.2, the unit tests of the lane and the register block on the released sources and on the patched copy, the rebank proof, the flow through global placement with the floorplan and constraint checks, `signoff run --early` on the placed database, the four-state reset simulation on the RTL and the synthesized netlist, and each own check on its bad input.
 On a machine with 12 cores or more the layout steps and the rest run as two lanes side by side, each step logged under `build/ci/` and printed in full when it fails.
 
 | target | what it does |
@@ -128,4 +152,11 @@ On a machine with 12 cores or more the layout steps and the rest run as two lane
 | `make leakage` | the leakage recovery stage: `14_leakage.odb` from `13_eco.odb` and the ECO stage's SPEF (`make eco-parasitics`) |
 | `make check-swaps` | the leakage stage's database against its start by the stage's own guard: nothing but LVT cells off the clock network taking their RVT twins (`SWAP_START`, `SWAP_DB` name others) |
 | `make leakage-report` | standard-cell leakage by threshold class and group at TT, SS and FF, binned by setup slack at SS (`LEAKAGE_DB`, `LEAKAGE_SPEF`; `SIGNOFF_POWER` adds a sign-off run's leakage of the same cells) |
-| `make signoff` | the layout, the ECO and leakage stages, the hand-off views, every check of the `signoff` command with `--record`, and the own checks; 4 h 31 min for release 1.0 as one command on a quiet machine, to which release 1.1 adds the leakage stage's 30 minutes (runs/leakage-1.1.rst) |
+| `make eco-sources` | the patched copy of release 1.2 under `build/eco/src`, with its design file `build/eco/design.json` |
+| `make eco-sim`, `make eco-rebank`, `make eco-csr-test`, `make eco-lane-test` | the bench runs, the rebank proof and the unit tests on the patched copy |
+| `make eco-synth` | the patched RTL synthesized by the flow's own script and settings in `build/eco/orfs`, after 1.1's synthesis |
+| `make eco-patch`, `make eco-close`, `make eco-gds`, `make eco-views` | the ECO's stages on `14_leakage.odb`: the patch (`15_patch.odb`), the route of its nets (`16_route.odb`), extraction, the floors, threshold and guard (`17_eco.odb`), then fill, GDS and views under `build/eco/final` by the released scripts |
+| `make eco-checks` | the own checks on the ECO's final database, in `build/eco/checks`, with the ECO's netlist, chain order, views, constraints and parasitics, the guard (`make check-eco-guard`) and the port transitions (`make check-port-drive`) |
+| `make eco-port-report` | the transition of every output port at SS, TT and FF under the hand-off load, with its driver and wire length, on 1.1's database |
+| `make signoff` | release 1.2: the layout of release 1.1 through its leakage stage, the ECO, its views, every check of the `signoff` command on `signoff/amu_eco.toml` with `--record`, and the own checks on the ECO's final database |
+| `make signoff-base` | release 1.1: its layout, finish, views, every check of the `signoff` command on `signoff/amu.toml` with `--record`, and the own checks; 4 h 31 min for release 1.0 as one command on a quiet machine, to which release 1.1 adds the leakage stage's 30 minutes (runs/leakage-1.1.rst) |
