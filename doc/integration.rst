@@ -8,10 +8,13 @@ The wide interfaces leave the block on its south edge, which faces the channel c
 The register port, the clocks, the resets and the scan ports are on the west edge.
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
-This manual describes version 1.1 of the block.
-Version 1.1 has the layout of version 1.0 (the second closing pass) with 16,599 LVT standard cells swapped for their RVT twins, which the kit draws alike apart from the threshold implant: the outline, pins, supplies, placement, clock tree and routing are unchanged, and the sign-off command's ``[frozen]`` check held them to the database before the swaps.
+This manual describes version 1.2 of the block.
+Version 1.2 has the layout of version 1.1 with a functional patch in the register block, which lets a register write clear an event counter (Interface, section Registers), and with repeaters on the three ``scan_out`` ports whose transition was over the kit's 320 ps bound.
+The outline, pins, pin order, supplies and the placement of every other cell are unchanged, and the wires of every net outside the patch too, which the sign-off command's ``[frozen]`` check holds to version 1.1's routed database.
+Version 1.1 has the layout of version 1.0 (the second closing pass) with 16,599 LVT standard cells swapped for their RVT twins, which the kit draws alike apart from the threshold implant.
+Version 1.2 is not signed off yet: its release run, one clean ``make signoff``, has not been made.
 Figures that come from a layout run name that run.
-Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change.
+Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change; figures named "1.2 development build" are from the ECO run on a build of 1.1's flow (run record eco-1.2) and stand until the release run of 1.2 replaces them.
 
 Outline
 -------

@@ -18,11 +18,14 @@ This document describes the implementation behind it.
 The block is one flat level, ``amu``, on ASAP7.
 The RTL is SystemVerilog, synthesis uses OpenROAD-flow-scripts, and the project's Tcl stages take the netlist from floorplan to GDS.
 
-This is version 1.1 of the block.
+This is version 1.2 of the block.
 Version 1.0 (the RTL and flow of commit 7c06d48, released at commit aa028af) was the build of the second closing pass, which the sign-off command passed (run record closing-pass-2).
 Version 1.1 keeps 1.0's RTL, testbench, floorplan, clock tree and routing, and adds one flow stage after the ECO stage that swaps LVT standard cells for their RVT twins where the timing allows (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power.
 Its build is ``make eco`` at aa028af followed by ``make signoff`` at commit 268ece3 in the same build folder of a clean clone (run record leakage-1.1).
 The sign-off command passed that build (SIGNOFF PASS, with ``[frozen]`` holding it to the database before the new stage), and the project's own checks passed on it (run record leakage-1.1). ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record leakage-1.1).
+Version 1.2 lets a register write clear an event counter (Interface, section Registers), made as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), and drives the three ``scan_out`` ports that were over the kit's transition bound through repeaters.
+Where this document gives a figure of the layout without naming 1.2, it is 1.1's, which the ECO does not change outside its patch.
+Version 1.2 is not signed off yet: its release run, one clean ``make signoff``, has not been made, and its figures here come from the development build (run record eco-1.2).
 
 Targets
 -------
@@ -738,6 +741,32 @@ The ranked cells are swapped in batches of 2,000 in ``func``; each batch is chec
 The floors come from the start database in the same build: at SS no endpoint's setup slack below the smaller of its start slack and 25 ps (2% of the period); at every corner no hold slack below the smaller of the endpoint's start slack and the start's worst plus 1 ps; transition and load within the kit's limits at SS, TT and FF, with the transition bound 10 ps under 320 ps, and the few start violators (ports under the constraints' 5 fF load) no worse.
 The worst setup slack at SS and the worst hold slack at every corner, in both modes, are checked against the start before the database is written.
 The stage stops with an error if a cell was added, removed, moved or resized, or if a clock network cell changed master; ``make check-swaps`` runs the same test on the written database.
+
+Functional ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the counter clear as a functional ECO on ``14_leakage.odb``, the routed database of release 1.1 before fill, whose placement and wiring stay.
+The frozen design's RTL and scripts stay as released, so make rebuilds that database, and every change to the RTL and the bench is a patch in ``eco/`` that make applies to a copy under ``build/eco/src``.
+The patched RTL is synthesized by the flow's own script and settings in a work folder of its own.
+
+Synthesis maps unchanged logic differently from one run to the next (other gates, other thresholds, other buffers on high-fanout nets), so the patch is found by function (``eco/patch_cones.py``).
+Every net of both netlists is simulated on the same 4,096 random values of the registers, ports, macro outputs and clock gates, which both netlists name alike; the values are weighted in alternate words towards ones and towards zeros, because with even odds a 16-bit counter never reads 0xFFFF.
+A register of the new netlist whose data function differs from the register of the same name, or that is new, is patched with its cone back to nets of the old netlist with the same values and support that are proved equal to it, by equal structure or on every value of a support of at most 20 inputs.
+Matched on values alone, a leaf once differed from its partner on 2 of 4,096 patterns, and the sign-off's equivalence check found 9 counter bits wrong; with the proof it passes.
+The patch copies 90 changed and 10 new registers, all in ``u_csr``, and 622 cone cells; the old cones' cells that nothing reads any more are removed.
+
+New cells are named under the prefix ``eco12_`` and start as RVT; registers keep the names of the new netlist, so the equivalence check pairs them by name.
+They are placed at the mean of the pins that they connect to and legalized with every start cell locked.
+A new cell whose pins have no M2 track free of held wires moves to the nearest free site where every pin has one, because the router can not move a held wire that blocks a pin.
+New flip-flops are scan flops on a leaf net of their own clock, beside the nearest start register on the same clock root; synchronizer stages stay off the chains as in the start, and the others go into the chain of their clock after the nearest chain flop.
+The copied cones are repaired with every start cell and net ``dont_touch``, on the start's extracted parasitics for the start nets and estimates for the new ones.
+
+Only the patch's nets, new or with changed pins, are routed: ``eco/route_nets.tcl`` reads the patched DEF in a session of its own, turns every other net's wire into special wires, routes the patch's nets with the flow's layers, and writes their wiring, which ``eco/splice_nets.tcl`` encodes into the patched database.
+The router started on the routed database with a few nets unrouted had routed every net again in the second closing pass, so no whole-die router runs.
+Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times both modes at SS, TT and FF against floors from the start in the same build: at SS no endpoint below the smaller of its start slack and 25 ps (a patch endpoint has no start slack, so 25 ps), no mode's worst setup slack below the start's, the worst hold slack at FF no lower than the start's, and no new transition or load violator.
+A new cell on a path below its setup floor takes its LVT twin.
+The stage stops when a start cell outside the patch moved or changed master, or a net outside the patch lost or changed a wire or via.
+Output ports over the kit's 320 ps transition bound get repeaters in the same patch, sized and placed from the measured route of the port's net, so that the port and every repeater input meet 320 ps at SS, TT and FF.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

@@ -729,58 +729,126 @@ proc pins_reachable {master x y orient} {
   return 1
 }
 
-set moved_for_access 0
-foreach inst $patch_insts {
+# every M1 shape of every pin clear of held M2 within 80 nm on either side,
+# and a free site beside the cell: the first routed patch with only one
+# free track a pin kept 17 markers after 24 passes, all at new cells'
+# pins and most of them on XOR2 and XNOR2, whose pins have several bars
+proc pins_clear {master x y orient} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M1"} {
+          continue
+        }
+        set low [$box yMin]
+        set high [$box yMax]
+        set left [$box xMin]
+        set right [$box xMax]
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$::row_height - $high}] [expr {$::row_height - $low}]] low high
+        }
+        if {$orient in {MY R180}} {
+          lassign [list [expr {[$master getWidth] - $right}] [expr {[$master getWidth] - $left}]] left right
+        }
+        foreach row [row_span [expr {$y + $low}] [expr {$y + $high}]] {
+          if {![dict exists $::held_m2 $row]} {
+            continue
+          }
+          foreach rect [dict get $::held_m2 $row] {
+            lassign $rect x1 y1 x2 y2
+            if {$x1 < $x + $right + 80 && $x2 > $x + $left - 80 && $y1 < $y + $high && $y2 > $y + $low} {
+              return 0
+            }
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# nearest free site within rows and sites of a cell's own, as {x y orient},
+# where the pins pass a test, with a free site on either side when asked
+proc nearest_site {inst rows sites test gap} {
   set master [$inst getMaster]
   set width [$master getWidth]
   lassign [$inst getLocation] x y
-  if {[pins_reachable $master $x $y [$inst getOrient]]} {
-    continue
-  }
-  set home [list $x [expr {$x + $width}]]
-  set home_row [expr {($y - $row_y) / $row_height}]
-  set home_site [expr {($x - $row_x) / $site_width}]
+  set home_row [expr {($y - $::row_y) / $::row_height}]
+  set home_site [expr {($x - $::row_x) / $::site_width}]
+  set margin [expr {$gap ? $::site_width : 0}]
   set trials {}
-  for {set dr -15} {$dr <= 15} {incr dr} {
-    for {set ds -300} {$ds <= 300} {incr ds} {
-      lappend trials [list [expr {abs($dr) * $row_height + abs($ds) * $site_width}] [expr {$home_row + $dr}] [expr {$home_site + $ds}]]
+  for {set dr -$rows} {$dr <= $rows} {incr dr} {
+    for {set ds -$sites} {$ds <= $sites} {incr ds} {
+      lappend trials [list [expr {abs($dr) * $::row_height + abs($ds) * $::site_width}] [expr {$home_row + $dr}] [expr {$home_site + $ds}]]
     }
   }
-  set found 0
   foreach trial [lsort -integer -index 0 $trials] {
     lassign $trial distance row site
-    set tx [expr {$row_x + $site * $site_width}]
-    set ty [expr {$row_y + $row * $row_height}]
+    set tx [expr {$::row_x + $site * $::site_width}]
+    set ty [expr {$::row_y + $row * $::row_height}]
     set orient ""
-    if {[dict exists $site_rows $ty]} {
-      foreach segment [dict get $site_rows $ty] {
+    if {[dict exists $::site_rows $ty]} {
+      foreach segment [dict get $::site_rows $ty] {
         lassign $segment low high segment_orient
         if {$tx >= $low && $tx + $width <= $high} {
           set orient $segment_orient
         }
       }
     }
-    if {$orient eq "" || ([dict exists $occupied $row] && [overlaps [dict get $occupied $row] $tx [expr {$tx + $width}]])} {
+    if {$orient eq ""} {
       continue
     }
-    if {![pins_reachable $master $tx $ty $orient]} {
+    set taken [expr {[dict exists $::occupied $row] ? [dict get $::occupied $row] : {}}]
+    set own [list $x [expr {$x + $width}]]
+    set index [lsearch -exact $taken $own]
+    if {$row == $home_row && $index >= 0} {
+      set taken [lreplace $taken $index $index]
+    }
+    if {[overlaps $taken [expr {$tx - $margin}] [expr {$tx + $width + $margin}]]} {
       continue
     }
-    set home_intervals [dict get $occupied $home_row]
-    dict set occupied $home_row [lreplace $home_intervals [lsearch -exact $home_intervals $home] [lsearch -exact $home_intervals $home]]
-    $inst setOrient $orient
-    $inst setLocation $tx $ty
-    dict lappend occupied $row [list $tx [expr {$tx + $width}]]
-    incr moved_for_access
-    set found 1
-    break
+    if {[$test $master $tx $ty $orient]} {
+      return [list $tx $ty $orient]
+    }
   }
-  if {!$found} {
+  return ""
+}
+
+set moved_for_access 0
+set not_clear 0
+foreach inst $patch_insts {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  lassign [$inst getLocation] x y
+  if {[pins_clear $master $x $y [$inst getOrient]]} {
+    continue
+  }
+  set site [nearest_site $inst 4 80 pins_clear 1]
+  if {$site eq ""} {
+    incr not_clear
+    if {[pins_reachable $master $x $y [$inst getOrient]]} {
+      continue
+    }
+    set site [nearest_site $inst 15 300 pins_reachable 0]
+  }
+  if {$site eq ""} {
     utl::error FLW 2016 "no free site with M2 access to every pin near [$inst getName]"
   }
+  lassign $site tx ty orient
+  set home_row [expr {($y - $row_y) / $row_height}]
+  set home_intervals [dict get $occupied $home_row]
+  set index [lsearch -exact $home_intervals [list $x [expr {$x + $width}]]]
+  dict set occupied $home_row [lreplace $home_intervals $index $index]
+  $inst setOrient $orient
+  $inst setLocation $tx $ty
+  dict lappend occupied [expr {($ty - $row_y) / $row_height}] [list $tx [expr {$tx + $width}]]
+  incr moved_for_access
 }
 check_placement -verbose
-say "pin access: $moved_for_access new cells moved to a site where every pin has a free M2 track"
+say "pin access: $moved_for_access new cells moved; $not_clear found no site nearby with every pin clear and keep a free M2 track a pin"
 set stream [open build/eco/patch_nets.txt w]
 foreach name $patch_nets {
   puts $stream $name

@@ -1,0 +1,69 @@
+Release 1.2: counter clear as a functional ECO (development build)
+==================================================================
+
+The ECO of release 1.2 was developed on a build of the committed tree stopped at ``make leakage`` (clean clone of the repository at the start of the work, empty build folder, 19:17 to 21:27, 2 h 10 min on 8 threads and 12 for the detailed route).
+Its ``14_leakage.odb`` is byte for byte the one of release 1.1's release build, and its synthesized netlist has 1.1's 74,651 cells.
+The release run of 1.2, one clean ``make signoff``, has not been made; the figures below are from the development build and from ECO stages run by hand on it while they were written.
+
+Synthesis of the patched RTL
+----------------------------
+
+``make eco-synth`` ran the flow's synthesis in ``build/eco/orfs`` and wrote 74,788 cells, in 4 minutes; a second run gave the same netlist byte for byte.
+Comparing the two netlists by structure found 7,706 changed registers in every unit, because synthesis maps unchanged logic differently from run to run:
+
+::
+
+    u_dram.head_way: BUFx2 <- AO21x1 <- OAI21x1 (1.1)  against  BUFx2 <- AO21x1 <- AO21x1 (1.2)
+    mwr_addr[0]: INVx1_ASAP7_75t_L (1.1)  against  INVx1_ASAP7_75t_R (1.2)
+
+``eco/patch_cones.py`` therefore compares by function: every net of both netlists is simulated on the same 4,096 weighted random values of the registers, ports, macro outputs and clock gates, through the Liberty functions of the kit's cells.
+By function, 90 registers changed and 10 are new, all in ``u_csr``, and none was removed.
+
+Leaves matched on values alone were wrong.
+The sign-off's equivalence check on the patched database (``signoff run --only equiv`` with a scratch configuration) failed twice:
+
+::
+
+    FAIL  equiv   5 of 6 items passed, 150 s
+          fail registers: 9 of 16037 registers' next states differ from the synthesised netlist: u_csr.error_count[11], u_csr.retry_count[0], ...
+    FAIL  equiv   5 of 6 items passed, 85 s
+          fail registers: 6 of 16037 registers' next states differ ...
+
+A second draw of random values found one of the leaf pairs differing on 2 of 4,096 patterns.
+A net of the new netlist is now a leaf only where an old net with the same values and the same support is proved equal to it, by equal structure (buffers looked through, thresholds left out) or on every value of a support of at most 20 inputs.
+The patch then has 622 cone cells and 569 leaf nets, and the equivalence check passed on the patched database before routing:
+
+::
+
+    PASS  equiv   6 of 6 items passed, 63 s
+
+A first run before that also failed because the kept registers kept 1.1's names, which synthesis had changed with the polarity of their enable (``retry_count[10]$_SDFFE_PN0P_`` in 1.1, ``$_SDFFE_PP0P_`` in 1.2); 47 registers had no partner.
+The 60 such registers are renamed in place to the new netlist's names, and ``[frozen]`` names their old names among the removed cells.
+
+Patch stage
+-----------
+
+The stage adds 640 cells (622 cone cells, 10 registers, 3 port repeaters and the repair's buffers) and removes 304 cells of the old cones.
+1,249 nets are routed again: 643 new nets and 606 start nets whose pins changed, of 84,766 nets (1.5%).
+The resizer first stopped on a start net with dont_touch loads:
+
+::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _003840_
+
+so every start net, not only the untouched ones, is ``dont_touch`` in the repair, and only new nets are buffered.
+
+Route of the patch's nets
+-------------------------
+
+The first route (3 threads) held 83,515 nets as 1,691,936 special shapes and ended its passes at 3,768, 1,281, 877, 618, 486, 445, 369, 334, 320, 272, 172, 150 and 126 markers before it was stopped.
+It had run beside the development build's own detailed route, which took 31.7 GB, and reached 14 GB itself, leaving 1 GB of the machine's 47 GB free, so an earlier start was stopped; in ``make signoff`` the two never run together.
+The new cells had been legalized by the detailed placer alone, and a held M2 wire across a pin is a fixed shape that the router cannot move.
+The second route started after 84 new cells were moved to sites where each pin has an M2 track free of held shapes within 60 nm; it ran on 8 threads:
+
+::
+
+    route: 83515 nets held as special wires (1691936 shapes), 1249 patch nets, 25.2 s
+    markers by pass: 3709 1104 837 428 304 234 84 72 71 39 30 30 22 21 21 21 25 25 25 18 17 17 17 ...
+
+Of the 21 markers at the fifteenth pass, all lay at pins of new cells, 11 of them XOR2x2 and XNOR2x2 cells, whose pins have several M1 bars, and 2 at the port repeaters (``drc.rpt-15.rpt``); 16 were M2 shorts against held nets and 5 spacing errors.
