@@ -270,7 +270,7 @@ Review of the release 1.2 plan
 
 Release 1.2 lets a register write clear an event counter, made as a functional ECO on the routed database of release 1.1 with only the patch's nets routed again, and mends the drive of the ``scan_out`` ports.
 Five findings against that plan were shown between the new function, the ECO flow and the rest of the project, and the ECO was written with their fixes.
-The runs named below are recorded in runs/eco-1.2.rst.
+The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is not signed off yet, and the rows say which runs are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +283,11 @@ The runs named below are recorded in runs/eco-1.2.rst.
    * - 17
      - The incremental global route with a whole-die detailed route routed every net again beside the kept wires in the second closing pass (2,746,404 markers at 39.7 GB after 36 minutes, then a crash), and the router moves neighbouring wires whatever FIXED or ``dont_touch`` say, so ``[frozen]`` on M1 to M9 could never pass.
      - The patch's nets are routed in a session of their own from the patched DEF, in which every other net is special with its shapes as special wires (``eco/route_nets.tcl``), and their wiring is written back into the patched database by the wire encoder (``eco/splice_nets.tcl``). No whole-die router runs in the ECO.
-     - ``[frozen]`` of ``signoff/amu_eco.toml`` on the wires and vias of M1 to M9 with only the patch's nets and cells excepted, and the route log, which names the nets that it routed
+     - the route logs of the development build, which name the 1,249 patch nets and no other, with 83,515 nets held (runs/eco-1.2.rst); ``[frozen]`` of ``signoff/amu_eco.toml`` on the wires and vias of M1 to M9 with only the patch's nets and cells excepted runs in the release run, which has not been made because the route does not yet end clean
    * - 18
      - 1.1's layout to ``14_leakage.odb``, its own finish and sign-off, and the ECO with its finish and sign-off do not fit in one session, and a run started before the ECO works reads a checkout without it.
      - ``make signoff`` builds 1.1's layout only to ``14_leakage.odb`` and signs off the ECO; 1.1's finish and sign-off are ``make signoff-base``. The ECO was developed on a build stopped at ``make leakage``, and the release run is a clean ``make signoff`` started first in a later session, by the rule that the README gives.
-     - the release run's record: one clean ``make signoff``, its start, end and wall time
+     - the release run's record: one clean ``make signoff``, its start, end and wall time (not made yet); the development build reached ``14_leakage.odb`` from a clean clone in 2 h 10 min, byte for byte 1.1's
    * - 19
      - The flow's work folder is fixed and the synthesis rebuilds by dates, so a patched synthesis run first or beside would overwrite 1.1's netlist, and the own checks would read 1.1's chain order, views, constraints and parasitics.
      - The ECO's synthesis runs the flow's own script and settings in ``build/eco/orfs``, after 1.1's synthesis; the own checks of the ECO run with ``make eco-checks`` in ``build/eco/checks`` on its final database, chain order, netlist, views, constraints and parasitics.
@@ -295,8 +295,8 @@ The runs named below are recorded in runs/eco-1.2.rst.
    * - 20
      - A clear sent as a toggle, as the snapshot is, would be raised again by a register-domain reset that returns the toggle to 0, and with the counter select unreset it would clear the last counter cleared, with no access in progress.
      - The clear crosses as a request level that falls with its answer, as the flush command does, so a reset of one side alone raises no clear.
-     - the bench's run ``counter_clear``: one clear, then a register-domain reset alone, then all four counters read unchanged; a hand mutant that sends the clear as a toggle fails it
+     - the bench's ``csr`` run, which holds the counter-clear cases: one clear, then a register-domain reset alone, then all four counters read unchanged; a hand mutant that sends the clear as a toggle fails it
    * - 21
      - ``scan_out[4]`` is driven by a BUFx2 at the last flop of chain 4 over a 272 um wire, and 436 ps of its transition at SS is mostly the wire's; a buffer beside the pin takes away only the 5 fF port load and leaves its own input at 340 to 355 ps.
      - Repeaters are planned on the measured route of each port over 320 ps (``eco/port_repeaters.tcl``): the route is split where a repeater sits, and the plan is accepted only when the port and each new input pin meet 320 ps at SS, TT and FF.
-     - the port transition report of the start and of the final database, with the repeaters' input pins in it (``make eco-port-report``, ``make check-port-drive``)
+     - the port transition report of the start (``make eco-port-report``: ``scan_out[4]`` 436.2 ps, ``scan_out[14]`` 402.3 ps and ``scan_out[5]`` 378.9 ps at SS); the report of the final database with the repeaters' input pins (``make check-port-drive``) runs in the release run, not made yet

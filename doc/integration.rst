@@ -399,6 +399,49 @@ The scan budgets and the ``clk`` budgets in ``shift`` are 40% of the clock perio
 The block was closed with a ``BUFx4_ASAP7_75t_R`` driving each input, the clock inputs included, and 5 fF on each output.
 All ports are registered inside the block except the ready inputs, which drive the load enables of their interface's output registers.
 
+Output transitions
+~~~~~~~~~~~~~~~~~~
+
+The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets (``make eco-port-report`` on release 1.1's database, and ``make check-port-drive`` on the final database, both on extracted parasitics).
+Every other output port of 660 is under 72 ps at SS.
+The kit bounds a transition at 320 ps, and the sign-off command's electrical check does not judge ports, so version 1.1 left three ``scan_out`` ports over it: each chain's output buffer, a ``BUFx3_ASAP7_75t_R`` beside the chain's last flip-flop, drives the port over 236 to 272 um of wire to the west edge.
+Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on it (``eco12_port_scan_out_N_buffer_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 14 14 20
+
+   * - port
+     - version
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - wire from its driver
+   * - ``scan_out[4]``
+     - 1.1
+     - 436.2
+     - 378.6
+     - 349.7
+     - 272.0 um
+   * - ``scan_out[14]``
+     - 1.1
+     - 402.3
+     - 350.0
+     - 324.9
+     - 271.9 um
+   * - ``scan_out[5]``
+     - 1.1
+     - 378.9
+     - 330.3
+     - 307.3
+     - 235.5 um
+   * - ``scan_out[3]``
+     - 1.1 and 1.2
+     - 313.1
+     - 266.3
+     - 244.8
+     - 194.9 um
+
 Liberty views
 ~~~~~~~~~~~~~
 

@@ -586,12 +586,10 @@ foreach name $patch_nets {
 say "wires cleared on $cleared start nets"
 
 # pin access
-# The router reaches the cells' M1 pins from M2, and a held M2 wire or via pad
-# across a new cell's pin leaves it a short that it cannot mend: the held
-# wires are fixed shapes in its session. The first routed patch kept over 300
-# markers after eight passes. So a new cell whose pins have no free M2 track
-# moves to the nearest free site where each pin has one: an M2 track crossing
-# the pin with no held M2 shape within 60 nm on either side.
+# The router reaches the cells' M1 pins from M2, and in its session the held
+# wires are fixed shapes: a held M2 wire or via pad over a new cell's pin
+# leaves it a short that it cannot mend. The first routed patch, legalized by
+# the detailed placer alone, kept over 300 markers after eight passes.
 source eco/guard.tcl
 set site_rows {}
 set row_x 1e12
@@ -656,6 +654,45 @@ foreach net [$block getNets] {
   }
 }
 
+# the supply grid's via stacks where the straps meet the rails: their M2
+# and M3 pads on the rail close the M3 track above them in the rows on both
+# sides, so a pin in that column is kept out like one under a held wire (the
+# second routed patch kept shorts with VDD on M3 under the strap at x =
+# 95.3 um). The vias' boxes are relative to their origin.
+set supply_pads {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      lassign [$box getViaXY] via_x via_y
+      foreach pad [$via getBoxes] {
+        if {[$pad getTechLayer] eq "NULL" || [[$pad getTechLayer] getName] ni {M2 M3}} {
+          continue
+        }
+        set x1 [expr {$via_x + [$pad xMin]}]
+        set x2 [expr {$via_x + [$pad xMax]}]
+        if {$x2 - $x1 > 2000} {
+          continue
+        }
+        set y1 [expr {$via_y + [$pad yMin] - $row_height}]
+        set y2 [expr {$via_y + [$pad yMax] + $row_height}]
+        for {set row [expr {($y1 - $row_y) / $row_height}]} {$row * $row_height + $row_y < $y2} {incr row} {
+          dict lappend supply_pads $row [list $x1 $y1 $x2 $y2]
+        }
+      }
+    }
+  }
+}
+
 proc overlaps {intervals low high} {
   foreach interval $intervals {
     if {[lindex $interval 0] < $high && [lindex $interval 1] > $low} {
@@ -665,74 +702,11 @@ proc overlaps {intervals low high} {
   return 0
 }
 
-# the longest M1 bar of each signal pin of a master, as x centre and y range
-set master_bars {}
-proc pin_bars {master} {
-  if {[dict exists $::master_bars [$master getName]]} {
-    return [dict get $::master_bars [$master getName]]
-  }
-  set bars {}
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set longest {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "M1" && ($longest eq "" || [$box getDY] > [lindex $longest 3])} {
-          set longest [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax] [$box getDY]]
-        }
-      }
-    }
-    if {$longest ne ""} {
-      lappend bars [lrange $longest 0 2]
-    }
-  }
-  dict set ::master_bars [$master getName] $bars
-  return $bars
-}
-
-proc free_track {x low high} {
-  set covered {}
-  foreach row [row_span $low $high] {
-    if {![dict exists $::held_m2 $row]} {
-      continue
-    }
-    foreach rect [dict get $::held_m2 $row] {
-      lassign $rect x1 y1 x2 y2
-      if {$x1 < $x + 60 && $x2 > $x - 60 && $y1 < $high + 29 && $y2 > $low - 29} {
-        lappend covered [list [expr {$y1 - 29}] [expr {$y2 + 29}]]
-      }
-    }
-  }
-  for {set y [expr {$low + 9}]} {$y <= $high - 9} {incr y 3} {
-    if {![overlaps $covered $y [expr {$y + 1}]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc pins_reachable {master x y orient} {
-  foreach bar [pin_bars $master] {
-    lassign $bar bar_x low high
-    if {$orient in {MX R180}} {
-      lassign [list [expr {$::row_height - $high}] [expr {$::row_height - $low}]] low high
-    }
-    if {$orient in {MY R180}} {
-      set bar_x [expr {[$master getWidth] - $bar_x}]
-    }
-    if {![free_track [expr {$x + $bar_x}] [expr {$y + $low}] [expr {$y + $high}]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # every M1 shape of every pin clear of held M2 within 80 nm on either side,
-# and a free site beside the cell: the first routed patch with only one
-# free track a pin kept 17 markers after 24 passes, all at new cells'
-# pins and most of them on XOR2 and XNOR2, whose pins have several bars
+# and, where one is near, a free site beside the cell: the routed patches
+# that required one free track a pin kept 17 to 25 markers after 20 passes,
+# all at new cells' pins, where the router took an access point under a held
+# wire (the output buffer of scan_out[4] under an M2 wire across its Y bar)
 proc pins_clear {master x y orient} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -754,10 +728,13 @@ proc pins_clear {master x y orient} {
           lassign [list [expr {[$master getWidth] - $right}] [expr {[$master getWidth] - $left}]] left right
         }
         foreach row [row_span [expr {$y + $low}] [expr {$y + $high}]] {
-          if {![dict exists $::held_m2 $row]} {
-            continue
+          set rects {}
+          foreach shapes [list $::held_m2 $::supply_pads] {
+            if {[dict exists $shapes $row]} {
+              lappend rects {*}[dict get $shapes $row]
+            }
           }
-          foreach rect [dict get $::held_m2 $row] {
+          foreach rect $rects {
             lassign $rect x1 y1 x2 y2
             if {$x1 < $x + $right + 80 && $x2 > $x + $left - 80 && $y1 < $y + $high && $y2 > $y + $low} {
               return 0
@@ -819,6 +796,7 @@ proc nearest_site {inst rows sites test gap} {
 
 set moved_for_access 0
 set not_clear 0
+set farthest 0
 foreach inst $patch_insts {
   set master [$inst getMaster]
   set width [$master getWidth]
@@ -829,13 +807,14 @@ foreach inst $patch_insts {
   set site [nearest_site $inst 4 80 pins_clear 1]
   if {$site eq ""} {
     incr not_clear
-    if {[pins_reachable $master $x $y [$inst getOrient]]} {
-      continue
-    }
-    set site [nearest_site $inst 15 300 pins_reachable 0]
+    set site [nearest_site $inst 15 300 pins_clear 0]
   }
   if {$site eq ""} {
-    utl::error FLW 2016 "no free site with M2 access to every pin near [$inst getName]"
+    set site [nearest_site $inst 40 800 pins_clear 0]
+    say "pin access: [$inst getName] ([$master getName]) has no clear site within 15 rows and 300 sites"
+  }
+  if {$site eq ""} {
+    utl::error FLW 2016 "no free site with every pin clear of held M2 near [$inst getName]"
   }
   lassign $site tx ty orient
   set home_row [expr {($y - $row_y) / $row_height}]
@@ -846,9 +825,11 @@ foreach inst $patch_insts {
   $inst setLocation $tx $ty
   dict lappend occupied [expr {($ty - $row_y) / $row_height}] [list $tx [expr {$tx + $width}]]
   incr moved_for_access
+  set farthest [expr {max($farthest, abs($tx - $x) + abs($ty - $y))}]
 }
 check_placement -verbose
-say "pin access: $moved_for_access new cells moved; $not_clear found no site nearby with every pin clear and keep a free M2 track a pin"
+say [format "pin access: %d new cells moved, %d of them beyond 4 rows and 80 sites or beside another cell, the farthest by %.2f um" \
+  $moved_for_access $not_clear [expr {$farthest / 1000.0}]]
 set stream [open build/eco/patch_nets.txt w]
 foreach name $patch_nets {
   puts $stream $name

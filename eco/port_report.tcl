@@ -93,12 +93,12 @@ puts $report "[llength $rows] output ports, $over_count over $bound ps, $unroute
 puts $report ""
 set corner_heads [join [lmap corner $corners {format "%9s" $corner}] ""]
 puts $report [format "%-22s %s  %-34s %-20s %s %10s %8s %8s  %s" port $corner_heads driver master \
-  [join [lmap corner $corners {format "%13s" "driver_$corner"}] ""] wire_um wire_fF total_fF over]
+  [join [lmap corner $corners {format "%15s" "driver_$corner"}] ""] wire_um wire_fF total_fF over]
 foreach row $rows {
   lassign $row name sort_slew slews driver master driver_slews length wire total over
   puts $report [format "%-22s %s  %-34s %-20s %s %10s %8.2f %8.2f  %s" $name \
     [join [lmap slew $slews {format "%9.1f" $slew}] ""] $driver $master \
-    [join [lmap slew $driver_slews {format "%13.1f" $slew}] ""] $length $wire $total \
+    [join [lmap slew $driver_slews {format "%15.1f" $slew}] ""] $length $wire $total \
     [expr {[llength $over] ? "OVER [join $over ,]" : ""}]]
 }
 

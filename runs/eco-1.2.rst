@@ -67,3 +67,23 @@ The second route started after 84 new cells were moved to sites where each pin h
     markers by pass: 3709 1104 837 428 304 234 84 72 71 39 30 30 22 21 21 21 25 25 25 18 17 17 17 ...
 
 Of the 21 markers at the fifteenth pass, all lay at pins of new cells, 11 of them XOR2x2 and XNOR2x2 cells, whose pins have several M1 bars, and 2 at the port repeaters (``drc.rpt-15.rpt``); 16 were M2 shorts against held nets and 5 spacing errors.
+The route was stopped after 39 passes, still at 21 markers.
+
+A third patch moved 321 new cells to the nearest site within 4 rows and 80 sites where no held M2 shape lies within 80 nm of any M1 shape of a pin, with a free site on either side, and kept the one-track rule for the 139 cells without such a site nearby.
+Its route (6 threads) stayed at 20 markers from its 16th pass:
+
+::
+
+    markers by pass: 3365 1052 834 410 330 233 165 156 96 95 44 38 38 26 22 22 21 37 20 20 20
+
+Several markers stood at the same places as in the second route, at cells that had kept the one-track rule.
+At the output buffer of ``scan_out[4]`` a held M2 wire of ``response_data[176]`` runs across the cell at y = 18.936 um, over the bottom M1 bar of its output pin, and the router took its access point there:
+
+::
+
+    violation type: Short  srcs: net:eco12_port_scan_out_4_net_1 net:response_data\[176\]
+      bbox = (149.1700, 18.9360) - (149.2070, 18.9540) on Layer M2
+
+The router's pin access does not avoid the held nets' special wires.
+Five more markers were M3 shorts and spacing errors against VDD at x = 95.3 um, where the supply's via stacks from the M9 strap to the rails close the M3 track at every rail.
+The clear rule is now required of every new cell, with the via stacks' pads as obstacles over the rows beside their rail, searched within 4 rows and 80 sites with a free site beside the cell, then 15 rows and 300 sites, then 40 rows and 800 sites.

@@ -20,8 +20,8 @@ A release builds from a clean checkout of its commit with `make signoff`, in an 
 
 ## Status
 
-Release 1.2 is not signed off yet.
-Its ECO, sign-off configuration and own checks are in place and were run on a development build (below), and its release run, one clean `make signoff` of the committed tree in an empty build folder, is the first job of the next session.
+Release 1.2 is not signed off yet, and its release run can not start: the route of the patch's nets has not yet ended without router markers.
+The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), the patch passes the sign-off's equivalence check against the patched netlist before routing, and the ECO's stages, sign-off configuration and own checks are in place; what is left is the placement of the new cells for the route (below and in the open list).
 
 Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
 The change is made as a late change reaches a signed-off block, as a functional ECO on the routed database of release 1.1 before fill (`14_leakage.odb`), whose placement and wiring stay.
@@ -30,12 +30,12 @@ The RTL change, the reference model, the bench's tests and the unit test's cases
 The ECO's synthesis runs the flow's own script and settings in a work folder of its own (`build/eco/orfs`), after 1.1's synthesis.
 `eco/patch_cones.py` finds the patch by function, because synthesis maps unchanged logic differently from run to run: it simulates every net of both netlists on the same weighted random values of the registers, ports and macro outputs, and takes a net of the new netlist as a leaf of the patch only where an old net with the same values and support is proved equal to it, by equal structure or on every value of a support of at most 20 inputs.
 Registers whose function changed, new registers and their cones back to those leaves are copied into the database under the prefix `eco12_` (registers keep the names of the new netlist); start cells that nothing reads any more are removed.
-The stage places the new cells near what they connect to and legalizes them with every start cell locked, moves any new cell whose pins have no free M2 track to the nearest site where they have one, hangs new flip-flops on leaf nets of their own clocks and stitches them into the chains, and repairs the copied cones with every start cell and net `dont_touch`.
+The stage places the new cells near what they connect to and legalizes them with every start cell locked, hangs new flip-flops on leaf nets of their own clocks and stitches them into the chains, repairs the copied cones with every start cell and net `dont_touch`, and then moves each new cell whose pins lie under held M2 wires or beside a supply via stack to the nearest free site where they are clear.
 Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
 Parasitics are extracted in a session of their own, and the close stage (`eco/close.tcl`) times both modes at SS, TT and FF against floors from the start in the same build, gives a new cell its LVT twin only where a setup floor needs it, and stops when a start cell outside the patch moved or changed master or a net outside it lost or changed a wire (`eco/guard.tcl`, also `make check-eco-guard`).
 The same stage plans repeaters on the measured routes of the output ports over 320 ps (`scan_out[4]` at 436 ps, `scan_out[14]` at 402 ps and `scan_out[5]` at 379 ps at SS in 1.1, under the constraints' 5 fF load), and `make check-port-drive` holds every output port and every repeater input to 320 ps at SS, TT and FF.
 
-The release run of 1.2 is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, started first in a session on a quiet machine, with its start and end written beside the build.
+Once the route ends clean on a development build, the release run of 1.2 is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, started first in a session on a quiet machine, with its start and end written beside the build.
 If it fails, the failure is found in its logs, mended in a commit, and `make signoff` is started again in the same build folder, which goes on from the first stage whose inputs changed; a failure in the stages of release 1.1 up to `14_leakage.odb`, which reproduced byte for byte in the development build, is recorded and the run is started again in an empty folder.
 The record (`runs/eco-1.2.rst`) then gives every run with its start, end, wall time and what failed, `runs/signoff.csv` gains the rows of the `--record` run that passed, and this README states the wall time and whether 1.2 was built by one `make signoff`.
 
@@ -67,6 +67,7 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
+- **The ECO route does not end clean (blocks release 1.2).** The router's pin access does not avoid the held nets' special wires, so where a held M2 wire crosses a pin, or a supply via stack closes the M3 track above it, the router takes an access point there and keeps a short that it cannot mend. Four routes of the patch on the development build stopped at 17 to 25 markers after 20 to 39 passes, all at pins of new cells that still had held M2 within 80 nm of a pin shape, and one at a start cell's pin on a rerouted start net (runs/eco-1.2.rst). Every new cell needs a site whose pins are clear, which the stage's nearest-site search finds within 8 um for most cells but not for wide cells with many pins (AO22, OA33, XOR2) in the crowded region around the counters; the next step is a placement of the new cells that takes the clear rule as a constraint over the whole patch, and for the start cells' pins on rerouted nets, keeping the start net's old wire near the pin so that its old access point stays.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
 - **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch takes tens of minutes (runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
@@ -74,7 +75,7 @@ Each item names the run that gave its figures.
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
 - **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
-- **CI time.** `make ci` takes 32 to 40 minutes against the 20-minute aim (9 passed, 0 failed in 2,422 s from a clean clone of 7c06d48, beside a sign-off run), with the layout lane as the long pole.
+- **CI time.** `make ci` gave 12 passed, 0 failed in 766 s (12.8 minutes) from a clean clone of 1e802ed with an empty HOME, beside one ECO route on 6 threads, with the layout lane (synthesis and placement, 739 s) as the long pole; earlier runs beside whole layout runs took 22 to 40 minutes against the 20-minute aim.
 - **Leakage left after 1.1.** By the own script at TT the clock network keeps 7.9 uW of LVT leakage (a third of 1.1's 24.3 uW), by rule, since its delays set the tree's balance; taking it back needs a clock tree built with RVT buffers at the clock tree stage and balanced again, which is a layout pass. The 4,258 LVT candidates left would save 6.4 uW more, but all but 2.9 uW of it lie on paths with 25 to 50 ps of setup slack at SS, where a register's swap costs more than the slack above the 25 ps floor (runs/leakage-1.1.rst).
 - **Leakage stage: suspects of a miss.** The cells taken back for a miss are those on its path, the loads of the path's nets, the registers on the clock nets of the path's registers and the endpoint's fan-in cone. Flip-flops on the upper nets of the capture register's clock path and of a port's reference register are not among them, so a hold miss of 0.013 ps at TT on `u_exec.g_lane[2].g_alu.u_lane.x2_unsigned/SI` (from the port `scan_in[6]`) was found only by halving its batches, and 79 cells in five groups were left out. The stage also runs 30 minutes, most of it in one thread.
 - **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`, and the ECO repeats the frozen flow's GDS rule (`eco/eco.mk` against `flow/backend.mk`) and its parser of electrical violators (`eco/timing.tcl` against `flow/leakage.tcl`); `flow/` stays as released while release 1.1 must build from it, so they wait for the next layout pass.
