@@ -539,10 +539,10 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-# the repair's buffers and nets take the patch's prefix
+# every cell that the start lacks is the patch's: the cones, the registers,
+# the port repeaters and the repair's buffers, which take the patch's prefix
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]] && ![string match ${prefix}* [$inst getName]] \
-      && [lsearch -exact $patch_insts $inst] < 0} {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $patch_insts $inst] < 0} {
     lappend patch_insts $inst
   }
 }

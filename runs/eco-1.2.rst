@@ -87,3 +87,21 @@ At the output buffer of ``scan_out[4]`` a held M2 wire of ``response_data[176]``
 The router's pin access does not avoid the held nets' special wires.
 Five more markers were M3 shorts and spacing errors against VDD at x = 95.3 um, where the supply's via stacks from the M9 strap to the rails close the M3 track at every rail.
 The clear rule is now required of every new cell, with the via stacks' pads as obstacles over the rows beside their rail, searched within 4 rows and 80 sites with a free site beside the cell, then 15 rows and 300 sites, then 40 rows and 800 sites.
+
+A fourth patch applied that rule where a clear site was near and kept the one-track rule for 153 cells; its route stayed at 22 markers from its 11th pass, all at cells that had kept the one-track rule, at the port repeaters, beside the via stacks at x = 95.3 um, and one at a start cell's pin (``_094231_``, OA33x2) on a rerouted start net:
+
+::
+
+    markers by pass: 3731 1008 684 319 198 146 90 51 51 23 23 22 22 22
+
+The fifth patch required the clear rule of every new cell that it knew: 458 cells moved, 164 of them beyond 4 rows and 80 sites or beside another cell, the farthest by 20.2 um; 21 wide cells (AO22x1, OA33x2, XOR2x2, XNOR2x2) had no clear site within 15 rows and 300 sites.
+Its route came down to 2 markers by the 8th pass:
+
+::
+
+    markers by pass: 3729 663 422 84 14 7 7 2 2 2 2
+
+Both were the port repeaters of ``scan_out[4]`` and ``scan_out[5]``, under the held wires of ``response_data[176]`` and ``response_data[95]``.
+The stage had collected the patch's cells by their names, and the repeaters, which their planner names under the prefix itself, were left out of the pin-access step and of the list of added cells.
+Every cell that the start lacks is now the patch's, whatever its name.
+

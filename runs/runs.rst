@@ -292,6 +292,38 @@ A dash means the run did not reach the stage that gives the figure.
      - 0
      - passed on 87 windows
      - 32 checks passed, record 22 of 22 within 2% of ``runs/signoff.csv``; 10 cores beside the own checks, 33 min
+   * - release 1.2 development build: ``make leakage`` in a clean clone (7692dff)
+     - ``14_leakage.odb``
+     - +5.76 (stage)
+     - 0
+     - +15.53 SS, +2.14 FF
+     - \-
+     - \-
+     - byte for byte the database of release 1.1's build; 2 h 10 min on 8 threads, 12 for the detailed route
+   * - release 1.2: ECO patch and route 1 (patch placed by the detailed placer alone)
+     - ECO route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 126 markers after 13 passes
+     - 640 cells added, 304 removed, 1,249 of 84,766 nets routed; 3 threads beside the build's own detailed route
+   * - release 1.2: ECO routes 2 to 4 (one free M2 track a pin, then the clear rule where a site was near)
+     - ECO route, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 17 to 25 markers from the 15th to the 39th pass
+     - every marker at a new cell that kept held M2 near a pin or stood under a supply via stack, or at one start cell's pin
+   * - release 1.2: ECO patch 5 and route 5 (the clear rule for every new cell)
+     - ECO route
+     - \-
+     - \-
+     - \-
+     - \-
+     - see the run record
+     - 458 new cells moved, the farthest by 20.2 um; 10 threads
 
 Records of the runs that decided something:
 
@@ -311,3 +343,4 @@ Records of the runs that decided something:
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
+- ``eco-1.2.rst``: release 1.2's functional ECO on the development build: the patch by function, the equivalence check that found wrong leaves, and the routes of the patch's nets that did not end clean
