@@ -283,7 +283,7 @@ The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is not signed
    * - 17
      - The incremental global route with a whole-die detailed route routed every net again beside the kept wires in the second closing pass (2,746,404 markers at 39.7 GB after 36 minutes, then a crash), and the router moves neighbouring wires whatever FIXED or ``dont_touch`` say, so ``[frozen]`` on M1 to M9 could never pass.
      - The patch's nets are routed in a session of their own from the patched DEF, in which every other net is special with its shapes as special wires (``eco/route_nets.tcl``), and their wiring is written back into the patched database by the wire encoder (``eco/splice_nets.tcl``). No whole-die router runs in the ECO.
-     - the route logs of the development build, which name the 1,249 patch nets and no other, with 83,515 nets held (runs/eco-1.2.rst); ``[frozen]`` of ``signoff/amu_eco.toml`` on the wires and vias of M1 to M9 with only the patch's nets and cells excepted runs in the release run, which has not been made because the route does not yet end clean
+     - the route logs of the development build, which name the 1,249 patch nets and no other, with 83,515 nets held (runs/eco-1.2.rst); the sixth route ended with 0 markers; ``[frozen]`` of ``signoff/amu_eco.toml`` on the wires and vias of M1 to M9 with only the patch's nets and cells excepted has not run on a routed patch yet, because the routed patch misses its timing floors
    * - 18
      - 1.1's layout to ``14_leakage.odb``, its own finish and sign-off, and the ECO with its finish and sign-off do not fit in one session, and a run started before the ECO works reads a checkout without it.
      - ``make signoff`` builds 1.1's layout only to ``14_leakage.odb`` and signs off the ECO; 1.1's finish and sign-off are ``make signoff-base``. The ECO was developed on a build stopped at ``make leakage``, and the release run is a clean ``make signoff`` started first in a later session, by the rule that the README gives.

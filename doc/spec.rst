@@ -759,7 +759,7 @@ New cells are named under the prefix ``eco12_`` and start as RVT; registers keep
 They are placed at the mean of the pins that they connect to and legalized with every start cell locked.
 The copied cones are repaired with every start cell and net ``dont_touch``, on the start's extracted parasitics for the start nets and estimates for the new ones.
 After the repair, a new cell with a held M2 shape within 80 nm of one of its pin shapes, or a supply via stack's pad in the column of a pin, moves to the nearest free site where its pins are clear, because the router's pin access does not avoid the held wires and can not mend a short against them.
-For wide cells with many pins in the crowded region around the counters such a site is not always near, and the route of the patch does not yet end clean (runs/eco-1.2.rst).
+For wide cells with many pins in the crowded region around the counters such a site can be 20 um away; with every new cell so placed the route of the patch ended clean on the development build, and its timing then missed the setup floor on a start path whose leaf net had gained the patch's loads (run record eco-1.2).
 New flip-flops are scan flops on a leaf net of their own clock, beside the nearest start register on the same clock root; synchronizer stages stay off the chains as in the start, and the others go into the chain of their clock after the nearest chain flop.
 
 Only the patch's nets, new or with changed pins, are routed: ``eco/route_nets.tcl`` reads the patched DEF in a session of its own, turns every other net's wire into special wires, routes the patch's nets with the flow's layers, and writes their wiring, which ``eco/splice_nets.tcl`` encodes into the patched database.

@@ -105,3 +105,46 @@ Both were the port repeaters of ``scan_out[4]`` and ``scan_out[5]``, under the h
 The stage had collected the patch's cells by their names, and the repeaters, which their planner names under the prefix itself, were left out of the pin-access step and of the list of added cells.
 Every cell that the start lacks is now the patch's, whatever its name.
 
+The sixth patch took the repeaters in as well (461 cells moved, 165 beyond the near window, the farthest by 20.2 um), and its route, on 14 threads, ended clean:
+
+::
+
+    markers by pass: 3657 638 457 49 8 8 0
+    route: 1249 of 84766 nets routed (1.4735%), 0 markers, 0 block vias, 475.6 s of wall time
+
+The splice wrote the 1,249 nets back in 3 s, checking each against the router's shapes, and the extraction of ``16_route.odb`` took 28 s.
+
+Timing of the routed patch
+--------------------------
+
+The close stage's first timing, against the start's floors, on the extraction of the routed patch:
+
+=====  =======  ==================  ==================  ========================
+mode   corner   setup start / now   hold start / now    transition or load, now
+=====  =======  ==================  ==================  ========================
+func   SS       +5.76 / -102.93 ps  +15.53 / +20.93 ps  6 violators
+func   TT       +243.47 / +242.04   +16.15 / +15.96     0
+func   FF       +332.53 / +331.42   +2.14 / +2.14       0
+shift  SS       +832.89 / +561.12   +30.85 / +31.42     6 violators
+shift  TT       +941.40 / +801.31   +17.85 / +17.85     0
+shift  FF       +1001.54 / +938.37  +2.14 / +2.14       0
+=====  =======  ==================  ==================  ========================
+
+The worst path at SS is a start path, from ``u_ingress.i2_match[2]`` to ``u_req_store.next_index[311]``, whose first inverter ``_094195_`` now drives 11.0 fF at a 153.7 ps transition and takes 135.7 ps:
+
+::
+
+    u_ingress.i2_match[2]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)   14.3 fF  184.1 ps  137.0 ps
+    _094195_/Y (INVx1_ASAP7_75t_R)                       6   11.0 fF  153.7 ps  135.7 ps
+    ...
+    u_req_store.next_index[311]$_DFFE_PP_/D                            slack -102.9 ps
+
+Its output net is a leaf of the patch: the copied cones read it, so it gained their loads and was routed again out to new cells, many of which the pin-access step had moved up to 20 um from where the repair had timed them.
+The stage was stopped in its first round of threshold swaps, which change only new cells and can not mend a start path; no ``17_eco.odb`` was written, and the guard, the sign-off and the own checks did not run on a routed patch.
+
+Next
+----
+
+The patch must leave its leaf nets' start loads as they were: each leaf net should take one new buffer beside its driver, which feeds the copied cones, so that the start net gains one near load; and the pin-access moves must come before the repair, with the repair's own cells checked again after it, so that the repair times the cells where they stand.
+Then the route, the close stage with its guard, and a sign-off run on the development build, before the release run.
+

@@ -316,14 +316,22 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 17 to 25 markers from the 15th to the 39th pass
      - every marker at a new cell that kept held M2 near a pin or stood under a supply via stack, or at one start cell's pin
-   * - release 1.2: ECO patch 5 and route 5 (the clear rule for every new cell)
-     - ECO route
+   * - release 1.2: ECO patch 5 and route 5 (the clear rule for every new cell but the port repeaters)
+     - ECO route, stopped
      - \-
      - \-
      - \-
      - \-
-     - see the run record
+     - 2 markers from the 8th pass, both at port repeaters
      - 458 new cells moved, the farthest by 20.2 um; 10 threads
+   * - release 1.2: ECO patch 6, route 6, splice, extraction and close (every new cell clear)
+     - close stage, stopped in its first round
+     - -102.93 (extracted)
+     - \-
+     - +20.93 SS, +2.14 FF
+     - \-
+     - 0 markers after 7 passes
+     - 1,249 of 84,766 nets routed in 476 s on 14 threads; a start path slowed by a leaf net that gained the patch's loads; 6 transition or load violators at SS
 
 Records of the runs that decided something:
 

@@ -20,8 +20,8 @@ A release builds from a clean checkout of its commit with `make signoff`, in an 
 
 ## Status
 
-Release 1.2 is not signed off yet, and its release run can not start: the route of the patch's nets has not yet ended without router markers.
-The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), the patch passes the sign-off's equivalence check against the patched netlist before routing, and the ECO's stages, sign-off configuration and own checks are in place; what is left is the placement of the new cells for the route (below and in the open list).
+Release 1.2 is not signed off yet, and its release run can not start: on the development build the route of the patch's nets now ends clean, but the routed patch misses the setup floor at SS by 103 ps on a start path (open list).
+The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), the patch passes the sign-off's equivalence check against the patched netlist before routing, and the ECO's stages, sign-off configuration and own checks are in place; the close stage, the guard on a routed patch, the sign-off run and the own checks of 1.2 have not run on a routed patch yet.
 
 Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
 The change is made as a late change reaches a signed-off block, as a functional ECO on the routed database of release 1.1 before fill (`14_leakage.odb`), whose placement and wiring stay.
@@ -67,7 +67,7 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The ECO route does not end clean (blocks release 1.2).** The router's pin access does not avoid the held nets' special wires, so where a held M2 wire crosses a pin, or a supply via stack closes the M3 track above it, the router takes an access point there and keeps a short that it cannot mend. Four routes of the patch on the development build stopped at 17 to 25 markers after 20 to 39 passes, all at pins of new cells that still had held M2 within 80 nm of a pin shape, and one at a start cell's pin on a rerouted start net (runs/eco-1.2.rst). Every new cell needs a site whose pins are clear, which the stage's nearest-site search finds within 8 um for most cells but not for wide cells with many pins (AO22, OA33, XOR2) in the crowded region around the counters; the next step is a placement of the new cells that takes the clear rule as a constraint over the whole patch, and for the start cells' pins on rerouted nets, keeping the start net's old wire near the pin so that its old access point stays.
+- **The routed patch misses its timing floors (blocks release 1.2).** On the development build the sixth patch routed clean (1,249 of 84,766 nets, 0 markers after 7 passes, 476 s on 14 threads), but its first timing reads -102.93 ps of setup at SS in `func` against the start's +5.76 ps, and 6 transition or load violators at SS (runs/eco-1.2.rst). The worst path is a start path whose first inverter drives a leaf net of the patch: the copied cones read that net, so it gained their loads and was routed out to new cells that the pin-access step had moved up to 20 um from where the repair timed them. The patch needs one new buffer beside the driver of each leaf net to feed the cones, and the pin-access moves before the repair; the route needed every new cell's pins clear of held M2 and of the supply's via stacks, because the router's pin access does not avoid the held nets' special wires (four routes stopped at 17 to 25 markers before that rule held for every cell).
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
 - **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch takes tens of minutes (runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
