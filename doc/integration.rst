@@ -403,7 +403,7 @@ Output transitions
 ~~~~~~~~~~~~~~~~~~
 
 The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets (``make eco-port-report`` on release 1.1's database, and ``make check-port-drive`` on the final database, both on extracted parasitics).
-Every other output port of 660 is under 72 ps at SS.
+The 643 output ports that are not scan outputs are under 72 ps at SS, and every scan output not listed is under 270 ps.
 The kit bounds a transition at 320 ps, and the sign-off command's electrical check does not judge ports, so version 1.1 left three ``scan_out`` ports over it: each chain's output buffer, a ``BUFx3_ASAP7_75t_R`` beside the chain's last flip-flop, drives the port over 236 to 272 um of wire to the west edge.
 Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on it (``eco12_port_scan_out_N_buffer_1``).
 
@@ -435,12 +435,51 @@ Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on i
      - 330.3
      - 307.3
      - 235.5 um
+   * - ``scan_out[4]``
+     - 1.2
+     - 316.1
+     - 290.4
+     - 278.0
+     - 158.5 um from the repeater
    * - ``scan_out[3]``
-     - 1.1 and 1.2
+     - 1.1
      - 313.1
      - 266.3
      - 244.8
      - 194.9 um
+   * - ``scan_out[3]``
+     - 1.2
+     - 313.3
+     - 266.5
+     - 245.0
+     - 194.9 um
+   * - ``scan_out[6]``
+     - 1.1
+     - 287.5
+     - 235.5
+     - 212.7
+     - 224.3 um
+   * - ``scan_out[6]``
+     - 1.2
+     - 311.1
+     - 256.8
+     - 232.9
+     - 224.3 um
+   * - ``scan_out[5]``
+     - 1.2
+     - 187.3
+     - 164.3
+     - 153.5
+     - 117.7 um from the repeater
+   * - ``scan_out[14]``
+     - 1.2
+     - 179.8
+     - 157.3
+     - 146.3
+     - 141.7 um from the repeater
+
+The inputs of the three repeaters read at most 210.5, 178.4 and 164.5 ps at SS, TT and FF.
+The figures of version 1.2 are from the development build (run record eco-1.2); its release run has not been made.
 
 Liberty views
 ~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ Its build is ``make eco`` at aa028af followed by ``make signoff`` at commit 268e
 The sign-off command passed that build (SIGNOFF PASS, with ``[frozen]`` holding it to the database before the new stage), and the project's own checks passed on it (run record leakage-1.1). ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record leakage-1.1).
 Version 1.2 lets a register write clear an event counter (Interface, section Registers), made as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), and drives the three ``scan_out`` ports that were over the kit's transition bound through repeaters.
 Where this document gives a figure of the layout without naming 1.2, it is 1.1's, which the ECO does not change outside its patch.
-Version 1.2 is not signed off yet: its release run, one clean ``make signoff``, has not been made, and its figures here come from the development build (run record eco-1.2).
+Version 1.2 is not signed off: its release run, one clean ``make signoff``, has not been made, its figures here come from the development build (run record eco-1.2), and on that build the routed patch breaks the corner spacing of M2 and M3 beside held wires and misses the ECO's timing floors by 0.003 to 0.32 ps.
 
 Targets
 -------
@@ -751,20 +751,25 @@ The patched RTL is synthesized by the flow's own script and settings in a work f
 
 Synthesis maps unchanged logic differently from one run to the next (other gates, other thresholds, other buffers on high-fanout nets), so the patch is found by function (``eco/patch_cones.py``).
 Every net of both netlists is simulated on the same 4,096 random values of the registers, ports, macro outputs and clock gates, which both netlists name alike; the values are weighted in alternate words towards ones and towards zeros, because with even odds a 16-bit counter never reads 0xFFFF.
-A register of the new netlist whose data function differs from the register of the same name, or that is new, is patched with its cone back to nets of the old netlist with the same values and support that are proved equal to it, by equal structure or on every value of a support of at most 20 inputs.
+A register of the new netlist whose data function differs from the register of the same name, or that is new, is patched with its cone back to nets of the old netlist with the same values that are proved equal to it: by equal structure, on every value of a support of at most 20 inputs, or by Yosys's SAT solver on a miter of both cones.
 Matched on values alone, a leaf once differed from its partner on 2 of 4,096 patterns, and the sign-off's equivalence check found 9 counter bits wrong; with the proof it passes.
-The patch copies 90 changed and 10 new registers, all in ``u_csr``, and 622 cone cells; the old cones' cells that nothing reads any more are removed.
+Without the SAT proof, a leaf could only be proved on a small support, so the cones reached back into the core's own decode logic (622 cells) and loaded start nets with as little as 26 ps of slack.
+With it, the patch copies 90 changed and 10 new registers, all in ``u_csr``, and 276 cone cells, whose 221 leaves all have at least 119 ps of setup slack at SS in the start; the old cones' cells that nothing reads any more are removed (199).
 
 New cells are named under the prefix ``eco12_`` and start as RVT; registers keep the names of the new netlist, so the equivalence check pairs them by name.
-They are placed at the mean of the pins that they connect to and legalized with every start cell locked.
-The copied cones are repaired with every start cell and net ``dont_touch``, on the start's extracted parasitics for the start nets and estimates for the new ones.
+Each leaf net is read through one new ``BUFx2`` placed at its driver, so that the start net gains one near load and the wire out to the cones is a new net.
+New cells are placed at the mean of the pins that they connect to and legalized with every start cell locked.
+The copied cones are repaired with every start cell and net ``dont_touch``, on the start's extracted parasitics for the start nets and estimates for the new ones, for setup in ``func`` and, in ``shift``, to 40 ps above the start's worst slack in that mode, which is the floor of every path there, and for hold in both modes.
 After the repair, a new cell with a held M2 shape within 80 nm of one of its pin shapes, or a supply via stack's pad in the column of a pin, moves to the nearest free site where its pins are clear, because the router's pin access does not avoid the held wires and can not mend a short against them.
-For wide cells with many pins in the crowded region around the counters such a site can be 20 um away; with every new cell so placed the route of the patch ended clean on the development build, and its timing then missed the setup floor on a start path whose leaf net had gained the patch's loads (run record eco-1.2).
-New flip-flops are scan flops on a leaf net of their own clock, beside the nearest start register on the same clock root; synchronizer stages stay off the chains as in the start, and the others go into the chain of their clock after the nearest chain flop.
+New flip-flops are scan flops on a leaf net of their own clock, beside the nearest start register on the same clock root whose leaf net clocks none of the tightest start paths (below); synchronizer stages stay off the chains as in the start, and the others go into the chain of their clock after the nearest chain flop.
 
 Only the patch's nets, new or with changed pins, are routed: ``eco/route_nets.tcl`` reads the patched DEF in a session of its own, turns every other net's wire into special wires, routes the patch's nets with the flow's layers, and writes their wiring, which ``eco/splice_nets.tcl`` encodes into the patched database.
 The router started on the routed database with a few nets unrouted had routed every net again in the second closing pass, so no whole-die router runs.
-Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times both modes at SS, TT and FF against floors from the start in the same build: at SS no endpoint below the smaller of its start slack and 25 ps (a patch endpoint has no start slack, so 25 ps), no mode's worst setup slack below the start's, the worst hold slack at FF no lower than the start's, and no new transition or load violator.
+New wires change the coupling of the held nets beside, above and below them, which moved untouched start endpoints by up to 1.7 ps on the development build.
+The nets of the tightest start paths are therefore protected: every net, with its launch and capture clock nets, on the worst path to each endpoint within 5 ps of the 25 ps floor at SS and on each mode's worst path.
+The patch's wires keep one track away from them on their own layer and do not cross them on the layers next to it, on M3 to M7 (M2 stays open for the pins of new cells).
+
+Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times both modes against floors from the start in the same build, with each corner in a session of its own as the sign-off times it: at SS no endpoint below the smaller of its start slack and 25 ps (a patch endpoint has no start slack, so 25 ps, and in ``shift`` the start's worst slack), no mode's worst setup slack below the start's, the worst hold slack at FF no lower than the start's, and no new transition or load violator at SS, TT or FF.
 A new cell on a path below its setup floor takes its LVT twin.
 The stage stops when a start cell outside the patch moved or changed master, or a net outside the patch lost or changed a wire or via.
 Output ports over the kit's 320 ps transition bound get repeaters in the same patch, sized and placed from the measured route of the port's net, so that the port and every repeater input meet 320 ps at SS, TT and FF.

@@ -69,6 +69,15 @@ define eco_stage
 	set -o pipefail; openroad -no_init -no_splash -threads $(or $(2),$(FLOW_THREADS)) -exit eco/$(1).tcl 2>&1 | tee $(ECO_LOGS)/$(1).log
 endef
 
+# a stage's timing at each corner in a session of its own, SS first
+define eco_corner_stage
+	mkdir -p $(ECO_LOGS)
+	set -o pipefail; for corner in slow typical fast; do \
+	  CORNER=$$corner openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/$(1).tcl 2>&1 \
+	    | tee $(ECO_LOGS)/$(1)_$$corner.log || exit 1; \
+	done
+endef
+
 .PHONY: eco-patch
 
 $(ECO_OUT)/patch_cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/patch_cones.py
@@ -80,22 +89,28 @@ eco-patch: $(ECO_OUT)/15_patch.odb
 
 $(ECO_OUT)/15_patch.odb $(ECO_OUT)/15_patch.def $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/scan_chains.txt &: \
 		$(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef $(ECO_OUT)/patch_cones.tcl $(FLOW_OUT)/scan_chains.txt \
+		$(ECO_OUT)/protected_nets.txt \
 		eco/patch.tcl eco/port_repeaters.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_stage,patch)
 
-# start figures, from which every floor of the stage comes
-$(ECO_OUT)/start_figures.tcl: $(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef eco/floors.tcl eco/timing.tcl flow/load.tcl $(FLOW_SDC)
-	$(call eco_stage,floors)
+# start figures, from which every floor of the stage comes, and the nets of
+# the tightest start paths, which the route keeps away from
+ECO_START_FIGURES := $(foreach corner,slow typical fast,$(ECO_OUT)/start_figures_$(corner).tcl)
+
+$(ECO_START_FIGURES) $(ECO_OUT)/protected_nets.txt &: $(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef \
+		eco/floors.tcl eco/timing.tcl flow/load.tcl $(FLOW_SDC)
+	$(call eco_corner_stage,floors)
 
 # route of the patch's nets alone, in a session of its own from the patched
 # DEF with every other net held as special wires, and their wiring spliced
 # back into the patched database
 ECO_ROUTE_THREADS ?= 8
 
-$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt eco/route_nets.tcl eco/splice_nets.tcl \
-		eco/wires.tcl eco/guard.tcl
+$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/protected_nets.txt \
+		eco/route_nets.tcl eco/splice_nets.tcl eco/wires.tcl eco/guard.tcl
 	mkdir -p $(ECO_LOGS)
 	set -o pipefail; ECO_DEF=$(ECO_OUT)/15_patch.def ECO_NETS=$(ECO_OUT)/patch_nets.txt ECO_WIRES=$(ECO_OUT)/patch_wires.txt \
+	  ECO_PROTECTED=$(ECO_OUT)/protected_nets.txt \
 	  ECO_WORK=$(ECO_OUT)/route openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit eco/route_nets.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/route_nets.log
 	set -o pipefail; ECO_PATCHED_DB=$(ECO_OUT)/15_patch.odb ECO_WIRES=$(ECO_OUT)/patch_wires.txt ECO_ROUTED_DB=$@ \
@@ -109,9 +124,9 @@ $(ECO_OUT)/route.spef: $(ECO_OUT)/16_route.odb eco/extract.tcl
 .PHONY: eco-close
 eco-close: $(ECO_OUT)/17_eco.odb
 
-$(ECO_OUT)/17_eco.odb: $(ECO_OUT)/16_route.odb $(ECO_OUT)/route.spef $(ECO_OUT)/start_figures.tcl \
+$(ECO_OUT)/17_eco.odb: $(ECO_OUT)/16_route.odb $(ECO_OUT)/route.spef $(ECO_START_FIGURES) \
 		$(FLOW_OUT)/14_leakage.odb eco/close.tcl eco/timing.tcl eco/guard.tcl flow/load.tcl $(FLOW_SDC)
-	$(call eco_stage,close)
+	$(call eco_corner_stage,close)
 
 # fill, final database, GDS and views, by the released scripts on the ECO's
 # database
@@ -179,7 +194,7 @@ signoff-eco-run: $(ECO_SYNTH_NETLIST) $(ECO_FINAL)/amu.odb $(ECO_FINAL)/amu.gds 
 # own checks of release 1.2 on the ECO's final database, in a folder of their
 # own, with the ECO's chain order, netlist, views, constraints and parasitics
 ECO_CHECKS := check-fourstate check-fourstate-final check-slvt check-scan check-clock-skew rebank-netlist \
-	check-handoff-sdc check-views check-eco-guard check-port-drive
+	check-handoff-sdc check-views check-eco-guard check-port-drive check-eco-floors
 ECO_CHECK_SETTINGS := $(ECO_SOURCES) CHECK_SYNTH=$(ECO_SYNTH_NETLIST) FINAL_DB=$(ECO_FINAL)/amu.odb \
 	CHECKS_OUT=$(ECO_OUT)/checks CHAIN_ORDER=$(ECO_OUT)/scan_chains.txt VIEWS_DIR=$(ECO_FINAL) \
 	HANDOFF_SDC_DIR=$(ECO_FINAL) HANDOFF_SPEF=$(ECO_FINAL)/amu.spef
@@ -204,19 +219,24 @@ check-eco-guard:
 	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/check_guard.tcl 2>&1 \
 	  | grep -v "^\[\(INFO\|WARNING\)" | tee $(ECO_OUT)/checks/guard.log
 
+# the close stage's floors, as it reported them at SS, TT and FF
+.PHONY: check-eco-floors
+check-eco-floors:
+	python3 eco/check_floors.py $(ECO_OUT)/reports
+
 # every output port and every new repeater input within 320 ps at SS, TT and FF
 # on the final extraction; eco-port-report writes the same table for the start
 PORT_DRIVE_PINS ?= eco12_port_*/A
 
 check-port-drive:
 	mkdir -p $(ECO_OUT)/checks
-	PORT_REPORT_DATABASE=$(ECO_FINAL)/amu.odb PORT_REPORT_PARASITICS=$(ECO_FINAL)/amu.spef \
+	set -o pipefail; PORT_REPORT_DATABASE=$(ECO_FINAL)/amu.odb PORT_REPORT_PARASITICS=$(ECO_FINAL)/amu.spef \
 	  PORT_REPORT_FILE=$(ECO_OUT)/checks/port_report.txt PORT_REPORT_PINS='$(PORT_DRIVE_PINS)' PORT_REPORT_STRICT=1 \
 	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/port_report.tcl 2>&1 | grep "FLW-162\|Error"
 
 eco-port-report:
 	mkdir -p $(ECO_OUT)/reports
-	PORT_REPORT_FILE=$(ECO_OUT)/reports/port_report_start.txt \
+	set -o pipefail; PORT_REPORT_FILE=$(ECO_OUT)/reports/port_report_start.txt \
 	  timeout 1800 openroad -no_init -no_splash -threads 4 -exit eco/port_report.tcl 2>&1 | grep "FLW-162\|Error"
 
 # continuous integration of release 1.2: the function checks of its own

@@ -2,6 +2,7 @@ set start_db [expr {[info exists ::env(START)] ? $::env(START) : "build/flow/14_
 set patch_data [expr {[info exists ::env(PATCH)] ? $::env(PATCH) : "build/eco/patch_cones.tcl"}]
 set start_chains [expr {[info exists ::env(START_CHAINS)] ? $::env(START_CHAINS) : "build/flow/scan_chains.txt"}]
 set start_parasitics [expr {[info exists ::env(START_SPEF)] ? $::env(START_SPEF) : "build/flow/eco/eco.spef"}]
+set protected_list [expr {[info exists ::env(PROTECTED)] ? $::env(PROTECTED) : "build/eco/protected_nets.txt"}]
 set prefix eco12_
 
 read_db $start_db
@@ -37,12 +38,20 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] [net_pins $net]
 }
 
-# port drive
-# each output port over the transition bound gets repeaters planned on its
-# measured route, from the start's own parasitics
+# start parasitics
 foreach corner $corners {
   read_spef -corner $corner $start_parasitics
 }
+
+# the start's worst setup slack in shift mode, which the patch's paths in
+# that mode must not fall under
+read_sdc flow/sdc/amu_shift.sdc
+set start_shift_setup [sta::worst_slack -corner slow -max]
+read_sdc $sdc
+
+# port drive
+# each output port over the transition bound gets repeaters planned on its
+# measured route, from the start's own parasitics
 source eco/port_repeaters.tcl
 set port_nets [plan_port_repeaters build/eco/reports/port_repeaters.rpt]
 say "port repeaters: nets [join $port_nets {, }]"
@@ -115,12 +124,49 @@ proc resolve {reference} {
   utl::error FLW 2005 "reference $reference not understood"
 }
 
+# leaf nets
+# The cones read a start net through one new buffer placed at its driver, so
+# that the start net gains one near load and the wire out to the cones is a
+# new net, which the repair may size and buffer. Read directly, a leaf net
+# of a weak start driver was routed out to cones 50 um away (an OR3x1 driving
+# 18.5 fF at a 221 ps transition), and its start paths lost their margin.
+set leaf_buffers {}
+proc net_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  utl::error FLW 2017 "leaf net [$net getName] has no driver"
+}
+proc leaf_input {reference} {
+  set net [resolve $reference]
+  if {[lindex $reference 0] eq "net"} {
+    return $net
+  }
+  if {![dict exists $::leaf_buffers [$net getName]]} {
+    set index [dict size $::leaf_buffers]
+    set buffer [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] ${::prefix}leaf_buffer_$index]
+    set output [odb::dbNet_create $::block ${::prefix}leaf_net_$index]
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm Y] $output
+    $buffer setLocation {*}[net_driver_point $net]
+    $buffer setPlacementStatus PLACED
+    dict set ::leaf_buffers [$net getName] $output
+  }
+  return [dict get $::leaf_buffers [$net getName]]
+}
+
 # cone cells
 set new_cells {}
 foreach {name master pins} $patch_cells {
   set inst [odb::dbInst_create $block [patch_master $master] $name]
   foreach {pin reference} $pins {
-    attach [$inst findITerm $pin] [resolve $reference]
+    attach [$inst findITerm $pin] [leaf_input $reference]
   }
   lappend new_cells $inst
 }
@@ -133,7 +179,7 @@ foreach {name master pins} $patch_new_registers {
   set clock_root [list {*}[dict get $pins CLK]]
   foreach {pin reference} $pins {
     if {$pin ne "CLK"} {
-      attach [$inst findITerm $pin] [resolve $reference]
+      attach [$inst findITerm $pin] [leaf_input $reference]
     }
   }
   lappend new_registers [list $inst $clock_root]
@@ -158,7 +204,7 @@ foreach {name new_name pins} $patch_changed_registers {
   foreach {pin reference} $pins {
     if {$pin eq "D"} {
       lappend old_data_nets [[$inst findITerm D] getNet]
-      attach [$inst findITerm D] [resolve $reference]
+      attach [$inst findITerm D] [leaf_input $reference]
     } elseif {$pin ni {CLK QN} && [[$inst findITerm $pin] getNet] ne [resolve $reference]} {
       utl::error FLW 2007 "changed register $name changes pin $pin, which the patch does not handle"
     }
@@ -167,7 +213,7 @@ foreach {name new_name pins} $patch_changed_registers {
 if {[llength $patch_removed_registers] > 0} {
   utl::error FLW 2008 "the patch removes registers ([lindex $patch_removed_registers 0]), which it does not handle"
 }
-say "cells added: [llength $new_cells] cone cells, [llength $new_registers] registers;\
+say "cells added: [llength $new_cells] cone cells, [dict size $leaf_buffers] leaf buffers, [llength $new_registers] registers;\
   [expr {[llength $patch_changed_registers] / 3}] registers take a new data input, [llength $renamed] of them renamed"
 foreach item $renamed {
   say "renamed [lindex $item 0] to [lindex $item 1]"
@@ -345,9 +391,20 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# A new flop loads its leaf net and moves the clock of every flop on it, so
+# it takes no leaf net of the tightest start paths (the floors stage's list).
+set channel [open $protected_list]
+set protected_nets {}
+foreach name [split [read $channel] "\n"] {
+  if {$name ne ""} {
+    dict set protected_nets $name 1
+  }
+}
+close $channel
 set start_registers {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [is_register $inst]} {
+  if {[dict exists $start_cells [$inst getName]] && [is_register $inst]
+      && ![dict exists $protected_nets [[[$inst findITerm CLK] getNet] getName]]} {
     lappend start_registers $inst
   }
 }
@@ -395,6 +452,16 @@ proc data_source {inst} {
 }
 proc register_root {inst} {
   clock_root [[$inst findITerm CLK] getNet]
+}
+
+# the chains keep the start's names; a renamed register is written and
+# found under its new one
+set new_names [dict create]
+foreach item $renamed {
+  dict set new_names {*}$item
+}
+proc current_name {name} {
+  expr {[dict exists $::new_names $name] ? [dict get $::new_names $name] : $name}
 }
 
 set chains [dict create]
@@ -470,7 +537,7 @@ foreach item $new_registers {
   if {$position == [llength $names] - 1} {
     set next_input [[$block findInst "scan_out_buffer_$chain"] findITerm A]
   } else {
-    set next_input [[$block findInst [lindex $names [expr {$position + 1}]]] findITerm SI]
+    set next_input [[$block findInst [current_name [lindex $names [expr {$position + 1}]]]] findITerm SI]
   }
   set shift_net [$next_input getNet]
   set net $shift_net
@@ -496,7 +563,7 @@ set stream [open build/eco/scan_chains.txt w]
 dict for {chain names} $chains {
   set position 0
   foreach name $names {
-    puts $stream "$chain $position [string map {\\ {}} $name]"
+    puts $stream "$chain $position [string map {\\ {}} [current_name $name]]"
     incr position
   }
 }
@@ -530,7 +597,12 @@ set_max_transition 250 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 40 -repair_tns 100
 repair_timing -hold -hold_margin 15
+
+# In shift mode the patch's crossings from csr_clk (clear_select to the
+# counters, 1.25 ns) are the only paths under the start's worst slack, which
+# is every path's floor in that mode.
 read_sdc flow/sdc/amu_shift.sdc
+repair_timing -setup -setup_margin [expr {$start_shift_setup + 40}] -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin 15

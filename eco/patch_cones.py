@@ -12,8 +12,10 @@ on the way back from it to a net whose function the old netlist also has.
 Those nets are the leaves of the patch: the ECO stage connects to them
 through the old netlist's driver, which the routed database still holds by
 name. A match by random values can be wrong where two functions differ on a
-few input values only, so the final netlist is proved against the new one
-by the sign-off's equivalence check.
+few input values only, so a pair is taken only when it is also proved: by
+equal structure, on every value of a support of up to 20 inputs, or by
+Yosys's SAT solver on a miter of both cones. The final netlist is proved
+against the new one by the sign-off's equivalence check.
 """
 
 import argparse
@@ -22,6 +24,7 @@ import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -35,6 +38,7 @@ REGISTER_NAME = re.compile(r"^(.*)\$_[A-Z0-9_]+_$")
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 FUNCTIONS = {}
+TEXTS = {}
 LEAVES = {}
 SHAPES = {}
 EXHAUSTIVE = 20
@@ -212,13 +216,14 @@ class Netlist:
 
 
 def proven_equal(new, new_net, old, old_net):
-    """Equal structure, or equal on every value of a support of at most 20."""
+    """Equal structure, or equal on every value of a support of at most 20.
+    None where the support is larger, which only a SAT proof settles."""
     if new.shape(new_net) == old.shape(old_net):
         return True
     support = new.value(new_net)[1]
     names = [name for name, index in LEAVES.items() if support >> index & 1]
     if len(names) > EXHAUSTIVE:
-        return False
+        return None
     width = 1 << len(names)
     leaf_values = {}
     for position, name in enumerate(names):
@@ -229,6 +234,68 @@ def proven_equal(new, new_net, old, old_net):
         leaf_values[name] = pattern
     mask = (1 << width) - 1
     return (new.evaluate(new_net, leaf_values, {}) & mask) == (old.evaluate(old_net, leaf_values, {}) & mask)
+
+
+def cone_verilog(netlist, net, tag, lines, inputs, written):
+    """Assignments of the net's cone back to registers, ports and macro
+    outputs, which become inputs shared by both netlists."""
+    key = (tag, net)
+    if key in written:
+        return written[key]
+    leaf_name = netlist.leaf_name(net)
+    if leaf_name is not None:
+        wire = inputs.setdefault(leaf_name, f"leaf_{len(inputs)}")
+    else:
+        name, pin = netlist.driver[net]
+        cell_type, pins = netlist.cells[name]
+        text = TEXTS[(base_type(cell_type), pin)]
+        operands = {p: cone_verilog(netlist, n, tag, lines, inputs, written)
+                    for p, n in pins.items() if not is_output_pin(cell_type, p)}
+        expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: operands[match.group(1)], text)
+        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        wire = f"{tag}_{len(written)}"
+        lines.append(f"  wire {wire} = {expression};")
+    written[key] = wire
+    return wire
+
+
+def sat_proofs(new, old, pairs, work):
+    """Each pair of nets proved equal or not by Yosys's SAT solver, on a miter
+    of both cones. A pair without a clear answer counts as unequal."""
+    if not pairs:
+        return []
+    lines, inputs, written = [], {}, {}
+    outputs = []
+    for index, (new_net, old_net) in enumerate(pairs):
+        new_wire = cone_verilog(new, new_net, "n", lines, inputs, written)
+        old_wire = cone_verilog(old, old_net, "o", lines, inputs, written)
+        outputs.append(f"differ_{index}")
+        lines.append(f"  assign differ_{index} = {new_wire} ^ {old_wire};")
+    os.makedirs(work, exist_ok=True)
+    source = os.path.join(work, "miter.v")
+    with open(source, "w") as stream:
+        ports = list(inputs.values()) + outputs
+        stream.write(f"module miter({', '.join(ports)});\n")
+        for wire in inputs.values():
+            stream.write(f"  input {wire};\n")
+        for wire in outputs:
+            stream.write(f"  output {wire};\n")
+        stream.write("\n".join(lines) + "\nendmodule\n")
+    script = os.path.join(work, "miter.ys")
+    with open(script, "w") as stream:
+        stream.write(f"read_verilog {source}\nhierarchy -top miter\nopt_clean\n")
+        for wire in outputs:
+            stream.write(f"sat -timeout 60 -prove {wire} 0\n")
+    log = os.path.join(work, "miter.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"error: yosys stopped on the miter ({log})")
+    with open(log) as stream:
+        text = stream.read()
+    answers = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)!|(TIMEOUT)", text)
+    if len(answers) != len(pairs):
+        raise SystemExit(f"error: {len(answers)} answers for {len(pairs)} miter outputs ({log})")
+    return [answer[0].endswith("SUCCESS") for answer in answers]
 
 
 def base_type(cell_type):
@@ -278,6 +345,7 @@ def read_functions(paths):
                     expression = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
                     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                     FUNCTIONS[(cell, pin)] = eval(f"lambda v: {expression}")
+                    TEXTS[(cell, pin)] = text
 
 
 def db_name(name):
@@ -334,50 +402,74 @@ def main():
         raise SystemExit("error: an unnamed register has no partner in the old netlist")
 
     # cones back to the leaves
-    cells = []
-    seen = set()
-    leaves = {}
-    new_nets = set()
+    # A net of the new netlist is a leaf when an old net with the same values
+    # is proved equal to it; random values alone once took a net that differed
+    # from its partner on two patterns in 4,096. Pairs too wide for an
+    # exhaustive proof go to the SAT solver together, and the cones are
+    # traced again with the answers.
+    proved = {}
 
-    # a net of the new netlist is a leaf when an old net with the same values
-    # and support is proved equal to it; random values alone once took a net
-    # that differed from its partner on two patterns in 4,096
-    def visit(net):
-        value = new.value(net)
-        if value[0] not in (0, MASK):
+    def trace():
+        cells, seen, leaves, new_nets, pending = [], set(), {}, set(), []
+
+        def partner(net):
+            value = new.value(net)
+            if value[0] in (0, MASK):
+                return None
             for old_net in old_by_value.get(value, []):
-                if proven_equal(new, net, old, old_net):
-                    leaves[net] = old_net
-                    return
-        if net in new_nets:
-            return
-        new_nets.add(net)
-        if net not in new.driver:
-            raise SystemExit(f"error: new net {net} has no driver")
-        name, _ = new.driver[net]
-        if is_register(new.cells[name][0]):
-            if name not in added:
-                raise SystemExit(f"error: net {net} comes from register {name}, which is not new")
-            return
-        if name in seen:
-            return
-        seen.add(name)
-        cell_type, pins = new.cells[name]
-        for pin, input_net in sorted(pins.items()):
-            if not is_output_pin(cell_type, pin):
-                visit(input_net)
-        cells.append(name)
+                answer = proven_equal(new, net, old, old_net)
+                if answer is None:
+                    answer = proved.get((net, old_net))
+                if answer is None:
+                    pending.append((net, old_net))
+                elif answer:
+                    return old_net
+            return None
 
-    for old_name, name in changed:
-        visit(new.cells[name][1]["D"])
-    for name in added:
-        for pin, net in sorted(new.cells[name][1].items()):
-            if not is_output_pin(new.cells[name][0], pin):
-                visit(net)
-    for name in added:
-        for pin, net in new.cells[name][1].items():
-            if is_output_pin(new.cells[name][0], pin):
-                new_nets.add(net)
+        def visit(net):
+            if net in leaves or net in new_nets:
+                return
+            old_net = partner(net)
+            if old_net is not None:
+                leaves[net] = old_net
+                return
+            new_nets.add(net)
+            if net not in new.driver:
+                raise SystemExit(f"error: new net {net} has no driver")
+            name, _ = new.driver[net]
+            if is_register(new.cells[name][0]):
+                if name not in added:
+                    raise SystemExit(f"error: net {net} comes from register {name}, which is not new")
+                return
+            if name in seen:
+                return
+            seen.add(name)
+            cell_type, pins = new.cells[name]
+            for pin, input_net in sorted(pins.items()):
+                if not is_output_pin(cell_type, pin):
+                    visit(input_net)
+            cells.append(name)
+
+        for old_name, name in changed:
+            visit(new.cells[name][1]["D"])
+        for name in added:
+            for pin, net in sorted(new.cells[name][1].items()):
+                if not is_output_pin(new.cells[name][0], pin):
+                    visit(net)
+        for name in added:
+            for pin, net in new.cells[name][1].items():
+                if is_output_pin(new.cells[name][0], pin):
+                    new_nets.add(net)
+        return cells, leaves, new_nets, pending
+
+    while True:
+        cells, leaves, new_nets, pending = trace()
+        pending = sorted(set(pending))
+        if not pending:
+            break
+        answers = sat_proofs(new, old, pending, os.path.join(os.path.dirname(arguments.out) or ".", "miter"))
+        proved.update(zip(pending, answers))
+        print(f"SAT proofs: {sum(answers)} of {len(pending)} pairs equal")
 
     # output ports whose driver changed
     for port in sorted(new.outputs):

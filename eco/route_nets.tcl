@@ -2,6 +2,7 @@ set patched_def [expr {[info exists ::env(ECO_DEF)] ? $::env(ECO_DEF) : "build/e
 set net_list [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : "build/eco/patch_nets.txt"}]
 set wire_file [expr {[info exists ::env(ECO_WIRES)] ? $::env(ECO_WIRES) : "build/eco/patch_wires.txt"}]
 set work [expr {[info exists ::env(ECO_WORK)] ? $::env(ECO_WORK) : "build/eco/route"}]
+set protected_list [expr {[info exists ::env(ECO_PROTECTED)] ? $::env(ECO_PROTECTED) : "build/eco/protected_nets.txt"}]
 
 set began [clock milliseconds]
 source eco/guard.tcl
@@ -81,6 +82,62 @@ foreach net [$block getNets] {
 set nets [llength [$block getNets]]
 utl::info FLW 1806 [format "route: %d nets held as special wires (%d shapes), %d patch nets, %.1f s" \
   $held $held_shapes [dict size $patch] [expr {([clock milliseconds] - $began) / 1000.0}]]
+
+# keep-outs beside the tightest start paths
+# A new wire beside, over or under a held net adds to its coupling. On the
+# start paths whose floor is their own slack, that alone took the worst
+# endpoint 0.006 ps under its floor, so the patch's wires keep one track
+# away from those nets on their own layer and do not cross them on the
+# layers next to it. M2 is left open for the pins of new cells.
+set channel [open $protected_list]
+set protected_names [lsearch -all -inline -not [split [read $channel] "\n"] ""]
+close $channel
+set routing_layers {}
+foreach name {M2 M3 M4 M5 M6 M7} {
+  lappend routing_layers [$tech findLayer $name]
+}
+set keep_outs 0
+foreach name $protected_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1815 "protected net $name is not in $patched_def"
+  }
+  if {[dict exists $patch $name]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      set index [lsearch -exact $routing_layers $layer]
+      if {$index < 0} {
+        continue
+      }
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      if {$index > 0} {
+        set pitch [$layer getPitch]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          odb::dbObstruction_create $block $layer $x1 [expr {$y1 - $pitch}] $x2 [expr {$y2 + $pitch}]
+        } else {
+          odb::dbObstruction_create $block $layer [expr {$x1 - $pitch}] $y1 [expr {$x2 + $pitch}] $y2
+        }
+        incr keep_outs
+      }
+      foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$neighbour >= 1 && $neighbour < [llength $routing_layers]} {
+          odb::dbObstruction_create $block [lindex $routing_layers $neighbour] $x1 $y1 $x2 $y2
+          incr keep_outs
+        }
+      }
+    }
+  }
+}
+utl::info FLW 1816 "route: [llength $protected_names] protected nets, $keep_outs keep-out boxes"
 
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7

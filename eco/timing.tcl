@@ -1,11 +1,16 @@
-# timing of a routed database at SS, TT and FF in both modes, with the
-# parasitics of its own extraction read for each corner
-set corners {slow typical fast}
+# timing of a routed database in both modes at one corner, with the
+# parasitics of its own extraction. Each corner is timed in a session of its
+# own, as the sign-off times it: with SS, TT and FF loaded together, the
+# worst shift-mode slack at SS read 832.89 ps against 832.58 ps alone, and
+# moved with the other corners' delays.
+if {![info exists ::env(CORNER)] || $::env(CORNER) ni {slow typical fast}} {
+  utl::error FLW 2102 "CORNER must be slow, typical or fast"
+}
+set corner $::env(CORNER)
+set corners [list $corner]
 set ::clock_tree_built 1
 source flow/load.tcl
-foreach corner $corners {
-  read_spef -corner $corner $parasitics
-}
+read_spef $parasitics
 
 set slew_bound_ps 320
 set setup_bound_ps 25.0
@@ -44,21 +49,22 @@ proc electrical_violators {corner} {
   return $violators
 }
 
-# the figures of both modes: worst setup and hold at each corner, the
-# setup slack of every endpoint under the bound at SS, and the electrical
-# violators
+# the figures of both modes at the session's corner: worst setup and hold,
+# the electrical violators, and at SS the setup slack of every endpoint
+# under the bound
 proc timing_figures {} {
   set figures {}
   foreach mode {func shift} {
     load_mode $mode
-    foreach corner $::corners {
-      dict set figures $mode $corner setup [sta::worst_slack -corner $corner -max]
-      dict set figures $mode $corner hold [sta::worst_slack -corner $corner -min]
-      dict set figures $mode $corner electrical [electrical_violators $corner]
+    set corner $::corner
+    dict set figures $mode $corner setup [sta::worst_slack -corner $corner -max]
+    dict set figures $mode $corner hold [sta::worst_slack -corner $corner -min]
+    dict set figures $mode $corner electrical [electrical_violators $corner]
+    if {$corner eq "slow"} {
+      set bound [expr {max($::setup_bound_ps, [dict get $figures $mode slow setup])}]
+      dict set figures $mode setup_bound $bound
+      dict set figures $mode setup_ends [endpoint_slacks max slow $bound]
     }
-    set bound [expr {max($::setup_bound_ps, [dict get $figures $mode slow setup])}]
-    dict set figures $mode setup_bound $bound
-    dict set figures $mode setup_ends [endpoint_slacks max slow $bound]
   }
   load_mode func
   return $figures

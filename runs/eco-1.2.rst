@@ -142,9 +142,143 @@ The worst path at SS is a start path, from ``u_ingress.i2_match[2]`` to ``u_req_
 Its output net is a leaf of the patch: the copied cones read it, so it gained their loads and was routed again out to new cells, many of which the pin-access step had moved up to 20 um from where the repair had timed them.
 The stage was stopped in its first round of threshold swaps, which change only new cells and can not mend a start path; no ``17_eco.odb`` was written, and the guard, the sign-off and the own checks did not run on a routed patch.
 
+Leaves proved by SAT
+--------------------
+
+The 569 leaves of the sixth patch were chosen where a leaf could be proved, which was only on small supports: a net whose support had more than 20 inputs and whose structure differed from its partner's could not be proved, so the cone went on behind it.
+The counters' event inputs depend on many registers (the retry decision reads every line table entry's match and chain count), so the patch copied the core's own decode logic into its cones and read nets deep in it, 74 of them with under 50 ps of start slack at SS (the least 25.9 ps, ``u_ingress.i2_match[21]``).
+Pairs with such supports now go to Yosys's SAT solver on a miter of both cones (``sat -prove``, 60 s each), and the cones are traced again with the answers.
+Of 108 pairs that matched on the random values, 94 were proved equal and 14 differ (the solver found a model), which are the kind of match that failed the equivalence check before.
+The seventh patch then has 276 cone cells and 221 leaf nets, the least start slack of a leaf 119.9 ps, and 199 cells removed; 557 of 84,521 nets are routed again (264 start nets, 293 new).
+Its equivalence check on the patched database passed (29 s), its route ended clean in 4 passes (751, 74, 63, 0 markers; 482 s on 8 threads), and the close stage's first timing read:
+
+=====  =======  ==================  ==================  ========================
+mode   corner   setup start / now   hold start / now    transition or load, now
+=====  =======  ==================  ==================  ========================
+func   SS       +5.76 / -72.69 ps   +15.53 / +15.91 ps  6 violators
+shift  SS       +832.89 / +531.44   +30.85 / +30.85     6 violators
+=====  =======  ==================  ==================  ========================
+
+The worst path now ended at a patch register, ``u_csr.drop_count[8]``, through a leaf whose start driver, an OR3x1, drove 18.5 fF at a 221 ps transition on the wire out to the cones.
+The six transition violators were pins on leaf nets (434 to 438 ps at three new cells' inputs, 399 to 419 ps at start pins).
+
+Leaf buffers
+------------
+
+A leaf net is now read through one new ``BUFx2`` placed at its driver, whose output is a new net that the repair may size and buffer; the start net gains one near load.
+The eighth patch added 216 leaf buffers (767 patch nets, 260 of them start nets), routed clean in 4 passes (768, 84, 71, 0; 476 s), and had no transition or load violator at any corner:
+
+=====  =======  ==================  ==================
+mode   corner   setup start / now   hold start / now
+=====  =======  ==================  ==================
+func   SS       +5.76 / +5.75 ps    +15.53 / +18.48 ps
+func   FF       +332.53 / +333.37   +2.14 / +2.14
+shift  SS       +832.89 / +528.83   +30.85 / +30.85
+=====  =======  ==================  ==================
+
+Two floors were still missed.
+In ``shift`` mode the patch's own crossing from ``u_csr.clear_select`` to the counters (``set_max_delay`` 1.25 ns) had 528.8 ps of slack, under the start's worst of 832.9 ps in that mode; the repair had only looked at paths under 40 ps, and the close stage's threshold swaps raised it to 705 ps in three rounds.
+In ``func`` mode the worst endpoint, ``u_exec.g_lane[6].g_alu.u_lane.x2_old_aligned[25]``, read 5.7546 ps against its start slack of 5.7604 ps, on a start path that the patch does not touch.
+Its nets' capacitances had moved in the third decimal of a femtofarad, the clock port's net by +0.009 fF, 0.004 fF of it coupling to a new leaf net:
+
+::
+
+    clk (in)                      19.5219 fF  ->  19.5308 fF
+    u_exec.x1_old[207]/QN          8.9632 fF  ->   8.9639 fF
+    data arrival               1531.8949 ps  -> 1531.9150 ps
+    slack                          5.7604 ps  ->    5.7546 ps
+
+Shift-mode repair and protected nets
+------------------------------------
+
+The ninth patch repairs the patch's paths in ``shift`` as well, to 40 ps above the start's worst slack in that mode, which lifted the crossing from ``clear_select`` from 529.6 ps to the start's figure (35 cells resized, 22 of them to LVT, one buffer).
+Its route kept one track away from the 125 nets of the start paths under 25 ps at SS, and did not cross them, on M3 to M7 (4,162 keep-out boxes), and ended clean in 6 passes (810, 73, 73, 6, 6, 0; 478 s).
+The worst ``func`` endpoint then lost 0.0026 ps, and ``u_line_table.entry_head[70]``, 0.29 ps above the floor in the start, lost 0.30 ps on a net that the patch did not touch: the driver's output transition grew from 54.04 to 54.85 ps at the same total capacitance, so the coupling of new wires nearby had moved.
+Across the die, untouched start endpoints between 25 and 30 ps moved by -1.70 to +1.63 ps.
+
+The close stage had timed SS, TT and FF in one session.
+With all three loaded, the worst ``shift`` slack at SS read 832.89 ps, and 832.58 ps with SS alone, and ``u_dram.mwr_data[224]`` 22.86 ps against 39.34 ps alone; the sign-off times one corner at a time, so the floors and the close stage now do too.
+
+The tenth patch protects every net on the worst path to each start endpoint under 30 ps at SS and on each mode's worst path, with their launch and capture clock nets, 1,027 nets on 150 paths; a new flop takes no leaf net among them.
+Its route needed 29,858 keep-out boxes and ended clean in 9 passes (1,112, 244, 157, 53, 31, ..., 2, 0; 690 s).
+The close stage at SS, alone:
+
+::
+
+    start  func  slow    setup     5.76 ps  hold   15.38 ps  0 transition or load violators
+    start  shift slow    setup   832.58 ps  hold   30.85 ps  0 transition or load violators
+    final  func  slow    setup     5.76 ps  hold   15.53 ps  0 transition or load violators
+    final  shift slow    setup   832.26 ps  hold   30.84 ps  0 transition or load violators
+    miss: setup func slow {u_exec.g_lane[6].g_alu.u_lane.x2_old_aligned[25]$_SDFF_PP0_/D} 5.757061494193749 5.760392163267625
+    miss: setup func slow {u_exec.g_bank[1].u_bank.g_column[2].u_macro/addr_in[2]} 22.988388970190954 22.996271553665792
+    miss: setup func slow {u_ingress.beat_data[123]$_DFFE_PP_/D} 24.9922305073369 25.0
+    miss: setup shift slow {u_core_reset_sync.rst_n_sync$_DFF_PN0_/RESETN} 832.2572075947221 832.5768963146629
+
+Eight ``func`` endpoints under 25 ps lost 0.003 to 0.008 ps, one at 25.05 ps lost 0.06 ps, and the worst ``shift`` endpoint lost 0.32 ps.
+The capture clocks of the ``func`` endpoints run through trunk nets whose coupling changed where the repeaters of the ``scan_out`` ports took those nets' wires away and routed them elsewhere, which the keep-outs can not prevent:
+
+::
+
+    clknet_1_1_0_clk          12.3921 fF -> 12.3687 fF   coupling to net12863 (scan_out[5]) 0.0698 fF -> 0
+    clknet_2_2_0_clk_regs      5.1068 fF ->  5.1223 fF   coupling to net12862 (scan_out[4]) 0 -> 0.0667 fF
+
+The close stage now reports a missed floor and goes on to the guard, and ``make check-eco-floors`` fails on every miss that it reported, so the database can be finished and signed off while the floors stand in ``signoff/pending``.
+
+Finish, views and sign-off of the development build
+---------------------------------------------------
+
+The tenth patch's ``17_eco.odb`` was finished, streamed and written as views by the released scripts (``eco/finish.tcl``, ``eco/views.tcl``), its pin table equals ``doc/pins.csv``, and ``signoff run signoff/amu_eco.toml`` (8 jobs, no ``--record``) and ``make eco-checks`` ran on it side by side (03:34 to 04:00).
+
+::
+
+    SIGNOFF FAIL amu_eco (not signed off): 28 passed; failed: routing, drc, faults, record; not applicable: antenna, levels
+    PASS  frozen       23 of 23 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  drc          3 of 5 items passed
+          fail rule/M2.S.6: 4 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+          fail rule/M3.S.6: 8 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    FAIL  routing      5 of 7 items passed
+          fail rules/Corner_Spacing/M2: 10 ...
+          fail rules/Corner_Spacing/M3: 28 ...
+
+Every one of the 38 corner-spacing pairs is a patch net beside a held net.
+The router in the ECO's session sees the held nets only as special wires, and kept its own wires and small patches (5 by 18 nm) 18 nm corner to corner from theirs; with every net a routed net, the sign-off's router check finds them.
+A pass that looked for such corners in the route session, set a blockage of 20 nm round each held corner and routed the patch again found 202 corners and then 219 by its own count, which also took in corners inside merged shapes, and was stopped; it is not in the stage.
+
+``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``; both are mended.
+``record`` has no rows for ``amu_eco`` until a ``--record`` run.
+
+The own checks: the four-state reset simulations on the patched RTL, its synthesis and the final netlist, the SLVT share (0.00%), the clock arrivals, the rebank comparison on the final netlist (7,402, 2,956 and 1,491 beats equal), the hand-off constraints (2,690 and 2,691 figures agree), the guard against ``14_leakage.odb`` and the port drive passed.
+The scan shift check first failed because the chain order of the patch still named 60 registers by their 1.1 names; the patch stage now writes them under their new names, and on the corrected order all 17 chains shift (16,009 flops).
+``make check-eco-floors`` failed on the 12 floor misses above, and ``make check-views`` on one figure:
+
+::
+
+    FAIL: fast func setup_out slack is 477.50 ps on the model and 469.77 ps flat, 7.73 ps apart
+
+The model's worst output is ``scan_out[4]``, whose last stage is now the repeater's 158 um wire (91.8 ps at FF).
+The view's arc reads 435.16 ps at the constraints' 5 fF load, where the flat timing reads 462.33 ps; an OpenROAD session on the final database alone, with the view script's constraints, reads 462.33 ps both before and after ``write_timing_model``, so the cause lies in the view session and is not found yet.
+
+Port transitions, start and final (``make eco-port-report``, ``make check-port-drive``):
+
+=================  ===========================  ===========================
+port               1.1 SS / TT / FF (ps)        1.2 SS / TT / FF (ps)
+=================  ===========================  ===========================
+``scan_out[4]``    436.2 / 378.6 / 349.7        316.1 / 290.4 / 278.0
+``scan_out[14]``   402.3 / 350.0 / 324.9        179.8 / 157.3 / 146.3
+``scan_out[5]``    378.9 / 330.3 / 307.3        187.3 / 164.3 / 153.5
+``scan_out[3]``    313.1 / 266.3 / 244.8        313.3 / 266.5 / 245.0
+``scan_out[6]``    287.5 / 235.5 / 212.7        311.1 / 256.8 / 232.9
+=================  ===========================  ===========================
+
+The three repeaters' inputs read at most 210.5, 178.4 and 164.5 ps at SS, TT and FF.
+
 Next
 ----
 
-The patch must leave its leaf nets' start loads as they were: each leaf net should take one new buffer beside its driver, which feeds the copied cones, so that the start net gains one near load; and the pin-access moves must come before the repair, with the repair's own cells checked again after it, so that the repair times the cells where they stand.
-Then the route, the close stage with its guard, and a sign-off run on the development build, before the release run.
-
+The routed patch must keep the corner spacing against the held wires before the release run: the router's own checker on the spliced database (``drt::check_drc`` on the patch nets' boxes) gives the exact corners, and the route can be repeated with blockages at those alone.
+The floors and the fast view of ``scan_out[4]`` stand in ``signoff/pending`` with their figures.

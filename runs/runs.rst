@@ -332,6 +332,46 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0 markers after 7 passes
      - 1,249 of 84,766 nets routed in 476 s on 14 threads; a start path slowed by a leaf net that gained the patch's loads; 6 transition or load violators at SS
+   * - release 1.2: ECO patch 7, route, close (leaves proved by SAT)
+     - close stage, stopped
+     - -72.69 (extracted, SS, corners in one session)
+     - \-
+     - +15.91 SS, +2.14 FF
+     - \-
+     - 0 markers after 4 passes
+     - 276 cone cells, 199 removed, 557 of 84,521 nets routed in 482 s on 8 threads; leaf nets of weak start drivers routed out to the cones; 6 transition violators at SS
+   * - release 1.2: ECO patch 8 (leaf buffers)
+     - close stage, stopped
+     - +5.75 (extracted, SS, corners in one session)
+     - \-
+     - +18.48 SS, +2.14 FF
+     - \-
+     - 0 markers after 4 passes
+     - 216 leaf buffers, 767 nets routed in 476 s; ``shift`` crossing from ``clear_select`` at 528.8 ps against the start's worst of 832.9 ps
+   * - release 1.2: ECO patch 9 (``shift`` repair, keep-outs around 125 nets)
+     - close stage, stopped
+     - +5.76 (extracted, SS alone; +5.7578 against +5.7604)
+     - \-
+     - +15.64 SS
+     - \-
+     - 0 markers after 6 passes
+     - 768 nets routed in 478 s; 5 ``func`` endpoints and the ``shift`` worst under their floors by 0.003 to 0.30 ps
+   * - release 1.2: ECO patch 10, close one corner a session, finish, GDS and views (keep-outs around 1,027 nets, clock leaves off them)
+     - 17_eco.odb and the final views
+     - +5.76 (extracted, SS alone; +5.7571 against +5.7604)
+     - \-
+     - +15.53 SS, +2.14 FF
+     - \-
+     - 0 markers after 9 passes
+     - 768 of 84,736 nets routed in 690 s; 10 floors missed by 0.003 to 0.32 ps; TT and FF hold; guard passed
+   * - release 1.2: ``signoff run signoff/amu_eco.toml`` and ``make eco-checks`` on the tenth patch's final database (development build)
+     - sign-off, FAIL
+     - +5.757 (sign-off)
+     - \-
+     - +2.137 (sign-off)
+     - \-
+     - 38 corner-spacing places, M2 and M3, patch nets beside held nets
+     - 28 checks passed, ``frozen``, ``equiv`` and ``rtl`` among them; floors and one fast view fail the own checks
 
 Records of the runs that decided something:
 
@@ -351,4 +391,4 @@ Records of the runs that decided something:
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
-- ``eco-1.2.rst``: release 1.2's functional ECO on the development build: the patch by function, the equivalence check that found wrong leaves, and the routes of the patch's nets that did not end clean
+- ``eco-1.2.rst``: release 1.2's functional ECO on the development build: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, and the development sign-off

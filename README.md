@@ -20,26 +20,37 @@ A release builds from a clean checkout of its commit with `make signoff`, in an 
 
 ## Status
 
-Release 1.2 is not signed off yet, and its release run can not start: on the development build the route of the patch's nets now ends clean, but the routed patch misses the setup floor at SS by 103 ps on a start path (open list).
-The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), the patch passes the sign-off's equivalence check against the patched netlist before routing, and the ECO's stages, sign-off configuration and own checks are in place; the close stage, the guard on a routed patch, the sign-off run and the own checks of 1.2 have not run on a routed patch yet.
+Release 1.2 is not signed off, and its release run, one clean `make signoff`, has not been made.
+On the development build the routed patch breaks the corner-to-corner spacing of M2 and M3 at 38 places beside held wires, its close stage misses the ECO's own timing floors by 0.003 to 0.32 ps at ten endpoints and in both modes' worst setup slack, and its fast timing view of `scan_out[4]` is 7.7 ps optimistic (`signoff/pending` and the open list).
+The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), and the rest of the sign-off and the own checks pass on the development build (below).
+
+| release 1.2, development build | figure | run |
+|---|---|---|
+| patch | 90 changed and 10 new registers, 276 cone cells, 216 leaf buffers, 3 port repeaters and the repair's cells added, 199 cells removed | tenth patch, runs/eco-1.2.rst |
+| nets routed | 768 of 84,736 (0.91%), 0 router markers, 690 s on 8 threads | the same |
+| setup at SS, `func` / `shift` (start, final) | +5.760 / +5.757 ps, +832.58 / +832.26 ps | close stage, one corner a session |
+| hold at FF, both modes (start, final) | +2.14 / +2.14 ps | the same |
+| `scan_out` ports over 320 ps (start, final) | 3 (436.2 ps worst at SS) / 0 (316.1 ps worst) | `make eco-port-report`, `make check-port-drive` |
+| `signoff run signoff/amu_eco.toml` | 28 passed (`frozen`, `equiv`, `rtl`, `slack`, `lvs` among them); failed: `drc` and `routing` (corner spacing), `faults` (mended since), `record` (no rows before a `--record` run) | 8 jobs, without `--record` |
+| own checks | four-state (RTL, synthesis, final), SLVT 0.00%, scan shift of 17 chains, clock arrivals, rebank on the final netlist, hand-off constraints, guard and port drive pass; floors and views fail | `make eco-checks` and the checks run again on the corrected chain order |
 
 Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
 The change is made as a late change reaches a signed-off block, as a functional ECO on the routed database of release 1.1 before fill (`14_leakage.odb`), whose placement and wiring stay.
 `rtl/`, `tb/`, `tests/` and `flow/` stay as released in 1.1, so the checkout still builds release 1.1 and `signoff/amu.toml` still signs it off (`make signoff-base`).
 The RTL change, the reference model, the bench's tests and the unit test's cases are patches in `eco/`, which make applies to a copy under `build/eco/src`; `signoff/amu_eco.toml` includes the same locked limits and reads the patched copy.
 The ECO's synthesis runs the flow's own script and settings in a work folder of its own (`build/eco/orfs`), after 1.1's synthesis.
-`eco/patch_cones.py` finds the patch by function, because synthesis maps unchanged logic differently from run to run: it simulates every net of both netlists on the same weighted random values of the registers, ports and macro outputs, and takes a net of the new netlist as a leaf of the patch only where an old net with the same values and support is proved equal to it, by equal structure or on every value of a support of at most 20 inputs.
-Registers whose function changed, new registers and their cones back to those leaves are copied into the database under the prefix `eco12_` (registers keep the names of the new netlist); start cells that nothing reads any more are removed.
-The stage places the new cells near what they connect to and legalizes them with every start cell locked, hangs new flip-flops on leaf nets of their own clocks and stitches them into the chains, repairs the copied cones with every start cell and net `dont_touch`, and then moves each new cell whose pins lie under held M2 wires or beside a supply via stack to the nearest free site where they are clear.
-Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
-Parasitics are extracted in a session of their own, and the close stage (`eco/close.tcl`) times both modes at SS, TT and FF against floors from the start in the same build, gives a new cell its LVT twin only where a setup floor needs it, and stops when a start cell outside the patch moved or changed master or a net outside it lost or changed a wire (`eco/guard.tcl`, also `make check-eco-guard`).
+`eco/patch_cones.py` finds the patch by function, because synthesis maps unchanged logic differently from run to run: it simulates every net of both netlists on the same weighted random values of the registers, ports and macro outputs, and takes a net of the new netlist as a leaf of the patch only where an old net with the same values is proved equal to it, by equal structure, on every value of a support of at most 20 inputs, or by Yosys's SAT solver on a miter of both cones.
+Registers whose function changed, new registers and their cones back to those leaves are copied into the database under the prefix `eco12_` (registers keep the names of the new netlist); each leaf net feeds the cones through one new buffer at its driver, and start cells that nothing reads any more are removed.
+The stage places the new cells near what they connect to and legalizes them with every start cell locked, hangs new flip-flops on leaf nets of their own clocks (none that clocks the tightest start paths) and stitches them into the chains, repairs the copied cones with every start cell and net `dont_touch` for setup in both modes and for hold, and then moves each new cell whose pins lie under held M2 wires or beside a supply via stack to the nearest free site where they are clear.
+Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), keeping one track away from the nets of the tightest start paths and not crossing them, and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
+Parasitics are extracted in a session of their own, and the close stage (`eco/close.tcl`) times both modes at SS, TT and FF, one corner a session as the sign-off does, against floors from the start in the same build, gives a new cell its LVT twin only where a setup floor needs it, reports every missed floor (`make check-eco-floors` fails on them), and stops when a start cell outside the patch moved or changed master or a net outside it lost or changed a wire (`eco/guard.tcl`, also `make check-eco-guard`).
 The same stage plans repeaters on the measured routes of the output ports over 320 ps (`scan_out[4]` at 436 ps, `scan_out[14]` at 402 ps and `scan_out[5]` at 379 ps at SS in 1.1, under the constraints' 5 fF load), and `make check-port-drive` holds every output port and every repeater input to 320 ps at SS, TT and FF.
 
-Once the route ends clean on a development build, the release run of 1.2 is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, started first in a session on a quiet machine, with its start and end written beside the build.
+The release run of 1.2 is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, started first in a session on a quiet machine, with its start and end written beside the build.
 If it fails, the failure is found in its logs, mended in a commit, and `make signoff` is started again in the same build folder, which goes on from the first stage whose inputs changed; a failure in the stages of release 1.1 up to `14_leakage.odb`, which reproduced byte for byte in the development build, is recorded and the run is started again in an empty folder.
 The record (`runs/eco-1.2.rst`) then gives every run with its start, end, wall time and what failed, `runs/signoff.csv` gains the rows of the `--record` run that passed, and this README states the wall time and whether 1.2 was built by one `make signoff`.
 
-Release 1.1 is signed off: its layout was built with the flow of commit 268ece3, and its records and documents are those of the commit named in the table above. `signoff run signoff/amu.toml --release` on the same build, with its own output folder, gave SIGNOFF PASS (32 checks passed, `[frozen]` and record among them; antenna and levels not applicable). `signoff/pending` is empty.
+Release 1.1 is signed off: its layout was built with the flow of commit 268ece3, and its records and documents are those of the commit named in the table above. `signoff run signoff/amu.toml --release` on the same build, with its own output folder, gave SIGNOFF PASS (32 checks passed, `[frozen]` and record among them; antenna and levels not applicable). `signoff/pending` was empty at that release.
 
 Release 1.1 takes back standard-cell leakage without touching the RTL, the testbench, the floorplan, the clock tree or the routing of 1.0.
 A new flow stage after the ECO stage (`flow/leakage.tcl`, `make leakage`) swaps LVT standard cells off the clock network for their RVT twins, which the kit draws alike apart from the threshold implant, wherever every endpoint's timing stays above its floor, and writes `14_leakage.odb`, which the finish stage reads in place of `13_eco.odb`.
@@ -67,11 +78,13 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The routed patch misses its timing floors (blocks release 1.2).** On the development build the sixth patch routed clean (1,249 of 84,766 nets, 0 markers after 7 passes, 476 s on 14 threads), but its first timing reads -102.93 ps of setup at SS in `func` against the start's +5.76 ps, and 6 transition or load violators at SS (runs/eco-1.2.rst). The worst path is a start path whose first inverter drives a leaf net of the patch: the copied cones read that net, so it gained their loads and was routed out to new cells that the pin-access step had moved up to 20 um from where the repair timed them. The patch needs one new buffer beside the driver of each leaf net to feed the cones, and the pin-access moves before the repair; the route needed every new cell's pins clear of held M2 and of the supply's via stacks, because the router's pin access does not avoid the held nets' special wires (four routes stopped at 17 to 25 markers before that rule held for every cell).
+- **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, eight endpoints under 25 ps 0.003 to 0.008 ps below their start slack and `u_ingress.beat_data[123]` at 24.99 ps (start 25.05 ps), and the worst `shift` slack at 832.26 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (runs/eco-1.2.rst, `make check-eco-floors`). The capture clocks of the `func` endpoints run through trunk nets whose coupling changed where the repeaters of `scan_out[4]` and `scan_out[5]` took those ports' wires away (`clknet_1_1_0_clk` lost 0.070 fF of coupling to the old `scan_out[5]` wire), and new wires change the coupling of the start nets beside them, which moved untouched endpoints between 25 and 30 ps by -1.7 to +1.6 ps before the nets of the tightest paths were kept clear. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets and clock leaves off the tightest paths took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and a route that leaves every wire near the tightest paths in place; the row stays in `signoff/pending` until the floors hold.
+- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). A pass that set blockages round such corners by its own geometric search and routed again did not converge (202, then 219 corners by its count); the next attempt takes the exact corners from the router's own checker on the spliced database and routes again with blockages at those alone (runs/eco-1.2.rst).
+- **Fast timing view of `scan_out[4]`.** `make check-views` finds the FF `func` model of `scan_out[4]` 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, bound 3 ps): the port's last stage is now the new repeater's 158 um wire, and the view's arc reads 435.16 ps at the 5 fF load where the flat timing reads 462.33 ps. A session on the final database alone reads 462.33 ps, so the cause lies in the released view script's session and is not found yet.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
-- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch takes tens of minutes (runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
-- **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served (`build/eco/reports/patch_cones.rpt`).
+- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 12 minutes on 8 threads (476 to 690 s, runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
+- **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served, with 276 cone cells and 216 leaf buffers (`build/eco/reports/patch_cones.rpt`, development build).
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
 - **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
@@ -157,7 +170,7 @@ On a machine with 12 cores or more the layout steps and the rest run as two lane
 | `make eco-sim`, `make eco-rebank`, `make eco-csr-test`, `make eco-lane-test` | the bench runs, the rebank proof and the unit tests on the patched copy |
 | `make eco-synth` | the patched RTL synthesized by the flow's own script and settings in `build/eco/orfs`, after 1.1's synthesis |
 | `make eco-patch`, `make eco-close`, `make eco-gds`, `make eco-views` | the ECO's stages on `14_leakage.odb`: the patch (`15_patch.odb`), the route of its nets (`16_route.odb`), extraction, the floors, threshold and guard (`17_eco.odb`), then fill, GDS and views under `build/eco/final` by the released scripts |
-| `make eco-checks` | the own checks on the ECO's final database, in `build/eco/checks`, with the ECO's netlist, chain order, views, constraints and parasitics, the guard (`make check-eco-guard`) and the port transitions (`make check-port-drive`) |
+| `make eco-checks` | the own checks on the ECO's final database, in `build/eco/checks`, with the ECO's netlist, chain order, views, constraints and parasitics, the guard (`make check-eco-guard`), the port transitions (`make check-port-drive`) and the close stage's floors (`make check-eco-floors`) |
 | `make eco-port-report` | the transition of every output port at SS, TT and FF under the hand-off load, with its driver and wire length, on 1.1's database |
 | `make signoff` | release 1.2: the layout of release 1.1 through its leakage stage, the ECO, its views, every check of the `signoff` command on `signoff/amu_eco.toml` with `--record`, and the own checks on the ECO's final database |
 | `make signoff-base` | release 1.1: its layout, finish, views, every check of the `signoff` command on `signoff/amu.toml` with `--record`, and the own checks; 4 h 31 min for release 1.0 as one command on a quiet machine, to which release 1.1 adds the leakage stage's 30 minutes (runs/leakage-1.1.rst) |
