@@ -179,4 +179,5 @@ name = "ports_without_repeaters"
 build = "cp build/flow/14_leakage.odb build/eco/final/amu.odb && cp build/flow/eco/eco.spef build/eco/final/amu.spef"
 command = "make check-port-drive PORT_DRIVE_PINS="
 says = "output ports and 0 listed pins over 320.0 ps"
-needs = ["build/flow/14_leakage.odb", "build/flow/eco/eco.spef", "build/eco/final/amu.odb", "build/eco/final/amu.spef"]
+needs = ["build/flow/14_leakage.odb", "build/flow/eco/eco.spef", "build/eco/final/amu.odb", "build/eco/final/amu.spef",
+  "build/platform/lib/NLDM/*"]
