@@ -488,6 +488,7 @@ The Liberty views model the budgeted paths as timing arcs to the clock pins.
 An input has setup and hold arcs to ``clk`` or ``csr_clk``, and an output has a clock-to-output arc from its clock.
 The arcs include the block's clock insertion, so the top level times the block from its clock pins.
 The top level's timing with these views leaves out the paths inside the block, which the block's sign-off covers.
+In version 1.2 the clock-to-output arc of ``scan_out[4]`` is pessimistic against the block's flat timing, by 10.6 ps at SS, 28.3 ps at TT and 19.4 ps at FF in ``func`` (``make check-views`` on the development build), because the pin's capacitance in the model carries the 25 fF of the port's wire behind its repeater, which the top level then adds to its own load.
 
 .. list-table::
    :header-rows: 1

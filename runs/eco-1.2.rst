@@ -251,7 +251,8 @@ A pass that looked for such corners in the route session, set a blockage of 20 n
 A second pass took the markers from the router's own checker on the spliced database (``drt::check_drc`` over the die, 172 s: 51 markers at patch nets, 40 of them corner spacing, among 1,001 that the start's own wiring already has) and routed again with a blockage 20 nm round each marker above M1.
 That route stayed at 7 to 11 markers after 25 passes, shorts and spacing between patch nets and the new blockages, because a marker box lies against the patch net's own shape, often at its pin or via; it was stopped, and is not in the stage either.
 
-``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``; both are mended.
+``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``.
+With both mended, the clean copy of the project failed the same command, because sign-off's copy leaves out built files over 1 MB and the report reads the platform's Liberty; with those named under the fault's ``needs``, ``signoff run --only faults`` passed 7 of 7.
 ``record`` has no rows for ``amu_eco`` until a ``--record`` run.
 
 The own checks: the four-state reset simulations on the patched RTL, its synthesis and the final netlist, the SLVT share (0.00%), the clock arrivals, the rebank comparison on the final netlist (7,402, 2,956 and 1,491 beats equal), the hand-off constraints (2,690 and 2,691 figures agree), the guard against ``14_leakage.odb`` and the port drive passed.
@@ -263,7 +264,10 @@ The scan shift check first failed because the chain order of the patch still nam
     FAIL: fast func setup_out slack is 477.50 ps on the model and 469.77 ps flat, 7.73 ps apart
 
 The model's worst output is ``scan_out[4]``, whose last stage is now the repeater's 158 um wire (91.8 ps at FF).
-The view's arc reads 435.16 ps at the constraints' 5 fF load, where the flat timing reads 462.33 ps; an OpenROAD session on the final database alone, with the view script's constraints, reads 462.33 ps both before and after ``write_timing_model``, so the cause lies in the view session and is not found yet.
+The view's arc reads 435.16 ps at the constraints' 5 fF load, where the flat timing reads 462.33 ps.
+The released view script takes each output's arrival after ``write_timing_model``, and a session that times nothing before the model reads 435.16 ps after it, with the repeater's output at 25.06 fF instead of 30.06 fF; the model leaves nets without the parasitics that were read.
+Setting the port load again changed nothing, reading the constraints again changed nothing, and reading the parasitics again gave 462.33 ps.
+The ECO's view step (``eco/views.tcl``) now reads the parasitics again after the model, and ``make check-views`` passes on the rebuilt views; the same port's model is then 19.44 ps pessimistic at FF and 28.27 ps at TT, within the 40 ps bound, because the model's pin counts the port's internal wire (25.06 fF) into the load.
 
 Port transitions, start and final (``make eco-port-report``, ``make check-port-drive``):
 
@@ -284,4 +288,4 @@ Next
 
 The routed patch must keep the corner spacing against the held wires before the release run.
 The router's own checker on the spliced database gives the exact places; a blockage there has to cover the held net's corner alone, clear of the patch net's pin and via, or the held net's wires near a new cell have to be handed to the router as routed wires that it may not move.
-The floors and the fast view of ``scan_out[4]`` stand in ``signoff/pending`` with their figures.
+The floors stand in ``signoff/pending`` with their figures.
