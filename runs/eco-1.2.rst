@@ -249,7 +249,8 @@ Every one of the 38 corner-spacing pairs is a patch net beside a held net.
 The router in the ECO's session sees the held nets only as special wires, and kept its own wires and small patches (5 by 18 nm) 18 nm corner to corner from theirs; with every net a routed net, the sign-off's router check finds them.
 A pass that looked for such corners in the route session, set a blockage of 20 nm round each held corner and routed the patch again found 202 corners and then 219 by its own count, which also took in corners inside merged shapes, and was stopped; it is not in the stage.
 A second pass took the markers from the router's own checker on the spliced database (``drt::check_drc`` over the die, 172 s: 51 markers at patch nets, 40 of them corner spacing, among 1,001 that the start's own wiring already has) and routed again with a blockage 20 nm round each marker above M1.
-That route stayed at 7 to 11 markers after 25 passes, shorts and spacing between patch nets and the new blockages, because a marker box lies against the patch net's own shape, often at its pin or via; it was stopped, and is not in the stage either.
+That route stayed at 7 to 11 markers after 25 passes, shorts and spacing between patch nets and the new blockages, because a marker box lies against the patch net's own shape; it was stopped, and is not in the stage either.
+Of the 41 corner markers at patch nets, 33 lie at the router's small patches (shapes under 36 nm long that it adds for minimum area at short stubs), 7 at via pads on M3 and M4 (``VIA23``, ``VIA34``, ``VIA45``) and one at both; none at a cell pin's access via.
 
 ``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``.
 With both mended, the clean copy of the project failed the same command, because sign-off's copy leaves out built files over 1 MB and the report reads the platform's Liberty; with those named under the fault's ``needs``, ``signoff run --only faults`` passed 7 of 7.
@@ -287,5 +288,5 @@ Next
 ----
 
 The routed patch must keep the corner spacing against the held wires before the release run.
-The router's own checker on the spliced database gives the exact places; a blockage there has to cover the held net's corner alone, clear of the patch net's pin and via, or the held net's wires near a new cell have to be handed to the router as routed wires that it may not move.
+The router's own checker on the spliced database gives the exact places, most of them at the router's minimum-area patches; such a patch can be moved to the other end of its stub or replaced by a longer stub, and the checker run again, or the held net's wires near the patch nets have to reach the router as routed wires that it may not move.
 The floors stand in ``signoff/pending`` with their figures.
