@@ -250,7 +250,9 @@ The router in the ECO's session sees the held nets only as special wires, and ke
 A pass that looked for such corners in the route session, set a blockage of 20 nm round each held corner and routed the patch again found 202 corners and then 219 by its own count, which also took in corners inside merged shapes, and was stopped; it is not in the stage.
 A second pass took the markers from the router's own checker on the spliced database (``drt::check_drc`` over the die, 172 s: 51 markers at patch nets, 40 of them corner spacing, among 1,001 that the start's own wiring already has) and routed again with a blockage 20 nm round each marker above M1.
 That route stayed at 7 to 11 markers after 25 passes, shorts and spacing between patch nets and the new blockages, because a marker box lies against the patch net's own shape; it was stopped, and is not in the stage either.
-Of the 41 corner markers at patch nets, 33 lie at the router's small patches (shapes under 36 nm long that it adds for minimum area at short stubs), 7 at via pads on M3 and M4 (``VIA23``, ``VIA34``, ``VIA45``) and one at both; none at a cell pin's access via.
+Of the 41 corner markers at patch nets, 33 lie at the router's small patches (shapes under 36 nm long), 7 at via pads on M3 and M4 (``VIA23``, ``VIA34``, ``VIA45``) and one at both; none at a cell pin's access via.
+A third pass dropped each such patch, or moved it to the other side of its point, and asked the router's checker again on a window round the marker (4 to 6 s a window); no marker went away.
+At ``_003829_`` on M2 the patch lengthens the pad of a ``VIA12`` by 5 nm towards the held wire of ``net11592``, and without it the pad's own corner still lies 19.7 nm from the held corner; the checker also builds its view of the design once a session, so a session that edits wires must check in a session of its own.
 
 ``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``.
 With both mended, the clean copy of the project failed the same command, because sign-off's copy leaves out built files over 1 MB and the report reads the platform's Liberty; with those named under the fault's ``needs``, ``signoff run --only faults`` passed 7 of 7.
@@ -288,5 +290,5 @@ Next
 ----
 
 The routed patch must keep the corner spacing against the held wires before the release run.
-The router's own checker on the spliced database gives the exact places, most of them at the router's minimum-area patches; such a patch can be moved to the other end of its stub or replaced by a longer stub, and the checker run again, or the held net's wires near the patch nets have to reach the router as routed wires that it may not move.
+The router's own checker on the spliced database gives the exact places, but the patches are only the last step: the vias and stubs under them lie within 20 nm of held corners, so the route itself has to keep away from those corners, with blockages that cover the held corner and leave the patch net's pin free, or with the held net's wires near the patch nets given to the router as routed wires that it may not move.
 The floors stand in ``signoff/pending`` with their figures.

@@ -79,7 +79,7 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 Each item names the run that gave its figures.
 
 - **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, eight endpoints under 25 ps 0.003 to 0.008 ps below their start slack and `u_ingress.beat_data[123]` at 24.99 ps (start 25.05 ps), and the worst `shift` slack at 832.26 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (runs/eco-1.2.rst, `make check-eco-floors`). The capture clocks of the `func` endpoints run through trunk nets whose coupling changed where the repeaters of `scan_out[4]` and `scan_out[5]` took those ports' wires away (`clknet_1_1_0_clk` lost 0.070 fF of coupling to the old `scan_out[5]` wire), and new wires change the coupling of the start nets beside them, which moved untouched endpoints between 25 and 30 ps by -1.7 to +1.6 ps before the nets of the tightest paths were kept clear. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets and clock leaves off the tightest paths took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and a route that leaves every wire near the tightest paths in place; the row stays in `signoff/pending` until the floors hold.
-- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). Two passes that routed again with blockages did not converge: round corners found by a geometric search in the route session (202, then 219 by its count), and round the 49 markers above M1 that the router's own checker (`drt::check_drc`) finds at patch nets on the spliced database, where the route stayed at 7 to 11 markers against the blockages, which lay against the patch nets' own pins and vias (runs/eco-1.2.rst). Of the 41 corner markers at patch nets, 33 lie at the router's small minimum-area patches and 8 at via pads on M3 and M4, none at a cell pin; moving or replacing those patches and checking again is the next attempt.
+- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). Two passes that routed again with blockages did not converge: round corners found by a geometric search in the route session (202, then 219 by its count), and round the 49 markers above M1 that the router's own checker (`drt::check_drc`) finds at patch nets on the spliced database, where the route stayed at 7 to 11 markers against the blockages, which lay against the patch nets' own pins and vias (runs/eco-1.2.rst). Of the 41 corner markers at patch nets, 33 lie at the router's small patches and 8 at via pads on M3 and M4, none at a cell pin; dropping or moving the patches did not clear them, because the pads and stubs under them already lie within 20 nm of the held corners, so the route itself has to keep away from those corners.
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
@@ -88,7 +88,7 @@ Each item names the run that gave its figures.
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
 - **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
-- **CI time.** `make ci` gave 12 passed, 0 failed in 766 s (12.8 minutes) from a clean clone of 1e802ed with an empty HOME, beside one ECO route on 6 threads, with the layout lane (synthesis and placement, 739 s) as the long pole; earlier runs beside whole layout runs took 22 to 40 minutes against the 20-minute aim.
+- **CI time.** `make ci` gave 12 passed, 0 failed in 728 s (12.1 minutes) from a clean clone of 0fcad94 with an empty HOME, beside ECO check sessions, with the layout lane (synthesis and placement, 726 s) as the long pole; earlier runs beside whole layout runs took 22 to 40 minutes against the 20-minute aim.
 - **Leakage left after 1.1.** By the own script at TT the clock network keeps 7.9 uW of LVT leakage (a third of 1.1's 24.3 uW), by rule, since its delays set the tree's balance; taking it back needs a clock tree built with RVT buffers at the clock tree stage and balanced again, which is a layout pass. The 4,258 LVT candidates left would save 6.4 uW more, but all but 2.9 uW of it lie on paths with 25 to 50 ps of setup slack at SS, where a register's swap costs more than the slack above the 25 ps floor (runs/leakage-1.1.rst).
 - **Leakage stage: suspects of a miss.** The cells taken back for a miss are those on its path, the loads of the path's nets, the registers on the clock nets of the path's registers and the endpoint's fan-in cone. Flip-flops on the upper nets of the capture register's clock path and of a port's reference register are not among them, so a hold miss of 0.013 ps at TT on `u_exec.g_lane[2].g_alu.u_lane.x2_unsigned/SI` (from the port `scan_in[6]`) was found only by halving its batches, and 79 cells in five groups were left out. The stage also runs 30 minutes, most of it in one thread.
 - **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`, and the ECO repeats the frozen flow's GDS rule (`eco/eco.mk` against `flow/backend.mk`) and its parser of electrical violators (`eco/timing.tcl` against `flow/leakage.tcl`); `flow/` stays as released while release 1.1 must build from it, so they wait for the next layout pass.
