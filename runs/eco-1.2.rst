@@ -253,6 +253,7 @@ That route stayed at 7 to 11 markers after 25 passes, shorts and spacing between
 Of the 41 corner markers at patch nets, 33 lie at the router's small patches (shapes under 36 nm long), 7 at via pads on M3 and M4 (``VIA23``, ``VIA34``, ``VIA45``) and one at both; none at a cell pin's access via.
 A third pass dropped each such patch, or moved it to the other side of its point, and asked the router's checker again on a window round the marker (4 to 6 s a window); no marker went away.
 At ``_003829_`` on M2 the patch lengthens the pad of a ``VIA12`` by 5 nm towards the held wire of ``net11592``, and without it the pad's own corner still lies 19.7 nm from the held corner; the checker also builds its view of the design once a session, so a session that edits wires must check in a session of its own.
+A fourth pass set a blockage 30 nm square on the held corner of each of the 39 markers between a patch net and a held net, so that a new wire outside it by the router's spacing keeps 21 nm or more from the corner, and routed again: the router came down to 11 markers after 10 passes and stayed there, all against the blockages or between two nets at four places where a patch net's own pin or via stands at the held corner (``_003825_`` at (4.21, 91.32) um on M3, ``net12698`` at (10.10, 86.56) um and ``_051951_`` at (4.33, 95.42) um on M2, ``eco12__017162_`` at (12.51, 84.39) um on M3). It was stopped.
 
 ``faults`` failed on ``ports_without_repeaters``: ``make check-port-drive`` piped the report into ``grep``, so it exited 0 on the planted start database, and the expected text said ``320 ps`` where the report prints ``320.0 ps``.
 With both mended, the clean copy of the project failed the same command, because sign-off's copy leaves out built files over 1 MB and the report reads the platform's Liberty; with those named under the fault's ``needs``, ``signoff run --only faults`` passed 7 of 7.
@@ -290,5 +291,5 @@ Next
 ----
 
 The routed patch must keep the corner spacing against the held wires before the release run.
-The router's own checker on the spliced database gives the exact places, but the patches are only the last step: the vias and stubs under them lie within 20 nm of held corners, so the route itself has to keep away from those corners, with blockages that cover the held corner and leave the patch net's pin free, or with the held net's wires near the patch nets given to the router as routed wires that it may not move.
+The router's own checker on the spliced database gives the exact places, and blockages on the held corners clear all but four of them; at those four a patch net's own pin or via stands at the held corner, so those places need another access to the pin (for a new cell, the pin-access rule extended to held wire corners; for a start cell's pin, a route that leaves that corner clear some other way), or the held wires there have to reach the router as routed wires that it may not move.
 The floors stand in ``signoff/pending`` with their figures.

@@ -79,7 +79,7 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 Each item names the run that gave its figures.
 
 - **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, eight endpoints under 25 ps 0.003 to 0.008 ps below their start slack and `u_ingress.beat_data[123]` at 24.99 ps (start 25.05 ps), and the worst `shift` slack at 832.26 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (runs/eco-1.2.rst, `make check-eco-floors`). The capture clocks of the `func` endpoints run through trunk nets whose coupling changed where the repeaters of `scan_out[4]` and `scan_out[5]` took those ports' wires away (`clknet_1_1_0_clk` lost 0.070 fF of coupling to the old `scan_out[5]` wire), and new wires change the coupling of the start nets beside them, which moved untouched endpoints between 25 and 30 ps by -1.7 to +1.6 ps before the nets of the tightest paths were kept clear. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets and clock leaves off the tightest paths took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and a route that leaves every wire near the tightest paths in place; the row stays in `signoff/pending` until the floors hold.
-- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). Two passes that routed again with blockages did not converge: round corners found by a geometric search in the route session (202, then 219 by its count), and round the 49 markers above M1 that the router's own checker (`drt::check_drc`) finds at patch nets on the spliced database, where the route stayed at 7 to 11 markers against the blockages, which lay against the patch nets' own pins and vias (runs/eco-1.2.rst). Of the 41 corner markers at patch nets, 33 lie at the router's small patches and 8 at via pads on M3 and M4, none at a cell pin; dropping or moving the patches did not clear them, because the pads and stubs under them already lie within 20 nm of the held corners, so the route itself has to keep away from those corners.
+- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). Two passes that routed again with blockages did not converge: round corners found by a geometric search in the route session (202, then 219 by its count), and round the 49 markers above M1 that the router's own checker (`drt::check_drc`) finds at patch nets on the spliced database, where the route stayed at 7 to 11 markers against the blockages, which lay against the patch nets' own pins and vias (runs/eco-1.2.rst). Of the 41 corner markers at patch nets, 33 lie at the router's small patches and 8 at via pads on M3 and M4, none at a cell pin; dropping or moving the patches did not clear them, because the pads and stubs under them already lie within 20 nm of the held corners, and routing again with a 30 nm blockage on each held corner left the router at 11 markers at four places where a patch net's own pin or via stands at the held corner. Those four need another access to their pins, and the corner blockages serve the rest (runs/eco-1.2.rst).
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
