@@ -768,6 +768,11 @@ The router started on the routed database with a few nets unrouted had routed ev
 New wires change the coupling of the held nets beside, above and below them, which moved untouched start endpoints by up to 1.7 ps on the development build.
 The nets of the tightest start paths are therefore protected: every net, with its launch and capture clock nets, on the worst path to each endpoint within 5 ps of the 25 ps floor at SS and on each mode's worst path.
 The patch's wires keep one track away from them on their own layer and do not cross them on the layers next to it, on M3 to M7 (M2 stays open for the pins of new cells).
+They also keep one track away from every other clock net on its own layer, because 1.5 fF of new coupling on one clock branch beside the counters made about 60 registers 2.8 ps later.
+
+The router in the route's session keeps its spacing from the held special wires but not its 20 nm corner-to-corner spacing, which it keeps between routed wires by lengthening its own shape along the track until it runs beside the other's corner.
+``eco/route_check.tcl`` runs the router's own checker on the spliced database in a session of its own, in eight strips of the die, and ``eco/mend_corners.tcl`` lengthens the patch net's shape at each corner-spacing marker between a patch net and a held net until it passes the held corner by one unit, so that the two run side by side at the track spacing.
+A second check on the mended database stops the stage on any corner-spacing or short marker at a patch net, or a spacing marker between a patch net and another net.
 
 Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times both modes against floors from the start in the same build, with each corner in a session of its own as the sign-off times it: at SS no endpoint below the smaller of its start slack and 25 ps (a patch endpoint has no start slack, so 25 ps, and in ``shift`` the start's worst slack), no mode's worst setup slack below the start's, the worst hold slack at FF no lower than the start's, and no new transition or load violator at SS, TT or FF.
 A new cell on a path below its setup floor takes its LVT twin.

@@ -97,24 +97,36 @@ $(ECO_OUT)/15_patch.odb $(ECO_OUT)/15_patch.def $(ECO_OUT)/patch_nets.txt $(ECO_
 # the tightest start paths, which the route keeps away from
 ECO_START_FIGURES := $(foreach corner,slow typical fast,$(ECO_OUT)/start_figures_$(corner).tcl)
 
-$(ECO_START_FIGURES) $(ECO_OUT)/protected_nets.txt &: $(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef \
+$(ECO_START_FIGURES) $(ECO_OUT)/protected_nets.txt $(ECO_OUT)/clock_nets.txt &: $(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef \
 		eco/floors.tcl eco/timing.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_corner_stage,floors)
 
 # route of the patch's nets alone, in a session of its own from the patched
 # DEF with every other net held as special wires, and their wiring spliced
-# back into the patched database
+# back into the patched database, checked by the router's checker and
+# mended at the corners beside held wires
 ECO_ROUTE_THREADS ?= 8
 
-$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/protected_nets.txt \
-		eco/route_nets.tcl eco/splice_nets.tcl eco/wires.tcl eco/guard.tcl
+$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/protected_nets.txt $(ECO_OUT)/clock_nets.txt \
+		eco/route_nets.tcl eco/splice_nets.tcl eco/route_check.tcl eco/mend_corners.tcl eco/wires.tcl eco/guard.tcl
 	mkdir -p $(ECO_LOGS)
 	set -o pipefail; ECO_DEF=$(ECO_OUT)/15_patch.def ECO_NETS=$(ECO_OUT)/patch_nets.txt ECO_WIRES=$(ECO_OUT)/patch_wires.txt \
-	  ECO_PROTECTED=$(ECO_OUT)/protected_nets.txt \
+	  ECO_PROTECTED=$(ECO_OUT)/protected_nets.txt ECO_CLOCK_NETS=$(ECO_OUT)/clock_nets.txt \
 	  ECO_WORK=$(ECO_OUT)/route openroad -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit eco/route_nets.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/route_nets.log
-	set -o pipefail; ECO_PATCHED_DB=$(ECO_OUT)/15_patch.odb ECO_WIRES=$(ECO_OUT)/patch_wires.txt ECO_ROUTED_DB=$@ \
+	set -o pipefail; ECO_PATCHED_DB=$(ECO_OUT)/15_patch.odb ECO_WIRES=$(ECO_OUT)/patch_wires.txt \
+	  ECO_ROUTED_DB=$(ECO_OUT)/16_spliced.odb \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/splice_nets.tcl 2>&1 | tee $(ECO_LOGS)/splice_nets.log
+	set -o pipefail; ECO_ROUTED_DB=$(ECO_OUT)/16_spliced.odb ECO_NETS=$(ECO_OUT)/patch_nets.txt \
+	  ECO_CHECK_REPORT=$(ECO_OUT)/route/check_spliced.rpt \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/route_check.tcl 2>&1 | tee $(ECO_LOGS)/check_spliced.log
+	set -o pipefail; ECO_ROUTED_DB=$(ECO_OUT)/16_spliced.odb ECO_NETS=$(ECO_OUT)/patch_nets.txt \
+	  ECO_CHECK_REPORT=$(ECO_OUT)/route/check_spliced.rpt ECO_MENDED_DB=$(ECO_OUT)/16_mended.odb \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/mend_corners.tcl 2>&1 | tee $(ECO_LOGS)/mend_corners.log
+	set -o pipefail; ECO_ROUTED_DB=$(ECO_OUT)/16_mended.odb ECO_NETS=$(ECO_OUT)/patch_nets.txt ECO_CHECK_STRICT=1 \
+	  ECO_CHECK_REPORT=$(ECO_OUT)/route/check_mended.rpt \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit eco/route_check.tcl 2>&1 | tee $(ECO_LOGS)/check_mended.log
+	cp $(ECO_OUT)/16_mended.odb $@
 
 # parasitics in a session of their own
 $(ECO_OUT)/route.spef: $(ECO_OUT)/16_route.odb eco/extract.tcl

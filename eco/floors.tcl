@@ -92,4 +92,27 @@ if {$corner eq "slow"} {
   }
   close $stream
   utl::info FLW 2202 "[dict size $protected] nets on $protected_ends start paths under $protect_bound_ps ps or worst in their mode, with their clock nets"
+
+  # every clock net
+  # New wires beside clock nets away from those paths still moved clock
+  # arrivals: 1.5 fF of coupling on one branch near the counters made about
+  # 60 registers 2.8 ps later, and the mean arrival that the port budgets
+  # refer to moved with them. The route keeps one track away from these.
+  set clock_network {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach clock_pin {CLK clk} {
+      set clock_iterm [$inst findITerm $clock_pin]
+      if {$clock_iterm ne "NULL"} {
+        foreach name [clock_nets $clock_iterm] {
+          dict set clock_network $name 1
+        }
+      }
+    }
+  }
+  set stream [open build/eco/clock_nets.txt w]
+  foreach name [lsort [dict keys $clock_network]] {
+    puts $stream $name
+  }
+  close $stream
+  utl::info FLW 2203 "[dict size $clock_network] clock nets"
 }

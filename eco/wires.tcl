@@ -170,3 +170,16 @@ proc encode_wire {net lines} {
   }
   return $wire
 }
+
+# the names in a file of one name a line, as a dict
+proc read_names {file} {
+  set channel [open $file]
+  set names {}
+  foreach name [split [read $channel] "\n"] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
+  }
+  close $channel
+  return $names
+}

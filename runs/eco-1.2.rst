@@ -287,6 +287,54 @@ port               1.1 SS / TT / FF (ps)        1.2 SS / TT / FF (ps)
 
 The three repeaters' inputs read at most 210.5, 178.4 and 164.5 ps at SS, TT and FF.
 
+Eleventh route: clock keep-outs and the corner mend
+---------------------------------------------------
+
+The corner-spacing markers come from the router's patch session, where the held nets are special wires: at the same pins, 1.1's wiring, routed with every net a routed net, lengthens its own shape along the track until it runs beside the other net's corner.
+At ``_123280_/C`` (``net12698``) 1.1's M2 pad ends at x = 10.102 um beside the ``VIA23`` pad of ``_065676_``, whose corner is at 10.103 um; the patch route put its pad's corner at 10.111 um, 19.7 nm from that corner diagonally.
+The stage now does the same after the splice: ``eco/route_check.tcl`` runs the router's checker on the spliced database in a session of its own, and ``eco/mend_corners.tcl`` lengthens the patch net's shape at each corner-spacing marker between a patch net and a held net until it passes the held corner by one unit, written as a patch rectangle of the net's wire.
+A second check stops the stage on a corner-spacing or short marker at a patch net, or a spacing marker between a patch net and another net.
+
+The clock arrivals were traced for the worst ``shift`` miss, whose port budget refers to the register nearest the mean clock arrival.
+At the tenth patch the 60 counter registers arrived 2.8 ps later than in the start, on unchanged leaf nets, because the branch above them, ``clknet_6_21__leaf_clk_regs``, had 1.47 fF more capacitance (9.83 to 11.30 fF), 0.91 fF of it coupling to the new net ``eco12__066019_``.
+The floors stage now also writes every clock net (2,397, traced from each clock pin back to its port), and the route keeps one track away from those off the tightest paths on their own layer (33,479 more keep-out boxes).
+
+The route (8 threads) ended clean after its passes, in 839.7 s, and the splice, the checks and the mend followed:
+
+::
+
+    [INFO FLW-1818] route: 2397 clock nets, 33479 keep-out boxes beside those off the tightest paths
+    [INFO FLW-1814] route: 768 of 84736 nets routed (0.9063%), 0 markers, 0 block vias, 839.7 s of wall time
+    [INFO FLW-1862] check: 33 markers of Corner Spacing at patch nets
+    [INFO FLW-1863] check: 998 markers on the die, 48 at patch nets
+    [INFO FLW-1856] mend: 33 corner-spacing markers between patch and held nets, 32 nets extended
+    [INFO FLW-1863] check: 963 markers on the die, 15 at patch nets
+
+The first mend left 3 markers, where the two corners lay at the same height, so that the marker had no height and the held corner's side could not be told from the two corners; the strict check stopped on them (``FLW-1864``, 3 markers), which is the check seen failing on a bad database.
+The mend now takes the side from the held shape itself.
+The 15 markers left at patch nets are of the kinds that the tenth route also left and the sign-off's routing check did not report: spacing inside one net (2), end-of-line keep-out (11), minimum width (1) and end-of-line spacing (1).
+The whole-die check took 40 GB, and the first one, started beside the release run's detailed route, had the release run's router killed for memory (below); the check now runs in eight strips of the die, 1 um wider on either side, in 18.8 GB and 4 min 23 s.
+
+The close stage at SS, one corner a session:
+
+::
+
+    final  func  slow    setup     5.76 ps  hold   17.59 ps  0 transition or load violators
+    final  shift slow    setup   832.29 ps  hold   30.84 ps  0 transition or load violators
+    miss: setup func slow {u_exec.g_lane[6].g_alu.u_lane.x2_old_aligned[25]$_SDFF_PP0_/D} 5.756728427286362 5.760392163267625
+    miss: setup shift slow {u_core_reset_sync.rst_n_sync$_DFF_PN0_/RESETN} 832.2866285048747 832.5768963146629
+
+=========================================  ================  ================
+floor misses at SS                         tenth patch       eleventh route
+=========================================  ================  ================
+``func`` endpoints                         9                 4
+``func`` worst slack (start +5.760 ps)     +5.757 ps         +5.757 ps
+``shift`` worst slack (start +832.58 ps)   +832.26 ps        +832.29 ps
+=========================================  ================  ================
+
+The four ``func`` endpoints left are registers of lane 6 whose capture clock runs through ``clknet_1_1_0_clk``, which lost its coupling to the old wire of ``scan_out[5]``; a keep-out can not give that back.
+The ``shift`` miss is the port budget of ``rst_n``: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps (373.829 to 373.855 ps), with the new flip-flops, the two leaf nets that took them and were routed again, and the counters, so the reference moved from ``u_sched.x0_slot[1]`` to ``u_tag.line_dirty[199]``, whose late arrival is about 0.3 ps later.
+
 Next
 ----
 

@@ -21,14 +21,14 @@ A release builds from a clean checkout of its commit with `make signoff`, in an 
 ## Status
 
 Release 1.2 is not signed off, and its release run, one clean `make signoff`, has not been made.
-On the development build the routed patch breaks the corner-to-corner spacing of M2 and M3 at 38 places beside held wires, and its close stage misses the ECO's own timing floors by 0.003 to 0.32 ps at ten endpoints and in both modes' worst setup slack (`signoff/pending` and the open list).
+On the development build the close stage misses the ECO's own timing floors by 0.0035 to 0.29 ps at four endpoints and in both modes' worst setup slack (`signoff/pending` and the open list); the corner spacing that the routed patch broke beside held wires at 38 places is mended in the route stage, and the sign-off's `routing` check passes on it.
 The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), and the rest of the sign-off and the own checks pass on the development build (below).
 
 | release 1.2, development build | figure | run |
 |---|---|---|
 | patch | 90 changed and 10 new registers, 276 cone cells, 216 leaf buffers, 3 port repeaters and the repair's cells added, 199 cells removed | tenth patch, runs/eco-1.2.rst |
-| nets routed | 768 of 84,736 (0.91%), 0 router markers, 690 s on 8 threads | the same |
-| setup at SS, `func` / `shift` (start, final) | +5.760 / +5.757 ps, +832.58 / +832.26 ps | close stage, one corner a session |
+| nets routed | 768 of 84,736 (0.91%), 0 router markers, 840 s on 8 threads; 33 corner-spacing markers beside held nets mended, none left | eleventh route, runs/eco-1.2.rst |
+| setup at SS, `func` / `shift` (start, final) | +5.760 / +5.757 ps, +832.58 / +832.29 ps | close stage, one corner a session, eleventh route |
 | hold at FF, both modes (start, final) | +2.14 / +2.14 ps | the same |
 | `scan_out` ports over 320 ps (start, final) | 3 (436.2 ps worst at SS) / 0 (316.1 ps worst) | `make eco-port-report`, `make check-port-drive` |
 | `signoff run signoff/amu_eco.toml` | 28 passed (`frozen`, `equiv`, `rtl`, `slack`, `lvs` among them); failed: `drc` and `routing` (corner spacing), `faults` (mended since; `--only faults` then passed 7 of 7), `record` (no rows before a `--record` run) | 8 jobs, without `--record` |
@@ -42,7 +42,8 @@ The ECO's synthesis runs the flow's own script and settings in a work folder of 
 `eco/patch_cones.py` finds the patch by function, because synthesis maps unchanged logic differently from run to run: it simulates every net of both netlists on the same weighted random values of the registers, ports and macro outputs, and takes a net of the new netlist as a leaf of the patch only where an old net with the same values is proved equal to it, by equal structure, on every value of a support of at most 20 inputs, or by Yosys's SAT solver on a miter of both cones.
 Registers whose function changed, new registers and their cones back to those leaves are copied into the database under the prefix `eco12_` (registers keep the names of the new netlist); each leaf net feeds the cones through one new buffer at its driver, and start cells that nothing reads any more are removed.
 The stage places the new cells near what they connect to and legalizes them with every start cell locked, hangs new flip-flops on leaf nets of their own clocks (none that clocks the tightest start paths) and stitches them into the chains, repairs the copied cones with every start cell and net `dont_touch` for setup in both modes and for hold, and then moves each new cell whose pins lie under held M2 wires or beside a supply via stack to the nearest free site where they are clear.
-Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), keeping one track away from the nets of the tightest start paths and not crossing them, and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
+Only the patch's nets are routed, in a session of their own from the patched DEF in which every other net is special with its shapes as special wires (`eco/route_nets.tcl`), keeping one track away from the nets of the tightest start paths and not crossing them, and one track away from every other clock net, and their wiring is written back into the patched database (`eco/splice_nets.tcl`); no whole-die router runs.
+The router there keeps its 20 nm corner-to-corner spacing between its own wires but not from the held special wires, so the router's checker is run on the spliced database (`eco/route_check.tcl`), each patch shape at a corner-spacing marker beside a held net is lengthened along its track until it runs beside the held corner, as the router does between routed wires (`eco/mend_corners.tcl`), and a second check stops the stage on any corner-spacing, short or spacing marker between a patch net and another net.
 Parasitics are extracted in a session of their own, and the close stage (`eco/close.tcl`) times both modes at SS, TT and FF, one corner a session as the sign-off does, against floors from the start in the same build, gives a new cell its LVT twin only where a setup floor needs it, reports every missed floor (`make check-eco-floors` fails on them), and stops when a start cell outside the patch moved or changed master or a net outside it lost or changed a wire (`eco/guard.tcl`, also `make check-eco-guard`).
 The same stage plans repeaters on the measured routes of the output ports over 320 ps (`scan_out[4]` at 436 ps, `scan_out[14]` at 402 ps and `scan_out[5]` at 379 ps at SS in 1.1, under the constraints' 5 fF load), and `make check-port-drive` holds every output port and every repeater input to 320 ps at SS, TT and FF.
 
@@ -78,12 +79,11 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, eight endpoints under 25 ps 0.003 to 0.008 ps below their start slack and `u_ingress.beat_data[123]` at 24.99 ps (start 25.05 ps), and the worst `shift` slack at 832.26 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (runs/eco-1.2.rst, `make check-eco-floors`). The capture clocks of the `func` endpoints run through trunk nets whose coupling changed where the repeaters of `scan_out[4]` and `scan_out[5]` took those ports' wires away (`clknet_1_1_0_clk` lost 0.070 fF of coupling to the old `scan_out[5]` wire), and new wires change the coupling of the start nets beside them, which moved untouched endpoints between 25 and 30 ps by -1.7 to +1.6 ps before the nets of the tightest paths were kept clear. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets and clock leaves off the tightest paths took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and a route that leaves every wire near the tightest paths in place; the row stays in `signoff/pending` until the floors hold.
-- **Corner spacing of the ECO route (blocks release 1.2).** The router in the ECO's session sees the held nets only as special wires and does not keep its corner-to-corner spacing of 20 nm from them: on the development build 10 places on M2 and 28 on M3, every one a patch net beside a held net, most at the router's small patches (the sign-off's `routing` check; `drc` found 12 of them in its sample of windows). Two passes that routed again with blockages did not converge: round corners found by a geometric search in the route session (202, then 219 by its count), and round the 49 markers above M1 that the router's own checker (`drt::check_drc`) finds at patch nets on the spliced database, where the route stayed at 7 to 11 markers against the blockages, which lay against the patch nets' own pins and vias (runs/eco-1.2.rst). Of the 41 corner markers at patch nets, 33 lie at the router's small patches and 8 at via pads on M3 and M4, none at a cell pin; dropping or moving the patches did not clear them, because the pads and stubs under them already lie within 20 nm of the held corners, and routing again with a 30 nm blockage on each held corner left the router at 11 markers at four places where a patch net's own pin or via stands at the held corner. Those four need another access to their pins, and the corner blockages serve the rest (runs/eco-1.2.rst).
+- **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (eleventh route, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost 0.070 fF of coupling to the old wire of `scan_out[5]` where the port's repeater took that wire away. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps with the new flip-flops and the two leaf nets that took them and were routed again, so the reference became a register whose late arrival is about 0.3 ps later. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets of the tightest paths, clock leaves off those paths, and keep-outs beside every other clock net (which took the `func` misses from nine endpoints to four) took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and the new flip-flops on leaf nets whose wires stay; the row stays in `signoff/pending` until the floors hold.
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
-- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 12 minutes on 8 threads (476 to 690 s, runs/eco-1.2.rst); restricting the router to windows around the patch's nets would shorten it.
+- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 14 minutes on 8 threads (476 to 840 s, runs/eco-1.2.rst), and each of the two checks of the spliced database by the router's checker another 4.5 minutes (18.8 GB in eight strips of the die; 40 GB for the whole die at once); restricting the router and the checker to windows around the patch's nets would shorten both.
 - **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served, with 276 cone cells and 216 leaf buffers (`build/eco/reports/patch_cones.rpt`, development build).
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
