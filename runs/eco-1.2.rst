@@ -332,12 +332,24 @@ floor misses at SS                         tenth patch       eleventh route
 ``shift`` worst slack (start +832.58 ps)   +832.26 ps        +832.29 ps
 =========================================  ================  ================
 
+The eleventh route's ``17_eco.odb`` was finished, streamed and written as views by the released scripts, and ``signoff run signoff/amu_eco.toml --only routing,drc,frozen,lvs`` (4 jobs) ran on it:
+
+::
+
+    PASS  frozen       23 of 23 items passed, 130 s
+    PASS  lvs          7 of 7 items passed, 204 s
+    FAIL  routing      6 of 7 items passed, 534 s
+          fail pending/*: nothing fails under the pending row amu_eco:routing: remove the row
+    FAIL  drc          3 of 4 items passed, 1110 s
+          fail pending/*: nothing fails under the pending row amu_eco:drc: remove the row
+
+The corner spacing is gone from both checks, and their two rows are removed from ``signoff/pending``.
+
 The four ``func`` endpoints left are registers of lane 6 whose capture clock runs through ``clknet_1_1_0_clk``, which lost its coupling to the old wire of ``scan_out[5]``; a keep-out can not give that back.
 The ``shift`` miss is the port budget of ``rst_n``: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps (373.829 to 373.855 ps), with the new flip-flops, the two leaf nets that took them and were routed again, and the counters, so the reference moved from ``u_sched.x0_slot[1]`` to ``u_tag.line_dirty[199]``, whose late arrival is about 0.3 ps later.
 
 Next
 ----
 
-The routed patch must keep the corner spacing against the held wires before the release run.
-The router's own checker on the spliced database gives the exact places, and blockages on the held corners clear all but four of them; at those four a patch net's own pin or via stands at the held corner, so those places need another access to the pin (for a new cell, the pin-access rule extended to held wire corners; for a start cell's pin, a route that leaves that corner clear some other way), or the held wires there have to reach the router as routed wires that it may not move.
 The floors stand in ``signoff/pending`` with their figures.
+Holding the four ``func`` endpoints needs the repeater nets of ``scan_out[5]`` to keep the old wire beside ``clknet_1_1_0_clk``, cut at the repeater, and the ``shift`` floor needs the mean clock arrival, and with it the port budgets' reference register, to stay where it was, which the new flip-flops and the leaf nets that the route takes again move.
