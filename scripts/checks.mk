@@ -29,8 +29,9 @@ CHECKS ?= check-fourstate check-fourstate-final check-slvt check-scan check-cloc
 CHECKS_JOBS ?= 4
 
 # the checks write to folders of their own, so they run side by side
+# -k keeps the rest running after a failed check, which make would not start
 checks:
-	$(MAKE) --no-print-directory -j $(CHECKS_JOBS) -Otarget $(CHECKS)
+	$(MAKE) --no-print-directory -k -j $(CHECKS_JOBS) -Otarget $(CHECKS)
 
 # cell models
 # Icarus takes the kit's own models, which exist only as RVT; the other
