@@ -270,7 +270,7 @@ Review of the release 1.2 plan
 
 Release 1.2 lets a register write clear an event counter, made as a functional ECO on the routed database of release 1.1 with only the patch's nets routed again, and mends the drive of the ``scan_out`` ports.
 Five findings against that plan were shown between the new function, the ECO flow and the rest of the project, and the ECO was written with their fixes.
-The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is not signed off, and the rows say which runs are still to come.
+The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is released but not signed off, because the ECO's own timing floors are missed (README, Status).
 
 .. list-table::
    :header-rows: 1
@@ -283,15 +283,15 @@ The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is not signed
    * - 17
      - The incremental global route with a whole-die detailed route routed every net again beside the kept wires in the second closing pass (2,746,404 markers at 39.7 GB after 36 minutes, then a crash), and the router moves neighbouring wires whatever FIXED or ``dont_touch`` say, so ``[frozen]`` on M1 to M9 could never pass.
      - The patch's nets are routed in a session of their own from the patched DEF, in which every other net is special with its shapes as special wires (``eco/route_nets.tcl``), and their wiring is written back into the patched database by the wire encoder (``eco/splice_nets.tcl``). No whole-die router runs in the ECO.
-     - the route log of the development build's tenth patch, which names the 768 patch nets and no other, with 83,966 nets held (runs/eco-1.2.rst); ``[frozen]`` of ``signoff/amu_eco.toml`` on that build, with only the patch's nets and cells excepted, passed on ports, placement, pins, pin order, outline and the wires and vias of M1 to M9 (23 of 23 items); the release run has not been made
+     - the route log of the release run, which names the 768 patch nets and no other, with 83,966 nets held; ``[frozen]`` of ``signoff/amu_eco.toml`` in that run's ``--record`` run, with only the patch's nets and cells excepted, passed on ports, placement, pins, pin order, outline and the wires and vias of M1 to M9 (23 of 23 items)
    * - 18
      - 1.1's layout to ``14_leakage.odb``, its own finish and sign-off, and the ECO with its finish and sign-off do not fit in one session, and a run started before the ECO works reads a checkout without it.
      - ``make signoff`` builds 1.1's layout only to ``14_leakage.odb`` and signs off the ECO; 1.1's finish and sign-off are ``make signoff-base``. The ECO was developed on a build stopped at ``make leakage``, and the release run is a clean ``make signoff`` started first in a later session, by the rule that the README gives.
-     - the release run's record: one clean ``make signoff``, its start, end and wall time (not made yet); the development build reached ``14_leakage.odb`` from a clean clone in 2 h 10 min, byte for byte 1.1's
+     - the release run's record: one ``make signoff`` from a clean clone of 8bfee28 with an empty build folder, 13:25 to 19:57 (6 h 31 min), which reached ``14_leakage.odb`` byte for byte 1.1's in 3 h 29 min (runs/eco-1.2.rst, section Release runs)
    * - 19
      - The flow's work folder is fixed and the synthesis rebuilds by dates, so a patched synthesis run first or beside would overwrite 1.1's netlist, and the own checks would read 1.1's chain order, views, constraints and parasitics.
      - The ECO's synthesis runs the flow's own script and settings in ``build/eco/orfs``, after 1.1's synthesis; the own checks of the ECO run with ``make eco-checks`` in ``build/eco/checks`` on its final database, chain order, netlist, views, constraints and parasitics.
-     - the build's two netlists: 1.1's synthesis at its released 74,651 cells, and the ECO's at 74,788 cells, whose registers and functions differ from 1.1's only in ``u_csr`` (``build/eco/reports/patch_cones.rpt``)
+     - the release run's two netlists: 1.1's synthesis at its released 74,651 cells, and the ECO's at 74,788 cells, whose registers and functions differ from 1.1's only in ``u_csr`` (``build/eco/reports/patch_cones.rpt``)
    * - 20
      - A clear sent as a toggle, as the snapshot is, would be raised again by a register-domain reset that returns the toggle to 0, and with the counter select unreset it would clear the last counter cleared, with no access in progress.
      - The clear crosses as a request level that falls with its answer, as the flush command does, so a reset of one side alone raises no clear.
@@ -299,4 +299,4 @@ The runs named below are recorded in runs/eco-1.2.rst; release 1.2 is not signed
    * - 21
      - ``scan_out[4]`` is driven by a BUFx2 at the last flop of chain 4 over a 272 um wire, and 436 ps of its transition at SS is mostly the wire's; a buffer beside the pin takes away only the 5 fF port load and leaves its own input at 340 to 355 ps.
      - Repeaters are planned on the measured route of each port over 320 ps (``eco/port_repeaters.tcl``): the route is split where a repeater sits, and the plan is accepted only when the port and each new input pin meet 320 ps at SS, TT and FF.
-     - the port transition report of the start (``make eco-port-report``: ``scan_out[4]`` 436.2 ps, ``scan_out[14]`` 402.3 ps and ``scan_out[5]`` 378.9 ps at SS), and ``make check-port-drive`` on the development build's final database: ``scan_out[4]`` 316.1, 290.4 and 278.0 ps at SS, TT and FF, ``scan_out[14]`` 179.8 ps and ``scan_out[5]`` 187.3 ps at SS, the repeaters' input pins at 210.5 ps at most, and no output port over 320 ps; the release run has not been made
+     - the port transition report of the start (``make eco-port-report``: ``scan_out[4]`` 436.2 ps, ``scan_out[14]`` 402.3 ps and ``scan_out[5]`` 378.9 ps at SS), and ``make check-port-drive`` on the release run's final database: ``scan_out[4]`` 306.8, 281.7 and 269.6 ps at SS, TT and FF, ``scan_out[14]`` 179.1 ps and ``scan_out[5]`` 197.7 ps at SS, the repeaters' input pins at 187.9 ps at most, and no output port over 320 ps

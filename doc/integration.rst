@@ -12,9 +12,9 @@ This manual describes version 1.2 of the block.
 Version 1.2 has the layout of version 1.1 with a functional patch in the register block, which lets a register write clear an event counter (Interface, section Registers), and with repeaters on the three ``scan_out`` ports whose transition was over the kit's 320 ps bound.
 The outline, pins, pin order, supplies and the placement of every other cell are unchanged, and the wires of every net outside the patch too, which the sign-off command's ``[frozen]`` check holds to version 1.1's routed database.
 Version 1.1 has the layout of version 1.0 (the second closing pass) with 16,599 LVT standard cells swapped for their RVT twins, which the kit draws alike apart from the threshold implant.
-Version 1.2 is not signed off yet: its release run, one clean ``make signoff``, has not been made.
+Version 1.2 is built from commit 8bfee28 by one ``make signoff`` from a clean clone, which the sign-off command passed (SIGNOFF PASS, run record eco-1.2), but it is not signed off, because the ECO's own timing floors are missed by 0.0035 to 0.29 ps (Alfalfa-AMU specification, section Functional ECO of release 1.2).
 Figures that come from a layout run name that run.
-Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change; figures named "1.2 development build" are from the ECO run on a build of 1.1's flow (run record eco-1.2) and stand until the release run of 1.2 replaces them.
+Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change; figures named "release 1.2" are from the release run of version 1.2 (run record eco-1.2).
 
 Outline
 -------
@@ -435,12 +435,6 @@ Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on i
      - 330.3
      - 307.3
      - 235.5 um
-   * - ``scan_out[4]``
-     - 1.2
-     - 316.1
-     - 290.4
-     - 278.0
-     - 158.5 um from the repeater
    * - ``scan_out[3]``
      - 1.1
      - 313.1
@@ -449,9 +443,9 @@ Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on i
      - 194.9 um
    * - ``scan_out[3]``
      - 1.2
-     - 313.3
-     - 266.5
-     - 245.0
+     - 313.1
+     - 266.3
+     - 244.8
      - 194.9 um
    * - ``scan_out[6]``
      - 1.1
@@ -461,25 +455,31 @@ Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on i
      - 224.3 um
    * - ``scan_out[6]``
      - 1.2
-     - 311.1
-     - 256.8
-     - 232.9
+     - 310.6
+     - 256.3
+     - 232.5
      - 224.3 um
+   * - ``scan_out[4]``
+     - 1.2
+     - 306.8
+     - 281.7
+     - 269.6
+     - 158.1 um from the repeater
    * - ``scan_out[5]``
      - 1.2
-     - 187.3
-     - 164.3
-     - 153.5
-     - 117.7 um from the repeater
+     - 197.7
+     - 175.8
+     - 165.2
+     - 119.8 um from the repeater
    * - ``scan_out[14]``
      - 1.2
-     - 179.8
-     - 157.3
-     - 146.3
-     - 141.7 um from the repeater
+     - 179.1
+     - 156.9
+     - 146.0
+     - 141.9 um from the repeater
 
-The inputs of the three repeaters read at most 210.5, 178.4 and 164.5 ps at SS, TT and FF.
-The figures of version 1.2 are from the development build (run record eco-1.2); its release run has not been made.
+The inputs of the three repeaters read at most 187.9, 157.6 and 144.3 ps at SS, TT and FF.
+The figures of version 1.2 are from its release run (run record eco-1.2).
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -488,7 +488,7 @@ The Liberty views model the budgeted paths as timing arcs to the clock pins.
 An input has setup and hold arcs to ``clk`` or ``csr_clk``, and an output has a clock-to-output arc from its clock.
 The arcs include the block's clock insertion, so the top level times the block from its clock pins.
 The top level's timing with these views leaves out the paths inside the block, which the block's sign-off covers.
-In version 1.2 the clock-to-output arc of ``scan_out[4]`` is pessimistic against the block's flat timing, by 10.6 ps at SS, 28.3 ps at TT and 19.4 ps at FF in ``func`` (``make check-views`` on the development build), because the pin's capacitance in the model carries the 25 fF of the port's wire behind its repeater, which the top level then adds to its own load.
+In version 1.2 the views' worst output arc in ``func`` is pessimistic against the block's flat timing by 2.8 ps at SS, 27.3 ps at TT and 18.8 ps at FF (``make check-views`` in the release run of version 1.2). On the development build that arc was the one of ``scan_out[4]``, whose pin capacitance in the model carries the 25 fF of the port's wire behind its repeater, which the top level then adds to its own load.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,8 @@ Its build is ``make eco`` at aa028af followed by ``make signoff`` at commit 268e
 The sign-off command passed that build (SIGNOFF PASS, with ``[frozen]`` holding it to the database before the new stage), and the project's own checks passed on it (run record leakage-1.1). ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record leakage-1.1).
 Version 1.2 lets a register write clear an event counter (Interface, section Registers), made as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), and drives the three ``scan_out`` ports that were over the kit's transition bound through repeaters.
 Where this document gives a figure of the layout without naming 1.2, it is 1.1's, which the ECO does not change outside its patch.
-Version 1.2 is not signed off: its release run, one clean ``make signoff``, has not been made, its figures here come from the development build (run record eco-1.2), and on that build the routed patch breaks the corner spacing of M2 and M3 beside held wires and misses the ECO's timing floors by 0.003 to 0.32 ps.
+Version 1.2 builds from commit 8bfee28 by one ``make signoff`` from a clean clone (run record eco-1.2, section Release runs), and its figures here come from that run.
+The sign-off command passed it (SIGNOFF PASS, with ``[frozen]`` holding it to 1.1's routed database outside the patch), but version 1.2 is not signed off, because the ECO's close stage misses its own timing floors by 0.0035 to 0.29 ps (`Functional ECO of release 1.2`_), which three attempts did not hold.
 
 Targets
 -------
@@ -778,6 +779,38 @@ Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times 
 A new cell on a path below its setup floor takes its LVT twin.
 The stage stops when a start cell outside the patch moved or changed master, or a net outside the patch lost or changed a wire or via.
 Output ports over the kit's 320 ps transition bound get repeaters in the same patch, sized and placed from the measured route of the port's net, so that the port and every repeater input meet 320 ps at SS, TT and FF.
+
+In the release run of 1.2 the close stage read the following, each corner in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - mode
+     - corner
+     - worst setup, start and final (ps)
+     - worst hold, start and final (ps)
+   * - ``func``
+     - SS
+     - +5.760, +5.757
+     - +15.38, +17.59
+   * - ``shift``
+     - SS
+     - +832.58, +832.29
+     - +30.85, +30.84
+   * - ``func``
+     - FF
+     - +333.08, +333.37
+     - +2.14, +2.14
+   * - ``shift``
+     - FF
+     - +1,001.36, +1,001.28
+     - +2.14, +2.14
+
+No cell has a new transition or load violation at SS, TT or FF, and the patch's own endpoints keep at least 25 ps of setup slack.
+Four registers of lane 6 (``x2_old_aligned`` bits 15, 18, 24 and 25) lose 0.0035 to 0.0038 ps of setup slack below their start slack, which is under 25 ps, and with them the worst ``func`` slack, because their capture clock runs through ``clknet_1_1_0_clk``, which lost 0.070 fF of coupling to the old wire of ``scan_out[5]`` that the port's repeater took away.
+The worst ``shift`` slack is the port budget of ``rst_n``, whose reference register is the one nearest the mean clock arrival; the new flip-flops and the two leaf nets that were routed again for them move the mean by 0.026 ps, and the reference becomes a register whose late arrival is about 0.3 ps later.
+Both misses stay open, so version 1.2 is not signed off.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~

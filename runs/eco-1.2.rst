@@ -1,9 +1,9 @@
-Release 1.2: counter clear as a functional ECO (development build)
-==================================================================
+Release 1.2: counter clear as a functional ECO
+==============================================
 
 The ECO of release 1.2 was developed on a build of the committed tree stopped at ``make leakage`` (clean clone of the repository at the start of the work, empty build folder, 19:17 to 21:27, 2 h 10 min on 8 threads and 12 for the detailed route).
 Its ``14_leakage.odb`` is byte for byte the one of release 1.1's release build, and its synthesized netlist has 1.1's 74,651 cells.
-The release run of 1.2, one clean ``make signoff``, has not been made; the figures below are from the development build and from ECO stages run by hand on it while they were written.
+The figures below are from the development build and from ECO stages run by hand on it while they were written, up to the section Release runs, which gives the release run of 1.2.
 
 Synthesis of the patched RTL
 ----------------------------
@@ -313,7 +313,7 @@ The route (8 threads) ended clean after its passes, in 839.7 s, and the splice, 
 The first mend left 3 markers, where the two corners lay at the same height, so that the marker had no height and the held corner's side could not be told from the two corners; the strict check stopped on them (``FLW-1864``, 3 markers), which is the check seen failing on a bad database.
 The mend now takes the side from the held shape itself.
 The 15 markers left at patch nets are of the kinds that the tenth route also left and the sign-off's routing check did not report: spacing inside one net (2), end-of-line keep-out (11), minimum width (1) and end-of-line spacing (1).
-The whole-die check took 40 GB, and the first one, started beside the release run's detailed route, had the release run's router killed for memory (below); the check now runs in eight strips of the die, 1 um wider on either side, in 18.8 GB and 4 min 23 s.
+The whole-die check took 40 GB, and the first one, started beside the first release run's detailed route, had that run's router killed for memory (section Release runs); the check now runs in eight strips of the die, 1 um wider on either side, in 18.8 GB and 4 min 23 s.
 
 The close stage at SS, one corner a session:
 
@@ -347,6 +347,62 @@ The corner spacing is gone from both checks, and their two rows are removed from
 
 The four ``func`` endpoints left are registers of lane 6 whose capture clock runs through ``clknet_1_1_0_clk``, which lost its coupling to the old wire of ``scan_out[5]``; a keep-out can not give that back.
 The ``shift`` miss is the port budget of ``rst_n``: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps (373.829 to 373.855 ps), with the new flip-flops, the two leaf nets that took them and were routed again, and the counters, so the reference moved from ``u_sched.x0_slot[1]`` to ``u_tag.line_dirty[199]``, whose late arrival is about 0.3 ps later.
+
+Release runs
+------------
+
+The first release run, ``make signoff`` from a clean clone of 2c80120 with an empty build folder, started at 05:55 and was ended at 06:35 when the kernel killed its detailed route for memory, while a whole-die run of the router's checker on the development build took 40 GB beside it.
+The second, in a new empty folder from 06:38, reached ``14_leakage.odb`` at 08:18, byte for byte the development build's and release 1.1's, and was stopped there while the ECO's synthesis ran, to take the corner mend of 8bfee28.
+``make signoff`` at 8bfee28 in the same folder then went on from the ECO (08:19 to 09:38) and ended with exit code 2: every stage, the sign-off run and the own checks passed but ``make check-eco-floors``.
+Its ``signoff run signoff/amu_eco.toml --record`` gave SIGNOFF PASS (31 passed), and ``signoff run --release`` was started on the same build; that machine was replaced before its result was read, and with it the build, so none of these runs stands as the release run.
+
+The release run is ``make signoff`` from a clean clone of 8bfee28 with ``build/`` an empty link, started as the first job of a new session on a new machine of the same kind (15 cores, 47 GB), with nothing else running beside it until its sign-off run had ended.
+It ran from 13:25:48 to 19:56:56 (6 h 31 min) and exited with code 2, on ``make check-eco-floors``.
+The machine is slower than the earlier one: the base detailed route took 84 minutes on 12 threads (62 before) and the ECO's route 1,525 s on 8 (840 s).
+
+=========================================  ==========  ==========================================
+step                                       ended       figure
+=========================================  ==========  ==========================================
+1.1's layout to ``14_leakage.odb``         16:54:41    md5 b285c83d..., byte for byte 1.1's; 16,599 swaps
+ECO synthesis and patch                    17:37:49    74,788 cells; 90 changed and 10 new registers, 276 cone cells, 216 leaf buffers, 199 removed
+route of the patch's nets                  18:03:20    768 of 84,736 nets (0.91%), 83,966 held, 0 markers
+splice, check, mend, check                 18:11:06    33 corner markers mended; 963 markers on the die, 15 at patch nets, none of the stopping kinds
+close stage and guard                      18:29:13    the floors below; guard passed
+finish, GDS, views and pin table           18:49:26    pin table equal to ``doc/pins.csv``
+``signoff run --record``                   19:43:17    SIGNOFF PASS, 31 passed
+own checks                                 19:56:56    the floors fail; make started no further check
+=========================================  ==========  ==========================================
+
+::
+
+    [INFO FLW-1814] route: 768 of 84736 nets routed (0.9063%), 0 markers, 0 block vias, 1524.9 s of wall time
+    [INFO FLW-1863] check: 996 markers on the die, 48 at patch nets, in build/eco/route/check_spliced.rpt
+    [INFO FLW-1856] mend: 33 corner-spacing markers between patch and held nets, 32 nets extended
+    [INFO FLW-1863] check: 963 markers on the die, 15 at patch nets, in build/eco/route/check_mended.rpt
+    [INFO FLW-2301] final  func  slow    setup     5.76 ps  hold   17.59 ps  0 transition or load violators
+    [INFO FLW-2301] final  shift slow    setup   832.29 ps  hold   30.84 ps  0 transition or load violators
+    [WARNING FLW-2302] 7 floors missed at slow, the first: setup func slow {u_exec.g_lane[6].g_alu.u_lane.x2_old_aligned[25]$_SDFF_PP0_/D} 5.756728427286362 5.760392163267625
+    [INFO FLW-1701] guard: 87619 start cells, 84427 start nets, 259 removed cells and 967 patch nets exempt, 30.1 s
+    SIGNOFF PASS amu_eco: 31 passed; not applicable: antenna, levels, record
+
+Every figure of the stages equals the third run's on the earlier machine: the route, the markers of both checks, the close stage's start and final figures and its seven misses at SS, and the 20 figures that ``--record`` wrote to ``runs/signoff.csv`` (setup 5.757 ps, hold 2.137 ps, 74,777 synthesized cells by the sign-off's count, 68.919 mW, 655,368 um of wire).
+The seven misses are the four ``x2_old_aligned`` registers of lane 6 (bits 25, 18, 15 and 24, 0.0035 to 0.0038 ps under their start slack), the worst ``func`` slack, the ``rst_n`` port budget in ``shift`` and the worst ``shift`` slack.
+
+The own checks ran four at a time without ``-k``, so once ``make check-eco-floors`` had failed make started no further check, and the scan shift, the rebank comparison on the final netlist and the four-state runs of the synthesized and final netlists were left out.
+They were run afterwards on the same build with ``make -k eco-checks`` and those four checks alone (20:05 to 20:18), and passed:
+
+::
+
+    FOURSTATE PASS                                   (RTL, synthesized and final netlist)
+    SCAN SHIFT PASS: 17 chains, 16009 flops, 1062 cycles
+    PASS: 7402 response beats equal, cycle for cycle
+    PASS: 2956 response beats equal, cycle for cycle
+    PASS: 1491 response beats equal, cycle for cycle
+
+The checks in the release run itself gave four-state on the RTL, SLVT share 0.00%, clock arrivals, the guard, the port drive (660 output ports, 0 over 320.0 ps, the repeaters' inputs at most 187.9 ps), ``check-views`` and the hand-off constraints (2,690 and 2,691 figures agree), which passed, and the floors, which failed.
+``scripts/checks.mk`` now runs the checks with ``-k``, so that every check runs after one has failed.
+
+``signoff run signoff/amu_eco.toml --release`` (10 jobs, output ``build/eco/signoff_release``) started at 19:43:22, beside the own checks, and gave ``SIGNOFF PASS amu_eco: 32 passed; not applicable: antenna, levels`` at 20:42:11 (59 min).
 
 Next
 ----

@@ -372,6 +372,22 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 38 corner-spacing places, M2 and M3, patch nets beside held nets
      - 28 checks passed, ``frozen``, ``equiv`` and ``rtl`` among them; floors and one fast view fail the own checks
+   * - release 1.2: ECO route 11 (keep-outs beside every clock net, corner mend), finish and ``signoff run --only routing,drc,frozen,lvs`` (development build)
+     - sign-off of four checks
+     - +5.757 (extracted, SS alone)
+     - \-
+     - +2.14 FF
+     - \-
+     - 0 router markers; 33 corner-spacing markers mended, none left; routing and drc passed
+     - 768 of 84,736 nets routed in 840 s; 4 ``func`` endpoints and the ``shift`` worst under their floors by 0.0035 to 0.29 ps
+   * - release 1.2: release run, ``make signoff`` from a clean clone of 8bfee28 (13:25 to 19:57)
+     - sign-off and own checks
+     - +5.757 (sign-off)
+     - \-
+     - +2.137 (sign-off)
+     - \-
+     - 0 router markers; routing and drc passed
+     - SIGNOFF PASS (31 passed); own checks pass but the floors (4 ``func`` endpoints and the ``shift`` worst, 0.0035 to 0.29 ps); route 1,525 s on 8 threads
 
 Records of the runs that decided something:
 
@@ -391,4 +407,4 @@ Records of the runs that decided something:
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
-- ``eco-1.2.rst``: release 1.2's functional ECO on the development build: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, and the development sign-off
+- ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off and the release runs

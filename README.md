@@ -14,25 +14,29 @@ The picture shows the signed-off layout of the second closing pass after detaile
 |---|---|---|---|
 | 1.0 | the flow and RTL of commit 7c06d48 | commit aa028af (tag `v1.0`, which a fresh clone does not have) | first release |
 | 1.1 | commit 268ece3 (flow: the leakage stage) | commit 89c2604 | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
-| 1.2 | this commit (the ECO in `eco/`, on 1.1's flow) | not yet released: its release run has not been made | the four event counters cleared by a register write, made as a functional ECO on 1.1's routed database with only the patch's nets routed again; repeaters on the three `scan_out` ports over 320 ps |
+| 1.2 | commit 8bfee28 (the ECO in `eco/`, on 1.1's flow) | this commit, not signed off (the ECO's own timing floors) | the four event counters cleared by a register write, made as a functional ECO on 1.1's routed database with only the patch's nets routed again; repeaters on the three `scan_out` ports over 320 ps |
 
 A release builds from a clean checkout of its commit with `make signoff`, in an empty build folder: make judges its cache by dates, so a build folder of another release would keep that release's results.
 
 ## Status
 
-Release 1.2 is not signed off, and its release run, one clean `make signoff`, has not been made.
-On the development build the close stage misses the ECO's own timing floors by 0.0035 to 0.29 ps at four endpoints and in both modes' worst setup slack (`signoff/pending` and the open list); the corner spacing that the routed patch broke beside held wires at 38 places is mended in the route stage, and the sign-off's `routing` check passes on it.
-The function is done and checked on the patched copy (the bench, the unit test, the rebank proof, mutants and coverage), and the rest of the sign-off and the own checks pass on the development build (below).
+Release 1.2 is released but not signed off.
+Its release run, one `make signoff` from a clean clone of 8bfee28 with an empty build folder, ran from 13:25 to 19:57 (6 h 31 min of wall time), with nothing beside it until its sign-off run had ended at 19:43, and exited with code 2: `signoff run signoff/amu_eco.toml --record` gave SIGNOFF PASS, with `[frozen]`, `equiv` and `rtl` among the 31 checks that passed, and every own check passed on the ECO's final database but `make check-eco-floors` (three of them run afterwards on the same build, below).
+The ECO's close stage misses its own timing floors by 0.0035 to 0.0038 ps at four endpoints of lane 6, and the worst `shift` setup slack at SS falls from 832.58 to 832.29 ps (open list, `signoff/pending`).
+Three different attempts (keep-outs round the tightest start paths, clock leaves off those paths with every corner timed alone, and keep-outs beside every clock net) took the miss from -103 ps to these figures, so by the requirements' rule for a target that three attempts have missed, the release goes on from this routed database with the miss listed.
+`signoff run signoff/amu_eco.toml --release` on the same build, with its own output folder, gave SIGNOFF PASS (32 passed, `record` among them, within 2% of the recorded figures; antenna and levels not applicable), from 19:43 to 20:42 beside the own checks.
 
-| release 1.2, development build | figure | run |
+| release 1.2, release build | figure | run |
 |---|---|---|
-| patch | 90 changed and 10 new registers, 276 cone cells, 216 leaf buffers, 3 port repeaters and the repair's cells added, 199 cells removed | tenth patch, runs/eco-1.2.rst |
-| nets routed | 768 of 84,736 (0.91%), 0 router markers, 840 s on 8 threads; 33 corner-spacing markers beside held nets mended, none left | eleventh route, runs/eco-1.2.rst |
-| setup at SS, `func` / `shift` (start, final) | +5.760 / +5.757 ps, +832.58 / +832.29 ps | close stage, one corner a session, eleventh route |
+| patch | 90 changed and 10 new registers, 276 cone cells, 216 leaf buffers, 3 port repeaters and the repair's cells added, 199 cells removed | release run, `build/eco/reports/patch_cones.rpt` |
+| nets routed | 768 of 84,736 (0.91%), 0 router markers, 1,525 s on 8 threads; 33 corner-spacing markers beside held nets mended, none left | release run, `build/eco/logs/route_nets.log` |
+| setup at SS, `func` / `shift` (start, final) | +5.760 / +5.757 ps, +832.58 / +832.29 ps | close stage, one corner a session |
 | hold at FF, both modes (start, final) | +2.14 / +2.14 ps | the same |
-| `scan_out` ports over 320 ps (start, final) | 3 (436.2 ps worst at SS) / 0 (316.1 ps worst) | `make eco-port-report`, `make check-port-drive` |
-| `signoff run signoff/amu_eco.toml` | 28 passed (`frozen`, `equiv`, `rtl`, `slack`, `lvs` among them); failed: `drc` and `routing` (corner spacing), `faults` (mended since; `--only faults` then passed 7 of 7), `record` (no rows before a `--record` run) | 8 jobs, without `--record` |
-| own checks | four-state (RTL, synthesis, final), SLVT 0.00%, scan shift of 17 chains, clock arrivals, rebank on the final netlist, hand-off constraints, views (after the view step read the parasitics again), guard and port drive pass; floors fail | `make eco-checks` and the checks run again on the corrected chain order and views |
+| `scan_out` ports over 320 ps (start, final) | 3 (436.2 ps worst at SS) / 0 (313.1 ps worst, `scan_out[3]`, which has no repeater; `scan_out[4]` 306.8 ps) | `make eco-port-report`, `make check-port-drive` |
+| `signoff run signoff/amu_eco.toml --record` | SIGNOFF PASS, 31 passed (`frozen` 23 of 23, `equiv`, `rtl`, `slack` 42 of 42, `routing`, `drc`, `lvs`, `faults` 7 of 7 among them); antenna, levels and record not applicable; 20 figures written to `runs/signoff.csv` | release run |
+| own checks | four-state (RTL, synthesis, final), SLVT 0.00%, scan shift of 17 chains (16,009 flops), clock arrivals, rebank on the final netlist (7,402, 2,956 and 1,491 beats equal), hand-off constraints, views, guard and port drive pass; floors fail | release run, `make eco-checks`; make started no check after the floors failed, so the scan shift, the rebank and the netlists' four-state runs were run afterwards on the same build |
+
+The first three release runs, on an earlier machine, do not stand: the first was killed for memory beside a development run, the second was stopped after `14_leakage.odb` to take a fix of the ECO route, and the build of the third, which went on in the same folder and gave the same result as the run above, was lost with the machine before its `--release` run had been read (runs/eco-1.2.rst, section Release runs).
 
 Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
 The change is made as a late change reaches a signed-off block, as a functional ECO on the routed database of release 1.1 before fill (`14_leakage.odb`), whose placement and wiring stay.
@@ -79,16 +83,16 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The ECO's timing floors (block release 1.2).** On the development build the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (eleventh route, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost 0.070 fF of coupling to the old wire of `scan_out[5]` where the port's repeater took that wire away. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps with the new flip-flops and the two leaf nets that took them and were routed again, so the reference became a register whose late arrival is about 0.3 ps later. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets of the tightest paths, clock leaves off those paths, and keep-outs beside every other clock net (which took the `func` misses from nine endpoints to four) took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and the new flip-flops on leaf nets whose wires stay; the row stays in `signoff/pending` until the floors hold.
+- **The ECO's timing floors (block release 1.2).** In the release run, as on the development build, the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (release run and eleventh route, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost 0.070 fF of coupling to the old wire of `scan_out[5]` where the port's repeater took that wire away. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps with the new flip-flops and the two leaf nets that took them and were routed again, so the reference became a register whose late arrival is about 0.3 ps later. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets of the tightest paths, clock leaves off those paths, and keep-outs beside every other clock net (which took the `func` misses from nine endpoints to four) took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and the new flip-flops on leaf nets whose wires stay; the row stays in `signoff/pending` until the floors hold.
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
-- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 14 minutes on 8 threads (476 to 840 s, runs/eco-1.2.rst), and each of the two checks of the spliced database by the router's checker another 4.5 minutes (18.8 GB in eight strips of the die; 40 GB for the whole die at once); restricting the router and the checker to windows around the patch's nets would shorten both.
-- **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served, with 276 cone cells and 216 leaf buffers (`build/eco/reports/patch_cones.rpt`, development build).
+- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 14 minutes on 8 threads (476 to 840 s, runs/eco-1.2.rst), and 25 minutes (1,525 s) in the release run on a slower machine, and each of the two checks of the spliced database by the router's checker another 4.5 minutes (18.8 GB in eight strips of the die; 40 GB for the whole die at once); restricting the router and the checker to windows around the patch's nets would shorten both.
+- **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served, with 276 cone cells and 216 leaf buffers (`build/eco/reports/patch_cones.rpt`, release run).
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
 - **Clock tree for a faster grade.** Register clock arrivals at SS span 314.5 to 406.7 ps (92 ps), and the insertion delay is about 30% of the 1,250 ps period (`make check-clock-skew`, second closing pass; 314.5 to 406.6 ps in release 1.1, runs/leakage-1.1.rst); the specification's Clocking section gives them beside the sign-off run's port skew of 22.7 ps against 62.5 ps. At a faster grade the same tree would cost more of the period: the constraints' 5% late derate on the 372.6 ps mean insertion is 18.6 ps taken from every path whose ends share little of the tree, and the 92 ps spread is skew that the tree builder did not aim at. A faster grade needs a tree with less insertion (fewer levels with stronger buffers, the trunk on the low-resistance upper layers), a skew target the builder holds (for example 30 ps over the registers), clock gates placed near the registers that they feed, and the port registers, whose budgets are taken against the mean arrival, at that mean.
-- **CI time.** `make ci` gave 12 passed, 0 failed in 728 s (12.1 minutes) from a clean clone of 0fcad94 with an empty HOME, beside ECO check sessions, with the layout lane (synthesis and placement, 726 s) as the long pole; earlier runs beside whole layout runs took 22 to 40 minutes against the 20-minute aim.
+- **CI time.** `make ci` gave 12 passed, 0 failed in 728 s (12.1 minutes) from a clean clone of 0fcad94 with an empty HOME, beside ECO check sessions, and in 1,027 s (17.1 minutes) from a clean clone of 8bfee28 beside a release run's layout, with the layout lane (synthesis and placement) as the long pole; earlier runs beside whole layout runs took 22 to 40 minutes against the 20-minute aim.
 - **Leakage left after 1.1.** By the own script at TT the clock network keeps 7.9 uW of LVT leakage (a third of 1.1's 24.3 uW), by rule, since its delays set the tree's balance; taking it back needs a clock tree built with RVT buffers at the clock tree stage and balanced again, which is a layout pass. The 4,258 LVT candidates left would save 6.4 uW more, but all but 2.9 uW of it lie on paths with 25 to 50 ps of setup slack at SS, where a register's swap costs more than the slack above the 25 ps floor (runs/leakage-1.1.rst).
 - **Leakage stage: suspects of a miss.** The cells taken back for a miss are those on its path, the loads of the path's nets, the registers on the clock nets of the path's registers and the endpoint's fan-in cone. Flip-flops on the upper nets of the capture register's clock path and of a port's reference register are not among them, so a hold miss of 0.013 ps at TT on `u_exec.g_lane[2].g_alu.u_lane.x2_unsigned/SI` (from the port `scan_in[6]`) was found only by halving its batches, and 79 cells in five groups were left out. The stage also runs 30 minutes, most of it in one thread.
 - **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`, and the ECO repeats the frozen flow's GDS rule (`eco/eco.mk` against `flow/backend.mk`) and its parser of electrical violators (`eco/timing.tcl` against `flow/leakage.tcl`); `flow/` stays as released while release 1.1 must build from it, so they wait for the next layout pass.
@@ -99,6 +103,7 @@ Each item names the run that gave its figures.
 Figures are from the runs named in the last column, recorded in `runs/`.
 Timing is at SS (0.63 V, 100 C) and FF with scan flops, 5% OCV, 40 ps of setup and 10 ps of hold uncertainty.
 Layout figures are from the release-1.1 build (`make eco` at aa028af, then `make signoff` at 268ece3, runs/leakage-1.1.rst) and its sign-off run; rows that 1.1 does not change name the second closing pass (runs/closing-pass-2.rst), the build of release 1.0 on the RTL and flow of commit 7c06d48.
+Release 1.2 keeps these figures outside its patch; its own are in the Status table above, and the sign-off run of its release run recorded setup +5.757 ps at SS, hold +2.137 ps at FF, 68.92 mW at TT on the workload and 655,368 um of wire (`runs/signoff.csv`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -137,7 +142,7 @@ Layout figures are from the release-1.1 build (`make eco` at aa028af, then `make
 `make views` writes the views under `build/flow/final/`: `amu.gds`, the logical netlist `amu.v`, the netlist with fill, tap and supply pins `amu_physical.v`, the abstract `amu.lef`, Liberty at SS, TT and FF with a late and an early view each, for `func` (`amu_slow.lib` and `amu_slow_min.lib`, and the same for `typical` and `fast`) and for `shift` (`amu_slow_shift.lib` and `amu_slow_shift_min.lib`, and so on), each corner and mode written in a session of its own, `amu.spef`, and a stand-alone SDC for each mode (`amu_func.sdc`, `amu_shift.sdc`), written from the timed database by `flow/handoff_sdc.tcl` and checked against the flow constraints by `make check-handoff-sdc`.
 `make check-views` reads every view back: each Liberty pair against the block's flat timing at its corner and mode, the abstract against the database, and both netlists linked against the kit.
 `make pin-table` writes the pin table, which a `[[rebuilt]]` entry holds equal to the committed `doc/pins.csv`.
-The views of the release are those of the signed-off build of the second closing pass. `doc/integration.rst` describes them, what they rest on and how far the Liberty views stand from flat timing.
+The views of release 1.2 are written by `make eco-views` under `build/eco/final/` from the ECO's final database, by the released scripts with the view step's parasitics read again after each model, and those of release 1.1 by `make views`. `doc/integration.rst` describes them, what they rest on and how far the Liberty views stand from flat timing.
 
 ## Building and testing
 
