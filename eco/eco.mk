@@ -85,13 +85,17 @@ $(ECO_OUT)/patch_cones.tcl: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) eco/patch_cone
 	python3 eco/patch_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 	  --out $@ --report $(ECO_OUT)/reports/patch_cones.rpt
 
+# start nets that only gain pins keep their wires, and the port nets theirs
+# cut at the repeaters, in a session of their own on the patched database
 eco-patch: $(ECO_OUT)/15_patch.odb
 
-$(ECO_OUT)/15_patch.odb $(ECO_OUT)/15_patch.def $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/scan_chains.txt &: \
+$(ECO_OUT)/15_patch.odb $(ECO_OUT)/15_patch.def $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/scan_chains.txt \
+		$(ECO_OUT)/kept_wires.txt &: \
 		$(FLOW_OUT)/14_leakage.odb $(FLOW_OUT)/eco/eco.spef $(ECO_OUT)/patch_cones.tcl $(FLOW_OUT)/scan_chains.txt \
 		$(ECO_OUT)/protected_nets.txt \
-		eco/patch.tcl eco/port_repeaters.tcl flow/load.tcl $(FLOW_SDC)
+		eco/patch.tcl eco/port_repeaters.tcl eco/kept_wires.tcl eco/wires.tcl eco/guard.tcl flow/load.tcl $(FLOW_SDC)
 	$(call eco_stage,patch)
+	$(call eco_stage,kept_wires)
 
 # start figures, from which every floor of the stage comes, and the nets of
 # the tightest start paths, which the route keeps away from
@@ -107,7 +111,8 @@ $(ECO_START_FIGURES) $(ECO_OUT)/protected_nets.txt $(ECO_OUT)/clock_nets.txt &: 
 # mended at the corners beside held wires
 ECO_ROUTE_THREADS ?= 8
 
-$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/protected_nets.txt $(ECO_OUT)/clock_nets.txt \
+$(ECO_OUT)/16_route.odb: $(ECO_OUT)/15_patch.odb $(ECO_OUT)/patch_nets.txt $(ECO_OUT)/kept_wires.txt $(ECO_OUT)/protected_nets.txt $(ECO_OUT)/clock_nets.txt \
+		$(ECO_OUT)/patch_cells.txt \
 		eco/route_nets.tcl eco/splice_nets.tcl eco/route_check.tcl eco/mend_corners.tcl eco/wires.tcl eco/guard.tcl
 	mkdir -p $(ECO_LOGS)
 	set -o pipefail; ECO_DEF=$(ECO_OUT)/15_patch.def ECO_NETS=$(ECO_OUT)/patch_nets.txt ECO_WIRES=$(ECO_OUT)/patch_wires.txt \

@@ -5,7 +5,9 @@
 # other shape's corner, which turns the corner into a side-by-side run at the
 # track spacing; 1.1's wires have that at the same pins. The mend does the
 # same for each marker of the router's checker, run on the spliced database
-# in a session of its own, between a patch net and a held net.
+# in a session of its own, between a patch net and a held net, and between
+# two patch nets, of which the router left one in a route where kept wires
+# stood beside them.
 set routed_db $::env(ECO_ROUTED_DB)
 set report $::env(ECO_CHECK_REPORT)
 set net_list $::env(ECO_NETS)
@@ -63,7 +65,7 @@ proc box_with_corner {boxes x y} {
   return ""
 }
 
-# corner-spacing markers between a patch net and a held net
+# corner-spacing markers at patch nets; the first patch net named grows
 set channel [open $report]
 set lines [split [read $channel] "\n"]
 close $channel
@@ -87,9 +89,6 @@ foreach line $lines {
       utl::error FLW 1852 "mend: a corner-spacing marker at ($x1, $y1) on $layer has sources $sources"
     }
     lassign $sources first second
-    if {[dict exists $patch $first] == [dict exists $patch $second]} {
-      continue
-    }
     lappend markers [list $layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}] \
       [expr {[dict exists $patch $first] ? $first : $second}] [expr {[dict exists $patch $first] ? $second : $first}]]
   }
@@ -156,4 +155,4 @@ dict for {name boxes} $extensions {
 }
 
 write_db $mended_db
-utl::info FLW 1856 "mend: [llength $markers] corner-spacing markers between patch and held nets, [dict size $extensions] nets extended, written to $mended_db"
+utl::info FLW 1856 "mend: [llength $markers] corner-spacing markers at patch nets, [dict size $extensions] nets extended, written to $mended_db"

@@ -646,16 +646,52 @@ foreach net [$block getNets] {
 }
 set patch_nets [lsort $patch_nets]
 
-# the patch's nets lose their old wires, which the router replaces
+# kept wires
+# A start net that only gains pins keeps its wire here, and the next stage
+# decides which of them the router joins new pins to. A port net keeps its
+# wire too, which the next stage cuts at the repeater. Rerouted whole, such
+# nets moved the coupling and the clock arrivals of start paths beside them:
+# the lane-6 endpoints lost 0.004 ps where the old wire of scan_out[5]
+# beside their capture clock was taken away, and the rerouted leaf nets moved
+# the mean clock arrival. Every other patch net loses its wire to the router.
+set kept {}
+foreach name $port_nets {
+  if {[dict exists $start_nets $name]} {
+    dict set kept $name [list cut]
+  }
+}
+foreach name $patch_nets {
+  set net [$block findNet $name]
+  if {[dict exists $kept $name] || ![dict exists $start_nets $name] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set start_pins [dict get $start_nets $name]
+  set pins [net_pins $net]
+  if {[llength [lsearch -all -inline -exact [lmap pin $start_pins {expr {$pin in $pins}}] 0]] > 0} {
+    continue
+  }
+  set gained {}
+  foreach iterm [$net getITerms] {
+    if {[list [[$iterm getInst] getId] [[$iterm getMTerm] getName]] ni $start_pins} {
+      lappend gained [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $gained] > 0 && [llength $gained] == [llength $pins] - [llength $start_pins]} {
+    dict set kept $name [list tap {*}$gained]
+  }
+}
+
 set cleared 0
 foreach name $patch_nets {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && ![dict exists $kept $name]} {
     odb::dbWire_destroy $wire
     incr cleared
   }
 }
-say "wires cleared on $cleared start nets"
+say "wires cleared on $cleared start nets, kept on [dict size $kept]\
+  ([llength [lsearch -all -index 0 -exact [dict values $kept] tap]] gaining pins,\
+  [llength [lsearch -all -index 0 -exact [dict values $kept] cut]] port nets to cut)"
 
 # pin access
 # The router reaches the cells' M1 pins from M2, and in its session the held
@@ -907,6 +943,11 @@ foreach name $patch_nets {
   puts $stream $name
 }
 close $stream
+set stream [open build/eco/kept_nets.txt w]
+dict for {name item} $kept {
+  puts $stream [list $name {*}$item]
+}
+close $stream
 set stream [open build/eco/removed_nets.txt w]
 foreach name [lsort $removed_nets] {
   puts $stream $name
@@ -941,5 +982,4 @@ foreach name $patch_nets {
   say "net $name [expr {[dict exists $start_nets $name] ? {changed} : {new}}]"
 }
 close $report
-write_db build/eco/15_patch.odb
-write_def build/eco/15_patch.def
+write_db build/eco/15_cones.odb

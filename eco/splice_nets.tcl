@@ -1,6 +1,7 @@
 set patched_db [expr {[info exists ::env(ECO_PATCHED_DB)] ? $::env(ECO_PATCHED_DB) : "build/eco/patched.odb"}]
 set wire_file [expr {[info exists ::env(ECO_WIRES)] ? $::env(ECO_WIRES) : "build/eco/patch_wires.txt"}]
 set routed_db [expr {[info exists ::env(ECO_ROUTED_DB)] ? $::env(ECO_ROUTED_DB) : "build/eco/routed.odb"}]
+set kept_file [expr {[info exists ::env(ECO_KEPT_WIRES)] ? $::env(ECO_KEPT_WIRES) : "build/eco/kept_wires.txt"}]
 
 set began [clock milliseconds]
 source eco/guard.tcl
@@ -74,6 +75,16 @@ dict for {name definition} $definitions {
 }
 
 # wires
+# A kept net's new wiring goes after its kept wire, which reaches the pin
+# that the router joined; the router's port on it is not in this database.
+set channel [open $kept_file]
+set kept {}
+foreach line [split [read $channel] "\n"] {
+  if {$line ne ""} {
+    dict set kept [lindex $line 1] 1
+  }
+}
+close $channel
 set spliced {}
 set operations {}
 foreach line $lines {
@@ -84,14 +95,24 @@ foreach line $lines {
       if {$net eq "NULL"} {
         utl::error FLW 1905 "splice: net $name is not in $patched_db"
       }
-      if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
-        utl::error FLW 1906 "splice: net $name is special or has wires already"
+      if {[$net isSpecial] || ([$net getWire] ne "NULL") != [dict exists $kept $name] || [llength [$net getSWires]] > 0} {
+        utl::error FLW 1906 "splice: net $name is special, has wires already or has lost its kept wire"
       }
       set operations {}
       set shapes {}
+      if {[dict exists $kept $name]} {
+        set operations [lsearch -all -inline -not -index 0 -regexp [wire_operations [$net getWire]] {^(iterm|bterm)$}]
+        set shapes [wire_shapes [$net getWire]]
+        odb::dbWire_destroy [$net getWire]
+      }
     }
     shape {
       lappend shapes [lrange $line 1 end]
+    }
+    bterm {
+      if {![string match eco12_kept_pin_* [lindex $line 1]]} {
+        lappend operations $line
+      }
     }
     end {
       set wire [encode_wire $net $operations]
