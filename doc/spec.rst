@@ -766,13 +766,19 @@ New flip-flops are scan flops on a leaf net of their own clock, beside the neare
 
 Only the patch's nets, new or with changed pins, are routed: ``eco/route_nets.tcl`` reads the patched DEF in a session of its own, turns every other net's wire into special wires, routes the patch's nets with the flow's layers, and writes their wiring, which ``eco/splice_nets.tcl`` encodes into the patched database.
 The router started on the routed database with a few nets unrouted had routed every net again in the second closing pass, so no whole-die router runs.
+
+The clock and scan-enable nets that only gain the pins of new flip-flops keep their wires (``eco/kept_wires.tcl``), and so do the port nets that take repeaters, cut by a window in the straight segment of the old route next to the repeater: the piece from the driver stays on the start net and the piece to the port goes to the repeater's output net.
+In the route's session such a net holds only its new pins, or the repeater's pin, and a port on a 0.2 um pin cut out of one straight segment of its kept wire, the one nearest the new pins or beside the window.
+The rest of the kept wire and the pins that it serves go to a held net of their own, which stops 0.3 um short of each end of the pin, and the middle 0.1 um of that gap is kept out, so that no other shape fits there while the ends stay clear of the keep-out by more than the end-of-line rules; the splice puts the kept wire back whole, with the router's new wiring after it.
+A net whose kept wire has no straight segment with room for the pin and its gaps is routed again whole, as are the start nets that only gain the inputs of new leaf buffers: their wires run through the patch's own cells, and kept, they left two shorts between patch nets there after 30 passes of the router.
+Routed whole, these nets had changed the coupling and the clock arrivals of the start paths beside them: the capture clock of four lane-6 registers lost its coupling to the old wire of ``scan_out[5]``, which took them 0.004 ps under their start slack, and the rerouted clock leaf nets moved the mean clock arrival by 0.026 ps, which moved the port budgets' reference register.
 New wires change the coupling of the held nets beside, above and below them, which moved untouched start endpoints by up to 1.7 ps on the development build.
 The nets of the tightest start paths are therefore protected: every net, with its launch and capture clock nets, on the worst path to each endpoint within 5 ps of the 25 ps floor at SS and on each mode's worst path.
 The patch's wires keep one track away from them on their own layer and do not cross them on the layers next to it, on M3 to M7 (M2 stays open for the pins of new cells).
-They also keep one track away from every other clock net on its own layer, because 1.5 fF of new coupling on one clock branch beside the counters made about 60 registers 2.8 ps later.
+They also keep one track away from every other clock net on its own layer, because 1.5 fF of new coupling on one clock branch beside the counters made about 60 registers 2.8 ps later, except over a new cell, whose pins need the tracks there.
 
 The router in the route's session keeps its spacing from the held special wires but not its 20 nm corner-to-corner spacing, which it keeps between routed wires by lengthening its own shape along the track until it runs beside the other's corner.
-``eco/route_check.tcl`` runs the router's own checker on the spliced database in a session of its own, in eight strips of the die, and ``eco/mend_corners.tcl`` lengthens the patch net's shape at each corner-spacing marker between a patch net and a held net until it passes the held corner by one unit, so that the two run side by side at the track spacing.
+``eco/route_check.tcl`` runs the router's own checker on the spliced database in a session of its own, in eight strips of the die, and ``eco/mend_corners.tcl`` lengthens the patch net's shape at each corner-spacing marker between a patch net and a held net, or the first of two patch nets, until it passes the other corner by one unit, so that the two run side by side at the track spacing.
 A second check on the mended database stops the stage on any corner-spacing or short marker at a patch net, or a spacing marker between a patch net and another net.
 
 Parasitics are extracted in a session of their own, and ``eco/close.tcl`` times both modes against floors from the start in the same build, with each corner in a session of its own as the sign-off times it: at SS no endpoint below the smaller of its start slack and 25 ps (a patch endpoint has no start slack, so 25 ps, and in ``shift`` the start's worst slack), no mode's worst setup slack below the start's, the worst hold slack at FF no lower than the start's, and no new transition or load violator at SS, TT or FF.

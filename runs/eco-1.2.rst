@@ -404,8 +404,71 @@ The checks in the release run itself gave four-state on the RTL, SLVT share 0.00
 
 ``signoff run signoff/amu_eco.toml --release`` (10 jobs, output ``build/eco/signoff_release``) started at 19:43:22, beside the own checks, and gave ``SIGNOFF PASS amu_eco: 32 passed; not applicable: antenna, levels`` at 20:42:11 (59 min).
 
+Kept wires (development build, after the release run)
+-----------------------------------------------------
+
+This section's runs are on a development build copied from the release run's folder (``build/flow`` up to ``14_leakage.odb`` and the ECO's synthesis), from the patch stage on, 8 threads.
+Both floor misses of the release run come from start nets that the route took again whole although their old wires could have stayed.
+The old wire of ``scan_out[5]`` ran on M4 at y = 37.212 um beside the M4 piece of ``clknet_1_1_0_clk`` at y = 37.308 um (x = 177.5 to 182.1 um), on the driver's side of the repeater, and the route took that net again from the driver to the repeater on another path.
+The mean clock arrival of ``clk`` at SS moved from 373.829 to 373.855 ps (5,678 registers, so 148 ps summed over them): the three new ``clk`` flip-flops sit on leaves 2.0 and 6.0 ps after the mean, which gives 10 ps of it, and the rest came from the two leaf nets that took them and were routed again whole.
+The registers nearest the mean lie 0.003 ps apart, so the reference register of the port budgets stays only while the mean moves by less than -0.0078 to +0.0014 ps (it changes to ``u_tag.line_dirty[195]`` below and to ``u_exec.g_lane[1].g_alu.u_lane.x3_value[22]`` above), and their late arrivals differ by up to 1.4 ps.
+
+The patch stage now keeps the wire of every start net that only gains pins, 43 of the 260 start nets whose pins change: the six clock leaf nets of the new flip-flops, four scan-enable nets and 33 nets read by new leaf buffers.
+The three port nets keep theirs too, cut by a window in the straight segment of the old route beside the repeater (``eco/kept_wires.tcl``).
+In the route's session each such net holds only its new pins and a port on a pin cut out of its kept wire; the rest of the wire and its old pins go to a held net of their own, and the splice puts the kept wire back whole with the new wiring after it.
+The shape of that pin took three routes:
+
+=====================================================================  ==============================================================
+pin in the route's session                                             router at its fifth pass
+=====================================================================  ==============================================================
+0.15 um, a gap of two tracks to the held wire on either side            47 markers, 44 from the seventh pass on; the stubs ran into the gaps and met their own held wire (end-of-line keep-out)
+the same, the gaps kept out                                             63 markers, 40 at the eighth pass; stubs along the pins met the keep-outs at their ends
+the whole straight segment, touching the held wire                      101 markers, one short a net where the pin met its own held wire's via
+0.2 um, 0.1 um clear, 0.1 um kept out, 0.1 um clear to the held wire    57 markers; 2 shorts between patch nets left after 30 passes
+=====================================================================  ==============================================================
+
+A kept net whose wire has no straight segment with room for the pin and its gaps is routed whole, as before: 13 of the 43, so 30 nets were tapped and 3 cut in the last two routes of the table.
+The router does not mend a marker between two fixed shapes, and it does not know that a net and its held wire are one net after the splice; the route stage also passes a marker between a net and its own held wire, which the router's checker judges again on the spliced database.
+The passes are capped at 40, which the release run's route (clean after 15) never reached.
+
+The two shorts left after 30 passes were at new cells under the keep-out of a clock net: the ``AND3x1`` ``eco12__123350_`` lies under the M3 keep-out beside ``clknet_leaf_166_clk_regs`` (x = 6.264 to 6.354 um), which closed the M3 tracks of its pins, and its output and an input took the same M2 track.
+Keep-outs beside clock nets now stop short of new cells (76 boxes of 33,563 taken away).
+The route after that had 3 shorts left at its 25th pass and 2 at its 30th, all on M2 at x = 6.2 to 6.3 um between y = 85.1 and 87.7 um, among new cells of the register block, where kept wires of nets read by leaf buffers held tracks that the release run's route had used (``_003820_`` on M2 at y = 87.597 um from x = 5.58 to 6.86 um); it was stopped.
+Only the clock and scan-enable nets of the new flip-flops now keep their wires (six clock leaf nets and four scan-enable nets, 10 tapped), with the three port nets cut; the 33 nets read by leaf buffers are routed whole as before, since their reroute did not move a floor in the release run.
+
+That route (8 threads) reached no marker at its 32nd pass, in 3,245 s; the session held 84,752 nets, 16 of them the held nets of the kept wires.
+The router's checker on the spliced database found 32 corner-spacing markers at patch nets, one of them between two patch nets, which the mend then only took between a patch net and a held net, so the strict check stopped on it (``FLW-1864``); the mend now also grows the first patch net of a marker between two, and the checks gave:
+
+::
+
+    [INFO FLW-1814] route: 768 of 84752 nets routed (0.9062%), 0 markers, 0 block vias, 3245.0 s of wall time
+    [INFO FLW-1863] check: 1001 markers on the die, 53 at patch nets, in build/eco/route/check_spliced.rpt
+    [INFO FLW-1856] mend: 32 corner-spacing markers at patch nets, 31 nets extended, written to build/eco/16_mended.odb
+    [INFO FLW-1863] check: 969 markers on the die, 21 at patch nets, in build/eco/route/check_mended.rpt
+
+The close stage at SS, one corner a session:
+
+::
+
+    final  func  slow    setup     5.76 ps  hold   17.81 ps  0 transition or load violators
+    final  shift slow    setup   832.24 ps  hold   30.85 ps  0 transition or load violators
+    miss: setup func slow {u_exec.g_bank[0].u_bank.g_column[0].u_macro/addr_in[0]} 24.737989434697738 24.740098858444526
+    miss: setup shift slow {u_core_reset_sync.rst_n_sync$_DFF_PN0_/RESETN} 832.240609760504 832.5768963146629
+
+=========================================  ================  ================
+floor misses at SS                         release run       kept wires
+=========================================  ================  ================
+``func`` endpoints                         4 (lane 6)        1 (a line-buffer macro address, -0.0021 ps)
+``func`` worst slack (start +5.760 ps)     +5.757 ps         held
+``shift`` worst slack (start +832.58 ps)   +832.29 ps        +832.24 ps
+=========================================  ================  ================
+
+The kept wire of ``scan_out[5]`` gives the lane-6 endpoints and the ``func`` worst slack back.
+One endpoint under 25 ps at the start, the address pin of a line-buffer macro, now falls 0.0021 ps under its start slack, and the ``shift`` floor still misses: the port budget's reference register still moved.
+TT and FF were not read before this record was written, nor were finish, views and the sign-off run on this route, and this change has had no release run.
+
 Next
 ----
 
-The floors stand in ``signoff/pending`` with their figures.
-Holding the four ``func`` endpoints needs the repeater nets of ``scan_out[5]`` to keep the old wire beside ``clknet_1_1_0_clk``, cut at the repeater, and the ``shift`` floor needs the mean clock arrival, and with it the port budgets' reference register, to stay where it was, which the new flip-flops and the leaf nets that the route takes again move.
+The floors stand in ``signoff/pending`` with these figures.
+The macro address endpoint needs the net that now runs beside its path found and kept off it, and the ``shift`` floor needs the mean clock arrival to move by less than -0.0078 to +0.0014 ps, which asks the new flip-flops for leaves whose arrivals, with the load that they add, balance about the mean.

@@ -388,6 +388,14 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0 router markers; routing and drc passed
      - SIGNOFF PASS (31 passed); own checks pass but the floors (4 ``func`` endpoints and the ``shift`` worst, 0.0035 to 0.29 ps); route 1,525 s on 8 threads
+   * - release 1.2: kept wires, patch stage and route 16 (clock and scan-enable nets and the cut port nets keep their wires; development build)
+     - close stage at SS
+     - +5.76 (extracted, SS alone)
+     - \-
+     - +17.81 SS
+     - \-
+     - 0 router markers after 32 passes; 32 corner-spacing markers mended, none left
+     - 768 nets routed in 3,245 s; floors: 1 ``func`` endpoint (-0.0021 ps) and the ``shift`` worst (+832.24 against +832.58 ps); lane 6 held; TT, FF and sign-off not run
 
 Records of the runs that decided something:
 
@@ -407,4 +415,4 @@ Records of the runs that decided something:
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
-- ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off and the release runs
+- ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off, the release runs and the kept wires

@@ -36,6 +36,10 @@ Three different attempts (keep-outs round the tightest start paths, clock leaves
 | `signoff run signoff/amu_eco.toml --record` | SIGNOFF PASS, 31 passed (`frozen` 23 of 23, `equiv`, `rtl`, `slack` 42 of 42, `routing`, `drc`, `lvs`, `faults` 7 of 7 among them); antenna, levels and record not applicable; 20 figures written to `runs/signoff.csv` | release run |
 | own checks | four-state (RTL, synthesis, final), SLVT 0.00%, scan shift of 17 chains (16,009 flops), clock arrivals, rebank on the final netlist (7,402, 2,956 and 1,491 beats equal), hand-off constraints, views, guard and port drive pass; floors fail | release run, `make eco-checks`; make started no check after the floors failed, so the scan shift, the rebank and the netlists' four-state runs were run afterwards on the same build |
 
+After the release run, a fourth attempt at the floors changed the ECO route: the clock and scan-enable nets that only gain pins of the new flip-flops keep their wires, the three port nets keep theirs, cut at the repeaters, and the router joins only the new pins to them (`eco/kept_wires.tcl`; runs/eco-1.2.rst, section Kept wires).
+On a development build copied from the release run's folder, that route reached no marker after 32 passes (3,245 s on 8 threads) and the close stage at SS held the lane-6 endpoints and the worst `func` slack, but one line-buffer macro address endpoint fell 0.0021 ps under its start slack and the worst `shift` slack read 832.24 ps.
+TT, FF, the finish, the views and the sign-off run were not run on that route, and this commit has had no release run, so release 1.2 stays the build of 8bfee28 described above.
+
 The first three release runs, on an earlier machine, do not stand: the first was killed for memory beside a development run, the second was stopped after `14_leakage.odb` to take a fix of the ECO route, and the build of the third, which went on in the same folder and gave the same result as the run above, was lost with the machine before its `--release` run had been read (runs/eco-1.2.rst, section Release runs).
 
 Release 1.2 lets a write of any value to `RETRY_COUNT`, `ERROR_COUNT`, `DISABLED_COUNT` or `DROP_COUNT` clear that counter (`doc/interface.rst`, section Registers); release 1.1 ignores such a write.
@@ -83,11 +87,11 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The ECO's timing floors (block release 1.2).** In the release run, as on the development build, the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (release run and eleventh route, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost 0.070 fF of coupling to the old wire of `scan_out[5]` where the port's repeater took that wire away. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, and the mean moved by 0.026 ps with the new flip-flops and the two leaf nets that took them and were routed again, so the reference became a register whose late arrival is about 0.3 ps later. Leaf buffers, the shift-mode repair, keep-outs around 125 and then 1,027 nets of the tightest paths, clock leaves off those paths, and keep-outs beside every other clock net (which took the `func` misses from nine endpoints to four) took the miss from -103 ps to these figures. Holding them exactly would need the port repeaters' nets to keep their old wires, cut at the repeater, and the new flip-flops on leaf nets whose wires stay; the row stays in `signoff/pending` until the floors hold.
+- **The ECO's timing floors (block release 1.2).** In the release run of 8bfee28 the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (release run, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost its coupling to the old wire of `scan_out[5]` where the route took that net again on another path. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, which moved by 0.026 ps, and registers near the mean lie 0.003 ps apart with late arrivals up to 1.4 ps apart, so the reference stays only while the mean moves by less than -0.0078 to +0.0014 ps. With the wires of the clock and scan-enable nets and the cut port nets kept (development build, SS only, section Kept wires), lane 6 and the `func` worst hold, a line-buffer macro address endpoint falls 0.0021 ps under its start slack and the `shift` worst reads 832.24 ps. The row stays in `signoff/pending` until the floors hold; what the next attempt needs is in the record's section Next.
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
-- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 14 minutes on 8 threads (476 to 840 s, runs/eco-1.2.rst), and 25 minutes (1,525 s) in the release run on a slower machine, and each of the two checks of the spliced database by the router's checker another 4.5 minutes (18.8 GB in eight strips of the die; 40 GB for the whole die at once); restricting the router and the checker to windows around the patch's nets would shorten both.
+- **ECO route time.** The router's pin access and each of its passes sweep the whole die, whatever the number of patch nets, so the route of release 1.2's patch of 768 nets takes 8 to 14 minutes on 8 threads (476 to 840 s, runs/eco-1.2.rst), 25 minutes (1,525 s) in the release run on a slower machine, and 54 minutes (3,245 s, 32 passes) with kept wires, which leave the router less room among the new cells, and each of the two checks of the spliced database by the router's checker another 4.5 minutes (18.8 GB in eight strips of the die; 40 GB for the whole die at once); restricting the router and the checker to windows around the patch's nets would shorten both.
 - **Patch size.** Synthesis encodes `u_csr`'s state machine one-hot, and its decodes of the new wider state differ from 1.1's on states that can not occur, so registers whose behaviour did not change (`csr_rdata`, `csr_ack`, the snapshot toggle) are patched too: 90 registers take a new data input, where 64 counters and the state bits would have served, with 276 cone cells and 216 leaf buffers (`build/eco/reports/patch_cones.rpt`, release run).
 - **A mutant that the bench can not see.** A clear that drops the event at its own edge behaves at the ports like a correct clear one edge later, which the interface allows (the acknowledge follows the clearing edge by two to three `csr_clk` periods); only the unit test, which reads the counters inside `amu_csr`, kills it.
 - **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at the input buffer `input429` at (1.32, 1.62) um in the south-west corner, against 1.04% (7.3 mV) on VDD at the tag macro (`signoff run --only power,ir` on the release-1.0 database, runs/leakage-1.1.rst). The cell rails on M1 and M2 meet the M9 straps only; the straps repeat every 10.8 um with VDD at 8.95 um and VSS at 14.35 um from the die's west edge (flow/pdn.tcl sets the pattern by the pin channels between the data macros). West of the first strap of its net a rail is fed from one end only, over 13.3 um from the core edge for VSS and 7.9 um for VDD, where an inner rail is fed from both ends over 10.8 um. The drop of a uniformly loaded rail grows with the square of that length (L²/2 for one end, L²/8 between two straps), which gives the VSS stub about 6 times the drop of an inner rail and 2.8 times VDD's stub. The sign-off run's `ir/VSS.voltage.csv` shows it: the worst VSS drop falls from 12.8 mV at the core edge to 4.8 mV at x = 13.5 um and stays at 4 to 5 mV in the rows beyond, and VDD's west edge reads 5.9 mV. The next layout pass should add a VSS strap on M9 west of the first VDD strap, centred about 3.5 um from the die edge (5.4 um from the VDD strap, the pattern's own spacing), which shortens the VSS stub to about 2.5 um; the east edge (VSS stub 8.3 um, VDD 2.9 um) is within what VDD's west edge shows today. Releases 1.1 and 1.2 keep 1.0's grid.
