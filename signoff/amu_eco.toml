@@ -172,6 +172,15 @@ command = "make check-eco-guard"
 says = "changed outside the patch"
 needs = ["build/flow/14_leakage.odb", "build/eco/final/amu.odb", "build/eco/patch_cells.txt", "build/eco/patch_nets.txt", "build/eco/removed_nets.txt"]
 
+# kept wires: a port net's cut drawn off the window that the stage recorded,
+# caught by the stage's own comparison of the pieces with the old wire
+[[fault]]
+name = "kept_wire_cut_shifted"
+patch = "tests/faults/kept_wire_cut_shifted.patch"
+command = "openroad -no_init -no_splash -exit eco/kept_wires.tcl"
+says = "differ from the old wire less the window"
+needs = ["build/eco/15_cones.odb", "build/eco/kept_nets.txt"]
+
 # port drive: the start's ports, three of them over 320 ps, in place of the
 # final database's
 [[fault]]
