@@ -380,11 +380,11 @@ if {$markers != 0} {
   set between_nets 0
   foreach line $report {
     if {[regexp {^\s*srcs: (.*)$} $line -> text]} {
-      set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
-      if {[dict exists $own_held $nets] && ![string match "*obstruction*" $text] && ![string match "*inst:*" $text]} {
+      set marker_nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
+      if {[dict exists $own_held $marker_nets] && ![string match "*obstruction*" $text] && ![string match "*inst:*" $text]} {
         continue
       }
-      if {[llength $nets] != 1 || ![string match "*obstruction*" $text]} {
+      if {[llength $marker_nets] != 1 || ![string match "*obstruction*" $text]} {
         incr between_nets
       }
     }
