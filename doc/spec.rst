@@ -595,6 +595,7 @@ Three RTL changes were made after the freeze, each for a review finding (Design 
 * The parity rule counts bank reads two and three edges back only (finding 10), see `Scheduling`_.
 * The read generation is kept in the core and restarted only by resets of both domains at once (finding 11), see `Register port and crossings`_.
 * A lane count other than eight stops elaboration, because the row datapath takes one 256-bit row a cycle (review of the first pass layout).
+
 The floorplan follows the data flow from the south-edge pins into the pipeline and back.
 
 Macros
@@ -770,6 +771,7 @@ The router started on the routed database with a few nets unrouted had routed ev
 The clock and scan-enable nets that only gain the pins of new flip-flops keep their wires (``eco/kept_wires.tcl``), and so do the port nets that take repeaters, cut by a window in the straight segment of the old route next to the repeater: the piece from the driver stays on the start net and the piece to the port goes to the repeater's output net.
 In the route's session such a net holds only its new pins, or the repeater's pin, and a port on a 0.2 um pin cut out of one straight segment of its kept wire, the one nearest the new pins or beside the window.
 The rest of the kept wire and the pins that it serves go to a held net of their own, which stops 0.3 um short of each end of the pin, and the middle 0.1 um of that gap is kept out, so that no other shape fits there while the ends stay clear of the keep-out by more than the end-of-line rules; the splice puts the kept wire back whole, with the router's new wiring after it.
+The cut stops the stage unless its two pieces together are the old wire less the window.
 A net whose kept wire has no straight segment with room for the pin and its gaps is routed again whole, as are the start nets that only gain the inputs of new leaf buffers: their wires run through the patch's own cells, and kept, they left two shorts between patch nets there after 30 passes of the router.
 Routed whole, these nets had changed the coupling and the clock arrivals of the start paths beside them: the capture clock of four lane-6 registers lost its coupling to the old wire of ``scan_out[5]``, which took them 0.004 ps under their start slack, and the rerouted clock leaf nets moved the mean clock arrival by 0.026 ps, which moved the port budgets' reference register.
 New wires change the coupling of the held nets beside, above and below them, which moved untouched start endpoints by up to 1.7 ps on the development build.
@@ -816,6 +818,7 @@ In the release run of 1.2 the close stage read the following, each corner in a s
 No cell has a new transition or load violation at SS, TT or FF, and the patch's own endpoints keep at least 25 ps of setup slack.
 Four registers of lane 6 (``x2_old_aligned`` bits 15, 18, 24 and 25) lose 0.0035 to 0.0038 ps of setup slack below their start slack, which is under 25 ps, and with them the worst ``func`` slack, because their capture clock runs through ``clknet_1_1_0_clk``, which lost 0.070 fF of coupling to the old wire of ``scan_out[5]`` that the port's repeater took away.
 The worst ``shift`` slack is the port budget of ``rst_n``, whose reference register is the one nearest the mean clock arrival; the new flip-flops and the two leaf nets that were routed again for them move the mean by 0.026 ps, and the reference becomes a register whose late arrival is about 0.3 ps later.
+The start's reference stays only while the clock shift summed over all registers lies within -44 to +8 ps, and the registers that take over as the mean moves arrive up to 1 ps later or 0.2 ps earlier in turn, so the floor holds where the mean lands and not by a margin that the patch can keep.
 Both misses stay open, so version 1.2 is not signed off.
 
 Hand-off constraints

@@ -396,6 +396,14 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0 router markers after 32 passes; 32 corner-spacing markers mended, none left
      - 768 nets routed in 3,245 s; floors: 1 ``func`` endpoint (-0.0021 ps) and the ``shift`` worst (+832.24 against +832.58 ps); lane 6 held; TT, FF and sign-off not run
+   * - release 1.2: side-input nets protected, four clock keep-out settings (development build)
+     - ECO route
+     - \-
+     - \-
+     - \-
+     - \-
+     - cut back on every layer: 3 markers against keep-outs after 40 passes (6 threads), 2 corner-spacing markers left after the mend (``FLW-1864``); taken away whole: 7 markers, one a short against a held wire (``FLW-1808``); wider keep-outs stopped at 22 and 44
+     - 765 nets; not timed; scripts kept as in the kept-wire route
 
 Records of the runs that decided something:
 
@@ -415,4 +423,4 @@ Records of the runs that decided something:
 - ``closing-pass.rst``: the closing pass from a clean checkout, its stage times and where it stopped
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
-- ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off, the release runs and the kept wires
+- ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off, the release runs, the kept wires, what moved the clock arrivals and the address path, and the reference register of the port budgets

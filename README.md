@@ -39,6 +39,8 @@ Three different attempts (keep-outs round the tightest start paths, clock leaves
 After the release run, a fourth attempt at the floors changed the ECO route: the clock and scan-enable nets that only gain pins of the new flip-flops keep their wires, the three port nets keep theirs, cut at the repeaters, and the router joins only the new pins to them (`eco/kept_wires.tcl`; runs/eco-1.2.rst, section Kept wires).
 On a development build copied from the release run's folder, that route reached no marker after 32 passes (3,245 s on 8 threads) and the close stage at SS held the lane-6 endpoints and the worst `func` slack, but one line-buffer macro address endpoint fell 0.0021 ps under its start slack and the worst `shift` slack read 832.24 ps.
 FF hold stayed at +2.14 ps; the finish, the views and the sign-off run were not run on that route, and this commit has had no release run, so release 1.2 stays the build of 8bfee28 described above.
+A fifth attempt traced both misses (runs/eco-1.2.rst, sections What moved the clock and the address path, and The `shift` floor and the reference register): the address endpoint slows through a side input of its path, whose net gained coupling to a repair buffer's net, and the mean clock arrival moves mostly through one clock branch beside the counters, but the port budget's reference register stays only while the summed shift of all registers lies within -44 to +8 ps, and the three new flip-flops with their two leaves alone add about +76 ps.
+With the side-input nets protected, the one route that ended clean left two corner-spacing markers that the corner mend does not take, so it was not timed and the ECO scripts stay as they were.
 
 The first three release runs, on an earlier machine, do not stand: the first was killed for memory beside a development run, the second was stopped after `14_leakage.odb` to take a fix of the ECO route, and the build of the third, which went on in the same folder and gave the same result as the run above, was lost with the machine before its `--release` run had been read (runs/eco-1.2.rst, section Release runs).
 
@@ -87,7 +89,7 @@ This replaces the earlier statement that 1.0's `make signoff` never ran as one c
 
 Each item names the run that gave its figures.
 
-- **The ECO's timing floors (block release 1.2).** In the release run of 8bfee28 the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (release run, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost its coupling to the old wire of `scan_out[5]` where the route took that net again on another path. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, which moved by 0.026 ps, and registers near the mean lie 0.003 ps apart with late arrivals up to 1.4 ps apart, so the reference stays only while the mean moves by less than -0.0078 to +0.0014 ps. With the wires of the clock and scan-enable nets and the cut port nets kept (development build, SS only, section Kept wires), lane 6 and the `func` worst hold, a line-buffer macro address endpoint falls 0.0021 ps under its start slack and the `shift` worst reads 832.24 ps. The row stays in `signoff/pending` until the floors hold; what the next attempt needs is in the record's section Next.
+- **The ECO's timing floors (block release 1.2).** In the release run of 8bfee28 the close stage, timing each corner alone, reads setup +5.757 ps at SS in `func` against the start's +5.760 ps, with four endpoints of lane 6 under 25 ps 0.0035 to 0.0038 ps below their start slack, and the worst `shift` slack at 832.29 ps against 832.58 ps; TT and FF hold their floors, and there is no new transition or load violator (release run, runs/eco-1.2.rst, `make check-eco-floors`). The lane-6 capture clocks run through `clknet_1_1_0_clk`, which lost its coupling to the old wire of `scan_out[5]` where the route took that net again on another path. The `shift` miss is the port budget of `rst_n`: its reference register is the one nearest the mean clock arrival, which moved by 0.026 ps, and registers near the mean lie 0.003 ps apart with late arrivals up to 1.4 ps apart, so the reference stays only while the mean moves by less than -0.0078 to +0.0014 ps. With the wires of the clock and scan-enable nets and the cut port nets kept (development build, SS only, section Kept wires), lane 6 and the `func` worst hold, a line-buffer macro address endpoint falls 0.0021 ps under its start slack and the `shift` worst reads 832.24 ps. The address endpoint slows through the side input `_092086_/A1`, whose net gained 0.154 fF of coupling to a repair buffer's net; with the nets at side inputs protected, three routes left shorts among the new cells of the register block's west column and the fourth, clean, left two corner-spacing markers that the mend does not take. The `shift` floor holds only while the mean lands beside a register whose late arrival is no later than the start reference's, which is 13% of the shifts from 0 to +500 ps and no margin that the patch keeps, since the three new flip-flops and their leaves alone take the reference to another register. The row stays in `signoff/pending` until the floors hold; what the next attempt needs is in the record's section Next.
 - **Output arcs of the released view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read. For release 1.2 the FF `func` model of `scan_out[4]`, whose last stage is now the repeater's 158 um wire, came out 7.73 ps optimistic (model 477.50 ps, flat 469.77 ps, `make check-views` bound 3 ps); the ECO's view step (`eco/views.tcl`) reads the parasitics again after the model, and the same port's model is then 19.44 ps pessimistic, within the 40 ps bound, because the model adds the port's internal wire to the load. Release 1.1's views come from the released script and were within the bounds; the next layout pass should mend `flow/views.tcl` itself.
 - **ECO routing of the frozen flow.** The ECO stage of the frozen flow (`flow/eco.tcl`) still has its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.0 and 1.1 never took it, and release 1.2 keeps it as released because 1.1 must stay buildable. The next layout pass replaces it with the ECO route of release 1.2 (`eco/route_nets.tcl` and `eco/splice_nets.tcl`), which routes only the changed nets with every other net held.
 - **Metal-only changes.** The ECO route of release 1.2 routes new and changed nets of new cells; a change made in metal alone would need spare cells to connect, and the layout has none. The next layout pass should place spare cells after global placement (inputs tied, `dont_touch`, flip-flops left free for the tree builder).
