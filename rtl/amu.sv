@@ -62,7 +62,6 @@ module amu
   logic core_reset_sync;
   logic core_reset_tree;
   logic csr_reset_sync;
-  logic core_reset_csr;
   logic rst_ingress;
   logic rst_table;
   logic rst_store;
@@ -72,6 +71,7 @@ module amu
   logic rst_resp;
   logic rst_dram;
   logic rst_flush;
+  logic rst_csr;
 
   amu_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -85,12 +85,6 @@ module amu
     .rst_n_sync  (csr_reset_sync)
   );
 
-  amu_reset_sync u_core_reset_csr_sync (
-    .clk         (csr_clk),
-    .rst_n_async (rst_n),
-    .rst_n_sync  (core_reset_csr)
-  );
-
   always_ff @(posedge clk) begin
     core_reset_tree <= core_reset_sync;
     rst_ingress     <= core_reset_tree;
@@ -102,6 +96,7 @@ module amu
     rst_resp        <= core_reset_tree;
     rst_dram        <= core_reset_tree;
     rst_flush       <= core_reset_tree;
+    rst_csr         <= core_reset_tree;
   end
 
   // port registers
@@ -134,11 +129,16 @@ module amu
   logic [5:0]   cfg_chain_limit;
   logic [2:0]   cfg_generation;
 
-  // the asynchronously asserted reset closes every port at once
-  assign req_ready = ingress_ready && core_reset_sync;
-  assign rsp_valid = rsp_valid_reg && core_reset_sync;
-  assign mrq_valid = mrq_valid_reg && core_reset_sync;
-  assign mwr_valid = mwr_valid_reg && core_reset_sync;
+  // the asynchronously asserted reset closes every port at once. the ports open again only
+  // once the units behind them have been reset, because after a pulse that holds no clk edge
+  // the synchronizer releases one edge before the tree clears their valid registers.
+  logic port_open;
+
+  assign port_open = core_reset_sync && rst_resp && rst_dram;
+  assign req_ready = ingress_ready && port_open;
+  assign rsp_valid = rsp_valid_reg && port_open;
+  assign mrq_valid = mrq_valid_reg && port_open;
+  assign mwr_valid = mwr_valid_reg && port_open;
 
   always_ff @(posedge clk) begin
     port_valid     <= req_valid && req_ready;
@@ -561,7 +561,7 @@ module amu
     .clk           (clk),
     .rst_n         (rst_resp),
     .scan_en       (scan_en),
-    .port_open     (core_reset_sync),
+    .port_open     (port_open),
     .push_valid    (response_valid),
     .push_data     (response_data),
     .push_host     (response_host),
@@ -588,7 +588,7 @@ module amu
     .clk             (clk),
     .rst_n           (rst_dram),
     .scan_en         (scan_en),
-    .port_open       (core_reset_sync),
+    .port_open       (port_open),
     .cfg_generation  (cfg_generation),
     .miss_room       (miss_room),
     .miss_enable     (miss_enable),
@@ -658,7 +658,7 @@ module amu
   amu_csr u_csr (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_reset_sync),
-    .core_rst_n_csr  (core_reset_csr),
+    .core_rst_n      (rst_n),
     .csr_req         (csr_req),
     .csr_we          (csr_we),
     .csr_addr        (csr_addr),
@@ -667,6 +667,7 @@ module amu
     .csr_rdata       (csr_rdata),
     .clk             (clk),
     .rst_n           (core_reset_sync),
+    .tree_rst_n      (rst_csr),
     .cfg_valid       (cfg_valid),
     .cfg_busy        (cfg_busy),
     .cfg_enable      (cfg_enable),

@@ -1,7 +1,7 @@
 module amu_csr (
   input  logic        csr_clk,
   input  logic        csr_rst_n,
-  input  logic        core_rst_n_csr,
+  input  logic        core_rst_n,
   input  logic        csr_req,
   input  logic        csr_we,
   input  logic [5:0]  csr_addr,
@@ -12,6 +12,7 @@ module amu_csr (
   output logic [31:0] csr_rdata,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        tree_rst_n,
   output logic        cfg_valid,
   output logic        cfg_busy,
   output logic        cfg_enable,
@@ -75,8 +76,16 @@ module amu_csr (
     .sync_out ({core_configured, snapshot_ack_sync, copy_ack_sync})
   );
 
-  // the core reset pin through its own reset synchronizer on csr_clk, so CORE_RESET rises with the pin
-  assign core_running = core_rst_n_csr;
+  // every decision on this side reads this one synchronized copy of the core reset pin. a pulse
+  // that holds no csr_clk edge is not seen here, and need not be: each handshake with the core
+  // is answered by registers that the core reset leaves alone.
+  amu_sync #(
+    .WIDTH (1)
+  ) u_core_reset_to_csr (
+    .clk      (csr_clk),
+    .async_in (core_rst_n),
+    .sync_out (core_running)
+  );
 
   // access decode
   state_t      state;
@@ -319,18 +328,38 @@ module amu_csr (
     end
   end
 
+  logic cfg_restart;
+
   always_ff @(posedge clk) begin
     if (copy_arrived) begin
       cfg_enable      <= copy_enable;
       cfg_chain_limit <= copy_chain_limit;
+      cfg_restart     <= copy_restart;
     end
   end
 
   // only the first copy after a core reset moves the generation, because reads in flight under the
-  // current one must keep finding their entries
+  // current one must keep finding their entries. cfg_valid clears at the synchronizer's
+  // asynchronous assertion, so the generation reads it one register later and takes its reset
+  // from the tree, and none of its registers samples that assertion.
+  logic cfg_valid_seen;
+  logic generation_due;
+
   always_ff @(posedge clk) begin
-    if (rst_n && copy_arrived && !cfg_valid) begin
-      cfg_generation <= copy_restart ? 3'd1 : cfg_generation + 3'd1;
+    cfg_valid_seen <= cfg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tree_rst_n) begin
+      generation_due <= 1'b1;
+    end else if (cfg_valid_seen) begin
+      generation_due <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tree_rst_n && generation_due && cfg_valid_seen) begin
+      cfg_generation <= cfg_restart ? 3'd1 : cfg_generation + 3'd1;
     end
   end
 
