@@ -42,6 +42,21 @@ proc source_inst {net} {
   return NULL
 }
 
+# input port that drives a net, looking through buffers and inverters
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [output_iterm $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[input_iterm [$driver getInst]] getNet]
+  }
+  return ""
+}
+
 # clock port of a clock net, through clock gates and buffers
 proc clock_port {net} {
   while {$net ne "NULL"} {
@@ -77,12 +92,16 @@ if {[dict size $unknown] > 0} {
 
 # synchronizers
 # both stages of every synchronizer stay off the chains. A first stage is a
-# flop whose data comes straight from a flop of the other domain, and a second
-# stage is a flop fed by a first stage.
+# flop whose data comes straight from a flop of the other domain or from a
+# reset pin, and a second stage is a flop fed by a first stage.
+set reset_ports {rst_n csr_rst_n}
 set first_stages {}
 foreach {inst port} $domain {
-  set source [source_inst [[$inst findITerm D] getNet]]
+  set data [[$inst findITerm D] getNet]
+  set source [source_inst $data]
   if {$source ne "NULL" && [dict exists $domain $source] && [dict get $domain $source] ne $port} {
+    lappend first_stages $inst
+  } elseif {[source_port $data] in $reset_ports} {
     lappend first_stages $inst
   }
 }
