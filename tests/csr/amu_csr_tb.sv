@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// register block path, one level down in a wrapper build
+`ifndef CSR_BLOCK
+  `define CSR_BLOCK dut
+`endif
+
 module amu_csr_tb;
 
   localparam logic [5:0] CONTROL        = 6'h00;
@@ -36,7 +41,8 @@ module amu_csr_tb;
   logic csr_rst_pin_n = 1'b0;
   logic rst_n;
   logic csr_rst_n;
-  logic core_rst_n_csr;
+  logic core_reset_tree;
+  logic tree_rst_n;
 
   amu_reset_sync u_core_reset (
     .clk         (clk),
@@ -50,11 +56,11 @@ module amu_csr_tb;
     .rst_n_sync  (csr_rst_n)
   );
 
-  amu_reset_sync u_core_reset_csr (
-    .clk         (csr_clk),
-    .rst_n_async (rst_pin_n),
-    .rst_n_sync  (core_rst_n_csr)
-  );
+  // the top level's reset tree, two registers deep
+  always_ff @(posedge clk) begin
+    core_reset_tree <= rst_n;
+    tree_rst_n      <= core_reset_tree;
+  end
 
   // design under test
   logic        csr_req   = 1'b0;
@@ -78,7 +84,7 @@ module amu_csr_tb;
   amu_csr dut (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_rst_n),
-    .core_rst_n_csr  (core_rst_n_csr),
+    .core_rst_n      (rst_pin_n),
     .csr_req         (csr_req),
     .csr_we          (csr_we),
     .csr_addr        (csr_addr),
@@ -87,6 +93,7 @@ module amu_csr_tb;
     .csr_rdata       (csr_rdata),
     .clk             (clk),
     .rst_n           (rst_n),
+    .tree_rst_n      (tree_rst_n),
     .cfg_valid       (cfg_valid),
     .cfg_busy        (cfg_busy),
     .cfg_enable      (cfg_enable),
@@ -155,10 +162,10 @@ module amu_csr_tb;
 
   function automatic logic [15:0] core_count(input int counter);
     case (counter)
-      0:       return dut.retry_count;
-      1:       return dut.error_count;
-      2:       return dut.disabled_count;
-      default: return dut.drop_count;
+      0:       return `CSR_BLOCK.retry_count;
+      1:       return `CSR_BLOCK.error_count;
+      2:       return `CSR_BLOCK.disabled_count;
+      default: return `CSR_BLOCK.drop_count;
     endcase
   endfunction
 
@@ -320,6 +327,10 @@ module amu_csr_tb;
   // the register side has seen the core running and the core holds the registers
   task automatic wait_settled(input string name);
     int reads;
+
+    // COPY_PENDING can rise up to three register periods after a core reset ends
+    repeat (3) csr_tick();
+
     reads = 0;
     do begin
       csr_access(1'b0, STATUS, '0);
@@ -341,6 +352,8 @@ module amu_csr_tb;
   int         generation_checks   = 0;
   logic [2:0] expected_generation = 3'd1;
   bit         generation_free     = 1'b0;
+  int         generation_wait     = 0;
+  bit         generation_edge;
   int         core_resets         = 0;
   int         csr_reset_edges     = 0;
   int         core_reset_edges    = 0;
@@ -365,17 +378,26 @@ module amu_csr_tb;
     if (previous_valid && cfg_valid !== 1'b1 && core_reset_edges == 0) begin
       valid_lost++;
     end
-    if (previous_valid && cfg_valid === 1'b1 && cfg_generation !== previous_generation) begin
+
+    // generation moves only at the second edge after cfg_valid rises
+    generation_edge = generation_wait == 1;
+    if (generation_wait > 0) begin
+      generation_wait--;
+    end
+    if ((previous_valid || cfg_valid === 1'b1) && !generation_edge && cfg_generation !== previous_generation) begin
       generation_moved++;
     end
-    if (!previous_valid && cfg_valid === 1'b1 && generation_free) begin
-      generation_checks++;
+    if (generation_edge && generation_free) begin
       generation_free     = 1'b0;
       expected_generation = cfg_generation;
-    end else if (!previous_valid && cfg_valid === 1'b1) begin
-      generation_checks++;
+    end else if (generation_edge) begin
       check(cfg_generation === expected_generation, "generation of the first copy after a core reset");
     end
+    if (!previous_valid && cfg_valid === 1'b1) begin
+      generation_checks++;
+      generation_wait = 2;
+    end
+
     if (previous_valid && cfg_valid === 1'b1 && cfg_busy !== 1'b1
         && (cfg_enable !== previous_enable || cfg_chain_limit !== previous_limit)) begin
       copy_without_busy++;
@@ -524,6 +546,108 @@ module amu_csr_tb;
       csr_tick();
     end
     check(clear_edges[counter] == (after_ack ? 2 : 1), {name, ": cleared again after the reset"});
+  endtask
+
+  // accesses cut by a core reset just before their start edge
+  // in hardware the flip-flops that read the core reset can take it at different edges, which a
+  // zero-delay simulation never does. each part forces the one flip-flop that decides separately
+  // from the state register to its value for a running core, a few ps after that edge and before
+  // the requester samples, and releases it half a period later, and it keeps the value until its
+  // next assignment. with one synchronized copy of the reset, the flip-flop takes that value anyway.
+  localparam realtime RESET_LEAD = 0.003;
+
+  logic [31:0] rdata_before_reset;
+
+  task automatic reset_before_start_edge(input string state_name, input string name);
+    repeat (2) csr_tick();
+    #(CSR_PERIOD - 0.1 - RESET_LEAD);
+    check(`CSR_BLOCK.state.name() == state_name, {name, ": access in ", state_name, " as the reset starts"});
+    assert_core_reset();
+  endtask
+
+  task automatic core_reset_at_start_edge;
+    int commands;
+    int starts;
+
+    // FLUSH write in FLUSH_START
+    commands = flush_commands;
+    starts   = flush_starts;
+    csr_tick();
+    fork
+      csr_write(FLUSH, 32'h1, "FLUSH write cut at FLUSH_START");
+      begin
+        reset_before_start_edge("FLUSH_START", "FLUSH write cut at FLUSH_START");
+        check(`CSR_BLOCK.flush_taken_sync === 1'b0, "FLUSH write cut at FLUSH_START: flush_taken_sync low");
+        @(posedge csr_clk);
+        #RESET_LEAD;
+        force `CSR_BLOCK.flush_request = 1'b1;
+        #(CSR_PERIOD / 2);
+        release `CSR_BLOCK.flush_request;
+      end
+    join
+    check(last_cycles <= PROMPT_CYCLES, "FLUSH write cut at FLUSH_START acknowledged at once");
+
+    // FLUSH and CONTROL after the reset
+    release_core_reset();
+    wait_settled("after a FLUSH write cut at FLUSH_START");
+    check(flush_commands == commands + 1 && flush_starts == starts,
+          "FLUSH write cut at FLUSH_START: its one command meets the core reset");
+    csr_write(FLUSH, 32'h1, "FLUSH write after one cut at FLUSH_START");
+    check(ack_commands == commands + 2 && flush_starts == starts + 1 && flush_busy === 1'b1,
+          "FLUSH write after one cut at FLUSH_START starts a flush");
+    write_control(32'h0, "CONTROL write after a FLUSH write cut at FLUSH_START");
+    wait_flush_end();
+
+    // counter write in CLEAR_START
+    csr_tick();
+    fork
+      csr_write(ERROR_COUNT, 32'h0, "counter write cut at CLEAR_START");
+      begin
+        reset_before_start_edge("CLEAR_START", "counter write cut at CLEAR_START");
+        check(`CSR_BLOCK.clear_taken_sync === 1'b0, "counter write cut at CLEAR_START: clear_taken_sync low");
+        @(posedge csr_clk);
+        #RESET_LEAD;
+        force `CSR_BLOCK.clear_request = 1'b1;
+        #(CSR_PERIOD / 2);
+        release `CSR_BLOCK.clear_request;
+      end
+    join
+    check(last_cycles <= PROMPT_CYCLES, "counter write cut at CLEAR_START acknowledged at once");
+
+    // clear and CONTROL after the reset
+    release_core_reset();
+    wait_settled("after a counter write cut at CLEAR_START");
+    pulse_counters(20, 1, 1, 1, 1);
+    clear_counter(1, 32'h0, "counter write after one cut at CLEAR_START");
+    write_control(32'h1, "CONTROL write after a counter write cut at CLEAR_START");
+    read_counters("after a counter write cut at CLEAR_START");
+
+    // counter read in SNAPSHOT_START
+    pulse_counters(12, 1, 3, 0, 0);
+    csr_read(ERROR_COUNT, model_count(ERROR_COUNT), "ERROR_COUNT before a read cut at SNAPSHOT_START");
+
+    // the reset is seen before the snapshot returns, so the read returns 0
+    csr_tick();
+    fork
+      csr_read(RETRY_COUNT, 32'h0, "counter read cut at SNAPSHOT_START");
+      begin
+        reset_before_start_edge("SNAPSHOT_START", "counter read cut at SNAPSHOT_START");
+        rdata_before_reset = `CSR_BLOCK.csr_rdata;
+        @(posedge csr_clk);
+        #RESET_LEAD;
+        force `CSR_BLOCK.csr_rdata = rdata_before_reset;
+        #(CSR_PERIOD / 2);
+        release `CSR_BLOCK.csr_rdata;
+      end
+    join
+    check(last_cycles <= PROMPT_CYCLES, "counter read cut at SNAPSHOT_START answered at once");
+
+    // counters and CONTROL after the reset
+    release_core_reset();
+    wait_settled("after a counter read cut at SNAPSHOT_START");
+    pulse_counters(6, 1, 1, 1, 1);
+    read_counters("after a counter read cut at SNAPSHOT_START");
+    write_control(32'h0, "CONTROL write after a counter read cut at SNAPSHOT_START");
   endtask
 
   logic [5:0]  unmapped[9] = '{6'h0B, 6'h08, 6'h0C, 6'h14, 6'h1F, 6'h20, 6'h21, 6'h24, 6'h3F};
@@ -879,6 +1003,9 @@ module amu_csr_tb;
     csr_write(FLUSH, 32'h1, "FLUSH write before a core reset");
     repeat (3) csr_tick();
     assert_core_reset();
+
+    // BUSY clears at the second edge of the reset
+    csr_tick();
     csr_read(FLUSH, 32'h0, "FLUSH reads 0 at once in a core reset");
     before_count = flush_commands;
     csr_write(FLUSH, 32'h1, "FLUSH write in a core reset");
@@ -891,6 +1018,9 @@ module amu_csr_tb;
     csr_write(FLUSH, 32'h1, "FLUSH write after a core reset");
     csr_read(FLUSH, 32'h1, "FLUSH reads BUSY after a core reset");
     wait_flush_end();
+
+    // accesses cut at their start edge
+    core_reset_at_start_edge();
 
     // core resets of every length and phase against a write
     for (int step = 0; step < 24; step++) begin
