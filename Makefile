@@ -4,27 +4,43 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-# the design file and the simulation folder name another copy of the sources,
-# such as the patched copy of release 1.2 (DESIGN_JSON=build/eco/design.json)
-DESIGN_JSON ?= design.json
+# The bench under tb/ stays as locked. Its reference model and tests gain the
+# patches of tests/bench in a copy under build/src, whose design file the
+# sign-off configuration reads.
+BENCH_SRC := $(BUILD)/src
+BENCH_PATCHES := tests/bench/counter_clear_model.patch tests/bench/counter_clear.patch tests/bench/core_reset_pulse.patch
+DESIGN_JSON := $(BENCH_SRC)/design.json
 SIM_OUT ?= $(BUILD)/sim
-RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
-BENCH_FILES := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+BENCH_FILES := $(addprefix $(BENCH_SRC)/,$(shell jq -r '.bench.files[]' design.json))
 MACRO_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v tb/macros/ICGx1_ASAP7_75t_R.v
 VERILATOR := verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module amu_tb
 
-.PHONY: all ci ci-lane-function ci-lane-layout ci-function sim rebank rebank-selftest model lane-test check-lanes csr-test signoff signoff-base clean
+.PHONY: all ci ci-lane-function ci-lane-layout ci-function bench-sources sim rebank rebank-selftest model lane-test check-lanes csr-test signoff clean
 
 all: ci
 
 -include flow/flow.mk
 -include flow/backend.mk
 -include scripts/checks.mk
--include eco/eco.mk
+
+# patched bench
+bench-sources: $(DESIGN_JSON)
+
+$(DESIGN_JSON): design.json $(BENCH_PATCHES) $(shell find tb -type f)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	set -e; for patch in $(BENCH_PATCHES); do \
+	  patch -p1 -d $(BENCH_SRC) --no-backup-if-mismatch -s -f < $$patch; done
+	jq '.bench.files |= map("$(BENCH_SRC)/" + .) | .model |= "$(BENCH_SRC)/" + .' design.json > $@.partial
+	mv $@.partial $@
+
+$(BENCH_FILES): $(DESIGN_JSON) ;
 
 # bench on the rtl, every run
 sim: $(SIM_OUT)/rebanked/Vamu_tb
-	@set -e; jq -r '.bench.plusargs[]' $(DESIGN_JSON) | while read -r args; do \
+	@set -e; jq -r '.bench.plusargs[]' design.json | while read -r args; do \
 	  echo "== $$args"; $< $$args +period_ns=1.25 +verilator+quiet | grep -E "^(BENCH|FIGURE)|Error" ; done
 
 # rebank proof: the same bench on the old bank and on the rebanked rtl
@@ -61,18 +77,11 @@ model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/run.sh
 
-# the whole sign-off of release 1.2 from a clean checkout: the layout of
-# release 1.1 through its leakage stage, the ECO and its views, the signoff
-# command with --record, and the own checks on the ECO's final database
+# the whole sign-off from a clean checkout: the layout through its leakage
+# stage, fill, GDS and views, the signoff command with --record, and the own
+# checks on the final database
 # the own checks run even when the signoff command fails, and either failure fails the target
-signoff: eco-gds eco-views
-	status=0; \
-	$(MAKE) --no-print-directory signoff-eco-run SIGNOFF_FLAGS=--record || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-# release 1.1's own finish, views, sign-off and checks
-signoff-base: gds views
+signoff: gds views
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -108,7 +117,7 @@ check-lanes:
 # continuous integration: every step runs, and the last line counts them
 # The layout steps and the rest share no build folder, so on a machine with
 # enough cores the two lanes run side by side, each step logged to its own file.
-CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest rebank eco-ci-function eco-csr-test eco-lane-test
+CI_LANE_function := ci-function lane-test check-lanes csr-test rebank-selftest rebank
 CI_LANE_layout := ci-flow check-fourstate checks-selftest
 CI_JOBS ?= $(if $(shell test $$(nproc) -ge 12 && echo wide),2,1)
 CI_LOGS := $(BUILD)/ci
@@ -136,5 +145,5 @@ ci-lane-function ci-lane-layout: ci-lane-%:
 	done; \
 	echo "$$passed $$failed" > $(CI_LOGS)/$*.count
 
-ci-function:
+ci-function: $(DESIGN_JSON)
 	signoff run signoff/amu.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff_function

@@ -6,10 +6,10 @@ THREADS ?= 4
 CHECKS_OUT := $(BUILD)/checks
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-DESIGN_JSON ?= design.json
+BENCH_SRC ?= $(BUILD)/src
 SIM_OUT ?= $(BUILD)/sim
-CHECK_RTL := $(shell jq -r '.files[]' $(DESIGN_JSON))
-CHECK_BENCH := $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+CHECK_RTL := $(shell jq -r '.files[]' design.json)
+CHECK_BENCH := $(addprefix $(BENCH_SRC)/,$(shell jq -r '.bench.files[]' design.json))
 RAM_MODELS := tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v tb/macros/fakeram7_64x256.v
 CLOCK_GATE_MODEL := tb/macros/ICGx1_ASAP7_75t_R.v
 

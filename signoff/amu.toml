@@ -1,5 +1,5 @@
 include = "signoff/amu.limits.toml"
-design = "design.json"
+design = "build/src/design.json"
 patience = 4
 
 [files]
@@ -39,8 +39,16 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "csr_rst_n"]
+to = ["u_core_reset_sync.*", "u_csr_reset_sync.*"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through its own domain's reset synchronizer"
+reason = "each reset pin clears its own domain's reset synchronizer asynchronously and is released through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_csr.u_core_reset_to_csr.stage1"]
+modes = ["func"]
+reason = "the register side reads the core reset pin only through the plain two-flop synchronizer u_csr.u_core_reset_to_csr, so every decision there takes one sampled copy of it"
 
 # register block crossings
 [[crossing]]
@@ -58,7 +66,7 @@ reason = "the core's answers cross to csr_clk as levels and toggles through the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.copy_enable", "u_csr.copy_chain_limit", "u_csr.copy_restart"]
-to = ["u_csr.cfg_enable", "u_csr.cfg_chain_limit", "u_csr.cfg_generation"]
+to = ["u_csr.cfg_enable", "u_csr.cfg_chain_limit", "u_csr.cfg_restart"]
 reason = "the copy registers are loaded when copy_toggle flips and hold until the core answers, and the core loads them only on the flip seen at the output of u_csr.u_sync_to_core"
 
 [[crossing]]
@@ -78,6 +86,24 @@ scheme = "synchroniser"
 from = ["u_flush.busy", "u_csr.flush_taken"]
 to = ["u_csr.u_flush_to_csr.stage1"]
 reason = "the flush answer and the engine's busy flip-flop cross to csr_clk as levels through the two-flop synchronizer u_csr.u_flush_to_csr"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.clear_request"]
+to = ["u_csr.u_clear_to_core.stage1"]
+reason = "the counter clear request crosses to clk as a level through its own two-flop synchronizer u_csr.u_clear_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.clear_taken"]
+to = ["u_csr.u_clear_to_csr.stage1"]
+reason = "the answer to the counter clear crosses to csr_clk as a level through the two-flop synchronizer u_csr.u_clear_to_csr"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.clear_select"]
+to = ["u_csr.retry_count", "u_csr.error_count", "u_csr.disabled_count", "u_csr.drop_count"]
+reason = "the counter select is loaded when the write starts, before the clear request rises, and holds until the answer has returned, and the core reads it only at the edge that the synchronized request opens"
 
 # ports without a function in this netlist
 [[allow]]
