@@ -120,5 +120,5 @@ SIGNOFF_JOBS ?= 14
 
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds pin-table
+signoff-run: $(SYNTH_NETLIST) $(FINAL)/amu.odb $(FINAL)/amu.gds $(DESIGN_JSON) pin-table
 	signoff run signoff/amu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(FLOW_OUT)/signoff

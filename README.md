@@ -20,6 +20,10 @@ A release builds from a clean checkout of its commit with `make signoff`, in an 
 
 ## Status
 
+Release 1.3 is a new layout of the RTL, which now holds release 1.2's counter clear and two mends of the core reset boundary: the ports stay closed until the units behind them have been reset, and the register side reads the core reset pin through one two-flop synchronizer.
+Its release run is one `make signoff` from a clean clone of the committed tree with `build/` an empty link, with its start and end written beside the build.
+If it fails, the failure is found in its logs, mended in a commit, and `make signoff` is started again in the same build folder, which goes on from the first stage whose inputs changed; the record then gives every run with its start, end, wall time and what failed.
+
 Release 1.2 is released but not signed off.
 Its release run, one `make signoff` from a clean clone of 8bfee28 with an empty build folder, ran from 13:25 to 19:57 (6 h 31 min of wall time), with nothing beside it until its sign-off run had ended at 19:43, and exited with code 2: `signoff run signoff/amu_eco.toml --record` gave SIGNOFF PASS, with `[frozen]`, `equiv` and `rtl` among the 31 checks that passed, and every own check passed on the ECO's final database but `make check-eco-floors` (three of them run afterwards on the same build, below).
 The ECO's close stage misses its own timing floors by 0.0035 to 0.0038 ps at four endpoints of lane 6, and the worst `shift` setup slack at SS falls from 832.58 to 832.29 ps (open list, `signoff/pending`).
