@@ -25,7 +25,7 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.cell_outline_layer = "OUTLINE"
 
-view = pya.LayoutView()
+view = pya.LayoutView(True)
 index = view.create_layout(False)
 layout = view.cellview(index).layout()
 layout.read(sys.argv[1], options)
