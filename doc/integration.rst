@@ -8,13 +8,10 @@ The wide interfaces leave the block on its south edge, which faces the channel c
 The register port, the clocks, the resets and the scan ports are on the west edge.
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
-This manual describes version 1.2 of the block.
-Version 1.2 has the layout of version 1.1 with a functional patch in the register block, which lets a register write clear an event counter (Interface, section Registers), and with repeaters on the three ``scan_out`` ports whose transition was over the kit's 320 ps bound.
-The outline, pins, pin order, supplies and the placement of every other cell are unchanged, and the wires of every net outside the patch too, which the sign-off command's ``[frozen]`` check holds to version 1.1's routed database.
-Version 1.1 has the layout of version 1.0 (the second closing pass) with 16,599 LVT standard cells swapped for their RVT twins, which the kit draws alike apart from the threshold implant.
-Version 1.2 is built from commit 8bfee28 by one ``make signoff`` from a clean clone, which the sign-off command passed (SIGNOFF PASS, run record eco-1.2), but it is not signed off, because the ECO's own timing floors are missed by 0.0035 to 0.29 ps (Alfalfa-AMU specification, section Functional ECO of release 1.2).
-Figures that come from a layout run name that run.
-Figures named "release 1.1" are from the release build of version 1.1, whose ``make signoff`` was signed off (SIGNOFF PASS; run record leakage-1.1); figures named "second closing pass" are from version 1.0's build (run record closing-pass-2) and describe what the swaps do not change; figures named "release 1.2" are from the release run of version 1.2 (run record eco-1.2).
+This manual describes version 1.3 of the block, a new layout of the RTL with the counter clear of version 1.2 (Interface, section Registers) and the core reset timing of Interface, section Resets.
+Its outline, pins, pin order, supplies, power grid and floorplan are those of versions 1.0 to 1.2, and the placement, clock tree and routing are new.
+Figures named "release 1.3" are from the release run of version 1.3 (run record reset-1.3).
+Figures named "release 1.1" are from the release build of version 1.1 (run record leakage-1.1), and those named "second closing pass" from version 1.0's build (run record closing-pass-2); they describe what the new layout keeps, the floorplan and the grid.
 
 Outline
 -------
@@ -168,25 +165,22 @@ The top level connects to the block on the M9 straps over the block, with straps
      - run
    * - ``VDD``
      - 1.04% (7.3 mV), worst at the tag macro
-     - sign-off run, release 1.1 (1.04% in 1.0)
+     - sign-off run, release 1.3
    * - ``VSS``
-     - 1.77% (12.4 mV), worst at an input buffer in the south-west corner
-     - sign-off run, release 1.1 (1.83% in 1.0)
+     - 1.82% (12.8 mV), worst at a hold buffer in the south-west corner
+     - sign-off run, release 1.3
    * - power on the bench's workload, of which macros
-     - 68.9 mW, 42.2 mW (69.3 mW in 1.0)
-     - sign-off run, release 1.1
+     - 69.0 mW, 42.2 mW
+     - sign-off run, release 1.3
    * - clock power on the workload
-     - 9.69 mW (9.73 mW in 1.0)
-     - sign-off run, release 1.1
+     - 9.61 mW
+     - sign-off run, release 1.3
    * - leakage of the standard cells at TT, on the workload's states
-     - 26.0 uW (62.3 uW in 1.0)
-     - sign-off run, release 1.1, ``power/instances.tsv`` without the macros
-   * - leakage of the standard cells at SS, by the project's script
-     - 284 uW (618 uW in 1.0), 46.0%
-     - ``make leakage-report``, release 1.1
+     - 25.8 uW (62.3 uW in 1.0)
+     - sign-off run, release 1.3, ``power/instances.tsv`` without the macros
    * - supply current at 0.7 V
-     - about 98 mA
-     - sign-off run, release 1.1
+     - about 99 mA
+     - sign-off run, release 1.3
    * - limit on each rail
      - 2% (14 mV)
      - Alfalfa-AMU specification
@@ -217,6 +211,7 @@ Clocks
      - the register block in the west channel
 
 The two clocks are asynchronous to each other, and the top level needs no phase or frequency relation between them.
+Each clock may run at its rated period or slower, at any ratio to the other; bounds given in clock periods hold at the rated periods.
 A path between them inside the block ends in a synchronizer or carries data that is held still while a toggle crosses.
 The block's constraints take 40 ps of setup and 10 ps of hold uncertainty on both clocks.
 
@@ -231,26 +226,26 @@ The top level balances each clock pin of the block as a sink whose insertion del
      - value
      - run
    * - ``clk`` at the registers, mean, without derate (the balance figure)
-     - 372.5 ps (372.6 ps in 1.0)
-     - arrival check, release 1.1
+     - 380.5 ps
+     - arrival check, release 1.3
    * - ``clk`` at the registers, range, without derate
-     - 314.5 to 406.6 ps, a spread of 92.1 ps
-     - arrival check, release 1.1
+     - 321.8 to 408.8 ps, a spread of 87.0 ps
+     - arrival check, release 1.3
    * - ``clk`` at the macros, range, without derate
-     - 392.9 to 425.8 ps
-     - arrival check, release 1.1
+     - 390.7 to 426.3 ps
+     - arrival check, release 1.3
    * - ``csr_clk`` at the registers, mean, without derate
-     - 81.0 ps
-     - arrival check, release 1.1
+     - 78.8 ps
+     - arrival check, release 1.3
    * - ``clk`` at the registers, mean, with the 5% late derate
-     - 391.1 ps
-     - arrival check, release 1.1
+     - 399.5 ps
+     - arrival check, release 1.3
    * - ``clk`` at the registers, mean, without derate, at FF
-     - 222.7 ps
-     - arrival check, release 1.1
+     - 224.1 ps
+     - arrival check, release 1.3
    * - port skew of ``clk`` at SS (largest distance of a port register from the mean)
-     - 22.7 ps, bound 62.5 ps
-     - sign-off run, release 1.1
+     - 33.9 ps, bound 62.5 ps
+     - sign-off run, release 1.3
 
 The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics, at SS and FF.
 It reports each figure twice: with the constraints' timing derates, as setup timing sees them, and without, as the insertion delay that the tree builds.
@@ -281,10 +276,10 @@ The rules below are those of Interface, section Resets.
 
 At power-on both pins are asserted together, and the two resets meet.
 The read generation in ``mrq_id`` then restarts, so the channel controller must hold no read outstanding, as it does when it is reset together with the unit.
-A pin asserted before the second rising ``csr_clk`` edge after the other pin has risen also meets it, and the channel controller must then discard its outstanding reads as well.
+Resets close to each other can also count as meeting, or not, as Interface, section Resets, states, and the channel controller must then discard its outstanding reads as well.
 
 The pins may be released in either order.
-``req_ready`` rises after the first configuration copy that follows the end of both resets, and with the register port idle that is within eight ``csr_clk`` periods of the end of the core reset.
+``req_ready`` rises after the first configuration copy that follows the end of both resets, and with the register port idle that is within eight ``csr_clk`` periods of the end of the later reset.
 Both clocks must therefore run for the unit to leave reset.
 The first access in either domain may start in the cycle after its reset pin rises and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.
 
@@ -327,7 +322,7 @@ Scan and modes
 
 ``scan_en`` enables shift in the scan flip-flops and is also the test enable of all clock gates, so all gated registers are clocked in ``shift``.
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are chains 0 to 15 on ``clk``, and ``scan_in[16]`` and ``scan_out[16]`` are chain 16 on ``csr_clk``.
-All flip-flops except those of the three reset synchronizers are scan flip-flops, and the data inverts at each stage of a chain.
+All flip-flops except those of the two reset synchronizers are scan flip-flops, and the data inverts at each stage of a chain.
 The chain order is kept by the flow and is not among the hand-off views.
 
 .. list-table::
@@ -402,84 +397,47 @@ All ports are registered inside the block except the ready inputs, which drive t
 Output transitions
 ~~~~~~~~~~~~~~~~~~
 
-The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets (``make eco-port-report`` on release 1.1's database, and ``make check-port-drive`` on the final database, both on extracted parasitics).
-The 643 output ports that are not scan outputs are under 72 ps at SS, and every scan output not listed is under 270 ps.
-The kit bounds a transition at 320 ps, and the sign-off command's electrical check does not judge ports, so version 1.1 left three ``scan_out`` ports over it: each chain's output buffer, a ``BUFx3_ASAP7_75t_R`` beside the chain's last flip-flop, drives the port over 236 to 272 um of wire to the west edge.
-Version 1.2 splits each of those routes with a ``BUFx4_ASAP7_75t_R`` placed on it (``eco12_port_scan_out_N_buffer_1``).
+The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets, at SS, TT and FF on extracted parasitics (``eco/port_report.tcl`` with the final database and SPEF of release 1.3, run by hand, since it is no make target of this release).
+The 643 output ports that are not scan outputs are under 61 ps at SS, and every scan output not listed is under 300 ps.
+The kit bounds a transition at 320 ps, and the sign-off command's electrical check does not judge ports.
+Each chain's output buffer stands beside the chain's last flip-flop and drives the port over up to 291 um of wire to the west edge, which leaves two ``scan_out`` ports over the bound.
+The repeaters that release 1.2 placed on such routes by its ECO are not in this layout.
+Scan shift runs at 10 ns, and the sign-off timing of ``shift``, which includes these ports, passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 14 14 14 20
+   :widths: 18 14 14 14 20 20
 
    * - port
-     - version
      - SS (ps)
      - TT (ps)
      - FF (ps)
+     - driver
      - wire from its driver
    * - ``scan_out[4]``
-     - 1.1
-     - 436.2
-     - 378.6
-     - 349.7
-     - 272.0 um
+     - 397.7
+     - 341.9
+     - 315.9
+     - ``BUFx3_ASAP7_75t_R``
+     - 291.0 um
    * - ``scan_out[14]``
-     - 1.1
-     - 402.3
-     - 350.0
-     - 324.9
-     - 271.9 um
-   * - ``scan_out[5]``
-     - 1.1
-     - 378.9
-     - 330.3
-     - 307.3
-     - 235.5 um
-   * - ``scan_out[3]``
-     - 1.1
-     - 313.1
-     - 266.3
-     - 244.8
-     - 194.9 um
-   * - ``scan_out[3]``
-     - 1.2
-     - 313.1
-     - 266.3
-     - 244.8
-     - 194.9 um
-   * - ``scan_out[6]``
-     - 1.1
-     - 287.5
-     - 235.5
-     - 212.7
-     - 224.3 um
-   * - ``scan_out[6]``
-     - 1.2
-     - 310.6
-     - 256.3
-     - 232.5
-     - 224.3 um
-   * - ``scan_out[4]``
-     - 1.2
-     - 306.8
-     - 281.7
-     - 269.6
-     - 158.1 um from the repeater
-   * - ``scan_out[5]``
-     - 1.2
-     - 197.7
-     - 175.8
-     - 165.2
-     - 119.8 um from the repeater
-   * - ``scan_out[14]``
-     - 1.2
-     - 179.1
-     - 156.9
-     - 146.0
-     - 141.9 um from the repeater
-
-The inputs of the three repeaters read at most 187.9, 157.6 and 144.3 ps at SS, TT and FF.
-The figures of version 1.2 are from its release run (run record eco-1.2).
+     - 363.9
+     - 303.7
+     - 276.9
+     - ``BUFx3_ASAP7_75t_R``
+     - 287.2 um
+   * - ``scan_out[7]``
+     - 311.9
+     - 255.1
+     - 230.4
+     - ``BUFx3_ASAP7_75t_R``
+     - 211.4 um
+   * - ``scan_out[13]``
+     - 311.9
+     - 268.2
+     - 247.7
+     - ``BUFx3_ASAP7_75t_R``
+     - 199.3 um
 
 Liberty views
 ~~~~~~~~~~~~~

@@ -6,9 +6,9 @@ Every input is sampled, and every output changes, at the rising edge of its cloc
 A transfer on a valid/ready port takes place at an edge where both valid and ready are high.
 All multi-bit fields are little-endian: bit 0 of a bus is its least significant bit, and byte ``b`` of a 256-bit beat is bits ``8b+7`` to ``8b``.
 
-This document describes version 1.2 of the block.
-Version 1.2 lets a register write clear an event counter (section Registers), where version 1.1 ignores such a write, so that software can restart a count, or one that has saturated, without a core reset, which would also discard the buffer's lines and every beat in flight.
-Every other rule here holds for both versions.
+This document describes version 1.3 of the block.
+From version 1.2 a register write clears an event counter (section Registers), where version 1.1 ignores such a write, so that software can restart a count, or one that has saturated, without a core reset, which would also discard the buffer's lines and every beat in flight.
+Version 1.3 differs from 1.2 only in the timing of a core reset at the ports and registers (section Resets).
 
 Ports
 -----
@@ -336,7 +336,7 @@ Order
 Beats that name the same line are performed in the order in which the unit accepted them, whatever their host, half or operation.
 Their OK responses leave in that order.
 Beats of different lines are independent, and the order of their responses is free.
-RETRY, ERROR and DISABLED responses may overtake OK responses of the same line, and are sent in acceptance order among themselves.
+RETRY, ERROR and DISABLED responses and OK responses of the same line may leave in either order, and the refused responses are sent in acceptance order among themselves.
 
 The table gives the outcome wherever beats meet on one resource.
 
@@ -370,7 +370,7 @@ The table gives the outcome wherever beats meet on one resource.
 The line table has 32 entries, one for each line in flight, and the request store holds 64 waiting beats.
 A chain counts the beats of its line that have been accepted and not yet issued to the line buffer.
 A beat that takes a new line table entry is never answered RETRY.
-The count is taken two cycles after the beat is accepted and can still include a beat that issued in the cycle before, so a beat can be answered RETRY with one place left in its chain.
+The count is taken when the beat leaves the ingress, at the earliest two cycles after it is accepted, and can still include a beat that issued in the cycle before, so a beat can be answered RETRY with one place left in its chain.
 
 Line buffer and DRAM
 --------------------
@@ -382,9 +382,9 @@ The unit picks a way of the set that holds no line in flight, an invalid one fir
 When both ways are invalid, the fill takes the way opposite to the one that the unit's previous fill of an empty set took, starting with way 0 after a core reset, and a flush does not restart the alternation.
 A line counts as used when a beat to it is accepted and not refused, and a refused beat (RETRY, ERROR or DISABLED) never fetches a line.
 If that way holds a dirty line, the unit writes it back as two ``mwr`` beats, half 0 then half 1 with ``mwr_last`` set.
-It then sends one ``mrq`` for the missing line and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
+It then sends one ``mrq`` for the missing line, which may leave before the write-back's beats are accepted, and waits for its two ``mrd`` beats, which may come in either order and interleaved with other reads' beats, at any later cycle, at most one each cycle.
 ``mrq_id[4:0]`` is the line table entry and ``mrq_id[7:5]`` a generation.
-The core keeps the generation through a reset of either domain alone and advances it at the first configuration copy after every core reset.
+The core keeps the generation through a reset of either domain alone and advances it once the first configuration copy after every core reset has arrived, before it accepts a beat.
 The generation repeats after eight core resets, so the channel controller must return both beats of a read before the seventh core reset that follows its ``mrq``.
 Resets of both domains that meet restart the generation (see `Resets`_), and the channel controller must then hold no read outstanding.
 
@@ -397,10 +397,12 @@ A core reset can cut a line write after its first beat, so the channel controlle
 Flow control
 ------------
 
-``req_ready`` is low while the core domain is in reset, until the configuration has been copied to the core after a reset of either domain, and during a flush.
+``req_ready`` is low while the core domain is in reset and until the first configuration copy after it has reached the core, while a configuration copy is in flight, and during a flush.
+A register-domain reset alone does not lower it.
 A beat that cannot go on, because the request store is full, or because it needs a new line table entry and none is free or both ways of its set hold lines in flight, waits in the ingress.
 The ingress takes at most four beats beyond the one that waits, and then holds ``req_ready`` low until the wait ends.
 ``req_ready`` may be low for other internal reasons for a few cycles at a time, and the requester must not make ``req_valid`` depend on ``req_ready``.
+A beat may be changed or withdrawn until it is accepted.
 ``rsp_valid``, ``mrq_valid`` and ``mwr_valid``, once high, stay high with their fields unchanged until the beat is taken.
 ``mrd`` beats have no back-pressure: the unit sends an ``mrq`` only when its fill has a place to land.
 
@@ -412,8 +414,8 @@ The requester drives ``csr_we``, ``csr_addr`` and ``csr_wdata`` and raises ``csr
 The unit performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read.
 The requester then lowers ``csr_req``, and the unit lowers ``csr_ack``.
 A new access may start once ``csr_ack`` is low.
-If ``csr_req`` is held high through a register-domain reset, the access is taken again after the reset has ended and acknowledged once then.
-An access that the reset cut after it had acted is therefore performed twice.
+If ``csr_req`` is high during a register-domain reset, the access is taken after the reset has ended and acknowledged once then.
+An access that was held through the reset after it had acted is therefore performed twice.
 For most registers this changes nothing, because a write stores the same value again and a second write of 1 to ``FLUSH`` starts at most one more flush.
 A write to a counter that is performed twice clears the counter twice, so the events counted between the two clears are lost.
 
@@ -440,7 +442,7 @@ A write to a counter that is performed twice clears the counter twice, so the ev
      - ``STATUS``
      - RO
      - none
-     - bit 0 ``CORE_RESET``: the core domain is in reset, or its end has not yet been seen; bit 1 ``COPY_PENDING``: a configuration copy has not yet reached the core; both bits follow the state and have no reset value of their own
+     - bit 0 ``CORE_RESET``: the register side sees the core domain in reset (section Resets); bit 1 ``COPY_PENDING``: the core is out of reset and a configuration copy has not yet reached it; both bits follow the state and have no reset value of their own
    * - 0x03
      - ``FLUSH``
      - RW
@@ -471,17 +473,17 @@ Other addresses read 0 and ignore writes, and a write to a read-only register is
 The read data of a write is 0.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the core holds the new value, so it applies to every beat accepted after ``csr_ack`` rises.
 A beat accepted earlier that is still waiting in the ingress may be judged by either value.
-While the core is in reset, such a write is acknowledged at once, and the value reaches the core after the reset ends.
+While the register side sees the core in reset, such a write is acknowledged at once, and the value reaches the core after the reset ends.
 A write of 1 to ``FLUSH`` is acknowledged once the core has taken the command, and a read that follows it returns ``BUSY`` set until the flush has ended.
 The counters count in the core domain and are read through a snapshot of all four, so a read takes a few core and register cycles.
-A counter read while the core domain is in reset returns 0.
+A counter read while the register side sees the core domain in reset returns 0.
 
 A write of any value to a counter clears that counter and no other, and is acknowledged once the core has cleared it.
 A read that starts after ``csr_ack`` rises therefore returns only events counted after the clear.
 An event at the core edge that clears the counter is counted after the clear, so the counter then reads 1.
 After a clear the counter counts and saturates as before.
 ``csr_ack`` rises two to three ``csr_clk`` periods after the clearing edge.
-While the core domain is in reset, such a write is acknowledged at once, because the reset clears the counters.
+While the register side sees the core domain in reset, such a write is acknowledged at once, because the reset clears the counters.
 A register-domain reset alone never clears a counter, whether or not it cuts an access.
 The clear crosses to the core as a request level that falls with its answer, as the ``FLUSH`` command does, so a register-domain reset that cuts a clear leaves no request behind.
 Release 1.1 ignores a write to a counter and acknowledges it at once, and only a core reset clears its counters.
@@ -503,7 +505,7 @@ Whether a write of 1 to ``FLUSH.BUSY`` starts a flush is decided at the edge at 
 If a flush is running then, the write is acknowledged and has no further effect, because that flush writes back every dirty line.
 If the core's flush has already ended, the write starts a new flush, even while ``BUSY`` still reads 1 in the three ``csr_clk`` periods of the crossing.
 ``csr_ack`` rises two to three ``csr_clk`` periods after the core takes the command, so a write acknowledged just after the end of a flush can also have had no effect.
-While the core is in reset, such a write is acknowledged at once and starts no flush, because the reset discards every line.
+While the register side sees the core in reset, such a write is acknowledged at once and starts no flush, because the reset discards every line.
 A core reset ends a flush, and ``BUSY`` reads 0 once the register side has seen the reset.
 A register-domain reset alone does not stop a flush, and once it has ended, ``BUSY`` again reads 1 until the flush has ended.
 
@@ -511,27 +513,33 @@ Resets
 ------
 
 A core reset alone clears the line table, the valid and dirty bits of every line, the counters and every beat in flight, whose responses are lost.
-``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are low during it, and ``mrd`` beats are dropped without being counted.
-Once it ends, ``req_ready`` rises after the register side has seen the end and copied ``ENABLE`` and ``CHAIN_LIMIT`` to the core.
-This holds for a core reset of any length, including a pulse shorter than one ``csr_clk`` period that ``STATUS.CORE_RESET`` never shows.
+``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` fall with ``rst_n`` and stay low until at least the fourth rising ``clk`` edge after it rises, and ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` rise after that only for beats that the unit takes after the reset.
+``mrd`` beats are dropped without being counted during the reset and at the first three rising ``clk`` edges after ``rst_n`` rises, and counted from the fourth.
+Once it ends, ``req_ready`` rises after the first copy of ``ENABLE`` and ``CHAIN_LIMIT`` has reached the core.
+This holds for a core reset of any length, including a pulse that holds no rising edge of either clock.
 With the register port idle, ``req_ready`` rises within eight ``csr_clk`` periods of the end of the core reset.
+
+The register side sees ``rst_n`` through a two-flop synchronizer on ``csr_clk``.
+``STATUS.CORE_RESET`` rises at the second rising ``csr_clk`` edge after ``rst_n`` falls and falls at the second after it rises, so a core reset that holds no rising ``csr_clk`` edge can leave it at 0.
+``COPY_PENDING`` is then 1 from at most three ``csr_clk`` periods after the end of the reset until the first copy has reached the core.
+The rules of section Registers and section Flush for a core reset apply while the register side sees it.
 A core reset can cut a request after its first beat.
 From the end of a core reset, the unit accepts and drops, without a response or a count, every beat with ``req_first`` low until it accepts a beat with ``req_first`` high, which it takes as usual, as it does every beat after it.
 The generation in ``mrq_id`` then advances, so a beat of a read sent before the reset is dropped and counted.
 A register-domain reset before or after the core reset that does not meet it (see below) leaves the generation in the core, even when it ends before the first copy.
 
-A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset and stays low during it.
+A register-domain reset alone returns ``CONTROL`` and ``CHAIN_LIMIT`` to their reset values, and ``csr_ack`` falls at the first ``csr_clk`` edge of the reset (for a pulse between two ``csr_clk`` edges, the first edge after it) and stays low during it.
 The counters, which live in the core domain, keep their values, and a write to a counter that the reset cuts has cleared it at most once before the reset.
-The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it.
+The core keeps working with the values that it holds until the register side, once its reset has ended, copies the reset values to it, within eight ``csr_clk`` periods of the end of its reset with the register port idle.
 ``req_ready`` is low while that copy is in flight.
 A register-domain reset that starts after a core reset has ended, but before the first copy has reached the core, can let the core take the values of the last copy made before the core reset and accept beats with them during the register reset, until the reset values are copied once it has ended.
 
 Resets of both domains meet when one reset pin is asserted while the other is asserted, as at power-on.
-Every rule of a core reset and of a register-domain reset then holds, and ``req_ready`` rises after the first configuration copy that follows the end of both.
+Every rule of a core reset and of a register-domain reset then holds, and ``req_ready`` rises after the first configuration copy that follows the end of both, with the register port idle within eight ``csr_clk`` periods of the end of the later reset.
 The generation in ``mrq_id`` restarts at 1, because neither domain then holds a known value of it.
 The channel controller must therefore discard every read outstanding at such a reset, as it does when it is reset together with the unit.
-Each pin reaches the register side through a two-flop synchronizer on ``csr_clk``, so a pin asserted before the second rising ``csr_clk`` edge after the other pin has risen also counts as meeting it.
-In that case the generation restarts at 1 or advances, and the channel controller must discard its reads as well.
+The register side sees both pins through synchronizers on ``csr_clk``, so a ``csr_rst_n`` asserted before the second rising ``csr_clk`` edge after ``rst_n`` has risen also counts as meeting the core reset, and an ``rst_n`` asserted in the last two ``csr_clk`` periods before ``csr_rst_n`` rises can count as not meeting it.
+In those cases the generation restarts at 1 or advances, and the channel controller must discard its reads as well.
 
 Each domain takes its reset asynchronously and leaves it on its own clock.
 The first access after a reset ends, in either domain, may start in the first cycle after the reset pin rises, and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.

@@ -18,15 +18,11 @@ This document describes the implementation behind it.
 The block is one flat level, ``amu``, on ASAP7.
 The RTL is SystemVerilog, synthesis uses OpenROAD-flow-scripts, and the project's Tcl stages take the netlist from floorplan to GDS.
 
-This is version 1.2 of the block.
-Version 1.0 (the RTL and flow of commit 7c06d48, released at commit aa028af) was the build of the second closing pass, which the sign-off command passed (run record closing-pass-2).
-Version 1.1 keeps 1.0's RTL, testbench, floorplan, clock tree and routing, and adds one flow stage after the ECO stage that swaps LVT standard cells for their RVT twins where the timing allows (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power.
-Its build is ``make eco`` at aa028af followed by ``make signoff`` at commit 268ece3 in the same build folder of a clean clone (run record leakage-1.1).
-The sign-off command passed that build (SIGNOFF PASS, with ``[frozen]`` holding it to the database before the new stage), and the project's own checks passed on it (run record leakage-1.1). ``signoff run signoff/amu.toml --release`` on that build gave SIGNOFF PASS (run record leakage-1.1).
-Version 1.2 lets a register write clear an event counter (Interface, section Registers), made as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), and drives the three ``scan_out`` ports that were over the kit's transition bound through repeaters.
-Where this document gives a figure of the layout without naming 1.2, it is 1.1's, which the ECO does not change outside its patch.
-Version 1.2 builds from commit 8bfee28 by one ``make signoff`` from a clean clone (run record eco-1.2, section Release runs), and its figures here come from that run.
-The sign-off command passed it (SIGNOFF PASS, with ``[frozen]`` holding it to 1.1's routed database outside the patch), but version 1.2 is not signed off, because the ECO's close stage misses its own timing floors by 0.0035 to 0.29 ps (`Functional ECO of release 1.2`_), which three attempts did not hold.
+This is version 1.3 of the block, a new layout of the RTL with the counter clear (Interface, section Registers) and the core reset boundary of `Clocks, resets and modes`_.
+Layout figures in this document come from the layout of releases 1.0 and 1.1 unless they name release 1.3, whose own figures are in run record reset-1.3.
+Version 1.0 (the RTL and flow of commit 7c06d48, released at commit aa028af) was the build of the second closing pass (run record closing-pass-2).
+Version 1.1 kept 1.0's layout and swapped LVT standard cells for their RVT twins where the timing allowed (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power (run record leakage-1.1); the same stage runs in the flow of 1.3.
+Version 1.2 added the counter clear as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), built from commit 8bfee28, and was not signed off, because the ECO's close stage missed its own timing floors (run record eco-1.2).
 
 Targets
 -------
@@ -87,8 +83,7 @@ The two clocks are asynchronous, and all signals between them pass through one o
      - 1
 
 Each reset pin is asserted asynchronously and is released through ``amu_reset_sync`` on the clock of its domain.
-There are three reset synchronizers: ``rst_n`` on ``clk``, ``csr_rst_n`` on ``csr_clk``, and ``rst_n`` on ``csr_clk`` for the register side's view of the core reset.
-Their flip-flops are the only ones with an asynchronous reset.
+There are two reset synchronizers, ``rst_n`` on ``clk`` and ``csr_rst_n`` on ``csr_clk``, and their flip-flops are the only ones with an asynchronous reset.
 The other flip-flops have a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
 Only control state is reset.
 Datapath registers carry a valid bit and have no reset.
@@ -96,9 +91,16 @@ Datapath registers carry a valid bit and have no reset.
 The core synchronizer output reaches the core units through two register stages, one common to all and one for each unit, so that the fan-out meets 1.25 ns.
 The units therefore see the reset two ``clk`` edges after the pin falls and clear their state at the next edge.
 The ports must close sooner, so ``req_ready``, ``rsp_valid``, ``mrq_valid`` and ``mwr_valid`` are gated with the synchronizer output itself and fall with the pin.
-The same signal stops ``mrd_valid`` ahead of its port register and blocks the transfer logic of the three output ports.
-The register side and the core half of ``amu_csr`` (configuration copy, counters) use their synchronizer outputs without a tree.
+They open again only when the resets of ``amu_resp`` and ``amu_dram`` from the tree have also risen, two ``clk`` edges after the synchronizer output.
+After a pulse that holds no rising ``clk`` edge the synchronizer output rises at the second edge after the pin, one edge before the tree has cleared the units' valid registers, and a gate on the synchronizer output alone would let the old beats out for a cycle.
+The same gate blocks the transfer logic of the three output ports, and the synchronizer output alone stops ``mrd_valid`` ahead of its port register.
+The core half of ``amu_csr`` clears ``cfg_valid`` and the counters with the synchronizer output.
+The read generation is moved from a register stage of the tree and a registered copy of ``cfg_valid``, so that none of its registers samples the synchronizer's asynchronous assertion.
 ``csr_ack`` is cleared at the first ``csr_clk`` edge of a register-domain reset.
+
+Every decision of the register side reads one copy of the core reset, ``rst_n`` through the two-flip-flop synchronizer ``u_core_reset_to_csr`` in ``amu_csr``, which falls at the second ``csr_clk`` edge after the pin falls and rises at the second after it rises.
+Separate flip-flops that read an asynchronously asserted signal could take it at different edges, for example the access state and ``flush_request`` at the start of a flush, which would leave the request high and hang the next write of 1 to ``FLUSH``.
+A core reset that holds no rising ``csr_clk`` edge is not seen by the register side, and needs no action there: the core's answers to the copy, snapshot, flush and clear handshakes are registers that the core reset leaves alone, and ``cfg_valid``, which the reset clears, starts a new copy through its own synchronizer.
 What each reset alone does to the state seen at the ports is given in Interface, section Resets.
 
 Pipeline
@@ -411,7 +413,7 @@ Responses
 OK responses are written into a response queue of eight beats in issue order.
 The scheduler takes a credit for every pick and picks only while a credit is left, so the queue never overflows.
 Beats of one line issue in acceptance order, so their OK responses leave in that order.
-Refused beats wait in a queue of four in acceptance order, and their responses may overtake OK responses of the same line.
+Refused beats wait in a queue of four in acceptance order, and their responses and the OK responses of the same line may leave in either order.
 The port register is loaded from whichever queue holds a beat, and from the two queues in turn while both do.
 
 Line state and replacement
@@ -482,12 +484,12 @@ The register side copies ``ENABLE`` and ``CHAIN_LIMIT`` to the core:
 * while the core, as seen through a synchronizer, holds no copy, which is the case from a core reset until the first copy after it has arrived.
 
 The copy-in-flight level rises one ``csr_clk`` cycle before the copy leaves, so the core stops taking beats before the new values arrive.
-The generation is held in the core and advances by one at the first copy after each core reset, because reads issued before the reset may still be outstanding and their beats must be dropped.
+The generation is held in the core and advances by one two ``clk`` edges after the first copy after each core reset has arrived, before a beat can be accepted, because reads issued before the reset may still be outstanding and their beats must be dropped.
 No reset clears it, so a register reset, before, during or after a core reset, leaves the count intact.
 The one exception is a register reset that meets a core reset, as at power-on: the register side then sets a restart flag, which every copy carries until the core holds a copy again, and the core restarts the generation at 1.
 With both domains reset at once no state on either side is known, and a generation that kept its old value would be unknown after power-on, so the interface requires that the channel controller then holds no read outstanding.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
-A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the core is in reset.
+A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the register side sees the core in reset.
 The core clears ``cfg_valid`` in its reset and holds it low until a copy arrives, so a copy follows a core reset of any length, including a pulse that falls between two ``csr_clk`` edges.
 
 A write of 1 to ``FLUSH`` raises a request level, which crosses to ``clk`` through its own synchronizer.
@@ -495,13 +497,13 @@ The core takes the command at the first edge at which the synchronized request i
 The write is acknowledged once the answer has crossed back, and the request falls with the acknowledge.
 The next write of 1 waits until the answer has fallen.
 Because request and answer return to zero, a reset of one side alone cannot raise a command, and ``flush_request`` is the only register of the handshake with a reset value.
-While the core is in reset a write of 1 is acknowledged at once without a command.
+While the register side sees the core in reset a write of 1 is acknowledged at once and starts no flush.
 ``BUSY`` is the engine's busy flip-flop through a synchronizer, and it reads 0 while the register side sees the core in reset.
 The busy flip-flop rises at the same edge as the answer, and a read follows the acknowledge by at least three ``csr_clk`` edges, so a read after the acknowledge always finds ``BUSY`` set until the flush ends.
 
 The counters count in the core domain and are cleared by a core reset and, from release 1.2, by a write to the counter.
 A read of a counter takes a snapshot of all four through a handshake.
-During a core reset such a read completes with the counters at zero and ``CORE_RESET`` set in ``STATUS``.
+While the register side sees the core in reset such a read completes with the counters at zero and ``CORE_RESET`` set in ``STATUS``.
 
 A write to a counter loads the counter's select, a register of two bits, and raises a clear request level, which crosses to ``clk`` through its own synchronizer (``u_clear_to_core``) as the flush request does.
 The core clears the selected counter at the first edge at which the synchronized request is high and its answer is still low, and the answer then follows the request and crosses back through ``u_clear_to_csr``.
@@ -509,7 +511,7 @@ An event at that edge loads the counter with 1 in place of 0, so it is counted a
 The write is acknowledged once the answer has crossed back, so a read that starts after the acknowledge takes its snapshot after the clear, and the request falls with the acknowledge.
 A toggle, as the snapshot uses, would not serve here: a register reset returns a toggle to 0, which the core takes as one more request, and for a clear that would clear the last counter selected.
 Request and answer return to zero, so a reset of one side alone raises no clear, and the select needs no reset, because the core reads it only at the edge that the synchronized request opens.
-While the core is in reset the write is acknowledged at once without a request.
+While the register side sees the core in reset the write is acknowledged at once without a request.
 Release 1.1 ignores a write to a counter.
 
 .. list-table::
@@ -536,7 +538,7 @@ Release 1.1 ignores a write to a counter.
      - toggle through ``amu_sync``
    * - core reset seen by the register side
      - ``rst_n`` pin to ``csr_clk``
-     - ``amu_reset_sync``, asserted at once with the pin
+     - ``amu_sync`` (``u_core_reset_to_csr``)
    * - core configured
      - ``clk`` to ``csr_clk``
      - level through ``amu_sync``
@@ -747,6 +749,7 @@ The stage stops with an error if a cell was added, removed, moved or resized, or
 Functional ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section describes the build of release 1.2, whose scripts stay in ``eco/`` and run at commit 6760a94; release 1.3 is laid out from the RTL and uses none of them.
 Release 1.2 adds the counter clear as a functional ECO on ``14_leakage.odb``, the routed database of release 1.1 before fill, whose placement and wiring stay.
 The frozen design's RTL and scripts stay as released, so make rebuilds that database, and every change to the RTL and the bench is a patch in ``eco/`` that make applies to a copy under ``build/eco/src``.
 The patched RTL is synthesized by the flow's own script and settings in a work folder of its own.
@@ -1012,7 +1015,7 @@ Throughput
 
 With eight lanes one 256-bit row is processed each cycle, which is 8 lanes x 4 bytes x 800 MHz = 25.6 GB/s for whole-line reductions, or 4 bytes per lane per cycle.
 Scalar atomics to distinct lines issue at one a cycle (800 million a second) when the lines alternate between the two ways.
-On lines of random way, bank conflicts lower the rate, and the workload run measures 0.81 a cycle.
+On lines of random way, bank conflicts lower the rate, which the workload run prints as ``random_way_ops_per_cycle`` and which is not bounded.
 A hot line takes one operation every four cycles.
 
 Hold on macro inputs

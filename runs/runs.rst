@@ -404,6 +404,22 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - cut back on every layer: 3 markers against keep-outs after 40 passes (6 threads), 2 corner-spacing markers left after the mend (``FLW-1864``); taken away whole: 7 markers, one a short against a held wire (``FLW-1808``); wider keep-outs stopped at 22 and 44
      - 765 nets; not timed; scripts kept as in the kept-wire route
+   * - release 1.3 development build: ``make gds views`` in a clone of 4e57842 (scan chain change of f366505), 8 threads, 12 for the router
+     - final database and views
+     - +16.23 (leakage stage, extracted)
+     - 0
+     - +3.27 FF
+     - \-
+     - 0 router violations
+     - 75,003 cells from synthesis; 83,275 placed cells, 55.7%; 17,008 LVT cells swapped
+   * - release 1.3 development build: ``make signoff-run`` without ``--record`` (a828222)
+     - sign-off, FAIL (record only)
+     - +16.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - \-
+     - 0 (``drc`` passed)
+     - 30 checks passed, ``faults`` 7 of 7 among them; ``record`` failed on ``excepted_endpoints`` 472 against 1.1's 208 (the counter clear's crossings; 1.2 recorded 480)
 
 Records of the runs that decided something:
 
@@ -424,3 +440,4 @@ Records of the runs that decided something:
 - ``closing-pass-2.rst``: the second closing pass, on the fixes that the sign-off run on the first closing-pass layout asked for, its ECO stage, and the sign-off run that passed
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
 - ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off, the release runs, the kept wires, what moved the clock arrivals and the address path, and the reference register of the port budgets
+- ``reset-1.3.rst``: release 1.3: the two mends of the core reset boundary, the structures tried on the bench, the tests that fail before the mends, the crossings check on both RTLs, and the new layout with its release run
