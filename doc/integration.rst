@@ -334,13 +334,13 @@ The chain order is kept by the flow and is not among the hand-off views.
      - run
    * - chains
      - 17
-     - scan shift check, release 1.1
+     - scan shift check, release 1.3
    * - scan flip-flops
-     - 16,003
-     - scan shift check, release 1.1
+     - 16,012
+     - scan shift check, release 1.3
    * - cycles to shift through all chains
      - 1,061
-     - scan shift check, release 1.1
+     - scan shift check, release 1.3
 
 The scan shift check is ``make check-scan``, a simulation of the shift through each chain of the final netlist.
 No test patterns have been generated.
@@ -446,7 +446,7 @@ The Liberty views model the budgeted paths as timing arcs to the clock pins.
 An input has setup and hold arcs to ``clk`` or ``csr_clk``, and an output has a clock-to-output arc from its clock.
 The arcs include the block's clock insertion, so the top level times the block from its clock pins.
 The top level's timing with these views leaves out the paths inside the block, which the block's sign-off covers.
-In version 1.2 the views' worst output arc in ``func`` is pessimistic against the block's flat timing by 2.8 ps at SS, 27.3 ps at TT and 18.8 ps at FF (``make check-views`` in the release run of version 1.2). On the development build that arc was the one of ``scan_out[4]``, whose pin capacitance in the model carries the 25 fF of the port's wire behind its repeater, which the top level then adds to its own load.
+In release 1.3 the views' worst slacks lie within 0.9 ps of the block's flat timing on outputs, where the model reads 0.20 to 0.88 ps more slack, and read 3.5 to 17.6 ps less slack than flat timing on inputs, at every corner and in both modes (``make check-views``, which bounds a model at 3 ps optimistic and 40 ps pessimistic).
 
 .. list-table::
    :header-rows: 1

@@ -112,3 +112,67 @@ Synthesis gave 75,003 cells (19,187.5 um2), 12 synchronizers were left out of th
      - +3.27 ps
 
 The worst transition is 397.7 ps at ``scan_out[4]`` at SS, which the sign-off command's electrical check does not judge: the new layout has no repeaters on the ``scan_out`` ports, which release 1.2 added by its ECO.
+
+The development build's ``make signoff-run`` without ``--record`` (6 jobs) passed 30 checks, ``faults`` 7 of 7 among them, and failed only ``record``: ``excepted_endpoints: 472, recorded as 208``, the crossings of the counter clear, which release 1.1's figures did not have (release 1.2 recorded 480).
+
+Release run
+-----------
+
+One ``make signoff`` from a clean clone of a828222 with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - start
+     - end
+     - what happened
+   * - 20:36:34
+     - 21:18:01
+     - synthesis to global route; the detailed route was killed by the kernel for memory (``Out of memory: Killed process ... (openroad.bin) ... anon-rss:30521964kB``), while the development build's sign-off run beside it held the rest of the 47 GB, so ``make`` exited 2
+   * - 21:27:46
+     - 23:03:33
+     - ``make signoff`` again in the same folder, nothing else of size beside it, from the detailed route on; exit 0
+
+The global-route database and the leakage stage's database are byte for byte those of the development build, and every figure of the sign-off run equals the development build's.
+``signoff run signoff/amu.toml --record``::
+
+   SIGNOFF PASS amu: 30 passed; not applicable: lock, antenna, levels, record
+
+The own checks (``make checks``) passed: four-state on the RTL, the synthesized and the final netlist, SLVT 0.00%, scan shift of 17 chains and 16,012 flip-flops in 1,061 cycles, clock arrivals, rebank on the final netlist (7,402, 2,956 and 1,491 beats equal), hand-off constraints (2,690 and 2,691 figures agree), views (outputs within 0.9 ps of flat timing, the model optimistic by 0.20 to 0.88 ps; inputs 3.5 to 17.6 ps pessimistic) and the threshold swaps (17,008 swaps and no other change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.3
+   * - setup at SS, ``func``
+     - +5.76 ps
+     - +16.2 ps
+   * - hold at FF
+     - +2.14 ps
+     - +3.3 ps
+   * - ``clk`` register arrivals at SS, without derate
+     - 314.5 to 406.6 ps, mean 372.5
+     - 321.8 to 408.8 ps, mean 380.5
+   * - port skew at SS
+     - 22.7 ps
+     - 33.9 ps
+   * - static drop, VDD / VSS
+     - 1.04% / 1.77%
+     - 1.04% / 1.82%
+   * - workload power at TT
+     - 68.9 mW
+     - 69.0 mW
+   * - wire
+     - 650,276 um
+     - 654,120 um
+
+Not run
+-------
+
+The port transitions come from ``eco/port_report.tcl`` run by hand on the development build (two ``scan_out`` ports over 320 ps at SS, as in release 1.1); no make target of release 1.3 checks them, and the flow places no repeaters.
+``make leakage-report`` was not run on release 1.3.
+``make model`` was not run; the Murphi models leave the register side's synchronizer out (model README).

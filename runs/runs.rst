@@ -420,6 +420,14 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0 (``drc`` passed)
      - 30 checks passed, ``faults`` 7 of 7 among them; ``record`` failed on ``excepted_endpoints`` 472 against 1.1's 208 (the counter clear's crossings; 1.2 recorded 480)
+   * - release 1.3 release run: ``make signoff`` from a clean clone of a828222 (killed for memory in the detailed route once, then continued in the same folder)
+     - sign-off, PASS
+     - +16.2 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - \-
+     - 0 (``drc`` passed)
+     - 30 checks passed with ``--record``; own checks passed; 55.7% final, 654,120 um of wire
 
 Records of the runs that decided something:
 
