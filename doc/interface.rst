@@ -486,7 +486,6 @@ After a clear the counter counts and saturates as before.
 While the register side sees the core domain in reset, such a write is acknowledged at once, because the reset clears the counters.
 A register-domain reset alone never clears a counter, whether or not it cuts an access.
 The clear crosses to the core as a request level that falls with its answer, as the ``FLUSH`` command does, so a register-domain reset that cuts a clear leaves no request behind.
-Release 1.1 ignores a write to a counter and acknowledges it at once, and only a core reset clears its counters.
 
 Flush
 -----

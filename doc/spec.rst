@@ -501,7 +501,7 @@ While the register side sees the core in reset a write of 1 is acknowledged at o
 ``BUSY`` is the engine's busy flip-flop through a synchronizer, and it reads 0 while the register side sees the core in reset.
 The busy flip-flop rises at the same edge as the answer, and a read follows the acknowledge by at least three ``csr_clk`` edges, so a read after the acknowledge always finds ``BUSY`` set until the flush ends.
 
-The counters count in the core domain and are cleared by a core reset and, from release 1.2, by a write to the counter.
+The counters count in the core domain and are cleared by a core reset and by a write to the counter.
 A read of a counter takes a snapshot of all four through a handshake.
 While the register side sees the core in reset such a read completes with the counters at zero and ``CORE_RESET`` set in ``STATUS``.
 
@@ -512,7 +512,6 @@ The write is acknowledged once the answer has crossed back, so a read that start
 A toggle, as the snapshot uses, would not serve here: a register reset returns a toggle to 0, which the core takes as one more request, and for a clear that would clear the last counter selected.
 Request and answer return to zero, so a reset of one side alone raises no clear, and the select needs no reset, because the core reads it only at the edge that the synchronized request opens.
 While the register side sees the core in reset the write is acknowledged at once without a request.
-Release 1.1 ignores a write to a counter.
 
 .. list-table::
    :header-rows: 1
@@ -554,13 +553,13 @@ Release 1.1 ignores a write to a counter.
    * - flush answer and flush busy
      - ``clk`` to ``csr_clk``
      - levels through ``amu_sync`` (``u_flush_to_csr``)
-   * - counter clear request (release 1.2)
+   * - counter clear request
      - ``csr_clk`` to ``clk``
      - level through ``amu_sync`` (``u_clear_to_core``)
-   * - counter select (release 1.2)
+   * - counter select
      - ``csr_clk`` to ``clk``
      - data held, read at the edge that the synchronized request opens
-   * - counter clear answer (release 1.2)
+   * - counter clear answer
      - ``clk`` to ``csr_clk``
      - level through ``amu_sync`` (``u_clear_to_csr``)
 

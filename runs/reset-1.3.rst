@@ -176,3 +176,9 @@ Not run
 The port transitions come from ``eco/port_report.tcl`` run by hand on the development build (two ``scan_out`` ports over 320 ps at SS, as in release 1.1); no make target of release 1.3 checks them, and the flow places no repeaters.
 ``make leakage-report`` was not run on release 1.3.
 ``make model`` was not run; the Murphi models leave the register side's synchronizer out (model README).
+
+``signoff run signoff/amu.toml --release`` on the release build, with its own output folder, from 23:15 to 23:47::
+
+   SIGNOFF PASS amu: 31 passed; not applicable: lock, antenna, levels
+
+``.ci/run`` on a clean clone of 2f08739 with an empty HOME, beside that run: 9 passed, 0 failed in 758 s.

@@ -42,7 +42,7 @@ After a core reset pulse that held no rising `clk` edge, the ports opened one ed
 The register side used the asynchronously asserted output of a reset synchronizer in several flip-flops, which could take it at different edges and hang the register port after a flush or clear; it now reads `rst_n` through one two-flop synchronizer, and the read generation moves from the reset tree.
 The counter clear of release 1.2 is in `rtl/` now, and the locked bench gains the tests of both releases as patches in `tests/bench`, applied to a copy under `build/src`.
 Each test fails before its mend: the bench's core reset pulses, the register block's unit test with the reset split at the start edge of a flush, a clear and a read, and the crossings check, whose `reset` entry is narrowed to the reset synchronizers.
-`signoff run signoff/amu.toml --release` on the release build, with its own output folder, is RELEASE_CHECK.
+`signoff run signoff/amu.toml --release` on the release build, with its own output folder, gave SIGNOFF PASS (31 passed, `record` among them within 2% of the recorded figures; lock, antenna and levels not applicable), from 23:15 to 23:47, and `signoff/pending` is empty.
 
 Release 1.2 made the counter clear a functional ECO on 1.1's routed database and was not signed off: its close stage missed its own timing floors by 0.0035 to 0.29 ps, and the worst `shift` floor holds only within a window of clock shifts that the new flip-flops leave (runs/eco-1.2.rst).
 Release 1.1 is signed off (runs/leakage-1.1.rst), and release 1.0 too (runs/closing-pass-2.rst).
