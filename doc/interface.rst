@@ -537,8 +537,9 @@ Resets of both domains meet when one reset pin is asserted while the other is as
 Every rule of a core reset and of a register-domain reset then holds, and ``req_ready`` rises after the first configuration copy that follows the end of both, with the register port idle within eight ``csr_clk`` periods of the end of the later reset.
 The generation in ``mrq_id`` restarts at 1, because neither domain then holds a known value of it.
 The channel controller must therefore discard every read outstanding at such a reset, as it does when it is reset together with the unit.
-The register side sees both pins through synchronizers on ``csr_clk``, so a ``csr_rst_n`` asserted before the second rising ``csr_clk`` edge after ``rst_n`` has risen also counts as meeting the core reset, and an ``rst_n`` asserted in the last two ``csr_clk`` periods before ``csr_rst_n`` rises can count as not meeting it.
-In those cases the generation restarts at 1 or advances, and the channel controller must discard its reads as well.
+The register side sees both pins through synchronizers on ``csr_clk``, so a ``csr_rst_n`` asserted before the second rising ``csr_clk`` edge after ``rst_n`` has risen also counts as meeting the core reset, and an ``rst_n`` asserted in the last two ``csr_clk`` periods before ``csr_rst_n`` rises, a core reset that holds no rising ``csr_clk`` edge, or a core reset that ends before the second rising ``csr_clk`` edge after ``csr_rst_n`` falls can count as not meeting it.
+In those cases the generation restarts at 1 or advances, and the core can take the values of the last copy made before the core reset and accept beats with them during the register reset.
+The channel controller must discard its reads as well.
 
 Each domain takes its reset asynchronously and leaves it on its own clock.
 The first access after a reset ends, in either domain, may start in the first cycle after the reset pin rises, and is held off by ``req_ready`` or ``csr_ack`` until the domain can take it.

@@ -101,6 +101,7 @@ The read generation is moved from a register stage of the tree and a registered 
 Every decision of the register side reads one copy of the core reset, ``rst_n`` through the two-flip-flop synchronizer ``u_core_reset_to_csr`` in ``amu_csr``, which falls at the second ``csr_clk`` edge after the pin falls and rises at the second after it rises.
 Separate flip-flops that read an asynchronously asserted signal could take it at different edges, for example the access state and ``flush_request`` at the start of a flush, which would leave the request high and hang the next write of 1 to ``FLUSH``.
 A core reset that holds no rising ``csr_clk`` edge is not seen by the register side, and needs no action there: the core's answers to the copy, snapshot, flush and clear handshakes are registers that the core reset leaves alone, and ``cfg_valid``, which the reset clears, starts a new copy through its own synchronizer.
+Such a pulse in a register-domain reset does not restart the generation either, because the generation restart flag is set only for a core reset that the register side sees during its own reset.
 What each reset alone does to the state seen at the ports is given in Interface, section Resets.
 
 Pipeline
@@ -487,6 +488,9 @@ The copy-in-flight level rises one ``csr_clk`` cycle before the copy leaves, so 
 The generation is held in the core and advances by one two ``clk`` edges after the first copy after each core reset has arrived, before a beat can be accepted, because reads issued before the reset may still be outstanding and their beats must be dropped.
 No reset clears it, so a register reset, before, during or after a core reset, leaves the count intact.
 The one exception is a register reset that meets a core reset, as at power-on: the register side then sets a restart flag, which every copy carries until the core holds a copy again, and the core restarts the generation at 1.
+The flag is set only for a core reset that the register side sees, through ``u_core_reset_to_csr``, during its own reset, so a core reset pulse that holds no rising ``csr_clk`` edge advances the generation instead.
+A register reset also returns the copy toggle to 0 at its first ``csr_clk`` edge, and a core whose own reset has ended when that change arrives takes it as a copy of the last values sent, without the flag.
+A core reset that ends before the second rising ``csr_clk`` edge after ``csr_rst_n`` falls can therefore advance the generation, and the core then accepts beats with the values of the last copy made before the core reset while the register reset lasts.
 With both domains reset at once no state on either side is known, and a generation that kept its old value would be unknown after power-on, so the interface requires that the channel controller then holds no read outstanding.
 After a core reset, ``req_ready`` stays low until the first copy has arrived.
 A write to ``CONTROL`` or ``CHAIN_LIMIT`` is acknowledged once the copy has reached the core and its acknowledge has come back, and at once while the register side sees the core in reset.
