@@ -8,7 +8,7 @@ THREADS ?= 8
 # patches of tests/bench in a copy under build/src, whose design file the
 # sign-off configuration reads.
 BENCH_SRC := $(BUILD)/src
-BENCH_PATCHES := tests/bench/counter_clear_model.patch tests/bench/counter_clear.patch tests/bench/core_reset_pulse.patch
+BENCH_PATCHES := tests/bench/counter_clear_model.patch tests/bench/counter_clear.patch tests/bench/core_reset_pulse.patch tests/bench/refusal_pulse.patch
 DESIGN_JSON := $(BENCH_SRC)/design.json
 SIM_OUT ?= $(BUILD)/sim
 RTL_FILES := $(shell jq -r '.files[]' design.json)

@@ -655,6 +655,8 @@ module amu
     .writeback_tag    (flush_writeback_tag)
   );
 
+  // the counters leave reset with the synchronizer, two edges before the units that raise their
+  // events, so the events of a unit still in reset are not counted
   amu_csr u_csr (
     .csr_clk         (csr_clk),
     .csr_rst_n       (csr_reset_sync),
@@ -675,9 +677,9 @@ module amu
     .cfg_generation  (cfg_generation),
     .flush_command   (flush_command),
     .flush_busy      (flush_busy),
-    .count_retry     (count_retry),
-    .count_error     (count_error),
-    .count_disabled  (count_disabled),
+    .count_retry     (count_retry && rst_ingress),
+    .count_error     (count_error && rst_ingress),
+    .count_disabled  (count_disabled && rst_ingress),
     .count_drop      (count_drop && rst_dram)
   );
 
