@@ -8,9 +8,9 @@ The wide interfaces leave the block on its south edge, which faces the channel c
 The register port, the clocks, the resets and the scan ports are on the west edge.
 The behaviour at the ports is specified in Interface, and the implementation behind it in the Alfalfa-AMU specification.
 
-This manual describes version 1.3 of the block, a new layout of the RTL with the counter clear of version 1.2 (Interface, section Registers) and the core reset timing of Interface, section Resets.
-Its outline, pins, pin order, supplies, power grid and floorplan are those of versions 1.0 to 1.2, and the placement, clock tree and routing are new.
-Figures named "release 1.3" are from the release run of version 1.3 (run record reset-1.3).
+This manual describes version 1.4 of the block, a new layout of the RTL with the counter clear of version 1.2 (Interface, section Registers) and the core reset timing of Interface, section Resets.
+Its outline, pins, pin order, supplies, power grid and floorplan are those of versions 1.0 to 1.3, and the placement, clock tree and routing are new.
+Figures named "release 1.4" are from the release run of version 1.4 (run record refusal-1.4).
 Figures named "release 1.1" are from the release build of version 1.1 (run record leakage-1.1), and those named "second closing pass" from version 1.0's build (run record closing-pass-2); they describe what the new layout keeps, the floorplan and the grid.
 
 Outline
@@ -165,22 +165,22 @@ The top level connects to the block on the M9 straps over the block, with straps
      - run
    * - ``VDD``
      - 1.04% (7.3 mV), worst at the tag macro
-     - sign-off run, release 1.3
+     - sign-off run, release 1.4
    * - ``VSS``
-     - 1.82% (12.8 mV), worst at a hold buffer in the south-west corner
-     - sign-off run, release 1.3
+     - 1.80% (12.6 mV), worst at a hold buffer in the south-west corner
+     - sign-off run, release 1.4
    * - power on the bench's workload, of which macros
-     - 69.0 mW, 42.2 mW
-     - sign-off run, release 1.3
+     - 69.1 mW, 42.2 mW
+     - sign-off run, release 1.4
    * - clock power on the workload
-     - 9.61 mW
-     - sign-off run, release 1.3
+     - 9.73 mW
+     - sign-off run, release 1.4
    * - leakage of the standard cells at TT, on the workload's states
-     - 25.8 uW (62.3 uW in 1.0)
-     - sign-off run, release 1.3, ``power/instances.tsv`` without the macros
+     - 26.2 uW (62.3 uW in 1.0)
+     - sign-off run, release 1.4, ``power/instances.tsv`` without the macros
    * - supply current at 0.7 V
      - about 99 mA
-     - sign-off run, release 1.3
+     - sign-off run, release 1.4
    * - limit on each rail
      - 2% (14 mV)
      - Alfalfa-AMU specification
@@ -226,26 +226,26 @@ The top level balances each clock pin of the block as a sink whose insertion del
      - value
      - run
    * - ``clk`` at the registers, mean, without derate (the balance figure)
-     - 380.5 ps
-     - arrival check, release 1.3
+     - 369.6 ps
+     - arrival check, release 1.4
    * - ``clk`` at the registers, range, without derate
-     - 321.8 to 408.8 ps, a spread of 87.0 ps
-     - arrival check, release 1.3
+     - 311.7 to 408.7 ps, a spread of 96.9 ps
+     - arrival check, release 1.4
    * - ``clk`` at the macros, range, without derate
-     - 390.7 to 426.3 ps
-     - arrival check, release 1.3
+     - 380.4 to 413.2 ps
+     - arrival check, release 1.4
    * - ``csr_clk`` at the registers, mean, without derate
-     - 78.8 ps
-     - arrival check, release 1.3
+     - 80.1 ps
+     - arrival check, release 1.4
    * - ``clk`` at the registers, mean, with the 5% late derate
-     - 399.5 ps
-     - arrival check, release 1.3
+     - 388.1 ps
+     - arrival check, release 1.4
    * - ``clk`` at the registers, mean, without derate, at FF
-     - 224.1 ps
-     - arrival check, release 1.3
+     - 221.4 ps
+     - arrival check, release 1.4
    * - port skew of ``clk`` at SS (largest distance of a port register from the mean)
-     - 33.9 ps, bound 62.5 ps
-     - sign-off run, release 1.3
+     - 21.8 ps, bound 62.5 ps
+     - sign-off run, release 1.4
 
 The arrival check is ``make check-clock-skew`` on the final database, with extracted parasitics, at SS and FF.
 It reports each figure twice: with the constraints' timing derates, as setup timing sees them, and without, as the insertion delay that the tree builds.
@@ -334,13 +334,13 @@ The chain order is kept by the flow and is not among the hand-off views.
      - run
    * - chains
      - 17
-     - scan shift check, release 1.3
+     - scan shift check, release 1.4
    * - scan flip-flops
      - 16,012
-     - scan shift check, release 1.3
+     - scan shift check, release 1.4
    * - cycles to shift through all chains
      - 1,061
-     - scan shift check, release 1.3
+     - scan shift check, release 1.4
 
 The scan shift check is ``make check-scan``, a simulation of the shift through each chain of the final netlist.
 No test patterns have been generated.
@@ -397,10 +397,10 @@ All ports are registered inside the block except the ready inputs, which drive t
 Output transitions
 ~~~~~~~~~~~~~~~~~~
 
-The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets, at SS, TT and FF on extracted parasitics (``eco/port_report.tcl`` with the final database and SPEF of release 1.3, run by hand, since it is no make target of this release).
-The 643 output ports that are not scan outputs are under 61 ps at SS, and every scan output not listed is under 300 ps.
+The transition at each output port under the constraints' 5 fF load is given below for the worst ports, with their drivers and the routed length of their nets, at SS, TT and FF on extracted parasitics (``eco/port_report.tcl`` with the final database and SPEF of release 1.4, run by hand, since it is no make target of this release).
+The 643 output ports that are not scan outputs are under 69 ps at SS, and every scan output not listed is under 275 ps.
 The kit bounds a transition at 320 ps, and the sign-off command's electrical check does not judge ports.
-Each chain's output buffer stands beside the chain's last flip-flop and drives the port over up to 291 um of wire to the west edge, which leaves two ``scan_out`` ports over the bound.
+Each chain's output buffer stands beside the chain's last flip-flop and drives the port over up to 290 um of wire to the west edge, which leaves two ``scan_out`` ports over the bound.
 The repeaters that release 1.2 placed on such routes by its ECO are not in this layout.
 Scan shift runs at 10 ns, and the sign-off timing of ``shift``, which includes these ports, passes.
 
@@ -414,30 +414,30 @@ Scan shift runs at 10 ns, and the sign-off timing of ``shift``, which includes t
      - FF (ps)
      - driver
      - wire from its driver
-   * - ``scan_out[4]``
-     - 397.7
-     - 341.9
-     - 315.9
-     - ``BUFx3_ASAP7_75t_R``
-     - 291.0 um
    * - ``scan_out[14]``
-     - 363.9
-     - 303.7
-     - 276.9
+     - 425.3
+     - 387.0
+     - 367.4
+     - ``BUFx4_ASAP7_75t_R``
+     - 289.8 um
+   * - ``scan_out[6]``
+     - 385.5
+     - 334.2
+     - 309.8
      - ``BUFx3_ASAP7_75t_R``
-     - 287.2 um
-   * - ``scan_out[7]``
-     - 311.9
-     - 255.1
-     - 230.4
+     - 277.7 um
+   * - ``scan_out[4]``
+     - 302.3
+     - 246.2
+     - 221.3
      - ``BUFx3_ASAP7_75t_R``
-     - 211.4 um
-   * - ``scan_out[13]``
-     - 311.9
-     - 268.2
-     - 247.7
-     - ``BUFx3_ASAP7_75t_R``
-     - 199.3 um
+     - 272.2 um
+   * - ``scan_out[15]``
+     - 278.2
+     - 195.3
+     - 154.6
+     - ``BUFx2_ASAP7_75t_R``
+     - 143.9 um
 
 Liberty views
 ~~~~~~~~~~~~~
@@ -446,7 +446,7 @@ The Liberty views model the budgeted paths as timing arcs to the clock pins.
 An input has setup and hold arcs to ``clk`` or ``csr_clk``, and an output has a clock-to-output arc from its clock.
 The arcs include the block's clock insertion, so the top level times the block from its clock pins.
 The top level's timing with these views leaves out the paths inside the block, which the block's sign-off covers.
-In release 1.3 the views' worst slacks lie within 0.9 ps of the block's flat timing on outputs, where the model reads 0.20 to 0.88 ps more slack, and read 3.5 to 17.6 ps less slack than flat timing on inputs, at every corner and in both modes (``make check-views``, which bounds a model at 3 ps optimistic and 40 ps pessimistic).
+In release 1.4 the views' worst slacks lie within 0.9 ps of the block's flat timing on outputs, where the model reads 0.04 to 0.85 ps more slack in setup and 0.25 to 0.40 ps less in hold, and read 3.4 to 12.0 ps less slack than flat timing on inputs, at every corner and in both modes (``make check-views``, which bounds a model at 3 ps optimistic and 40 ps pessimistic).
 
 .. list-table::
    :header-rows: 1

@@ -6,9 +6,10 @@ Every input is sampled, and every output changes, at the rising edge of its cloc
 A transfer on a valid/ready port takes place at an edge where both valid and ready are high.
 All multi-bit fields are little-endian: bit 0 of a bus is its least significant bit, and byte ``b`` of a 256-bit beat is bits ``8b+7`` to ``8b``.
 
-This document describes version 1.3 of the block.
+This document describes version 1.4 of the block.
 From version 1.2 a register write clears an event counter (section Registers), where version 1.1 ignores such a write, so that software can restart a count, or one that has saturated, without a core reset, which would also discard the buffer's lines and every beat in flight.
 Version 1.3 differs from 1.2 only in the timing of a core reset at the ports and registers (section Resets).
+Version 1.4 differs from 1.3 only in the counters after a core reset (section Resets).
 
 Ports
 -----

@@ -18,11 +18,12 @@ This document describes the implementation behind it.
 The block is one flat level, ``amu``, on ASAP7.
 The RTL is SystemVerilog, synthesis uses OpenROAD-flow-scripts, and the project's Tcl stages take the netlist from floorplan to GDS.
 
-This is version 1.3 of the block, a new layout of the RTL with the counter clear (Interface, section Registers) and the core reset boundary of `Clocks, resets and modes`_.
-Layout figures in this document come from the layout of releases 1.0 and 1.1 unless they name release 1.3, whose own figures are in run record reset-1.3.
+This is version 1.4 of the block, a new layout of the RTL of version 1.3 with the counter events gated by the units' resets (`Clocks, resets and modes`_).
+Layout figures in this document come from the layout of releases 1.0 and 1.1 unless they name release 1.3 or 1.4, whose own figures are in run records reset-1.3 and refusal-1.4.
 Version 1.0 (the RTL and flow of commit 7c06d48, released at commit aa028af) was the build of the second closing pass (run record closing-pass-2).
-Version 1.1 kept 1.0's layout and swapped LVT standard cells for their RVT twins where the timing allowed (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power (run record leakage-1.1); the same stage runs in the flow of 1.3.
+Version 1.1 kept 1.0's layout and swapped LVT standard cells for their RVT twins where the timing allowed (`Leakage recovery`_), because the expander idles powered and the standard cells' leakage is most of the block's idle power (run record leakage-1.1); the same stage runs in the flow of 1.3 and 1.4.
 Version 1.2 added the counter clear as a functional ECO on 1.1's routed database (`Functional ECO of release 1.2`_), built from commit 8bfee28, and was not signed off, because the ECO's close stage missed its own timing floors (run record eco-1.2).
+Version 1.3 was a new layout of the RTL with the counter clear (Interface, section Registers) and the core reset boundary of `Clocks, resets and modes`_.
 
 Targets
 -------
@@ -94,7 +95,8 @@ The ports must close sooner, so ``req_ready``, ``rsp_valid``, ``mrq_valid`` and 
 They open again only when the resets of ``amu_resp`` and ``amu_dram`` from the tree have also risen, two ``clk`` edges after the synchronizer output.
 After a pulse that holds no rising ``clk`` edge the synchronizer output rises at the second edge after the pin, one edge before the tree has cleared the units' valid registers, and a gate on the synchronizer output alone would let the old beats out for a cycle.
 The same gate blocks the transfer logic of the three output ports, and the synchronizer output alone stops ``mrd_valid`` ahead of its port register.
-The core half of ``amu_csr`` clears ``cfg_valid`` and the counters with the synchronizer output.
+The core half of ``amu_csr`` clears ``cfg_valid`` and the counters with the synchronizer output, two edges before the tree releases the units that raise the counters' events.
+Each event is therefore gated at the counters with the reset of its unit from the tree, ``rst_ingress`` for the three refusals and ``rst_dram`` for a dropped ``mrd`` beat, so that the event of a beat that the unit discards at a reset edge is not counted.
 The read generation is moved from a register stage of the tree and a registered copy of ``cfg_valid``, so that none of its registers samples the synchronizer's asynchronous assertion.
 ``csr_ack`` is cleared at the first ``csr_clk`` edge of a register-domain reset.
 
@@ -752,7 +754,7 @@ The stage stops with an error if a cell was added, removed, moved or resized, or
 Functional ECO of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This section describes the build of release 1.2, whose scripts stay in ``eco/`` and run at commit 6760a94; release 1.3 is laid out from the RTL and uses none of them.
+This section describes the build of release 1.2, whose scripts stay in ``eco/`` and run at commit 6760a94; releases 1.3 and 1.4 are laid out from the RTL and use none of them.
 Release 1.2 adds the counter clear as a functional ECO on ``14_leakage.odb``, the routed database of release 1.1 before fill, whose placement and wiring stay.
 The frozen design's RTL and scripts stay as released, so make rebuilds that database, and every change to the RTL and the bench is a patch in ``eco/`` that make applies to a copy under ``build/eco/src``.
 The patched RTL is synthesized by the flow's own script and settings in a work folder of its own.
@@ -1080,6 +1082,7 @@ Verification
 
 The reference model (``tb/amu_ref_pkg.sv``) and the self-checking testbench (``tb/amu_tb.sv``) are written from Interface alone.
 The testbench drives the ports, answers ``mrq`` and ``mwr`` with a DRAM model (``tb/amu_dram_model.sv``), and checks each response against the reference model, with OK responses of each line in acceptance order.
+The bench under ``tb/`` stays as locked, and ``make bench-sources`` applies the patches of ``tests/bench`` to a copy under ``build/src``, which every run uses: the counter clear's model and cases, the core reset pulses, and the refused beats before a pulse.
 Each run is one entry of plusargs, and ``+period_ns=1.25`` is added last.
 A passing run ends with the line ``BENCH PASS``.
 
@@ -1106,7 +1109,7 @@ A passing run ends with the line ``BENCH PASS``.
    * - ``+test=csr``
      - every register, reset values, read-only and unused addresses
    * - ``+test=core_reset``
-     - core reset alone in mid-traffic with reads outstanding, a beat offered in the first cycle after the reset
+     - core reset alone in mid-traffic with reads outstanding, a beat offered in the first cycle after the reset, pulses that hold no rising ``clk`` edge while a response, a read and a write wait at their ports, and a beat refused as ERROR, DISABLED or RETRY at the edge before such a pulse, whose counter must read 0
    * - ``+test=csr_reset``
      - register reset alone in mid-traffic, an access in the first cycle after the reset
    * - ``+test=fill_stream``

@@ -428,6 +428,22 @@ A dash means the run did not reach the stage that gives the figure.
      - \-
      - 0 (``drc`` passed)
      - 30 checks passed with ``--record``; own checks passed; 55.7% final, 654,120 um of wire
+   * - release 1.4 release run: ``make signoff`` from a clean clone of 12dfe6e, 8 threads, 12 for the router
+     - sign-off, PASS
+     - +21.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - \-
+     - 0 (``drc`` passed)
+     - 30 checks passed with ``--record``; own checks passed; 74,746 cells from synthesis; 82,545 placed cells, 55.6% final; 16,683 LVT cells swapped; 648,086 um of wire
+   * - release 1.4: ``signoff run --release`` on the same build
+     - sign-off, PASS
+     - +21.6 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - \-
+     - 0 (``drc`` passed)
+     - 31 checks passed, ``record`` 22 of 22 within 2% of the recorded figures
 
 Records of the runs that decided something:
 
@@ -449,3 +465,4 @@ Records of the runs that decided something:
 - ``leakage-1.1.rst``: release 1.1, the measurement of release 1.0's leakage, the leakage stage with its start and final figures, and the sign-off of the release build
 - ``eco-1.2.rst``: release 1.2's functional ECO: the patch by function, the equivalence check that found wrong leaves, the routes of the patch's nets, the leaves proved by SAT, the leaf buffers, the timing floors and what moved them, the corner mend, the development sign-off, the release runs, the kept wires, what moved the clock arrivals and the address path, and the reference register of the port budgets
 - ``reset-1.3.rst``: release 1.3: the two mends of the core reset boundary, the structures tried on the bench, the tests that fail before the mends, the crossings check on both RTLs, and the new layout with its release run
+- ``refusal-1.4.rst``: release 1.4: the refusal counters gated with the ingress reset, the test that fails before the mend for each counter, and the new layout with its release run

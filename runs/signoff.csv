@@ -6,19 +6,19 @@ amu,bench_random_way_ops_per_cycle,0.78
 amu,bench_reduce_bytes_per_lane_cycle,4
 amu,bench_scalar_ops_per_cycle,1
 amu,bench_stride_two_ops_per_cycle,1
-amu,cell_area_um2,12724.9
+amu,cell_area_um2,12687.5
 amu,core_area_um2,39424.3
 amu,die_area_um2,40338.8
 amu,excepted_endpoints,472
 amu,exceptions,14
-amu,hold_slack_ns,0.003275
+amu,hold_slack_ns,0.003859
 amu,max_delays_ns,1.25
 amu,period_ns,1.25
-amu,power_mw,68.988
-amu,setup_slack_ns,0.016225
-amu,synth_cells,74992
+amu,power_mw,69.1138
+amu,setup_slack_ns,0.021557
+amu,synth_cells,74746
 amu,timed_endpoints,67564
-amu,wire_length_um,654120
+amu,wire_length_um,648086
 amu_eco,bench_evict_stream_ops_per_cycle,1
 amu_eco,bench_hit_latency_cycles,8
 amu_eco,bench_hot_line_cycles_per_op,4

@@ -6,7 +6,7 @@ The block is implemented flat on ASAP7 at 800 MHz, with eleven SRAM macros: a re
 
 ![routed amu](runs/amu_route.png)
 
-The picture shows the routed layout of release 1.3 (282.96 by 142.56 um die), drawn by `scripts/layout_picture.py` from the final DEF without the filler cells: the eight data macros along the north edge as four column pairs with the M8 straps over them at the 21.6 um pitch, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
+The picture shows the routed layout of release 1.4 (282.96 by 142.56 um die), drawn by `scripts/layout_picture.py` from the final DEF without the filler cells: the eight data macros along the north edge as four column pairs with the M8 straps over them at the 21.6 um pitch, the tag macro west of them, the request store stacked on the west side, the M9 supply straps in red, the standard cells in grey with the routing faint behind them, and the band of port registers along the south edge under the wide-interface pins.
 
 ## Releases
 
@@ -15,34 +15,39 @@ The picture shows the routed layout of release 1.3 (282.96 by 142.56 um die), dr
 | 1.0 | the flow and RTL of commit 7c06d48 | commit aa028af (tag `v1.0`, which a fresh clone does not have) | first release |
 | 1.1 | commit 268ece3 (flow: the leakage stage) | commit 89c2604 | leakage recovery by LVT-to-RVT swaps on the routed database; RTL, testbench, floorplan and routing as in 1.0 |
 | 1.2 | commit 8bfee28 (the ECO in `eco/`, on 1.1's flow) | commit 6760a94, not signed off (the ECO's own timing floors) | the four event counters cleared by a register write, made as a functional ECO on 1.1's routed database; repeaters on the three `scan_out` ports over 320 ps |
-| 1.3 | commit a828222 | this commit | a new layout of the RTL, which now holds 1.2's counter clear, with the core reset boundary mended: the ports stay closed until the units behind them have been reset, and the register side reads the core reset through one synchronizer |
+| 1.3 | commit a828222 | commit d43c405 | a new layout of the RTL, which now holds 1.2's counter clear, with the core reset boundary mended: the ports stay closed until the units behind them have been reset, and the register side reads the core reset through one synchronizer |
+| 1.4 | commit 12dfe6e | this commit | a new layout of the RTL with the refusal counters' events gated by the ingress reset, so a beat refused just before a core reset, which the reset discards, is not counted |
 
 A release builds from a clean checkout of its commit with `make signoff`, in an empty build folder: make judges its cache by dates, so a build folder of another release would keep that release's results.
 The scripts and patches of release 1.2's ECO (`eco/`, `signoff/amu_eco.toml`, `signoff/amu_eco_frozen.toml`) stay in the tree outside the build and CI; they run at commit 6760a94.
 
 ## Status
 
-Release 1.3 is signed off.
-Its release run, one `make signoff` from a clean clone of a828222 with `build/` an empty link, was started at 20:36 and killed for memory in the detailed route at 21:18, when a sign-off run of the development build beside it took the rest of the machine's 47 GB; `make signoff` started again in the same folder at 21:27 went on from `11_global_route.odb` and exited 0 at 23:03 (2 h 27 min of wall time in all).
+Release 1.4 is signed off.
+Its release run, one `make signoff` from a clean clone of 12dfe6e with `build/` an empty link, ran from 00:53 to 03:00 (2 h 7 min of wall time) and exited 0, with CI on another clone beside it for its first 12 minutes and nothing beside it after.
 Its `signoff run signoff/amu.toml --record` gave SIGNOFF PASS (30 checks passed, `crossings`, `equiv`, `rtl`, `frozen`, `slack`, `drc`, `lvs` and `faults` among them; lock, antenna, levels and record not applicable, the lock because no lock stands beside a clone under `/var/cache`), and every own check passed.
-The development build, a clone of 4e57842 laid out from 19:20 to 20:52, gave the same global-route and leakage-stage databases byte for byte and the same sign-off figures.
+`signoff run signoff/amu.toml --release` on the release build, with its own output folder, gave SIGNOFF PASS (31 passed, `record` among them within 2% of the recorded figures; lock, antenna and levels not applicable), from 03:02 to 03:28, and `signoff/pending` is empty.
 
-| release 1.3 | figure | run |
+| release 1.4 | figure | run |
 |---|---|---|
-| setup at SS, `func` / `shift` | +16.2 / +785.3 ps (1.1: +5.76 / +832.6 ps) | sign-off run |
-| hold at FF, both modes | +3.3 ps (1.1: +2.14 ps) | sign-off run |
-| synthesis | 74,992 cells (1.1: 74,640) | sign-off run, `size` |
-| leakage stage | 17,008 of 21,108 LVT candidates swapped to RVT, 36.9 uW saved at TT | `14_leakage.odb`, flow log |
-| standard-cell leakage at TT | 25.8 uW (1.1: 26.0 uW) | sign-off run, `power/instances.tsv` without the macros |
-| wire | 654,120 um, 887,388 vias, 0 router violations | sign-off run |
-| `scan_out` ports over 320 ps at SS | 2 (`scan_out[4]` 397.7 ps, `scan_out[14]` 363.9 ps), as in 1.1, since the flow places no port repeaters | `eco/port_report.tcl` by hand on the development build |
+| setup at SS, `func` / `shift` | +21.6 / +786.5 ps (1.3: +16.2 / +785.3 ps) | sign-off run |
+| hold at FF, both modes | +3.9 ps (1.3: +3.3 ps) | sign-off run |
+| synthesis | 74,746 cells (1.3: 74,992) | sign-off run, `size` |
+| leakage stage | 16,683 of 20,947 LVT candidates swapped to RVT, 36.3 uW saved at TT | `14_leakage.odb`, flow log |
+| standard-cell leakage at TT | 26.2 uW (1.3: 25.8 uW) | sign-off run, `power/instances.tsv` without the macros |
+| wire | 648,086 um, 877,607 vias, 0 router violations | sign-off run |
+| `scan_out` ports over 320 ps at SS | 2 (`scan_out[14]` 425.3 ps, `scan_out[6]` 385.5 ps; 1.3: `scan_out[4]` and `scan_out[14]`), since the flow places no port repeaters | `eco/port_report.tcl` by hand on the release build |
 
-Release 1.3 mends two defects of the RTL of release 1.2 at the core reset boundary (runs/reset-1.3.rst).
+Release 1.4 mends one defect of the RTL of release 1.3 (runs/refusal-1.4.rst).
+The event counters are cleared by the core reset synchronizer's output, two `clk` edges before the reset tree releases the ingress, so after a core reset pulse that held no rising `clk` edge a beat refused at the edge before the pulse was counted in `RETRY_COUNT`, `ERROR_COUNT` or `DISABLED_COUNT`, although the reset discarded it.
+The three refusal events are now gated with the ingress reset at the register block, as the drop event already was with the DRAM unit's reset.
+The bench's new case, a patch in `tests/bench` like those of release 1.3, fails before the mend for each of the three counters.
+
+Release 1.3 mended two defects of the RTL of release 1.2 at the core reset boundary (runs/reset-1.3.rst).
 After a core reset pulse that held no rising `clk` edge, the ports opened one edge before the units behind them were cleared and let an old `rsp`, `mrq` and `mwr` beat out; they now open only once the reset tree has cleared `amu_resp` and `amu_dram`.
 The register side used the asynchronously asserted output of a reset synchronizer in several flip-flops, which could take it at different edges and hang the register port after a flush or clear; it now reads `rst_n` through one two-flop synchronizer, and the read generation moves from the reset tree.
-The counter clear of release 1.2 is in `rtl/` now, and the locked bench gains the tests of both releases as patches in `tests/bench`, applied to a copy under `build/src`.
-Each test fails before its mend: the bench's core reset pulses, the register block's unit test with the reset split at the start edge of a flush, a clear and a read, and the crossings check, whose `reset` entry is narrowed to the reset synchronizers.
-`signoff run signoff/amu.toml --release` on the release build, with its own output folder, gave SIGNOFF PASS (31 passed, `record` among them within 2% of the recorded figures; lock, antenna and levels not applicable), from 23:15 to 23:47, and `signoff/pending` is empty.
+The counter clear of release 1.2 is in `rtl/`, and the locked bench gains the tests of releases 1.2 to 1.4 as patches in `tests/bench`, applied to a copy under `build/src`.
+Release 1.3 is signed off (runs/reset-1.3.rst).
 
 Release 1.2 made the counter clear a functional ECO on 1.1's routed database and was not signed off: its close stage missed its own timing floors by 0.0035 to 0.29 ps, and the worst `shift` floor holds only within a window of clock shifts that the new flip-flops leave (runs/eco-1.2.rst).
 Release 1.1 is signed off (runs/leakage-1.1.rst), and release 1.0 too (runs/closing-pass-2.rst).
@@ -51,31 +56,31 @@ Release 1.1 is signed off (runs/leakage-1.1.rst), and release 1.0 too (runs/clos
 
 Each item names the run that gave its figures.
 
-- **`scan_out` transitions.** Two scan outputs exceed the kit's 320 ps transition under the constraints' 5 fF load at SS in release 1.3: `scan_out[4]` at 397.7 ps (341.9 ps at TT) and `scan_out[14]` at 363.9 ps, each driven by a `BUFx3_ASAP7_75t_R` beside its chain's last flip-flop over about 290 um of wire (`eco/port_report.tcl` on the development build of 1.3, runs/reset-1.3.rst). The sign-off command's electrical check does not judge ports, and `shift` timing passes. Release 1.2 placed repeaters on such routes by its ECO (`eco/port_repeaters.tcl`); the flow places none, so the next layout change should plan them in the flow after routing.
+- **`scan_out` transitions.** Two scan outputs exceed the kit's 320 ps transition under the constraints' 5 fF load in release 1.4: `scan_out[14]` at 425.3 ps at SS (387.0 ps at TT, 367.4 ps at FF), driven by a `BUFx4_ASAP7_75t_R` over 290 um of wire, and `scan_out[6]` at 385.5 ps at SS (334.2 ps at TT), driven by a `BUFx3_ASAP7_75t_R` over 278 um, each buffer beside its chain's last flip-flop (`eco/port_report.tcl` by hand on the release build of 1.4, runs/refusal-1.4.rst). The sign-off command's electrical check does not judge ports, and `shift` timing passes. Release 1.2 placed repeaters on such routes by its ECO (`eco/port_repeaters.tcl`); the flow places none, so the next layout change should plan them in the flow after routing.
 - **`STATUS` after a short core reset.** The register side reads `rst_n` through a plain two-flop synchronizer, so a core reset pulse that holds no rising `csr_clk` edge does not show in `STATUS.CORE_RESET`, and `STATUS` can read 0 for up to three `csr_clk` periods after it, before `COPY_PENDING` rises (Interface, section Resets). A synchronizer behind the reset synchronizer would catch such pulses, but it moves the register side's view of the end of a core reset two edges later, and the locked bench's generation case then fails (runs/reset-1.3.rst).
 - **A check that a mutant passes.** The unit test's read of `FLUSH` in a core reset can not tell the `core_running` term of `BUSY` from the flush engine's own reset, which clears it at the same edge (runs/reset-1.3.rst).
 - **Output arcs of the view script.** `flow/views.tcl` takes each output's flat arrival, to which it fits the arc, after `write_timing_model`, which leaves nets without the parasitics that were read; release 1.2's ECO view script (`eco/views.tcl`) reads them again, and `flow/views.tcl` should do the same.
-- **ECO routing of the flow.** The ECO stage (`flow/eco.tcl`) keeps its branch for added or resized cells that clears every signal wire and routes the die again; release 1.3 did not take it (no cell added). Release 1.2's route of the changed nets alone (`eco/route_nets.tcl`, `eco/splice_nets.tcl`) would replace it.
+- **ECO routing of the flow.** The ECO stage (`flow/eco.tcl`) keeps its branch for added or resized cells that clears every signal wire and routes the die again; releases 1.3 and 1.4 did not take it (no cell added). Release 1.2's route of the changed nets alone (`eco/route_nets.tcl`, `eco/splice_nets.tcl`) would replace it.
 - **Metal-only changes.** The layout has no spare cells, so a change in metal alone has nothing to connect to; spare cells placed after global placement (inputs tied, `dont_touch`) would allow one.
-- **VSS drop at the west edge.** The static drop is 1.82% (12.8 mV) on VSS at a hold buffer in the south-west corner against 1.04% on VDD (sign-off run of the 1.3 development build). The cell rails on M1 and M2 meet the M9 straps only, and west of the first VSS strap (14.35 um from the die's west edge) a rail is fed from one end; a VSS strap on M9 about 3.5 um from the west edge would shorten that stub to about 2.5 um.
-- **Clock tree for a faster grade.** Register clock arrivals at SS span 321.8 to 408.8 ps (87 ps) without derate, and the insertion delay is about 30% of the period (arrival check, 1.3 development build). A faster grade needs less insertion (fewer levels with stronger buffers, the trunk on upper layers) and a skew target that the tree builder holds.
-- **Leakage left after the leakage stage.** The clock network keeps its LVT cells by rule, since its delays set the tree's balance, and 4,100 LVT candidates stay where a swap would cost more than the slack above the 25 ps floor (leakage stage of the 1.3 development build: 17,008 of 21,108 swapped).
+- **VSS drop at the west edge.** The static drop is 1.80% (12.6 mV) on VSS at a hold buffer in the south-west corner against 1.04% on VDD (sign-off run of release 1.4). The cell rails on M1 and M2 meet the M9 straps only, and west of the first VSS strap (14.35 um from the die's west edge) a rail is fed from one end; a VSS strap on M9 about 3.5 um from the west edge would shorten that stub to about 2.5 um.
+- **Clock tree for a faster grade.** Register clock arrivals at SS span 311.7 to 408.7 ps (97 ps) without derate, and the insertion delay is about 30% of the period (arrival check, release 1.4). A faster grade needs less insertion (fewer levels with stronger buffers, the trunk on upper layers) and a skew target that the tree builder holds.
+- **Leakage left after the leakage stage.** The clock network keeps its LVT cells by rule, since its delays set the tree's balance, and 4,264 LVT candidates stay where a swap would cost more than the slack above the 25 ps floor (leakage stage of release 1.4: 16,683 of 20,947 swapped).
 - **Repeated code.** The loop that takes a cell's worst setup slack over its pins stands both in `flow/leakage.tcl` and in `scripts/leakage_report.tcl`.
 
 ## Targets and results
 
-Figures are from the release run of 1.3 and its sign-off run (runs/reset-1.3.rst) unless the last column names another run.
+Figures are from the release run of 1.4 and its sign-off run (runs/refusal-1.4.rst) unless the last column names another run.
 Timing is at SS (0.63 V, 100 C) and FF with scan flops, 5% OCV, 40 ps of setup and 10 ps of hold uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 800 MHz, setup and hold at SS and FF | `signoff` run, extracted: setup +16.2 ps at SS, hold +3.3 ps at FF, in both modes (1.1: +5.76 and +2.14 ps); slew, load and fanout met | sign-off run |
+| core clock `clk` | 800 MHz, setup and hold at SS and FF | `signoff` run, extracted: setup +21.6 ps at SS, hold +3.9 ps at FF, in both modes (1.3: +16.2 and +3.3 ps); slew, load and fanout met | sign-off run |
 | register clock `csr_clk` | 100 MHz, asynchronous | crossings passed, 216 crossings under 14 entries | sign-off run |
-| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS, without derate: `clk` registers 321.8 to 408.8 ps (mean 380.5), macros 390.7 to 426.3 ps, `csr_clk` mean 78.8 ps; with the 5% late derate the register mean is 399.5 ps; the `signoff` clocks check passed, port skew 33.9 ps at SS against 62.5 ps | `make check-clock-skew`, sign-off run |
+| clock tree | SRAM clock pins on the register tree; skew and insertion by an own script | own script, extracted, SS, without derate: `clk` registers 311.7 to 408.7 ps (mean 369.6), macros 380.4 to 413.2 ps, `csr_clk` mean 80.1 ps; with the 5% late derate the register mean is 388.1 ps; the `signoff` clocks check passed, port skew 21.8 ps at SS against 62.5 ps | `make check-clock-skew`, sign-off run |
 | port budgets | 500 ps requests and responses, 560 ps DRAM read data, 450 ps DRAM requests and writes, 4 ns register port | as constrained; sdc, constrained, exceptions and clocks passed | sign-off run |
-| outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 52% at the floorplan, 55.7% final (12,725 um2 of cells and 9,091 um2 of macros) | sign-off run |
+| outline | 282.96 by 142.56 um die (40,340 um2), 2:1 at 52% | 280.8 by 140.4 um core, 52% at the floorplan, 55.6% final (12,687 um2 of cells and 9,091 um2 of macros) | sign-off run |
 | layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, rails M1 and M2, straps M8 (over the macros) and M9; routing and the DRC deck passed; the kit has no antenna rules | sign-off run |
-| static IR drop | 2% per rail | 1.04% on VDD at the tag macro, 1.82% on VSS at a hold buffer in the south-west corner (estimate: macro power from the specification) | sign-off run |
+| static IR drop | 2% per rail | 1.04% on VDD at the tag macro, 1.80% on VSS at a hold buffer in the south-west corner (estimate: macro power from the specification) | sign-off run |
 | SLVT share | at most 25% of instances | 0.00% | `make check-slvt` |
 | hit latency | at most 9 cycles | 8 | `make sim` |
 | scalar atomics | 1 per cycle to distinct lines | 1.000 on consecutive sets, 1.000 on stride two, 1.000 after a dirty eviction; 0.780 on random ways (not bounded) | `make sim` |
@@ -84,8 +89,8 @@ Timing is at SS (0.63 V, 100 C) and FF with scan flops, 5% OCV, 40 ps of setup a
 | rebank | old-bank and rebanked streams equal cycle for cycle | 7,402, 2,956 and 1,491 beats equal on the RTL and on the final netlist | `make rebank`, `make rebank-netlist` |
 | scan | 16 chains in `clk` and one in `csr_clk`, each shifted | 17 chains, 16,012 flip-flops, shifted through in 1,061 cycles on the final netlist | `make check-scan` |
 | reset | no control output unknown after reset (four-state) | passed on the RTL, the synthesized and the final netlist | `make check-fourstate` |
-| instances | about 75,000 (corrected estimate) | 74,992 cells from synthesis, 83,275 placed cells without fill and taps | sign-off run |
-| power | (workload power for the IR drop) | 69.0 mW at TT on the workload, 42.2 mW of it macros; standard-cell leakage 25.8 uW at TT (62.3 uW in 1.0) | sign-off run |
+| instances | about 75,000 (corrected estimate) | 74,746 cells from synthesis, 82,545 placed cells without fill and taps | sign-off run |
+| power | (workload power for the IR drop) | 69.1 mW at TT on the workload, 42.2 mW of it macros; standard-cell leakage 26.2 uW at TT (62.3 uW in 1.0) | sign-off run |
 | mutants | 85% of 30, and 70% of 20 in control logic | 29 of 30 and 20 of 20; the survivor is equivalent at the ports | sign-off run |
 | coverage | 90% of lines and branches | 99.4% of lines, 99.0% of branches | sign-off run |
 
@@ -120,7 +125,7 @@ On a machine with 12 cores or more the layout steps and the rest run as two lane
 
 | target | what it does |
 |---|---|
-| `make bench-sources` | the locked bench under `tb/` copied to `build/src` with the patches of `tests/bench` (the counter clear's model and cases, the core reset pulses), and its design file `build/src/design.json` |
+| `make bench-sources` | the locked bench under `tb/` copied to `build/src` with the patches of `tests/bench` (the counter clear's model and cases, the core reset pulses, the refused beats before a pulse), and its design file `build/src/design.json` |
 | `make sim` | the twelve bench runs on the RTL |
 | `make rebank` | the bench on the old 256x256 bank model and on the rebanked RTL, with the response streams compared cycle for cycle |
 | `make lane-test`, `make csr-test` | unit tests of `amu_lane` and `amu_csr` |
